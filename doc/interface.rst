@@ -1,0 +1,463 @@
+=====================================================
+Lumpsucker-RXL interface specification
+=====================================================
+
+1 Overview
+==========
+
+rxl_top takes two 128-bit slots per lclk cycle from the link layer, each a
+header or a chunk of a 64-byte line, and releases them on four valid/ready
+channels to the coherence fabric under credits in both directions. The
+classes are numbered Req 0, Snp 1, Rsp 2 and Dat 3 in every vector and
+register. ``QUEUES`` is the number of ordering queues per class, and QW is
+$clog2(QUEUES).
+
+
+2 Ports
+=======
+
+2.1 Link ingress and credits
+----------------------------
+
+The link and credit ports are sampled on lclk. Slot s (0 or 1) of a flit
+half uses the bit fields given in the table.
+
+================  ===  =====  =====  ==================================================
+Port              Dir  Width  Clock  Meaning
+================  ===  =====  =====  ==================================================
+lrx_valid         in   2      lclk   bit s: slot s carries a header or a chunk
+lrx_class         in   4      lclk   [2s+1:2s]: class of slot s
+lrx_chan          in   10     lclk   [5s+4:5s]: ordering channel of slot s
+lrx_chunk         in   4      lclk   [2s+1:2s]: chunk number of a Dat slot
+lrx_data          in   256    lclk   [128s+127:128s]: payload of slot s
+lcr_valid         out  4      lclk   bit c: one class-c link credit returned
+fcr_valid         in   4      lclk   bit c: one class-c fabric credit granted
+================  ===  =====  =====  ==================================================
+
+2.2 Egress
+----------
+
+Each class has its own egress channel, listed below.
+
+================  ===  =====  =====  ==================================================
+Port              Dir  Width  Clock  Meaning
+================  ===  =====  =====  ==================================================
+eg_req_valid      out  1      lclk   Req message presented
+eg_req_ready      in   1      lclk   fabric takes the Req message
+eg_req_data       out  128    lclk   Req header
+eg_snp_valid      out  1      lclk   Snp message presented
+eg_snp_ready      in   1      lclk   fabric takes the Snp message
+eg_snp_data       out  128    lclk   Snp header
+eg_rsp_valid      out  1      lclk   Rsp message presented
+eg_rsp_ready      in   1      lclk   fabric takes the Rsp message
+eg_rsp_data       out  64     lclk   Rsp header
+eg_dat_valid      out  1      lclk   data beat presented
+eg_dat_ready      in   1      lclk   fabric takes the beat
+eg_dat_last       out  1      lclk   second beat of a line
+eg_dat_chan       out  5      lclk   channel of the line
+eg_dat_data       out  256    lclk   two chunks of a line
+================  ===  =====  =====  ==================================================
+
+2.3 Register port
+-----------------
+
+The register port is an AHB-Lite slave on hclk.
+
+================  ===  =====  =====  ==================================================
+Port              Dir  Width  Clock  Meaning
+================  ===  =====  =====  ==================================================
+hclk              in   1             fabric clock, 300 MHz
+hresetn           in   1      hclk   hclk domain reset, active low
+hsel              in   1      hclk   slave select
+haddr             in   12     hclk   byte address
+htrans            in   2      hclk   transfer type
+hwrite            in   1      hclk   write when high
+hsize             in   3      hclk   transfer size, 2 (word) only
+hwdata            in   32     hclk   write data
+hready            in   1      hclk   previous transfer complete on the bus
+hreadyout         out  1      hclk   this slave's transfer complete
+hresp             out  1      hclk   ERROR response when high
+hrdata            out  32     hclk   read data
+================  ===  =====  =====  ==================================================
+
+2.4 Clock, reset and test
+-------------------------
+
+The remaining ports are listed below.
+
+================  ===  =====  =====  ==================================================
+Port              Dir  Width  Clock  Meaning
+================  ===  =====  =====  ==================================================
+lclk              in   1             link clock, 900 MHz
+lrst_n            in   1             lclk domain and link reset, active low
+sclk              in   1             scan shift clock, 100 MHz
+test_mode         in   1             0 in function, 1 in scan shift
+scan_en           in   1      sclk   scan shift enable
+scan_in           in   16     sclk   scan chain inputs
+scan_out          out  16     sclk   scan chain outputs, 0 in the RTL view
+================  ===  =====  =====  ==================================================
+
+lrst_n and hresetn assert asynchronously and are released through two-flop
+reset synchronizers. The chains are stitched after placement, so scan_out
+is driven 0 and scan_in is unused in the RTL view.
+
+
+3 Link ingress
+==============
+
+3.1 Slots and headers
+---------------------
+
+A slot with lrx_valid[s] low is ignored. A valid slot carries the class on
+lrx_class (0 Req, 1 Snp, 2 Rsp, 3 Dat) and its ordering channel on
+lrx_chan. QMAP maps the 32 channels to queues, and the one table serves all
+classes, so that queue q means the same channel set in every class.
+
+A header carries its opcode in bits [4:0] and its wait field in bits [6:5]
+(0 none, 1 Snp, 2 Rsp, 3 Dat). A Rsp header is the low 64 bits of its slot,
+and the upper 64 bits are ignored. lrx_chunk is ignored for headers.
+
+3.2 Lines and framing
+---------------------
+
+A line is four chunks numbered 0 to 3 on lrx_chunk, sent in order and never
+interleaved with another line. Header slots may fall between them. The
+partner sends all chunks of a line on one channel. The block takes the
+line's channel and queue from its last chunk.
+
+A chunk 1, 2 or 3 that does not follow the previous chunk, or arrives with
+no line open, is dropped. A line that was open is then abandoned, its entry
+freed and its credit returned. A chunk 0 while a line is open abandons the
+open line and opens a new one. Each such case sets ERROR framing bit 7
+(Dat) once.
+
+3.3 Arrival and overflow
+------------------------
+
+A message arrives when its last slot passes the decode stage, that is a
+header, or chunk 3 of a correctly framed line. Within a flit half slot 0
+arrives before slot 1. The IN counter of the class counts every message
+stored.
+
+A slot that finds its buffer full, which a partner that keeps to its
+credits never causes, is dropped uncounted and sets the overflow bit of its
+class in ERROR. A line is dropped whole, and no credit is returned for it.
+
+
+4 Link credit return
+====================
+
+The partner starts from zero credits of each class at lrst_n. It adds one
+class-c credit for each cycle in which lcr_valid[c] is high, spends one for
+each header slot of class c, and spends one Dat credit for each line,
+counted at its chunk 0. It sends only while it holds a credit of the class.
+
+After an lclk reset, and once a configuration load has set CTRL.enable to
+1 in the lclk domain, each class advertises LINK_CREDITS[c] credits, one
+per cycle. It then returns one credit for each entry that it frees (a line
+is one entry). Credits are sent only while the loaded CTRL.enable is 1,
+and credits owed while it is 0 are sent after it returns to 1.
+
+A header class holds back a credit while returning it would leave the
+partner with more than twice the free entries of the emptier of its two
+banks. Credits may therefore return more slowly than entries are freed, but
+the partner can spend all of its credits, in pairs or singles, without
+loss. It never holds more than LINK_CREDITS[c] credits of class c.
+
+
+5 Egress and fabric credits
+===========================
+
+5.1 Channels
+------------
+
+A message is transferred on the rising lclk edge at which its valid and
+ready are both high. Once valid is high, it stays high and the data stay
+stable until the transfer. The message formats are these:
+
+* eg_req_data and eg_snp_data carry the 128-bit header as received.
+* eg_rsp_data carries the low 64 bits of the Rsp slot.
+* A line leaves as two consecutive beats on eg_dat. Beat 0 carries
+  {chunk 1, chunk 0} and beat 1 carries {chunk 3, chunk 2} with eg_dat_last
+  high. eg_dat_chan gives the line's channel on both beats. Beats of two
+  lines never interleave.
+
+5.2 Order
+---------
+
+The messages of one class and one queue leave in the order in which they
+arrived. A Req may wait on Snp, Rsp or Dat, and a Snp on Rsp or Dat. Its
+effective wait is its wait field when its class may wait on the named class
+and its opcode's bit in ORDER_MASK_REQ or ORDER_MASK_SNP is 1, and none
+otherwise. Rsp and Dat never wait, and a Snp never waits on Req.
+
+A Req or Snp whose effective wait names class w is transferred only after
+the last beat of every class-w message of the same queue that arrived
+before it has been transferred. Apart from these two rules the order
+between queues and between classes is free.
+
+5.3 Fabric credits
+------------------
+
+Each class keeps an 8-bit count of fabric credits, which starts at 0 after
+lrst_n. A cycle with fcr_valid[c] high adds one credit, and a class
+presents a message (a header, or a whole line) only against one credit,
+which it takes when the message is granted. The fabric must not hold more
+than 255 credits of a class outstanding at the block. A credit that would
+raise the count above 255 is lost and sets the saturation bit of its class
+in ERROR.
+
+5.4 Latency and throughput
+--------------------------
+
+Latency runs from the lclk edge that captures a message's last slot at the
+pins to the edge at which its last beat is transferred, with its queue
+empty, ready high and a fabric credit waiting. The figures below are the
+ones the testbench checks.
+
+==================================================  ==================
+Figure                                              Value
+==================================================  ==================
+Header latency                                      7 cycles
+Line latency                                        8 cycles at most
+Flit halves taken                                   1 per cycle
+Messages released per class, two or more queues     1 per cycle
+Messages released from one queue                    1 per 2 cycles
+Lines released                                      1 per 2 cycles
+==================================================  ==================
+
+
+6 Registers
+===========
+
+6.1 Access rules
+----------------
+
+All registers are 32 bits wide, and only word accesses (hsize = 2,
+haddr[1:0] = 0) are legal. An access to an unmapped offset, or of another
+size, ends with an ERROR response, which takes two cycles as AHB-Lite
+specifies. A write to a read-only register is ignored with OKAY. Accesses
+to hclk registers complete without wait states, and hreadyout is 1 when
+the slave is idle.
+
+Three kinds of access need the lclk domain: a LOAD write, an ERROR write
+that clears bits, and a read of an IN or OUT counter. They end with an
+ERROR response, and never stall the bus, while STATUS.lclk_reset is 1.
+
+6.2 Register map
+----------------
+
+The registers are given in the following table.
+
+===============  ==============  ======  ===========  ==========================================================
+Offset           Name            Access  Reset        Fields
+===============  ==============  ======  ===========  ==========================================================
+0x000            ID              RO      0x5258_4C01  identification
+0x004            CTRL            RW      0            [0] enable
+0x008            STATUS          RO      see text     [0] lclk_reset, [1] load_busy
+0x00C            ERROR           RW1C    0            [3:0] overflow, [7:4] framing, [11:8] fabric credit saturation, [12] qmap_refused
+0x010 to 0x01C   LINK_CREDITS0   RW      512, 512,    [9:0] credits of class 0 to 3
+                 to 3                    512, 256
+0x020            ORDER_MASK_REQ  RW      0xFFFF_FFFF  bit n enables waits for Req opcode n
+0x024            ORDER_MASK_SNP  RW      0xFFFF_FFFF  bit n enables waits for Snp opcode n
+0x028            LOAD            W       0            [0] write 1 to load the configuration, reads 0
+0x040 to 0x04C   IN0 to 3        RO      0            messages stored in class 0 to 3
+0x050 to 0x05C   OUT0 to 3       RO      0            messages transferred at egress in class 0 to 3
+0x080 to 0x0FC   QMAP0 to 31     RW      ch mod       [QW-1:0] queue of channel 0 to 31
+                                         QUEUES
+===============  ==============  ======  ===========  ==========================================================
+
+All other offsets are unmapped. The fields are defined further as follows:
+
+* CTRL, LINK_CREDITS, ORDER_MASK_REQ, ORDER_MASK_SNP and QMAP act in the
+  lclk domain only after a LOAD.
+* A LINK_CREDITS write above the class capacity (512 for a header class,
+  256 for Dat) stores the capacity.
+* A QMAP write of a value of ``QUEUES`` or more stores the value modulo
+  ``QUEUES``.
+* STATUS.lclk_reset is 1 while the lclk domain is in reset, seen a few hclk
+  cycles late through a synchronizer. STATUS.load_busy is 1 from a LOAD
+  write, and while an automatic load is pending or running, until the
+  handshake has returned to idle.
+* ERROR bits are kept in the lclk domain and read through synchronizers, so
+  a read shows an event a few hclk cycles after it. Bits 4 to 6 are never
+  set, because header classes have no framing.
+* IN counts messages stored, and OUT counts messages whose last beat has
+  been transferred at egress. Both count modulo 2^32.
+
+6.3 Configuration load
+----------------------
+
+A LOAD write with bit 0 set copies CTRL, LINK_CREDITS, both order masks and
+QMAP into the lclk domain through a four-phase handshake. The write itself
+ends with OKAY, and STATUS.load_busy shows the load in progress. The lclk
+domain applies the whole configuration at one lclk edge, with two
+exceptions:
+
+* A QMAP that differs from the one in use is not applied while any buffer
+  holds a message or the ingress pipeline holds a slot. ERROR bit 12 is set
+  instead, and the rest of the configuration is applied.
+* LINK_CREDITS is ignored once the advertisement of credits has started,
+  until the next lclk reset.
+
+A LOAD write while STATUS.load_busy or STATUS.lclk_reset is 1 ends with an
+ERROR response and starts nothing. A LOAD write with bit 0 clear does
+nothing.
+
+6.4 Counter reads
+-----------------
+
+A read of IN or OUT holds hreadyout low while a snapshot handshake captures
+the named counter in the lclk domain and returns it. The value is the count
+at the lclk edge that takes the snapshot, which lies between the start and
+the end of the access. The read ends with an ERROR response if
+STATUS.lclk_reset is 1 when it starts or becomes 1 while it waits.
+
+6.5 Error clear
+---------------
+
+A write of ones to ERROR clears those bits by a command over the load
+handshake. The write holds hreadyout low until the cleared bits are seen in
+hclk. It ends with an ERROR response, and clears nothing, while a load is
+busy or the lclk domain is in reset. A write of zeros completes at once.
+
+
+7 Resets and integration
+========================
+
+7.1 lrst_n
+----------
+
+lrst_n is the link's reset. The partner's link credit counters and the
+fabric port's credit and beat state must be reset by it at the same time.
+Otherwise credits are lost or doubled, because the block advertises its
+full credits again after the reset and drops its fabric credit counts.
+
+While the lclk domain is in reset, every buffer and queue is emptied and
+slots are dropped uncounted. lcr_valid and every eg_*_valid are held low,
+fcr_valid and every eg_*_ready are ignored, and the IN and OUT counters and
+the ERROR bits are cleared. STATUS.lclk_reset reads 1, and accesses that
+need the lclk domain end with an ERROR response.
+
+The lclk domain leaves reset at the third lclk edge after lrst_n rises, or
+the fourth when the first synchronizer stage resolves late. When
+STATUS.lclk_reset returns to 0, the hclk side starts a load of the current
+register values by itself, and credits are advertised again if that load
+carries CTRL.enable = 1.
+
+7.2 hresetn
+-----------
+
+hresetn returns every register to its reset value. The lclk domain keeps
+its loaded configuration and its traffic, and no automatic load is started.
+A load in progress is applied whole or not at all, because its data are
+held in a register that hresetn does not clear. An access whose address
+phase starts in the first hclk cycle after hresetn rises completes
+normally.
+
+7.3 Start-up
+------------
+
+After both resets no credits are advertised, because CTRL.enable is 0.
+Software waits until STATUS reads 0, writes the configuration with
+CTRL.enable = 1, and writes LOAD. To change QMAP later, traffic is stopped
+at the partner and IN and OUT of each class are found equal before the
+LOAD.
+
+7.4 Fabric credits after reset
+------------------------------
+
+fcr_valid is ignored until the lclk domain has left reset, so credits that
+the fabric grants in the first two or three lclk cycles after lrst_n rises
+are lost. Until this open item is resolved (Lumpsucker-RXL design review,
+section 2, case 3), the fabric port must hold fcr_valid low for the first
+four lclk edges after lrst_n rises.
+
+
+8 Collision outcomes
+====================
+
+The following table gives the outcome wherever two requests can meet on
+one resource or one edge. "Free" means that either outcome is correct and
+the testbench must accept both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Case
+     - Outcome
+   * - Two headers of one class in one flit half
+     - Both are stored, in different banks. Slot 0 is the older, and on one
+       queue it leaves first. A release read of the class meeting them waits
+       one cycle, and nothing is lost.
+   * - A waiter and a message of the class it names, in one flit half, on one queue
+     - The waiter waits for the named message when that is in slot 0, and
+       not when it is in slot 1.
+   * - A same-class pair while the class is read
+     - The writes go first and the read waits one cycle for each such
+       flit half. A header captured at edge 0 is delayed one cycle for each
+       same-class pair in consecutive flit halves from edge 2 on, up to
+       LINK_CREDITS[c]/2 cycles in all. This is open (Lumpsucker-RXL design
+       review, section 2, case 2).
+   * - A fence mark and a grant of the marked queue's newest entry on one edge
+     - The waiter waits for the granted message. It is transferred only after
+       that message, and every message of the named class granted up to
+       that edge, have been transferred.
+   * - A message linked behind a queue's lone head as the head leaves
+     - The new message becomes the head at that edge and leaves next. Order
+       and latency are as for an empty queue.
+   * - An order mask changed by a LOAD with traffic queued
+     - Each header uses the mask in force when it passed decode, and queued
+       headers keep their effective wait. Which headers near the load see
+       the new mask is free, and each uses exactly one of the two.
+   * - A QMAP changed by a LOAD with traffic queued
+     - The QMAP is not applied, ERROR bit 12 is set and the rest of the load
+       is applied. When the buffers empty just as the load arrives, whether
+       it is applied or refused is free.
+   * - A LOAD during traffic
+     - All fields apply at one lclk edge, with the two exceptions of section
+       6.3. Clearing CTRL.enable stops credit return, while stored messages
+       still leave. No slot or message is lost.
+   * - A LOAD while STATUS.load_busy is 1
+     - ERROR response, nothing started. The load in progress completes.
+   * - An ERROR clear while a load is busy
+     - ERROR response, nothing cleared.
+   * - An error event at the lclk edge that applies a clear
+     - Whether the bit reads 1 or 0 afterwards is free. An event after that
+       edge sets the bit again.
+   * - A counter read during an lclk reset
+     - ERROR response once STATUS.lclk_reset is seen, without a stall beyond
+       the synchronizer delay.
+   * - A counter read while messages are stored or transferred
+     - The value lies between the counts at the start and the end of the
+       access.
+   * - An access in the first hclk cycle after hresetn rises
+     - Completes normally, with registers at their defaults.
+   * - An access in the first hclk cycles after lrst_n rises
+     - Until STATUS.lclk_reset reads 0, accesses that need lclk end with an
+       ERROR response. During the automatic load that follows, LOAD and
+       ERROR clears end with ERROR, and counter reads complete normally.
+   * - A slot in the first lclk cycles after lrst_n rises
+     - Dropped without effect until the lclk domain leaves reset. The
+       partner holds no credits then and sends none.
+   * - LINK_CREDITS changed after the advertisement has started
+     - The register reads back the new value. The lclk domain ignores it
+       until the next lclk reset, and the automatic load after that reset
+       uses it.
+   * - fcr_valid when the count is 255
+     - The count stays 255, the saturation bit of the class is set and the
+       credit is lost.
+   * - fcr_valid and a grant of the same class taking effect on one edge
+     - Both take effect and the count is unchanged. A count of 255 with a
+       grant is not a saturation.
+   * - lrst_n and hresetn together
+     - Both domains reset. After release in either order, the registers hold
+       defaults and the lclk domain is empty with CTRL.enable 0. Whether an
+       automatic load runs is free, and it carries the defaults.
+   * - lrst_n alone
+     - As section 7.1. A counter read in progress ends with ERROR. After the
+       automatic load the lclk domain holds the register values current when
+       that load starts.
+   * - hresetn alone
+     - As section 7.2. Traffic continues unchanged.
