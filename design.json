@@ -1,0 +1,37 @@
+{
+  "top": "rxl_top",
+  "files": [
+    "rtl/rxl_pkg.sv",
+    "rtl/rxl_sync.sv",
+    "rtl/rxl_rst_sync.sv",
+    "rtl/rxl_clk_mux.sv",
+    "rtl/rxl_clk_gate.sv",
+    "rtl/rxl_sram_256x128.sv",
+    "rtl/rxl_sram_256x64.sv",
+    "rtl/rxl_sram_256x32.sv",
+    "rtl/rxl_ingress.sv",
+    "rtl/rxl_order.sv",
+    "rtl/rxl_hdr_buf.sv",
+    "rtl/rxl_dat_buf.sv",
+    "rtl/rxl_egress.sv",
+    "rtl/rxl_regs.sv",
+    "rtl/rxl_cdc.sv",
+    "rtl/rxl_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "lclk", "period_ns": 1.111, "target_ns": 1.111},
+    {"port": "hclk", "period_ns": 3.333, "target_ns": 3.333},
+    {"port": "sclk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "lrst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "hresetn", "active": "low", "sync": false}],
+  "bench": null,
+  "spec": "doc/plan.rst",
+  "model": "model/rxl_ref.py",
+  "macros": ["fakeram_256x128", "fakeram_256x64", "fakeram7_256x32"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/rxl_top_func.sdc"]},
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}
