@@ -20,18 +20,75 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "lclk", "period_ns": 1.111, "target_ns": 1.111},
-    {"port": "hclk", "period_ns": 3.333, "target_ns": 3.333},
-    {"port": "sclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "lclk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "hclk",
+      "period_ns": 3.333,
+      "target_ns": 3.333
+    },
+    {
+      "port": "sclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "lrst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "hresetn", "active": "low", "sync": false}],
-  "bench": null,
+  "reset": {
+    "port": "lrst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "rxl_tb",
+    "files": [
+      "tb/rxl_tb_pkg.sv",
+      "tb/rxl_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=traffic",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=pairs",
+      "+test=fence",
+      "+test=hreset",
+      "+test=lreset",
+      "+test=idle_credit",
+      "+test=regs"
+    ]
+  },
   "spec": "doc/plan.rst",
   "model": "model/rxl_ref.py",
-  "macros": ["fakeram_256x128", "fakeram_256x64", "fakeram7_256x32"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/rxl_top_func.sdc"]},
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/rxl_top_func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
