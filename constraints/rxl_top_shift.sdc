@@ -1,0 +1,77 @@
+# ==============================================================================
+# rxl_top_shift.sdc    scan shift mode constraints (ps, fF)
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------------------
+# lclk and hclk stay undefined: in shift the clock muxes at both roots pass sclk.
+create_clock -name sclk -period 10000 [get_ports sclk]
+
+set_clock_uncertainty -setup 100 [get_clocks sclk]
+set_clock_uncertainty -hold  8   [get_clocks sclk]
+
+# ------------------------------------------------------------------------------
+# Mode
+# ------------------------------------------------------------------------------
+# Shift mode: the clock muxes pass sclk to the lclk and hclk roots, and the
+# synchronised resets are held inactive.
+set_case_analysis 1 [get_ports test_mode]
+# Shift mode: every scan flop takes SI and the regional gates are held open by
+# their test enable.
+set_case_analysis 1 [get_ports scan_en]
+# Shift mode: lclk and hclk are held low. Left free, they would reach the
+# unselected inputs of the clock muxes and be checked as gates on sclk.
+set_case_analysis 0 [get_ports lclk]
+set_case_analysis 0 [get_ports hclk]
+
+# ------------------------------------------------------------------------------
+# Derates
+# ------------------------------------------------------------------------------
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# The SRAM views are typical only, so their own delays get twice the margin.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
+set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram*]
+
+# ------------------------------------------------------------------------------
+# Drivers and loads
+# ------------------------------------------------------------------------------
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+
+set_load 5  [all_outputs]
+set_load 10 [get_ports eg_* -filter "direction == output"]
+
+source /opt/signoff/sdc.tcl
+set sclk_edge [at_mean_arrival sclk]
+
+# ------------------------------------------------------------------------------
+# sclk: every port
+# ------------------------------------------------------------------------------
+set shift_in [get_ports * -filter "direction == input"]
+foreach name {lclk hclk sclk lrst_n hresetn} {
+  set shift_in [delete_from_list $shift_in [get_ports $name]]
+}
+set_input_delay  {*}$sclk_edge -max 2000 $shift_in
+set_input_delay  {*}$sclk_edge -min 0    $shift_in
+
+set shift_out [all_outputs]
+set_output_delay {*}$sclk_edge -max 2000 $shift_out
+set_output_delay {*}$sclk_edge -min 0    $shift_out
+
+# ------------------------------------------------------------------------------
+# Resets
+# ------------------------------------------------------------------------------
+# lrst_n still reaches the clear pins of its reset synchroniser, now clocked by
+# sclk. It is asynchronous to sclk, so its path is bounded at one sclk period.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports lrst_n]
+# No hold check: the reset synchroniser absorbs any arrival of lrst_n.
+set_false_path -hold -from [get_ports lrst_n]
+
+# hresetn likewise reaches only its reset synchroniser, bounded at one sclk period.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports hresetn]
+# No hold check: the reset synchroniser absorbs any arrival of hresetn.
+set_false_path -hold -from [get_ports hresetn]

@@ -1,0 +1,138 @@
+# ==============================================================================
+# config.mk    flow settings of rxl_top on asap7
+# ==============================================================================
+
+export DESIGN_NAME     = rxl_top
+export DESIGN_NICKNAME = rxl_top
+export PLATFORM        = asap7
+
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+# The flow starts from the synthesised netlist; the RTL list, in the compile
+# order of design.json, only feeds its dependencies.
+export VERILOG_FILES = $(addprefix $(FLOW_ROOT)/,$(shell python3 -c "import json; \
+                       print(' '.join(json.load(open('$(FLOW_ROOT)/design.json'))['files']))"))
+export SDC_FILE      = $(FLOW_ROOT)/constraints/rxl_top_func.sdc
+
+# The tree and repair steps read the SDC again after the tree is built, when
+# SDC_FILE is no longer set.
+export RXL_SDC_FILE  = $(SDC_FILE)
+
+# All three flavours stay free for sizing (synthesis holds SLVT under 25% of the
+# cells). LVT comes first because the platform takes taps, fill, ties and the
+# hold buffer from the first flavour.
+export ASAP7_USE_VT  = LVT RVT SLVT
+
+# Steps that read a single corner read the slow one, where the targets lie.
+export CORNER        = WC
+
+# ------------------------------------------------------------------------------
+# Libraries and corners
+# ------------------------------------------------------------------------------
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+
+# Repair sees setup at SS and hold at FF together. The SRAMs have one typical
+# view, used at both corners under the SDC's 10% derate.
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# The platform sets its own list after this file, so this one overrides it.
+# DFFHQx4 and DFFLQx4 have no scan twin; the rest is the platform's list.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+# Sized at the first synthesis at QUEUES = 8: 9,359 um2 of cells and 15,098 um2
+# of SRAMs (LEF areas) over 0.52 ask for 47,034 um2, taken as a 2:1 core with
+# the south edge long, 306.720 x 153.360 um (5680 sites by 568 rows, 52.0%).
+# The core sits 1.08 um inside the die, on the site and row grid.
+export DIE_AREA  = 0 0 308.880 155.520
+export CORE_AREA = 1.080 1.080 307.800 154.440
+
+# The outline check stands in the footprint hook, which also tells the flow
+# that the pins are placed by the pin order rather than by the pin placer.
+export FOOTPRINT_TCL       = $(FLOW_ROOT)/flow/floorplan.tcl
+export FLOOR_UTILIZATION   = 52
+export POST_FLOORPLAN_TCL  = $(FLOW_ROOT)/flow/scan_swap.tcl
+
+# Synchroniser stages stay plain flops: a scan mux in front of a first stage
+# would feed it from the chain as well as from the other domain. Every
+# rxl_sync instance is named u_sync_*; the reset synchronisers have
+# asynchronous clears and have no scan twin anyway.
+export SCAN_PLAIN_FLOPS    = *u_sync_*
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+export MACRO_PLACEMENT_TCL = $(FLOW_ROOT)/flow/macro_place.tcl
+
+# Channels face the SRAM pin edges: 14 um where two 256x128 edges meet, 12 um
+# where a 256x32 column shares the channel, 10 um for the lone edge at the east
+# end. Back to back edges keep 2 um.
+export SRAM_CHANNELS       = 14 12 10
+export SRAM_HALO           = 2
+
+# Rows stop 2 um short of every SRAM edge, the halo of the plan.
+export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_Y   = 2
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+export PDN_TCL             = $(FLOW_ROOT)/flow/pdn.tcl
+
+# Pins follow the grid: with M4 pins already on the west edge the grid
+# generator cannot join the rails beside them to the M5 straps.
+export POST_PDN_TCL        = $(FLOW_ROOT)/flow/pins.tcl
+export PIN_ORDER_FILE      = $(FLOW_ROOT)/flow/rxl_top.pins
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+# After the scan swap the cells fill about half of the free rows; 0.60 leaves
+# room for repair buffers without pushing logic into the channel mouths.
+export PLACE_DENSITY       = 0.60
+
+# Chains are stitched by location once the first global placement is known.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/scan_stitch.tcl
+export SCAN_CHAINS         = 16
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+# Port budgets count from the mean clock arrival, which exists only after the
+# tree: the repair after the tree runs in the hook, behind a fresh SDC.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL        = $(FLOW_ROOT)/flow/cts.tcl
+
+# ------------------------------------------------------------------------------
+# Repair margins (ps)
+# ------------------------------------------------------------------------------
+# Sign-off extracts parasitics afresh; 10 ps of hold margin covers the gap seen
+# between the flow's last slack and sign-off's on a small block.
+export HOLD_SLACK_MARGIN   = 10
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+# M1 holds the cell pins and M8/M9 the power mesh; signals use M2 to M7.
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M7
+
+# ------------------------------------------------------------------------------
+# Run
+# ------------------------------------------------------------------------------
+# Thread count and placement seed are pinned so that reruns repeat and stay
+# within the machine share.
+export NUM_CORES           = 8
+export OR_SEED             = 1
