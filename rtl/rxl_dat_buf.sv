@@ -182,6 +182,9 @@ module rxl_dat_buf
   logic [4:0]                 rd_chan;
   logic                       r1_v;
   logic                       r1_beat;
+  logic [15:0]                r1_sel;
+  logic [255:0]               r1_low;
+  logic [255:0]               r1_high;
   logic [4:0]                 r1_chan;
   logic [RW-1:0]              room;
   logic                       room_ok;
@@ -729,6 +732,7 @@ module rxl_dat_buf
       rd_beat <= 1'b0;
       r1_v    <= 1'b0;
       r1_beat <= 1'b0;
+      r1_sel  <= '0;
       room    <= RW'(EG_ROOM);
       room_ok <= 1'b1;
     end else begin
@@ -742,13 +746,24 @@ module rxl_dat_buf
       end
       r1_v    <= rd_v;
       r1_beat <= rd_beat;
+      r1_sel  <= {16{rd_beat}};
       room    <= room_d;
       room_ok <= room_d >= RW'(2);
     end
   end
 
   assign out_push = r1_v;
-  assign out_data = r1_beat ? {db_rdata[3], db_rdata[2]} : {db_rdata[1], db_rdata[0]};
+  // Beat select copied once per 16 bits: a single flop driving the 256-bit
+  // select reached the egress buffer only through a long slew-repair chain.
+  assign r1_low  = {db_rdata[1], db_rdata[0]};
+  assign r1_high = {db_rdata[3], db_rdata[2]};
+
+  always_comb begin
+    for (int part = 0; part < 16; part++) begin
+      out_data[16*part +: 16] = r1_sel[part] ? r1_high[16*part +: 16] : r1_low[16*part +: 16];
+    end
+  end
+
   assign out_last = r1_beat;
   assign out_chan = r1_chan;
   assign flight   = room != RW'(EG_ROOM);
