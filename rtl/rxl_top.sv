@@ -19,6 +19,7 @@ module rxl_top
 
   // fabric credits
   input  logic [3:0]    fcr_valid,
+  output logic          fcr_ready,
 
   // egress
   output logic          eg_req_valid,
@@ -187,6 +188,23 @@ module rxl_top
     .test_enable (scan_en),
     .gclk        (gclk_eg)
   );
+
+  // ==========================================================================
+  // Fabric credit ready
+  // ==========================================================================
+  // Trails the synchronised reset by one edge, so that every credit sent
+  // while it is high meets capture flops that have left reset.
+  logic fcr_ready_q;
+
+  always_ff @(posedge lclk_root) begin
+    if (!lrst_sync_n) begin
+      fcr_ready_q <= 1'b0;
+    end else begin
+      fcr_ready_q <= 1'b1;
+    end
+  end
+
+  assign fcr_ready = fcr_ready_q;
 
   // ==========================================================================
   // Ingress and order
