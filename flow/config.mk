@@ -110,10 +110,30 @@ export SCAN_CHAINS         = 16
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
+# Clock wires are estimated on M5 (19 ohm/um) rather than at the platform's
+# 51 ohm/um, which overstated insertion by about a third.
+export LAYER_PARASITICS_FILE = $(FLOW_ROOT)/flow/wire_rc.tcl
+
+# The lclk mux moves to its pin and the SRAM clock pins leave the tree before
+# it is built.
+export PRE_CTS_TCL         = $(FLOW_ROOT)/flow/cts_pre.tcl
+
 # Port budgets count from the mean clock arrival, which exists only after the
 # tree: the repair after the tree runs in the hook, behind a fresh SDC.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL        = $(FLOW_ROOT)/flow/cts.tcl
+
+# Each SRAM clock pin is hung on its class tree this many ps ahead of the
+# region's earliest register, through a buffer of its own.
+export SRAM_CLOCK_EARLY    = 20
+export SRAM_CLOCK_BUFFER   = BUFx16f_ASAP7_75t_SL
+
+# sclk runs from the west edge to both clock muxes through two buffers.
+export SCAN_CLOCK_BUFFER   = BUFx8_ASAP7_75t_SL
+
+# The clock mux's select comes from a port, and the stock stage reports time
+# paths through it without end. Each hook writes its own slack report instead.
+export SKIP_REPORT_METRICS = 1
 
 # ------------------------------------------------------------------------------
 # Repair margins (ps)
@@ -122,12 +142,31 @@ export POST_CTS_TCL        = $(FLOW_ROOT)/flow/cts.tcl
 # between the flow's last slack and sign-off's on a small block.
 export HOLD_SLACK_MARGIN   = 10
 
+# SRAM inputs need about 50 ps of hold on a typical-only view, so their clock
+# pins get this much more hold uncertainty in the flow's constraints.
+export SRAM_HOLD_MARGIN    = 15
+
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
 # M1 holds the cell pins and M8/M9 the power mesh; signals use M2 to M7.
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M7
+
+# Layer adjustments, and the judgement before detailed routing: a global route
+# with overflow stops the flow, and so does a setup miss beyond this (ps) after
+# the repair on global routes.
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_ROOT)/flow/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/global_route_check.tcl
+export ROUTE_SETUP_LIMIT     = 25
+
+# ------------------------------------------------------------------------------
+# Final report
+# ------------------------------------------------------------------------------
+# The platform gives M8 and M9 no resistance, which stops the drop analysis of
+# the final report; the hook sets them first and reports slack and the tree.
+export PRE_FINAL_REPORT_TCL  = $(FLOW_ROOT)/flow/final_report.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_ROOT)/flow/final_check.tcl
 
 # ------------------------------------------------------------------------------
 # Run

@@ -64,6 +64,35 @@ proc serpentine {names} {
   return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
 }
 
+proc pin_distance {name port} {
+  set box [[[ord::get_db_block] findBTerm $port] getBBox]
+  lassign [centre_of $name] x y
+  return [expr {abs($x - [$box xCenter]) + abs($y - [$box yCenter])}]
+}
+
+# ------------------------------------------------------------------------------
+# Last flops
+# ------------------------------------------------------------------------------
+# Every scan_out pin is on the west edge, but most strips lie far east of it,
+# and the wire back from a strip's last flop missed the output budget in func
+# mode. Each chain therefore ends on the free flop of its clock nearest its
+# scan_out pin, taken before the strips are cut.
+set lclk_chains $hclk_chain
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set domain [expr {$chain == $hclk_chain ? "hclk" : "lclk"}]
+  set port "scan_out\[$chain\]"
+  set best ""
+  foreach name $flops($domain) {
+    set distance [pin_distance $name $port]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $name
+      set best_distance $distance
+    }
+  }
+  set last($chain) $best
+  set flops($domain) [lsearch -all -inline -exact -not $flops($domain) $best]
+}
+
 # ------------------------------------------------------------------------------
 # Chains
 # ------------------------------------------------------------------------------
@@ -74,7 +103,6 @@ foreach name $flops(lclk) {
   lappend by_x [list [lindex [centre_of $name] 0] $name]
 }
 set by_x [lmap entry [lsort -integer -index 0 $by_x] { lindex $entry 1 }]
-set lclk_chains $hclk_chain
 set total [llength $by_x]
 set start 0
 for {set chain 0} {$chain < $lclk_chains} {incr chain} {
@@ -157,6 +185,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   if {abs($x_last - $pin_x) + abs($y_last - $pin_y) < abs($x_first - $pin_x) + abs($y_first - $pin_y)} {
     set names [lreverse $names]
   }
+  lappend names $last($chain)
 
   set previous $in_net
   foreach name $names {
@@ -182,7 +211,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 set shortest $total
 set longest  0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  puts "scan chain $chain: $length($chain) flops"
+  set reach [expr {[pin_distance $last($chain) "scan_out\[$chain\]"] / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+  puts [format "scan chain %d: %d flops, last flop %.1f um from scan_out" $chain $length($chain) $reach]
   if {$chain != $hclk_chain} {
     set shortest [expr {min($shortest, $length($chain))}]
     set longest  [expr {max($longest, $length($chain))}]

@@ -1,0 +1,85 @@
+# ==============================================================================
+# eco.tcl    timing ECO on the routed database
+# ==============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_1_grt.sdc
+source [file join [file dirname [info script]] clock_tree.tcl]
+
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+
+proc extract_routed {name} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/$name.spef
+  read_spef $::env(RESULTS_DIR)/$name.spef
+}
+
+# ------------------------------------------------------------------------------
+# Slack on extracted wires
+# ------------------------------------------------------------------------------
+extract_routed 5_4_eco_before
+report_stage_slack 5_4_eco_before
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+remove_fillers
+
+set placed {}
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+global_route -start_incremental
+repair_timing_helper
+detailed_placement
+
+# Nets of every new, resized or moved cell lose their wires and are routed
+# again; the rest keep theirs.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now  [list [[$inst getMaster] getName] [$inst getLocation]]
+  if {[dict exists $placed $name] && [dict get $placed $name] eq $now} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO: [dict size $touched] nets to route again"
+global_route -end_incremental
+
+# ------------------------------------------------------------------------------
+# Detailed route of the touched nets
+# ------------------------------------------------------------------------------
+if {[dict size $touched]} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+    -or_seed $::env(OR_SEED) -verbose 1
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# ------------------------------------------------------------------------------
+# Result
+# ------------------------------------------------------------------------------
+orfs_write_db  $::env(RESULTS_DIR)/5_4_eco.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
+
+extract_routed 5_4_eco
+report_stage_slack 5_4_eco
+report_clock_tree $::env(REPORTS_DIR)/5_4_clock_tree.rpt
+
+# The final stage reads the ECO's result as the routed database.
+file copy -force $::env(RESULTS_DIR)/5_4_eco.sdc $::env(RESULTS_DIR)/5_route.sdc
+file copy -force $::env(RESULTS_DIR)/5_4_eco.odb $::env(RESULTS_DIR)/5_route.odb
