@@ -52,15 +52,12 @@ $(RESULTS)/1_2_yosys.sdc: $(FUNC_SDC)
 	mkdir -p $(@D)
 	cmp -s $< $@ || { rm -f $(RESULTS)/1_synth.* $(RESULTS)/[2-6]_*; cp $< $@; }
 
-.PHONY: layout-floorplan layout-place layout-cts layout-defs
+.PHONY: layout-floorplan layout-place layout-defs
 layout-floorplan: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc
 	$(LAYOUT) floorplan
 
 layout-place: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc
 	$(LAYOUT) place
-
-layout-cts: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc
-	$(LAYOUT) cts
 
 # ------------------------------------------------------------------------------
 # DEF of each stage
@@ -93,3 +90,117 @@ $(BUILD)/placed.png: $(BUILD)/def/3_5_place_dp.def
 	printf 'read_lef %s\n' $(PICTURE_LEFS) > $(BUILD)/def/picture.tcl
 	printf 'read_def %s\nsave_image -resolution 0.15 %s\n' $(BUILD)/def/picture.def $@ >> $(BUILD)/def/picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(BUILD)/def/picture.tcl > $(BUILD)/def/picture.log 2>&1
+
+# ------------------------------------------------------------------------------
+# Slack at placement
+# ------------------------------------------------------------------------------
+.PHONY: layout-timing
+layout-timing: $(BUILD)/reports/timing_place.txt
+
+$(BUILD)/reports/timing_place.txt: $(RESULTS)/3_place.odb $(ROOT)/flow/report_timing.tcl $(FUNC_SDC)
+	mkdir -p $(@D)
+	PLATFORM_DIR=$(PLATFORM_DIR) TIMING_DB=$< TIMING_SDC=$(FUNC_SDC) \
+	  $(LAYOUT_TOOL) -exit $(ROOT)/flow/report_timing.tcl > $@.new 2>&1
+	mv $@.new $@
+	grep -E '^(wns|tns|worst slack)' $@
+
+# ------------------------------------------------------------------------------
+# Clock tree to final views
+# ------------------------------------------------------------------------------
+# The tree builder trades skew for slack unless -max_skew bounds it; 60 ps
+# leaves 20 of the 80 ps limit to routing. SLVT buffers and clusters of 30
+# sinks keep lclk insertion near 300 ps at SS.
+CTS_OPTIONS := -max_skew 60 -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
+               -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+
+LATE_LAYOUT = $(LAYOUT) CTS_ARGS='$(CTS_OPTIONS)'
+
+# A stage is redone, with all after it, when one of its own inputs changes: its
+# stamp is rebuilt and clears the stage's results. The layout's own make then
+# redoes what is missing.
+STAMPS := $(BUILD)/stamps
+
+CTS_INPUTS   := $(addprefix $(ROOT)/flow/,config.mk wire_rc.tcl cts_pre.tcl cts.tcl clock_tree.tcl) \
+                $(STAMPS)/cts_options
+GRT_INPUTS   := $(addprefix $(ROOT)/flow/,global_route.tcl global_route_check.tcl)
+ECO_INPUTS   := $(ROOT)/flow/eco.tcl
+FINAL_INPUTS := $(addprefix $(ROOT)/flow/,final_report.tcl final_check.tcl)
+
+.PHONY: force
+$(STAMPS)/cts_options: force
+	mkdir -p $(@D)
+	echo '$(CTS_OPTIONS)' > $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(STAMPS)/cts: $(CTS_INPUTS)
+	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
+	touch $@
+
+$(STAMPS)/grt: $(GRT_INPUTS)
+	rm -f $(RESULTS)/5_* $(RESULTS)/6_*
+	touch $@
+
+$(STAMPS)/eco: $(ECO_INPUTS)
+	rm -f $(RESULTS)/5_route.* $(RESULTS)/6_*
+	touch $@
+
+$(STAMPS)/final: $(FINAL_INPUTS)
+	rm -f $(RESULTS)/6_*
+	touch $@
+
+.PHONY: layout-cts layout-grt layout-route layout-eco layout-final layout-gds layout-views
+
+layout-cts: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(STAMPS)/cts
+	$(LATE_LAYOUT) cts
+
+# Global route, then the judgement: no global route of the stage may end over
+# the adjusted capacity (GRT-9010), and the hook writes 'route' into the
+# verdict only with setup within ROUTE_SETUP_LIMIT.
+VERDICT := $(BUILD)/reports/asap7/rxl_top/base/5_1_grt_verdict.rpt
+GRT_LOG := $(BUILD)/logs/asap7/rxl_top/base/5_1_grt.log
+
+layout-grt: layout-cts $(STAMPS)/grt
+	$(LATE_LAYOUT) grt
+	test -s $(GRT_LOG)
+	! grep 'GRT-9010' $(GRT_LOG)
+	grep -qx route $(VERDICT) || { cat $(VERDICT); exit 1; }
+
+layout-route: layout-grt
+	$(LATE_LAYOUT) $(RESULTS)/5_3_fillcell.odb
+
+# ECO on the routed database; its result stands in for the flow's 5_route.odb,
+# which the final stage reads.
+layout-eco: layout-route $(STAMPS)/eco
+	test $(RESULTS)/5_route.odb -nt $(RESULTS)/5_3_fillcell.odb || { \
+	  rm -f $(RESULTS)/5_route.odb; \
+	  $(LATE_LAYOUT) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco; \
+	  test -f $(RESULTS)/5_route.odb; }
+
+layout-final: layout-eco $(STAMPS)/final
+	$(LATE_LAYOUT) $(BUILD)/logs/asap7/rxl_top/base/6_report.log
+
+layout-gds: layout-final
+	$(LATE_LAYOUT) gds
+
+# Views for the sign-off command
+VIEWS := $(ROOT)/build/rxl_top
+
+layout-views: layout-gds late-defs $(BUILD)/routed.png
+	mkdir -p $(VIEWS)
+	cp $(NETLIST) $(VIEWS)/synth.v
+	cp $(RESULTS)/6_final.def $(VIEWS)/final.def
+	cp $(RESULTS)/6_final.gds $(VIEWS)/final.gds
+
+# DEF of each later stage
+LATE_STAGES := 4_1_cts 5_1_grt 5_2_route 5_route
+
+.PHONY: late-defs
+late-defs: $(LATE_STAGES:%=$(BUILD)/def/%.def)
+
+# Routed picture, drawn as the placed one is
+$(BUILD)/routed.png: $(RESULTS)/6_final.def
+	mkdir -p $(BUILD)/def
+	sed '/^SPECIALNETS/,/^END SPECIALNETS/d' $< > $(BUILD)/def/routed_picture.def
+	printf 'read_lef %s\n' $(PICTURE_LEFS) > $(BUILD)/def/routed_picture.tcl
+	printf 'read_def %s\nsave_image -resolution 0.15 %s\n' $(BUILD)/def/routed_picture.def $@ >> $(BUILD)/def/routed_picture.tcl
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(BUILD)/def/routed_picture.tcl > $(BUILD)/def/routed_picture.log 2>&1
