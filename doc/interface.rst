@@ -32,6 +32,7 @@ lrx_chunk         in   4      lclk   [2s+1:2s]: chunk number of a Dat slot
 lrx_data          in   256    lclk   [128s+127:128s]: payload of slot s
 lcr_valid         out  4      lclk   bit c: one class-c link credit returned
 fcr_valid         in   4      lclk   bit c: one class-c fabric credit granted
+fcr_ready         out  1      lclk   fabric credits are counted (section 5.3)
 ================  ===  =====  =====  ==================================================
 
 2.2 Egress
@@ -99,7 +100,8 @@ scan_out          out  16     sclk   scan chain outputs, 0 in the RTL view
 
 lrst_n and hresetn assert asynchronously and are released through two-flop
 reset synchronizers. The chains are stitched after placement, so scan_out
-is driven 0 and scan_in is unused in the RTL view.
+is driven 0 and scan_in is unused in the RTL view. The block has 1,000
+pins.
 
 
 3 Link ingress
@@ -200,7 +202,10 @@ between queues and between classes is free.
 ------------------
 
 Each class keeps an 8-bit count of fabric credits, which starts at 0 after
-lrst_n. A cycle with fcr_valid[c] high adds one credit, and a class
+lrst_n. fcr_ready is low while the lclk domain is in reset and is high from
+the first lclk edge at which fabric credits are counted. The fabric must
+hold fcr_valid low while fcr_ready is low. A cycle with fcr_valid[c] high
+and fcr_ready high adds one credit, and a class
 presents a message (a header, or a whole line) only against one credit,
 which it takes when the message is granted. The fabric must not hold more
 than 255 credits of a class outstanding at the block. A credit that would
@@ -219,7 +224,7 @@ ones the testbench checks.
 Figure                                              Value
 ==================================================  ==================
 Header latency                                      7 cycles
-Line latency                                        8 cycles at most
+Line latency                                        8 cycles
 Flit halves taken                                   1 per cycle
 Messages released per class, two or more queues     1 per cycle
 Messages released from one queue                    1 per 2 cycles
@@ -238,7 +243,8 @@ haddr[1:0] = 0) are legal. An access to an unmapped offset, or of another
 size, ends with an ERROR response, which takes two cycles as AHB-Lite
 specifies. A write to a read-only register is ignored with OKAY. Accesses
 to hclk registers complete without wait states, and hreadyout is 1 when
-the slave is idle.
+the slave is idle and out of reset. After hresetn, hreadyout stays low as
+section 7.2 gives.
 
 Three kinds of access need the lclk domain: a LOAD write, an ERROR write
 that clears bits, and a read of an IN or OUT counter. They end with an
@@ -334,13 +340,14 @@ Otherwise credits are lost or doubled, because the block advertises its
 full credits again after the reset and drops its fabric credit counts.
 
 While the lclk domain is in reset, every buffer and queue is emptied and
-slots are dropped uncounted. lcr_valid and every eg_*_valid are held low,
-fcr_valid and every eg_*_ready are ignored, and the IN and OUT counters and
-the ERROR bits are cleared. STATUS.lclk_reset reads 1, and accesses that
+slots are dropped uncounted. lcr_valid, fcr_ready and every eg_*_valid
+are held low, fcr_valid and every eg_*_ready are ignored, and the IN and
+OUT counters and the ERROR bits are cleared. STATUS.lclk_reset reads 1, and accesses that
 need the lclk domain end with an ERROR response.
 
 The lclk domain leaves reset at the third lclk edge after lrst_n rises, or
-the fourth when the first synchronizer stage resolves late. When
+the fourth when the first synchronizer stage resolves late, and fcr_ready
+rises at that edge. When
 STATUS.lclk_reset returns to 0, the hclk side starts a load of the current
 register values by itself, and credits are advertised again if that load
 carries CTRL.enable = 1.
@@ -348,12 +355,22 @@ carries CTRL.enable = 1.
 7.2 hresetn
 -----------
 
-hresetn returns every register to its reset value. The lclk domain keeps
-its loaded configuration and its traffic, and no automatic load is started.
-A load in progress is applied whole or not at all, because its data are
-held in a register that hresetn does not clear. An access whose address
-phase starts in the first hclk cycle after hresetn rises completes
-normally.
+hresetn returns every register to its reset value and abandons an access
+in progress. The lclk domain keeps its loaded configuration and its
+traffic, and no automatic load is started.
+
+A pending load or snapshot request is not withdrawn by hresetn. Its
+handshake runs to its end, and the request is cleared only while the lclk
+domain is seen in reset. A load in progress is therefore applied whole with
+its own data, which are held in a register that hresetn does not clear.
+STATUS.load_busy reads 1 until the handshake ends, and a LOAD write in that
+time ends with an ERROR response.
+
+hreadyout is low from hresetn until the first hclk edge after the
+synchronized reset releases. An access whose address phase starts in the
+first hclk cycle after hresetn rises is held by wait states and then
+completes normally. This relies on the bus presenting this slave's
+hreadyout as HREADY to the master.
 
 7.3 Start-up
 ------------
@@ -367,11 +384,11 @@ LOAD.
 7.4 Fabric credits after reset
 ------------------------------
 
-fcr_valid is ignored until the lclk domain has left reset, so credits that
-the fabric grants in the first two or three lclk cycles after lrst_n rises
-are lost. Until this open item is resolved (Lumpsucker-RXL design review,
-section 2, case 3), the fabric port must hold fcr_valid low for the first
-four lclk edges after lrst_n rises.
+fcr_valid is ignored until the lclk domain has left reset (section 7.1).
+The fabric port must therefore
+wait for fcr_ready before it returns its credit pool, whether it leaves its
+own reset before or after the block. A credit sent while fcr_ready is low
+may be lost.
 
 
 8 Collision outcomes
@@ -433,7 +450,8 @@ the testbench must accept both.
      - The value lies between the counts at the start and the end of the
        access.
    * - An access in the first hclk cycle after hresetn rises
-     - Completes normally, with registers at their defaults.
+     - Held by wait states until the slave leaves reset, then completes
+       normally with registers at their defaults.
    * - An access in the first hclk cycles after lrst_n rises
      - Until STATUS.lclk_reset reads 0, accesses that need lclk end with an
        ERROR response. During the automatic load that follows, LOAD and
@@ -461,3 +479,9 @@ the testbench must accept both.
        that load starts.
    * - hresetn alone
      - As section 7.2. Traffic continues unchanged.
+   * - hresetn during a LOAD
+     - The load completes with its own data, and the lclk domain holds
+       either the old or the new configuration, never a mix or the
+       defaults. Which one is free.
+   * - fcr_valid while fcr_ready is low
+     - Not allowed. The credit may be lost.

@@ -60,11 +60,15 @@ the fabric samples the message's last beat. The requirement is at most 8
 with an empty queue and a fabric credit waiting. A header takes 7, as the
 following table shows.
 
+The QMAP lookup and the order mask are applied from the pins, ahead of the
+I0 capture registers, so that I1 holds only framing and the fence issue and
+meets the lclk period.
+
 =====  =====  ==============================================================
 Edge   Stage  Work
 =====  =====  ==============================================================
-0      I0     capture registers (ungated)
-1      I1     class and channel decode, queue lookup, effective wait, fence number, line framing
+0      I0     queue lookup and effective wait from the pins, capture registers (ungated)
+1      I1     class decode, fence number, line framing
 2      I2     slot registered beside its class buffer, entry chosen from two precomputed free candidates against the registered grant
 3      I3     payload write, next-pointer write at the queue's old tail, fence marks, head loaded if the queue was empty or its lone head leaves at this edge
 4      R0     grant registered, fabric credit taken
@@ -76,29 +80,30 @@ Edge   Stage  Work
 2.2 Line path
 -------------
 
-A line is four 128-bit chunks in order. A line becomes eligible once its
-last chunk is in its I2 register, because each chunk is written, or taken
-from its bank's queued write, before the beat that carries it is read. The
-table below follows a line whose chunks 2 and 3 arrive at edge 0.
+A line is four 128-bit chunks in order. It is linked into its queue at
+I3, as a header is, when its last chunk is written, and its two beats are
+read at R1 and R2. A line therefore takes 8 edges, one more than a header,
+which meets the limit. The table below follows a line whose chunks 2 and 3
+arrive at edge 0.
 
 =====  ==================================================================
 Edge   Work
 =====  ==================================================================
 0      chunks 2 and 3 captured (chunks 0 and 1 at edge -1)
 1      chunks 2 and 3 decoded, chunks 0 and 1 in I2
-2      chunk 3 in I2, line eligible, chunks 0 and 1 written to banks 0 and 1
-3      grant registered, one Dat credit taken, chunks 2 and 3 written
-4      beat 0 (chunks 0 and 1) read by banks 0 and 1
-5      beat 0 in the egress buffer, beat 1 (chunks 2 and 3) read
-6      fabric samples beat 0, beat 1 in the egress buffer
-7      fabric samples beat 1 with eg_dat_last
+2      chunks 2 and 3 in I2, chunks 0 and 1 written to banks 0 and 1
+3      chunks 2 and 3 written, line linked into its queue
+4      grant registered, one Dat credit taken
+5      beat 0 (chunks 0 and 1) read by banks 0 and 1
+6      beat 0 in the egress buffer, beat 1 (chunks 2 and 3) read
+7      fabric samples beat 0, beat 1 in the egress buffer
+8      fabric samples beat 1 with eg_dat_last
 =====  ==================================================================
 
 A line whose chunks straddle flit halves differently (chunk 0 alone, then
-chunks 1 and 2, then chunk 3) has the same edges from its last chunk. A
-line that is granted one edge later, as a header is, samples its last beat
-at edge 8, which still meets the limit. The testbench therefore holds
-headers to 7 and lines to 8.
+chunks 1 and 2, then chunk 3) has the same edges from its last chunk. The
+testbench holds headers to 7 and lines to 8, and the workload run measures
+8 as the largest latency (latency_cycles 8).
 
 2.3 Throughput
 --------------
@@ -138,13 +143,15 @@ Dat    4 x fakeram_256x128        1 x fakeram7_256x32   256 lines
 Header entry e lives in bank e[0] at row e[8:1], and its next-pointer word
 in the next-pointer macro of the same bank. Line L lives in row L of all
 four data banks, with chunk k in bank k. The next-pointer word of entry X
-holds the index of X's successor in its queue, the successor's opcode, wait
-field and fence number, and X's own fence marks, 29 bits in all. Free
+holds the index of X's successor in its queue, the successor's effective
+wait and fence number, and X's own fence marks, 24 bits in a header class.
+The opcode is not stored, because the effective wait already carries the
+mask. Free
 entries are kept in flop bitmaps, one bit per entry, and each bank keeps a
 precomputed lowest free index.
 
-Each queue is one linked list. Its head and tail, the head's opcode, wait
-field and fence number, and its prefetched successor with the same fields
+Each queue is one linked list. Its head and tail, the head's effective
+wait and fence number, and its prefetched successor with the same fields
 are held in flops. A refill read loads the successor, and when the
 successor is needed at the same edge the read data loads the head directly.
 
@@ -216,12 +223,13 @@ is strict. Rsp and Dat never wait on another class, Snp waits only on Rsp or
 Dat, and Req waits only on Snp, Rsp or Dat. A header carries its opcode in
 bits [4:0] and its wait field in bits [6:5] (0 none, 1 Snp, 2 Rsp, 3 Dat).
 
-At I1 the ingress computes each header's effective wait. It is the wait
-field when the class may wait on the named class and the opcode's bit in
-ORDER_MASK_REQ or ORDER_MASK_SNP is 1, and 0 otherwise. The mask is applied
-once, here, and only the stored effective wait is tested at the head. A
-configuration load that changes a mask therefore affects messages that pass
-I1 after the load and none that are already queued.
+Ahead of the I0 capture registers the ingress computes each header's
+effective wait. It is the wait field when the class may wait on the named
+class and the opcode's bit in ORDER_MASK_REQ or ORDER_MASK_SNP is 1, and 0
+otherwise. The mask is applied once, here, and only the stored effective
+wait is tested at the head. A configuration load that changes a mask
+therefore affects messages captured after the load and none that are
+already queued.
 
 4.2 Waiting pairs and counts
 ----------------------------
@@ -251,8 +259,17 @@ At I3 the named class's buffer marks its newest entry of queue q, in slot
 order with its own enqueues of the same cycle. The done count of the pair
 and queue lives in the named class's buffer. It advances when the marked
 message's last beat is accepted at egress (valid and ready high at the
-pins), not at its grant. The marks and queue number travel with each
-granted message through the read and egress stages for this purpose.
+pins), not at its grant. The marks and queue number of each granted message
+are held in the buffer's own in-flight list, which holds as many messages
+as the egress buffer has room for (4 headers, or 3 lines). Egress is in
+order within a class and returns only acceptance pulses, and each
+acceptance pops the oldest entry of the list.
+
+The acceptance at the pins is registered once before it pops the list and
+advances the done counts and the OUT counter, so that eg_*_ready drives
+only the egress read pointer and meets its port budget. A done count
+therefore moves one edge after the acceptance, which only delays a
+release.
 
 A mark that finds queue q empty, or its newest entry leaving at that edge,
 attaches to the class's messages already granted and not yet accepted. The
@@ -326,6 +343,12 @@ the next edge, and each grant lowers it. A count that would pass 255 stays
 at 255 and sets the class's saturation bit in ERROR. A class grants only
 while its count is above zero, one credit per header and one per line.
 
+fcr_ready tells the fabric when the counts are taken. It is an ungated flop
+that is low while the lclk domain is in reset and rises at the first edge
+at which the fcr_valid capture flops take the pin, which is the first edge
+after the synchronized reset releases. The fabric holds fcr_valid low while
+fcr_ready is low, so that no credit is sent into a domain in reset.
+
 
 6 Clocks
 ========
@@ -369,10 +392,11 @@ enable rules are these:
 * The enable flops reset to 1 and are held at 1 while the synchronized lclk
   reset is asserted, so that synchronous resets reach every region.
 
-The capture registers, the fabric credit flops and counts, the six enable
-flops, the synchronizers and the lclk side of rxl_cdc (loaded configuration
-and counters) stay ungated. The requirement allows 15% of lclk flops
-ungated. The count is taken from the placed netlist.
+The capture registers, the fabric credit flops and counts, fcr_ready, the
+six enable flops, the synchronizers and the lclk side of rxl_cdc (loaded
+configuration and counters) stay ungated. The requirement allows 15% of
+lclk flops ungated. The tree of r05 has 863 ungated lclk registers, and
+section 12.4 gives the share.
 
 6.3 Tree
 --------
@@ -382,6 +406,28 @@ balanced so that the gate outputs arrive within 20 ps of each other. Each
 SRAM clock pin hangs on its class gate's tree, not on a separate macro
 tree. Insertion delay must stay at or below 350 ps and skew at or below
 80 ps at every flop and SRAM clock pin. Section 12.5 derives the budget.
+
+The tree of r05, measured at SS on extracted parasitics after routing and
+the ECO, gives an lclk insertion of 228 to 285 ps and a skew of 57 ps over
+all registers and SRAM clock pins. hclk is 118 to 124 ps with a skew of
+6 ps. The regions are given in the following table.
+
+=============  ================  =========
+Region         Insertion (ps)    Skew (ps)
+=============  ================  =========
+ungated        248 to 261        13
+Dat            254 to 281        27
+egress         251 to 270        19
+ingress        251 to 265        14
+Req            266 to 283        17
+Rsp            260 to 282        23
+Snp            267 to 285        18
+=============  ================  =========
+
+The SRAM clock pins arrive 9 to 32 ps before their region's first register
+(228 to 248 ps). The six gate clock pins spread over 37.5 ps, against the
+20 ps planned above. The total skew still meets the limit, but the spread
+is open.
 
 
 7 Resets
@@ -403,20 +449,34 @@ The effect of each reset alone is given in the following table.
 Reset           lclk domain                                         hclk domain
 ==============  ==================================================  ===================================
 lrst_n alone    buffers and queues emptied, slots dropped,          registers kept, STATUS.lclk_reset
-                lcr_valid and eg_*_valid low, fcr_valid and         set, counter reads end with ERROR,
-                eg_*_ready ignored, counters and sticky errors      one configuration load started
-                cleared, configuration reloaded after release       after release
+                lcr_valid, eg_*_valid and fcr_ready low,            set, counter reads end with ERROR,
+                fcr_valid and eg_*_ready ignored, counters and      one configuration load started
+                sticky errors cleared, configuration reloaded       after release
+                after release
 hresetn alone   traffic continues with the loaded configuration     registers to defaults, pending
-                                                                    access abandoned
+                                                                    access abandoned, pending load or
+                                                                    snapshot handshake run to its end,
+                                                                    hreadyout low until the slave
+                                                                    leaves reset
 ==============  ==================================================  ===================================
 
 Configuration crosses from hclk to lclk by a four-phase request and
-acknowledge handshake whose reset state is idle on both sides. The load
-data is held in an hclk register that hresetn does not clear, written only
-while the request and the synchronized acknowledge are both low. A reset of
-either side alone therefore never starts a false load, and a load is
-applied whole or not at all. Counters cross the other way by the same kind
-of snapshot handshake, and single status bits cross through rxl_sync.
+acknowledge handshake. The load data is held in an hclk register that
+hresetn does not clear, written only while the request and the synchronized
+acknowledge are both low. The request is not withdrawn by an hclk reset.
+It is cleared only while the lclk domain is seen in reset, and otherwise
+the handshake runs to its end. Withdrawing it would let the hclk side
+rewrite the load data while the lclk side still applies the old request.
+The lclk side is idle at its own reset. A reset of either side alone
+therefore never starts a false load, and a load is applied whole or not at
+all. Counters cross the other way by the same kind of snapshot handshake,
+and single status bits cross through rxl_sync.
+
+hreadyout is low from hresetn until the first hclk edge after the
+synchronized hclk reset releases. An access in the first cycle after
+hresetn rises is therefore held by wait states and then completes. This
+relies on the bus presenting this slave's hreadyout as HREADY to the
+master.
 
 
 8 Modes
@@ -441,30 +501,38 @@ shift  1          1        sclk drives both roots, chains shift, SRAM chip
 
 The outline is a 2:1 rectangle with the long edge south, sized for 52%
 starting utilization (cell area plus macro area over core area). Section 12
-derives a core of 310 x 155 um.
+derives a die of 308.88 x 155.52 um and a core of 306.72 x 153.36 um, 1.08
+um inside it.
 
 The 17 macros stand in one row flush with the north core edge, grouped by
-class from west to east as Req, Snp, Rsp and Dat, as near as the row allows
-over their egress pins. They are placed MX or R180, so that their clock
-pins lie at the south side of each macro, 0.42 um from its edge, nearer the
-lclk pin. The 42 um macros stack in pairs to the 84 um height of the
-others, and the single Dat next-pointer macro stands alone.
+class from west to east as Req, Snp, Rsp and Dat. The row ends at the east
+core edge, which puts each group as near as the row allows over its egress
+pins. The macros are placed MX or R180, so that their clock pins lie at the
+south side of each macro, 0.42 um from its edge, nearer the lclk pin. The
+42 um macros stack in pairs to the 84 um height of the others, and the
+single Dat next-pointer macro stands alone.
 
 Every fakeram signal pin is on one side edge on M4. MX keeps the pins on the
 west edge and R180 moves them to the east edge, so columns face each other
 in pairs across a channel. The 13 columns have 13 pin edges, which face
-seven channels of 10 to 14 um. The channels are kept free of cells and
-sized from the global-route congestion map. Edges without pins abut with a
-2 um halo. Routing over the macros uses M5 to M7.
+seven channels. A channel is 14 um where two 256x128 edges meet, 12 um
+where a narrower column shares it, and 10 um for the lone edge at the east
+core edge. The channels are kept free of cells. Edges without pins abut
+with a 2 um halo. Routing over the macros uses M5 to M7.
+
+The global route of r05 with these channels has no overflow beyond one
+gcell edge, one track over its adjusted capacity, at the mouth of the Rsp
+channel.
 
 9.2 Band below the row
 ----------------------
 
-Below the row lies a band of 71 um, 69 um of it placeable after the halo.
-Ingress holds its west third, with the register unit and the crossings at
-its north-west corner. The egress buffers line the south edge under their
-pin groups, and each class buffer's logic sits between its egress pins and
-its macros. The ingress write bus runs east along the band to the I2
+Below the row lies a band of 69.36 um, 67.36 um of it placeable after the
+halo, and a strip of 22.80 um lies west of the row. Ingress holds the
+band's west third, with the register unit and the crossings at its
+north-west corner. The egress buffers line the south edge under their pin
+groups, and each class buffer's logic sits between its egress pins and its
+macros. The ingress write bus runs east along the band to the I2
 registers of each group, and the 256-bit data read returns south across it.
 
 9.3 Pins
@@ -478,23 +546,26 @@ each group's pin count and its span if the pins are spread evenly.
 ==================  ====  ==============
 Group               Pins  Span (um)
 ==================  ====  ==============
-Link ingress        276   0 to 98
-Link credit return  4     98 to 99
-Fabric credits      4     99 to 101
-Egress Req          130   101 to 147
-Egress Snp          130   147 to 193
-Egress Rsp          66    193 to 216
-Egress data         264   216 to 310
+Link ingress        276   2.0 to 96.7
+Link credit return  4     97.0 to 98.0
+Fabric credits      5     98.4 to 99.8
+Egress Req          130   100.1 to 144.5
+Egress Snp          130   144.9 to 193.3
+Egress Rsp          66    193.6 to 216.0
+Egress data         264   216.3 to 306.9
 ==================  ====  ==============
 
-lclk enters at the center of the south edge, inside the egress Snp group.
-The 875 south pins average 0.35 um apart, about 0.7 um on each layer, far
-above the 48 nm M5 and 64 nm M7 pitches. The register, reset and test ports
-(124 pins) sit on the west edge on M4 and M6.
+The spans are die coordinates, with 2 um left at each end of the edge.
+lclk enters alone at the center of the south edge, in a 4 um gap inside the
+egress Snp group. The other 875 south pins lie 0.344 um apart, about 0.7 um
+on each layer, far above the 48 nm M5 and 64 nm M7 pitches. The register,
+reset and test ports (124 pins) sit on the west edge on M4 and M6. The block
+has 1,000 pins in all.
 
-With the row at its widest, the macro groups lie about 40 to 90 um west of
-their egress pin groups, because link ingress takes the west third of the
-edge. Read data therefore runs south and east across the band.
+In r05 the centers of the macro groups lie about 20 um (Dat) to 70 um (Req)
+west of the centers of their egress pin groups, because link ingress takes
+the west third of the edge. Read data therefore runs south and east across
+the band.
 
 
 10 Power grid
@@ -526,8 +597,8 @@ workload simulation's activity. The limit is a 2% static drop per rail.
 Every flop except the synchronizer and reset synchronizer stages is a mux-D
 scan flop. Sixteen chains shift at sclk. The hclk flops form one chain of
 their own, and the fifteen lclk chains are within 10% of each other in
-length, stitched by placement. The chains invert, because the kit's scan
-flop has only a QN output. Each SRAM's chip enable is held low by
+length, stitched by placement, and section 12.4 gives their lengths. The
+chains invert, because the kit's scan flop has only a QN output. Each SRAM's chip enable is held low by
 test_mode, and every regional gate passes the clock while scan_en is high.
 
 
@@ -548,70 +619,84 @@ fakeram7_256x32    8.36 x 42     351.12    7       2,457.84
 Total                                      17     15,098.16
 ================  ===========  ==========  =====  ===========
 
-The standard cells are estimated at 10,000 um2 before the first synthesis,
-which corresponds to about 50,000 cells at 0.2 um2 each.
+The standard cells were estimated at 10,000 um2 before the first synthesis,
+which corresponds to about 50,000 cells at 0.2 um2 each. The synthesis at
+``QUEUES`` = 8 replaced the estimate, and the floorplan check of r05 reads
+9,340 um2 of cells.
 
 12.2 Core
 ---------
 
-At 52% utilization the core area is (10,000 + 15,098) / 0.52 = 48,266 um2.
-A 2:1 rectangle of that area is 310.7 x 155.3 um, and the core is set at
-310 x 155 um, which gives 52.2%. The band below the macro row is 310 x 69 um
-of placeable area (21,390 um2), so the estimated cells fill 47% of it before
-placement adds tree, hold and shift buffers. The core is resized from the
-first synthesis's cell area by the same formula.
+The core area is the cell area plus the macro area over the starting
+utilization of 52%, which at the ``QUEUES`` = 8 synthesis is about
+47,000 um2. A 2:1 rectangle of that area, taken on the site and row grid,
+is 306.72 x 153.36 um (5,680 sites by 568 rows), and the die adds a margin
+of 1.08 um on each side, 308.88 x 155.52 um. The band below the macro row
+is 306.72 x 67.36 um of placeable area (20,661 um2), so the cells of r05
+fill 45% of it before placement adds tree, hold and shift buffers.
 
 12.3 Macro row width
 --------------------
 
-The row width is the sum of its columns, channels and halos.
+The row width is the sum of its columns, channels and halos, as placed in
+r05.
 
 =================================================  =====  ==========  ================
 Item                                               Count  Width (um)  Total (um)
 =================================================  =====  ==========  ================
 Columns of 256x128, and the stacked 256x64 pair    9      16.72       150.48
 Columns of stacked 256x32 pairs and the single     4      8.36        33.44
-Pin channels                                       7      10 to 14    70 to 98
+Channels between two 256x128 edges                 3      14          42
+Channels beside a narrower column                  3      12          36
+Channel at the east core edge                      1      10          10
 Halos                                              6      2           12
-Row                                                                   265.92 to 293.92
+Row                                                                   283.92
 =================================================  =====  ==========  ================
 
-The row leaves 16 to 44 um of the north strip for cells beside it. The
+The row leaves 22.80 um of the north strip for cells west of it. The
 classes take 41.80 um (Req), 41.80 um (Snp), 25.08 um (Rsp) and 75.24 um
 (Dat) of macro width.
 
 12.4 Instance count
 -------------------
 
-``QUEUES`` moves the size most, at about 1,300 cells per queue number.
-Placed instances are the standard cells other than tap, fill and decap, plus
-the macros, counted in the placed database with scan, clock tree and hold
-repair. Placement adds cells that synthesis does not count: hold buffers on
-the 1,546 SRAM inputs (about 7,700), tree buffers (about 850) and shift hold
-buffers (up to 5,200). These figures are estimates from the Lumpsucker-RXL
-design review (finding R12), not from a run. With them, ``QUEUES`` = 12
-lands at 58,000 to 64,000 placed instances, so ``QUEUES`` = 8 would land
-near 53,000 to 59,000 and ``QUEUES`` = 16 near 63,000 to 69,000.
-``QUEUES`` is therefore set from the trial placement's count. If
-``QUEUES`` = 8 still lands above 50,000, the planned size is corrected in
-this specification, neither padded nor cut.
+``QUEUES`` moves the size most. The first synthesis at ``QUEUES`` = 16 gave
+108,015 cells (r01) and ``QUEUES`` = 8 gave 73,903 (r02), so each queue
+number costs about 4,260 cells over the four classes, against the 1,300
+planned. The kit's scan flops have only an inverted output, so many
+registers carry an inverter, and every register with a synchronous reset
+and an enable takes an AO cell per bit. Data registers qualified by a valid
+bit then lost their reset and, where the stage always advances, their
+enable, which brought the count to 67,207 cells (r04) and 67,016 (r05).
 
-The following table is filled in from the trial run. Until then each entry
-names the run that will set it.
+``QUEUES`` is set to 8, the smallest value the requirements accept.
+Placed instances are the standard cells other than tap, fill and decap,
+plus the macros, counted in the placed database. Since ``QUEUES`` = 8 still
+lands above 50,000, the planned size is corrected to about 75,000 placed
+instances before the clock tree and 83,000 after it, neither padded nor
+cut. The trial runs give the values in the following table.
 
-========================================  ========================================
+========================================  ==========================================
 Item                                      Value
-========================================  ========================================
-``QUEUES``                                to be set from the trial placement
-QW (queue number width)                   $clog2(QUEUES), from the value above
-Synthesized cells                         to be set from the trial synthesis
-Placed instances (cells and 17 macros)    to be set from the trial placement
-Hold buffers after repair                 to be set from the trial placement
-Clock tree buffers                        to be set from the trial placement
-Ungated share of lclk flops               to be set from the trial placement
-Longest lclk scan chain                   to be set from the trial placement
-Run that produced these values            (run record name)
-========================================  ========================================
+========================================  ==========================================
+``QUEUES``                                8
+QW (queue number width)                   3
+Synthesized cells                         67,207 (r04), 67,016 (r05)
+Placed instances at detailed placement    75,175 (r04), 75,007 (r05)
+Placed instances in the final layout      82,944 (r05)
+Hold buffers added                        2,737 at the clock tree, 2,726 in the ECO (r05)
+Clock tree buffers                        512 on lclk, 18 on hclk (r05)
+Utilization                               52.0% floorplan, 55.5% placed, 56.8% final (r05)
+SLVT share of cells                       3.0% placed, 4.1% final (r05)
+Ungated share of lclk flops               6.5% (r05)
+Scan chains                               15 lclk chains of 887 to 888 flops, one hclk chain of 472 (r04, r05)
+Setup slack, SS                           +31.7 ps (r05)
+Hold slack, FF                            +14.3 ps (r05)
+========================================  ==========================================
+
+The instance counts include the 17 macros. The slacks of r05 are taken on
+the flow's own extracted parasitics after the ECO. The sign-off timing
+figures are not yet in.
 
 12.5 Clock insertion budget
 ---------------------------
@@ -641,7 +726,8 @@ trunk of at most 133 ps at the worst mux and gate, which is about 225 um of
 Manhattan distance. The row's far ends reach about 218 um. The upper macro
 of each stacked pair and the single Dat next-pointer macro have their clock
 pins 42 um further north, so they must lie within about 110 um of the
-row's center line.
+row's center line. The tree of r05 (section 6.3) reaches 285 ps at most,
+well inside the estimate.
 
 12.6 Port budgets
 -----------------
@@ -657,6 +743,7 @@ Interface                 Ports          Clock  Period  External     Internal
 Link ingress              lrx_* in       lclk   1111    500          576
 Link credit return        lcr_valid out  lclk   1111    450          626
 Fabric credits            fcr_valid in   lclk   1111    560          516
+Fabric credit readiness   fcr_ready out  lclk   1111    560          516
 Egress valid, data        eg_* out       lclk   1111    560          516
 Egress ready              eg_*_ready in  lclk   1111    560          516
 Register port inputs      h* in          hclk   3333    1500         1733
@@ -672,13 +759,94 @@ maximum delay.
 
 The budgets give the following placement rules:
 
-* lrx_* and fcr_valid go straight into ungated capture flops at the pins.
-  The 576 ps of link ingress also covers lrx_valid into the ingress enable
-  flop (section 6.2), which sits beside its gate near the trunk.
-* lcr_valid and every eg_*_valid, eg_*_data, eg_dat_last and eg_dat_chan
-  are driven from registers placed under their pins.
-* eg_*_ready is the tightest input, because it steps the egress buffer and
-  loads about 260 output flops of the Dat channel within 516 ps. Its fanout
-  tree starts at the pin.
+* lrx_* and fcr_valid go into ungated capture flops placed at the pins.
+  The 576 ps of link ingress covers the queue lookup and the order mask
+  ahead of the capture flops, and lrx_valid into the ingress enable flop
+  (section 6.2), which sits beside its gate near the trunk. The capture
+  flops load in every cycle, so that lrx_valid does not fan out to their
+  enables.
+* lcr_valid, fcr_ready and every eg_*_valid, eg_*_data, eg_dat_last and
+  eg_dat_chan are driven from registers placed under their pins. The egress
+  data pass one multiplexer, which selects the entry at the registered read
+  pointer.
+* eg_*_ready drives only the egress read pointer, count and valid flop of
+  its class within 516 ps. The acceptance is registered before it reaches
+  the in-flight lists, done counts and OUT counters (section 4.2).
 * The AHB-Lite ports have 1.733 ns, enough for the address decode and the
   read multiplexer of rxl_regs.
+
+
+13 Verification
+===============
+
+13.1 Models
+-----------
+
+Two Murphi models check the rules of sections 3 to 5. The order model treats each unit as a process, so that every
+interleaving of arrivals, fence marks, grants, egress beats and done count
+updates is tried. The pipeline model runs one header class edge by edge,
+with every input choice at every edge. Their checks, sizes and results
+(``make model``, four threads) are given in the following table.
+
+=========  ==========================================  ===================================  =========  ======================
+Model      Checks                                      Size                                 States     Result
+=========  ==========================================  ===================================  =========  ======================
+order      order within a queue, cross-class wait      Req, Snp and Dat, 2 queues and 2     832,835    no error, liveness
+           with the named message held at egress,      entries per class, 2 messages                   proved
+           done count, count range, no loss,           between I1 and I3, egress of 2,
+           liveness, deadlock                          4 messages in the block, 3-bit
+                                                       counts
+pipeline   order, payload, no credited slot dropped,   one header class, 2 queues, 2        1,440,849  no error, every cover
+           credit count, link queue bound, refill,     banks of 2 rows, 4 link credits,                line reached
+           marks, drain, deadlock                      link queue of 3, egress room 2,
+                                                       one outstanding mark per queue
+=========  ==========================================  ===================================  =========  ======================
+
+Rsp is left out of the order model, because its rules are those of Dat with
+one beat. Seven variants restore a failing case of the design review (R2,
+R3, R4, R5), complete a mark on an empty queue at once, advance done at the
+grant, or shrink the counts to 2 bits, and each gives an error trace
+(``make model-variants``).
+
+The models leave the following out:
+
+* The link queues are never exercised. With 2 rows per bank the credit rule
+  never admits a pair while two queue tails lie in one bank, so no link
+  waits, and a run with 3 rows did not finish in five minutes. The bound of
+  ``QUEUES`` + 1 rests on the argument of section 3.2 and on the pairs run
+  of the testbench.
+* One outstanding mark per queue is modelled, because two did not finish in
+  five minutes.
+* The pipeline model has no liveness property, which the checker could not
+  prove at this state count. A drain check stands in for it: from every
+  state with empty ingress stages, the block must empty, close every mark
+  and return every credit within 40 cycles of idle traffic.
+* I0, the data buffer with its four banks and queued writes, the fabric
+  credit count, resets, configuration loads and scan are not modelled.
+  Marks are one flop per entry, not carried through the tail flops and the
+  next-pointer word.
+
+The models had to fix the following points, which this specification
+leaves open:
+
+* A head is eligible only with its successor in flops or as its queue's
+  lone entry, so a refill never loads the head directly. The direct load of
+  section 3.1 is therefore not covered.
+* While the read register holds a read that waits behind a write, the class
+  grants nothing.
+* A pair takes the lowest free entry of each bank, slot 0 in bank 0. A
+  single goes to the bank not read in the next cycle, and to the read bank
+  when the other is full, or has fewer free entries and the credit rule of
+  section 5.1 needs it. With no read it goes to the bank with more free
+  entries.
+* The block's count of the partner's credits falls when a header reaches
+  I2, and the credit rule uses the registered free bitmap.
+* An entry is freed, and its credit owed, when its payload read is
+  captured.
+* When the lone head leaves at the linking edge, no next-pointer write is
+  made, because the new entry goes straight into the head.
+* Every link passes through its macro's queue, the oldest is written in
+  each cycle, and a refill takes the newest queued link for its word or
+  reads the macro in a cycle without a write.
+* In the order model the done register is a step of its own, so the done
+  count seen by the waiting class may lag by any number of cycles.
