@@ -1,0 +1,72 @@
+# ==============================================================================
+# Makefile    build, check and sign-off targets of rxl_top
+# ==============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+ROOT        := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PYTHON      ?= python3
+CONFIG      := signoff/rxl_top.toml
+
+# Tool commands, versions and the synthesis, layout and equivalence steps
+include tools/tools.mk
+include tools/equiv.mk
+
+.PHONY: help bench model floorplan place route picture early check-floorplan ci signoff clean
+
+help:
+	@echo "make ci          checks run on every landing (bench, flow to global placement, equivalence, early sign-off)"
+	@echo "make bench       testbench, coverage-free, through the sign-off command"
+	@echo "make model       Murphi models (not in CI)"
+	@echo "make synth       synthesis"
+	@echo "make place       floorplan to detailed placement, with DEF of each stage"
+	@echo "make route       clock tree, routing, ECO, GDS and the views for sign-off"
+	@echo "make signoff     the whole sign-off"
+
+# ------------------------------------------------------------------------------
+# Function
+# ------------------------------------------------------------------------------
+bench:
+	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+
+model:
+	$(MAKE) -C model model
+
+# ------------------------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------------------------
+floorplan: layout-floorplan
+
+place: layout-place layout-defs layout-timing
+
+route: layout-views
+
+picture: layout-picture
+
+# ------------------------------------------------------------------------------
+# Checks held in CI
+# ------------------------------------------------------------------------------
+check-floorplan: layout-defs layout-check
+	$(PYTHON) scripts/check_floorplan.py --config flow/config.mk --pins flow/rxl_top.pins \
+	  --floorplan-def $(BUILD)/def/2_1_floorplan.def --def $(BUILD)/def/3_5_place_dp.def
+	$(PYTHON) scripts/cell_report.py --def $(BUILD)/def/3_5_place_dp.def --max-slvt-pct 25
+
+early: layout-defs
+	signoff run $(CONFIG) --early $(BUILD)/def/3_5_place_dp.def --out build/signoff/early
+
+ci:
+	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/ci
+	$(MAKE) place
+	$(MAKE) check-floorplan
+	$(MAKE) equiv
+	$(MAKE) early
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+signoff: route
+	$(PYTHON) scripts/cell_report.py --def build/rxl_top/final.def --max-slvt-pct 25
+	signoff run $(CONFIG) --out build/signoff/full
+
+clean:
+	rm -rf build/*
