@@ -204,3 +204,11 @@ $(BUILD)/routed.png: $(RESULTS)/6_final.def
 	printf 'read_lef %s\n' $(PICTURE_LEFS) > $(BUILD)/def/routed_picture.tcl
 	printf 'read_def %s\nsave_image -resolution 0.15 %s\n' $(BUILD)/def/routed_picture.def $@ >> $(BUILD)/def/routed_picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(BUILD)/def/routed_picture.tcl > $(BUILD)/def/routed_picture.log 2>&1
+
+# ------------------------------------------------------------------------------
+# Placed database: legality, macros and supplies
+# ------------------------------------------------------------------------------
+.PHONY: layout-check
+layout-check: $(RESULTS)/3_place.odb $(ROOT)/flow/check_placed.tcl
+	mkdir -p $(BUILD)/reports
+	CHECK_DB=$< $(LAYOUT_TOOL) -exit $(ROOT)/flow/check_placed.tcl 2>&1 | tee $(BUILD)/reports/check_placed.txt
