@@ -69,7 +69,9 @@
       "+test=hreset",
       "+test=lreset",
       "+test=idle_credit",
-      "+test=regs"
+      "+test=regs",
+      "+test=capacity",
+      "+test=contention"
     ]
   },
   "spec": "doc/plan.rst",

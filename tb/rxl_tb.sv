@@ -36,6 +36,7 @@ module rxl_tb;
   logic [255:0] lrx_data = '0;
   wire  [3:0]   lcr_valid;
   logic [3:0]   fcr_valid = '0;
+  tri1          fcr_ready;
 
   wire          eg_req_valid;
   logic         eg_req_ready = 1'b0;
@@ -65,48 +66,13 @@ module rxl_tb;
 
   assign hready = hreadyout;
 
-  rxl_top dut (
-    .lclk         (lclk),
-    .lrst_n       (lrst_n),
-    .sclk         (sclk),
-    .test_mode    (test_mode),
-    .scan_en      (scan_en),
-    .scan_in      (scan_in),
-    .scan_out     (scan_out),
-    .lrx_valid    (lrx_valid),
-    .lrx_class    (lrx_class),
-    .lrx_chan     (lrx_chan),
-    .lrx_chunk    (lrx_chunk),
-    .lrx_data     (lrx_data),
-    .lcr_valid    (lcr_valid),
-    .fcr_valid    (fcr_valid),
-    .eg_req_valid (eg_req_valid),
-    .eg_req_ready (eg_req_ready),
-    .eg_req_data  (eg_req_data),
-    .eg_snp_valid (eg_snp_valid),
-    .eg_snp_ready (eg_snp_ready),
-    .eg_snp_data  (eg_snp_data),
-    .eg_rsp_valid (eg_rsp_valid),
-    .eg_rsp_ready (eg_rsp_ready),
-    .eg_rsp_data  (eg_rsp_data),
-    .eg_dat_valid (eg_dat_valid),
-    .eg_dat_ready (eg_dat_ready),
-    .eg_dat_last  (eg_dat_last),
-    .eg_dat_chan  (eg_dat_chan),
-    .eg_dat_data  (eg_dat_data),
-    .hclk         (hclk),
-    .hresetn      (hresetn),
-    .hsel         (hsel),
-    .haddr        (haddr),
-    .htrans       (htrans),
-    .hwrite       (hwrite),
-    .hsize        (hsize),
-    .hwdata       (hwdata),
-    .hready       (hready),
-    .hreadyout    (hreadyout),
-    .hresp        (hresp),
-    .hrdata       (hrdata)
-  );
+  // A block without fcr_ready shows it high during lrst_n, and the fabric then
+  // keeps the four-edge hold that the interface specification asks for.
+  bit has_fcr_ready = 1'b0;
+
+  // Every port has a bench signal of its name. fcr_ready is connected when
+  // the block has it and otherwise reads 1 through its pull-up.
+  rxl_top dut (.*);
 
   // ===========================================================================
   // Run state
@@ -187,6 +153,11 @@ module rxl_tb;
   int          fab_adjust [4];
   int          fab_accepted [4];
   int          fab_hold = 0;
+  int          fab_wake = 0;
+  int          fab_wake_after = 0;
+  bit          fab_open = 1'b0;
+  int          fcr_ready_rise = -1;
+  int          lrst_rise = 0;
 
   // egress monitor
   bit          out_busy [4];
@@ -456,8 +427,9 @@ module rxl_tb;
     end
   endfunction
 
-  // The fabric holds fcr_valid low for the first four lclk edges after lrst_n
-  // rises, because the block may still be in reset at the third.
+  // The fabric holds fcr_valid low after lrst_n rises until fcr_ready is high,
+  // or without that port for the first four lclk edges, because the block may
+  // still be in reset at the third. fab_wake_after delays the fabric's own start.
   always @(negedge lclk) begin : drive_link
     slot_t        sl [2];
     logic [1:0]   v;
@@ -472,6 +444,9 @@ module rxl_tb;
       lrelease_req = 1'b0;
       lrst_n       = 1'b1;
       fab_hold     = 4;
+      fab_wake     = fab_wake_after;
+      fab_open     = 1'b0;
+      lrst_rise    = cyc + 1;
       expect_reload();
     end
 
@@ -593,6 +568,11 @@ module rxl_tb;
     // fabric credits and ready
     fv = '0;
     rd = '0;
+    if (!lrst_n) begin
+      fab_open = 1'b0;
+    end else if (!fab_open) begin
+      fab_open = (has_fcr_ready ? (fcr_ready === 1'b1) : (fab_hold == 0)) && fab_wake == 0;
+    end
     for (int c = 0; c < 4; c++) begin
       if (!lrst_n) begin
         if (junk_in_reset) begin
@@ -600,7 +580,7 @@ module rxl_tb;
           rd[c] = rnd() % 2;
         end
       end else begin
-        if (fab_hold == 0 && fab_on[c] && fab_pool[c] > 0 && fab_limit[c] != 0) begin
+        if (fab_open && fab_on[c] && fab_pool[c] > 0 && fab_limit[c] != 0) begin
           fv[c] = 1'b1;
           fab_pool[c]--;
           if (fab_limit[c] > 0) begin
@@ -612,6 +592,9 @@ module rxl_tb;
     end
     if (lrst_n && fab_hold > 0) begin
       fab_hold--;
+    end
+    if (lrst_n && fab_wake > 0) begin
+      fab_wake--;
     end
     fcr_valid    = fv;
     eg_req_ready = rd[REQ];
@@ -786,6 +769,32 @@ module rxl_tb;
     if (outstanding == 0 || hold_watchdog != 0) begin
       last_progress = cyc;
     end
+    if (!lrst_n && reset_edges == 3 && cyc < 40) begin
+      has_fcr_ready = (fcr_ready === 1'b0);
+      if (has_fcr_ready) begin
+        $display("tb: the block has fcr_ready");
+      end else begin
+        $display("tb: the block has no fcr_ready");
+      end
+    end
+    if (has_fcr_ready && running) begin
+      if (!lrst_n && reset_edges >= 3 && fcr_ready !== 1'b0) begin
+        fail("fcr_ready not low during an lclk reset");
+      end
+      if (lrst_n && fcr_ready === 1'b1 && fcr_ready_rise < 0) begin
+        fcr_ready_rise = cyc;
+        $display("tb: fcr_ready rises %0d lclk edges after lrst_n", cyc - lrst_rise);
+      end
+      if (lrst_n && fcr_ready !== 1'b1 && fcr_ready_rise >= 0) begin
+        fail("fcr_ready falls with lrst_n high");
+      end
+      if (lrst_n && fcr_ready_rise < 0 && cyc - lrst_rise > 12) begin
+        fail($sformatf("fcr_ready still low %0d lclk edges after lrst_n rises", cyc - lrst_rise));
+      end
+      if (!lrst_n) begin
+        fcr_ready_rise = -1;
+      end
+    end
     if (!lrst_n) begin
       reset_edges++;
       if (reset_edges >= 2 && running) begin
@@ -818,7 +827,7 @@ module rxl_tb;
                            class_name(c), adv[c]));
           end
         end
-        if (fcr_valid[c] && fab_hold == 0) begin
+        if (fcr_valid[c]) begin
           fab_given[c]++;
         end
       end
@@ -1265,6 +1274,51 @@ module rxl_tb;
     fab_pool[c] = (size > held_by_block) ? size - held_by_block : 0;
   endfunction
 
+  // the fabric stops and the block spends every fabric credit it holds
+  task automatic spend_fabric_credits(input int c);
+    int left;
+    fab_on[c]    = 1'b0;
+    fab_ready[c] = 100;
+    idle(3);
+    left = fab_given[c] - fab_adjust[c] - fab_accepted[c];
+    for (int i = 0; i < left; i++) begin
+      void'(send(c, (i * 3 + 1) % CHANNELS, 0, 0));
+    end
+    wait_quiet(4000, "spending fabric credits");
+  endtask
+
+  // The fabric credits that the block holds are spent exactly: of one message
+  // more than the count, one stays behind until the fabric gives again.
+  task automatic fabric_counts();
+    int left [4];
+    int sent [4];
+    int base [4];
+    for (int c = 0; c < 4; c++) begin
+      fab_on[c]    = 1'b0;
+      fab_ready[c] = 100;
+    end
+    idle(3);
+    for (int c = 0; c < 4; c++) begin
+      left[c] = fab_given[c] - fab_adjust[c] - fab_accepted[c];
+      sent[c] = credit_allowed ? ((left[c] + 1 < adv[c]) ? left[c] + 1 : adv[c]) : 0;
+      base[c] = out_cnt[c];
+      for (int i = 0; i < sent[c]; i++) begin
+        void'(send(c, (i * 7 + c) % CHANNELS, 0, 0));
+      end
+    end
+    wait_sent(6000, "fabric count check");
+    idle(200);
+    for (int c = 0; c < 4; c++) begin
+      int want;
+      want = (left[c] < sent[c]) ? left[c] : sent[c];
+      if (out_cnt[c] - base[c] != want) begin
+        fail($sformatf("%s moved %0d messages on the %0d fabric credits it should hold", class_name(c),
+                       out_cnt[c] - base[c], left[c]));
+      end
+    end
+    $display("tb: fabric credits held at the end: %0d %0d %0d %0d", left[0], left[1], left[2], left[3]);
+  endtask
+
   function automatic void fabric(input int pool, input int ready_pct, input bit on = 1'b1);
     for (int c = 0; c < 4; c++) begin
       set_pool(c, pool);
@@ -1510,11 +1564,23 @@ module rxl_tb;
     do_load();
   endtask
 
+  // Every run ends with the block empty, every link credit back at the
+  // partner and the fabric credit counts spent exactly.
   task automatic finish_run();
     fabric(64, 100);
     wait_quiet(20000, "final drain");
-    credits_home(1200);
-    idle(20);
+    credits_home(1500);
+    fabric_counts();
+    fabric(64, 100);
+    wait_quiet(4000, "final drain");
+    credits_home(1500);
+    idle(40);
+    for (int c = 0; c < 4; c++) begin
+      if (l_enable && held[c] != adv[c]) begin
+        fail($sformatf("partner holds %0d %s credits at the end, LINK_CREDITS is %0d", held[c],
+                       class_name(c), adv[c]));
+      end
+    end
     check_error_reg();
     check_counters();
   endtask
@@ -1578,11 +1644,28 @@ module rxl_tb;
   // ===========================================================================
   // A Req waiting on a Snp that is held at egress shows whether two channels
   // share a queue and whether an opcode is enabled in ORDER_MASK_REQ.
+  // A Snp that arrived on a queue since its last Req waiter leaves a mark
+  // request behind, and the next waiter there may then wait on every Snp in
+  // flight. A waiter on the probe's own channel takes that request first.
+  task automatic clear_mark_request(input int req_chan, input int opcode, input string what);
+    int r;
+    fab_ready[SNP] = 100;
+    fab_ready[REQ] = 100;
+    r = send(REQ, req_chan, opcode, 1, 0, POS_ALONE);
+    wait_quiet_body(2000, what);
+  endtask
+
   task automatic probe_wait(input int snp_chan, input int req_chan, input int opcode, input string what);
     int s;
     int r;
     bit waits;
     wait_quiet_body(2000, what);
+    for (int op = 31; op >= 0; op--) begin
+      if (l_mask[0][op]) begin
+        clear_mark_request(req_chan, op, what);
+        break;
+      end
+    end
     fab_ready[SNP] = 0;
     fab_ready[REQ] = 100;
     s = send(SNP, snp_chan, 0, 0, 0, POS_ALONE);
@@ -1606,6 +1689,7 @@ module rxl_tb;
     wait_quiet(2000, "observation");
     mask_save      = l_mask;
     l_mask         = '{32'd0, 32'd0};
+    clear_mark_request(req_chan, 31, "observation");
     fab_ready[SNP] = 0;
     fab_ready[REQ] = 100;
     s = send(SNP, snp_chan, 0, 0, 0, POS_ALONE);
@@ -1794,11 +1878,104 @@ module rxl_tb;
   // ===========================================================================
   // Reference-model case with a slow fabric
   // ===========================================================================
+  // An opcode enabled in ORDER_MASK_REQ by a load while a Req with that
+  // opcode and wait field Snp is queued behind a held Snp: the Req keeps the
+  // effective wait it got at arrival and leaves with the Snp still held.
+  task automatic mask_load_with_waiter();
+    int ch;
+    int s;
+    int r;
+    int r2;
+    wait_quiet(8000, "before the mask load");
+    fabric(16, 100);
+    r_ctrl    = 32'd1;
+    r_mask[0] = l_mask[0] & ~32'h0000_2000;
+    reg_write(A_CTRL, r_ctrl);
+    reg_write(A_MASK_REQ, r_mask[0]);
+    do_load();
+    ch = chan_of_queue(3, 0);
+    fab_ready[SNP] = 0;
+    fab_ready[REQ] = 0;
+    s = send(SNP, ch, 0, 0, 0, POS_ALONE);
+    wait_shown(SNP, s, 200, "Snp held for the mask load");
+    for (int i = 0; i < 6; i++) begin
+      void'(send(REQ, ch, 1, 0));
+    end
+    r = send(REQ, chan_of_queue(3, 1), 13, 1);
+    wait_sent(200, "Req queued for the mask load");
+    idle(20);
+    r_mask[0] = r_mask[0] | 32'h0000_2000;
+    reg_write(A_MASK_REQ, r_mask[0]);
+    do_load();
+    fab_ready[REQ] = 100;
+    wait_accepted(r, 300, "Req masked at arrival, opcode enabled while queued");
+
+    // a Req with that opcode after the load waits for the held Snp
+    r2 = send(REQ, ch, 13, 1, 0, POS_ALONE);
+    idle(120);
+    if (m_state[r2] == ST_ACCEPTED) begin
+      fail("Req with a newly enabled opcode leaves before the held Snp it waits for");
+    end
+
+    // clearing the opcode again leaves the queued waiter waiting
+    r_mask[0] = r_mask[0] & ~32'h0000_2000;
+    reg_write(A_MASK_REQ, r_mask[0]);
+    do_load();
+    idle(120);
+    if (m_state[r2] == ST_ACCEPTED) begin
+      fail("queued waiter leaves before its Snp after its opcode was masked");
+    end
+    fab_ready[SNP] = 100;
+    wait_accepted(r2, 300, "waiter after its Snp");
+    wait_quiet(2000, "mask load");
+  endtask
+
+  // A QMAP change loaded with messages queued is refused with ERROR bit 12,
+  // the rest of the load applies, and order holds under the old map.
+  task automatic qmap_load_with_traffic();
+    int alt [CHANNELS];
+    wait_quiet(8000, "before the refused QMAP");
+    fabric(4, 0);
+    for (int c = 0; c < 4; c++) begin
+      for (int i = 0; i < 3; i++) begin
+        void'(send(c, urange(0, CHANNELS - 1), urange(0, 31), (c < 2) ? urange(0, 3) : 0));
+      end
+    end
+    wait_sent(4000, "traffic before the refused QMAP");
+    idle(20);
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      r_qmap[ch] = (l_qmap[ch] + 1 + ch % 2) % queues;
+      reg_write(A_QMAP + 12'(4 * ch), r_qmap[ch]);
+    end
+    r_mask[1] = l_mask[1] ^ 32'h0000_F000;
+    reg_write(A_MASK_SNP, r_mask[1]);
+    do_load();
+    if (!exp_err[12]) begin
+      fail("bench: QMAP load not seen as refused");
+    end
+    check_error_reg();
+    random_traffic(300, 30, 10);
+    fabric(8, 70);
+    wait_sent(8000, "traffic after the refused QMAP");
+    wait_quiet(8000, "traffic after the refused QMAP");
+    alt = r_qmap;
+    probe_config("after a QMAP refused under traffic", alt);
+    reg_write(A_ERROR, 32'h0000_1000);
+    exp_err[12] = 1'b0;
+    r_qmap = l_qmap;
+    r_mask = l_mask;
+    write_config();
+    check_error_reg();
+  endtask
+
   task automatic test_traffic();
     fabric(4, 60);
     p_single_pct = 20;
     load_case("order_mix");
     wait_sent(30000, "order case");
+    p_single_pct = 0;
+    mask_load_with_waiter();
+    qmap_load_with_traffic();
   endtask
 
   // ===========================================================================
@@ -2035,6 +2212,61 @@ module rxl_tb;
       wait_quiet(3000, "waiters on several queues");
     end
 
+    // A Req waiting on a Snp held at egress with Req ready high: the Snp is
+    // granted before the Req arrives, or marked by an earlier waiter first.
+    for (int variant = 0; variant < 4; variant++) begin
+      for (int d = 0; d < 3; d++) begin
+        int s;
+        int r [2];
+        int ch;
+        wait_quiet(1000, "waiter on a held Snp");
+        ch = chan_of_queue(variant + d, 0);
+        fab_ready[SNP] = 0;
+        fab_ready[REQ] = 100;
+        if (variant == 3) begin
+          spend_fabric_credits(SNP);
+          fab_ready[SNP] = 0;
+        end
+        s = send(SNP, ch, 0, 0, 0, POS_ALONE);
+        if (variant == 0 || variant == 1) begin
+          wait_shown(SNP, s, 200, "held Snp");
+          idle(d);
+        end else begin
+          wait_sent(100, "Snp before its waiter");
+          idle(8 + d);
+        end
+        r[0] = send(REQ, chan_of_queue(variant + d, 1), 5, 1, 0, POS_ALONE);
+        r[1] = -1;
+        if (variant != 0) begin
+          wait_sent(100, "first waiter");
+          idle(6 + 3 * d);
+          if (variant == 3) begin
+            fab_on[SNP] = 1'b1;
+            set_pool(SNP, 16);
+            wait_shown(SNP, s, 200, "Snp granted after its waiter");
+          end
+          r[1] = send(REQ, ch, 6, 1, 0, POS_ALONE);
+        end
+        idle(150);
+        for (int k = 0; k < 2; k++) begin
+          if (r[k] >= 0 && (m_state[r[k]] == ST_ACCEPTED || out_busy[REQ] && out_id[REQ] == r[k])) begin
+            fail($sformatf("Req id %0d reaches egress while the Snp id %0d it waits for is held (variant %0d)",
+                           r[k], s, variant));
+          end
+        end
+        fab_ready[SNP] = 100;
+        fab_on[SNP]    = 1'b1;
+        set_pool(SNP, 16);
+        wait_accepted(s, 200, "held Snp");
+        for (int k = 0; k < 2; k++) begin
+          if (r[k] >= 0) begin
+            wait_accepted(r[k], 200, "waiter after the Snp");
+          end
+        end
+      end
+    end
+    set_pool(SNP, 16);
+
     // Rsp never waits, whatever its wait field names
     for (int wf = 1; wf < 4; wf++) begin
       int r;
@@ -2134,9 +2366,26 @@ module rxl_tb;
     probe_config($sformatf("after hresetn, %0d loads", load_count), alt);
   endtask
 
+  // the two sets of the load sweep share queues in patterns of their own
+  function automatic void set_a_map(output int map [CHANNELS]);
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      map[ch] = (ch / 2) % queues;
+    end
+  endfunction
+
+  function automatic void set_b_map(output int map [CHANNELS]);
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      map[ch] = (ch + ch / 8) % queues;
+    end
+  endfunction
+
   task automatic test_hreset();
     int a;
     int b;
+    int c2;
+    int d2;
+    int alt [CHANNELS];
+    string bad;
     configure();
     hreset_round(1);
     hreset_round(2);
@@ -2166,31 +2415,46 @@ module rxl_tb;
       check_error_reg();
     end
 
-    // An hclk reset at several points of a load: the load is taken whole or
-    // not at all. The old set makes channels a and b share a queue and masks
-    // opcode 0, the new set splits them and enables opcode 0.
+    // hresetn swept across a LOAD: lclk ends with the whole old set (A) or the
+    // whole new set (B), never a mix and never the reset defaults (D), which a
+    // false load would bring. Four probes tell the sets apart: channels that
+    // share a queue only in A, channels that share one only in B, opcode 0
+    // (masked only in A) and opcode 4 (masked only in B).
+    set_b_map(alt);
+    a  = -1;
+    c2 = -1;
     custom_config();
-    a = -1;
-    for (int i = 0; i < CHANNELS && a < 0; i++) begin
+    set_a_map(r_qmap);
+    for (int i = 0; i < CHANNELS; i++) begin
       for (int j = 0; j < CHANNELS; j++) begin
-        if (i != j && r_qmap[i] == r_qmap[j] && i % queues != j % queues) begin
-          a = i;
-          b = j;
-          break;
+        if (i != j && i % queues != j % queues) begin
+          if (a < 0 && r_qmap[i] == r_qmap[j] && alt[i] != alt[j]) begin
+            a = i;
+            b = j;
+          end
+          if (c2 < 0 && alt[i] == alt[j] && r_qmap[i] != r_qmap[j]) begin
+            c2 = i;
+            d2 = j;
+          end
         end
       end
     end
-    for (int k = 0; k < 8; k++) begin
+    if (a < 0 || c2 < 0) begin
+      fail("bench: no channel pairs tell the two configurations apart");
+    end
+    bad = "";
+    for (int k = 0; k < 12; k++) begin
       logic [31:0] v;
       bit err;
-      bit qmap_wait;
-      bit mask_wait;
+      bit seen [4];
+      string set_name;
       wait_quiet(4000, "hresetn during a load");
       custom_config();
+      set_a_map(r_qmap);
       r_ctrl = 32'd1;
       write_config();
       do_load();
-      default_map(r_qmap);
+      set_b_map(r_qmap);
       r_mask[0] = 32'hFFFF_FF0F;
       write_config();
       fork
@@ -2202,17 +2466,29 @@ module rxl_tb;
       join
       wait_load_done();
       idle(600);
-      observe_wait(a, b, 31, qmap_wait);
-      observe_wait(0, 0, 0, mask_wait);
-      $display("tb: hresetn %0d hclk edges into a load leaves the %s set", k, qmap_wait ? "old" : "new");
-      if (qmap_wait == mask_wait) begin
-        fail($sformatf("hresetn %0d hclk edges into a load: the QMAP probe sees the %s set, the ORDER_MASK_REQ probe the other",
-                       k, qmap_wait ? "old" : "new"));
-      end
-      if (qmap_wait) begin
-        custom_config();
+      observe_wait(a, b, 31, seen[0]);
+      observe_wait(c2, d2, 31, seen[1]);
+      observe_wait(0, 0, 0, seen[2]);
+      observe_wait(0, 0, 4, seen[3]);
+      if (seen[0] && !seen[1] && !seen[2] && seen[3]) begin
+        set_name = "old";
+      end else if (!seen[0] && seen[1] && seen[2] && !seen[3]) begin
+        set_name = "new";
+      end else if (!seen[0] && !seen[1] && seen[2] && seen[3]) begin
+        set_name = "reset default";
       end else begin
-        default_map(r_qmap);
+        set_name = "mixed";
+      end
+      $display("tb: hresetn %0d hclk edges into a load: probes %0d%0d%0d%0d, the %s set in force", k, seen[0],
+               seen[1], seen[2], seen[3], set_name);
+      if (set_name != "old" && set_name != "new") begin
+        bad = {bad, $sformatf(" %0d (%s, probes %0d%0d%0d%0d)", k, set_name, seen[0], seen[1], seen[2], seen[3])};
+      end
+      if (set_name == "old") begin
+        custom_config();
+        set_a_map(r_qmap);
+      end else begin
+        set_b_map(r_qmap);
         r_mask[0] = 32'hFFFF_FF0F;
         r_mask[1] = 32'hFFFF_FF0F;
       end
@@ -2220,7 +2496,13 @@ module rxl_tb;
       l_mask = r_mask;
       r_ctrl = 32'd1;
       write_config();
-      random_traffic(100, 30, 10);
+      if (set_name == "old" || set_name == "new") begin
+        random_traffic(100, 30, 10);
+      end
+    end
+    if (bad != "") begin
+      fail($sformatf("hresetn during a LOAD leaves neither the whole old nor the whole new configuration at hclk offsets%s",
+                     bad));
     end
   endtask
 
@@ -2328,6 +2610,52 @@ module rxl_tb;
   // ===========================================================================
   // R9: fabric credits to idle classes
   // ===========================================================================
+  // Fabric credits granted as early as the fabric may after lrst_n rises,
+  // with the fabric starting before the block is ready or well after it.
+  task automatic credits_after_reset(input int wake, input int n);
+    int want [4];
+    wait_quiet(4000, "before an lclk reset");
+    credits_home(1500);
+    fabric(0, 100, 1'b0);
+    for (int c = 0; c < 4; c++) begin
+      fab_size[c] = 0;
+    end
+    fab_wake_after = wake;
+    lclk_reset_assert(1'b1);
+    idle(5);
+    lclk_reset_release();
+    for (int c = 0; c < 4; c++) begin
+      want[c]      = n + c;
+      fab_pool[c]  = want[c];
+      fab_limit[c] = want[c];
+      fab_on[c]    = 1'b1;
+    end
+    wait_load_done();
+    credits_home(1500);
+    idle(40);
+    for (int c = 0; c < 4; c++) begin
+      if (fab_given[c] != want[c]) begin
+        fail($sformatf("bench: fabric gave %0d %s credits, not %0d", fab_given[c], class_name(c), want[c]));
+      end
+      for (int k = 0; k < want[c] + 2; k++) begin
+        void'(send(c, (k * 5 + c) % CHANNELS, 0, 0));
+      end
+    end
+    wait_sent(2000, "credits after an lclk reset");
+    idle(200);
+    for (int c = 0; c < 4; c++) begin
+      if (out_cnt[c] != want[c]) begin
+        fail($sformatf("%s moved %0d messages on %0d fabric credits granted from the first cycle allowed after lrst_n (fabric start %0d edges after it)",
+                       class_name(c), out_cnt[c], want[c], wake));
+      end
+    end
+    $display("tb: fabric starting %0d edges after lrst_n: %0d %0d %0d %0d credits, none lost", wake, want[0],
+             want[1], want[2], want[3]);
+    fab_wake_after = 0;
+    fabric(16, 100);
+    wait_quiet(2000, "credits after an lclk reset");
+  endtask
+
   task automatic test_idle_credit();
     int want [4];
     int ids [$];
@@ -2385,6 +2713,12 @@ module rxl_tb;
       end
     end
     fabric(16, 100);
+
+    // both orders of fabric and block release after lrst_n
+    credits_after_reset(0, 3);
+    credits_after_reset(30, 2);
+    credits_after_reset(1, 5);
+    credits_after_reset(8, 1);
   endtask
 
   // ===========================================================================
@@ -2624,6 +2958,361 @@ module rxl_tb;
   endtask
 
   // ===========================================================================
+  // Capacity, refills of queued links and loads seen at the ports
+  // ===========================================================================
+  // every class filled to capacity with every credit, then drained
+  task automatic fill_and_drain(input int round);
+    for (int c = 0; c < 4; c++) begin
+      spend_fabric_credits(c);
+    end
+    fabric(0, 100, 1'b0);
+    for (int c = 0; c < 4; c++) begin
+      for (int i = 0; i < CAPACITY[c]; i++) begin
+        void'(send(c, (i * (2 * round + 3) + c) % CHANNELS, urange(0, 31), 0, 0,
+                   chance(30) ? POS_ALONE : POS_ANY));
+      end
+    end
+    wait_sent(8000, "fill to capacity");
+    idle(60);
+    for (int c = 0; c < 4; c++) begin
+      if (held[c] != 0) begin
+        fail($sformatf("partner holds %0d %s credits with every credit spent", held[c], class_name(c)));
+      end
+      if (in_cnt[c] - out_cnt[c] != CAPACITY[c]) begin
+        fail($sformatf("%s holds %0d messages, not its capacity %0d", class_name(c), in_cnt[c] - out_cnt[c],
+                       CAPACITY[c]));
+      end
+    end
+    check_error_reg();
+    check_counters();
+    fabric(32, (round == 0) ? 100 : 60);
+    wait_quiet(20000, "drain from capacity");
+    credits_home(1500);
+    $display("tb: round %0d of the fill to capacity drained", round);
+  endtask
+
+  // Dat full with one line open: a stray chunk abandons the open line while a
+  // fabric credit frees another line, at swept offsets, so that two entries
+  // are freed on one edge of a full buffer. The sweep starts with the stray
+  // chunk late, so that the open line keeps taking the top entry.
+  task automatic dat_full_sweep();
+    int open_id;
+    spend_fabric_credits(DAT);
+    fabric(0, 100, 1'b0);
+    for (int i = 0; i < CAPACITY[DAT] - 1; i++) begin
+      void'(send(DAT, (i * 5) % CHANNELS, 0, 0));
+    end
+    open_id = new_msg(DAT, 7, 0, 0);
+    m_state[open_id] = ST_DROPPED;
+    push_raw(open_id, 0, 1'b1);
+    wait_sent(3000, "Dat fill with an open line");
+    idle(40);
+    for (int d = 17; d >= -8; d--) begin
+      if (held[DAT] != 0) begin
+        fail($sformatf("partner holds %0d Dat credits with the buffer full", held[DAT]));
+      end
+      if (d < 0) begin
+        push_raw(open_id, 2, 1'b0);
+        push_raw(open_id, 3, 1'b0);
+        idle(-d);
+      end
+      fab_on[DAT]    = 1'b1;
+      fab_pool[DAT]  = 1;
+      fab_limit[DAT] = 1;
+      if (d >= 0) begin
+        idle(d);
+        push_raw(open_id, 2, 1'b0);
+        push_raw(open_id, 3, 1'b0);
+      end
+      wait_sent(100, "stray chunks");
+      idle(60);
+      exp_err[4 + DAT] = 1'b1;
+
+      // Both freed entries are back before the refill, so the line takes the
+      // lower one and the open line the top entry again.
+      if (held[DAT] != 2) begin
+        fail($sformatf("partner holds %0d Dat credits after a line left and an open line was abandoned",
+                       held[DAT]));
+      end
+      void'(send(DAT, (d + 40) % CHANNELS, 0, 0));
+      open_id = new_msg(DAT, 7, 0, 0);
+      m_state[open_id] = ST_DROPPED;
+      push_raw(open_id, 0, 1'b1);
+      wait_sent(400, "Dat refill with an open line");
+      idle(40);
+    end
+    push_raw(open_id, 2, 1'b0);
+    push_raw(open_id, 3, 1'b0);
+    wait_sent(100, "stray chunks");
+    check_error_reg();
+    reg_write(A_ERROR, 32'h0000_0080);
+    exp_err[4 + DAT] = 1'b0;
+    fabric(32, 100);
+    wait_quiet(8000, "Dat sweep drain");
+    credits_home(1500);
+  endtask
+
+  // Pairs of one class that link two new entries behind tails in one bank,
+  // mixed with singles and gaps so that releases and their refill reads run
+  // while links wait in the link queue. Waiters on Dat and Rsp ride along.
+  task automatic link_stress(input int c, input int n, input int pair_pct, input int used);
+    fab_ready[c] = 60;
+    for (int i = 0; i < n; i++) begin
+      int r;
+      int wf;
+      r  = urange(0, 99);
+      wf = (c == REQ) ? urange(0, 3) : (c == SNP) ? (chance(50) ? urange(2, 3) : 0) : 0;
+      if (r < pair_pct) begin
+        void'(send(c, chan_of_queue(urange(0, used - 1), i), urange(0, 31), wf, 0, POS_FIRST));
+        void'(send(c, chan_of_queue(urange(0, used - 1), i + 1), urange(0, 31), 0));
+      end else if (r < pair_pct + 20) begin
+        void'(send(c, chan_of_queue(urange(0, used - 1), i), urange(0, 31), wf, 0, POS_ALONE));
+      end else if (r < pair_pct + 30) begin
+        void'(send(c, chan_of_queue(urange(0, used - 1), i), urange(0, 31), 0, 1, POS_ALONE));
+      end else begin
+        void'(send(chance(50) ? DAT : RSP, chan_of_queue(urange(0, used - 1), i), 0, 0, 0, POS_ALONE));
+      end
+      if (i % 64 == 63) begin
+        wait_sent(4000, "link queue stress");
+        fab_ready[c]   = (i % 128 == 63) ? urange(30, 90) : 100;
+        fab_ready[DAT] = urange(40, 100);
+        fab_ready[RSP] = urange(40, 100);
+      end
+    end
+    wait_sent(6000, "link queue stress");
+    fabric(32, 100);
+    wait_quiet(8000, "link queue stress");
+  endtask
+
+  // Snps that wait on Dat behind heads that leave at once, with Dat held in
+  // stretches and Rsp flowing. Snp-on-Rsp counts are first run far ahead of
+  // the Snp-on-Dat ones, so a waiter that lost its Dat wait would leave early.
+  task automatic snp_dat_waiters(input int n);
+    fabric(64, 100);
+    for (int i = 0; i < 40 * queues; i++) begin
+      void'(send(RSP, chan_of_queue(i % queues, i), 0, 0, 0, POS_FIRST));
+      void'(send(SNP, chan_of_queue(i % queues, i + 1), urange(0, 31), 2));
+    end
+    wait_sent(6000, "Snp-on-Rsp fences");
+    for (int i = 0; i < n; i++) begin
+      int q0;
+      int q1;
+      if (i % 48 == 0) begin
+        wait_sent(4000, "Snp waiters on Dat");
+        fab_ready[DAT] = (i % 96 == 0) ? 0 : 100;
+        fab_ready[SNP] = urange(50, 100);
+      end
+      q0 = urange(0, queues - 1);
+      q1 = urange(0, queues - 1);
+      if (chance(30)) begin
+        void'(send(DAT, chan_of_queue(q1, i), 0, 0));
+      end
+      void'(send(SNP, chan_of_queue(q0, i), urange(0, 31), 0, 0, POS_FIRST));
+      void'(send(SNP, chan_of_queue(q1, i), urange(0, 31), 3));
+      if (chance(30)) begin
+        void'(send(RSP, chan_of_queue(q0, i), 0, 0, 0, POS_FIRST));
+        void'(send(SNP, chan_of_queue(q0, i + 1), urange(0, 31), 2));
+      end
+    end
+    wait_sent(8000, "Snp waiters on Dat");
+    fabric(32, 100);
+    wait_quiet(8000, "Snp waiters on Dat");
+  endtask
+
+  // Lines into every queue with ready at random, so that queues grow and
+  // refill reads meet the link writes of lines closing behind longer queues
+  task automatic dat_stress(input int n, input int ready_pct);
+    fabric(64, 100);
+    fab_ready[DAT] = ready_pct;
+    for (int i = 0; i < n; i++) begin
+      void'(send(DAT, chan_of_queue(urange(0, queues - 1), i), 0, 0, 0, chance(20) ? POS_SLOT1 : POS_ANY));
+    end
+    wait_sent(8000, "Dat stress");
+    fab_ready[DAT] = 100;
+    wait_quiet(4000, "Dat stress");
+  endtask
+
+  // Messages of every class into one queue at a time, in consecutive halves
+  task automatic one_queue_bursts();
+    fabric(32, 100);
+    for (int c = 0; c < 4; c++) begin
+      for (int q = 0; q < queues; q++) begin
+        for (int mode = 0; mode < 3; mode++) begin
+          wait_quiet(1000, "one-queue burst");
+          fab_ready[c] = (mode == 0) ? 100 : (mode == 1) ? 50 : 0;
+          for (int i = 0; i < 6; i++) begin
+            void'(send(c, chan_of_queue(q, i), i, 0, 0, (c == DAT || i % 2 == 0) ? POS_ANY : POS_ALONE));
+          end
+          wait_sent(400, "one-queue burst");
+          if (mode == 2) begin
+            idle(12);
+          end
+          fab_ready[c] = 100;
+        end
+      end
+    end
+    wait_quiet(1000, "one-queue burst");
+  endtask
+
+  // A register written while its load is still busy must not reach lclk:
+  // the load carries the values of the LOAD write.
+  task automatic load_then_write(input bit enable_loaded);
+    int base [4];
+    wait_quiet(4000, "load then write");
+    credits_home(1500);
+    r_ctrl    = {31'd0, enable_loaded};
+    r_mask[0] = 32'hFFFF_FDFF;
+    reg_write(A_CTRL, r_ctrl);
+    reg_write(A_MASK_REQ, r_mask[0]);
+    pp_count = 0;
+    pipe_op(A_LOAD, 1'b1, 32'd1);
+    pipe_op(A_CTRL, 1'b1, {31'd0, !enable_loaded});
+    pipe_op(A_MASK_REQ, 1'b1, 32'hFFFF_FFFF);
+    pipe_op(A_STATUS, 1'b0, '0);
+    credit_allowed = 1'b0;
+    pipe_run();
+    if (pp_err[0] || pp_err[1] || pp_err[2]) begin
+      fail("LOAD and register writes behind it end with ERROR");
+    end
+    if (pp_rdata[3][1] !== 1'b1) begin
+      fail("STATUS.load_busy low right after a LOAD write");
+    end
+    wait_load_done();
+    l_enable       = enable_loaded;
+    l_mask[0]      = r_mask[0];
+    credit_allowed = enable_loaded;
+    r_ctrl         = {31'd0, !enable_loaded};
+    r_mask[0]      = 32'hFFFF_FFFF;
+
+    // opcode 9 is masked by the loaded value only
+    probe_wait(chan_of_queue(2, 0), chan_of_queue(2, 1), 9, "mask written behind a LOAD");
+
+    // with the loaded enable low no credit returns, with it high all do
+    fabric(16, 100);
+    for (int c = 0; c < 4; c++) begin
+      base[c] = held[c];
+    end
+    for (int i = 0; i < 40; i++) begin
+      void'(send(i % 4, i % CHANNELS, 0, 0));
+    end
+    wait_quiet(4000, "traffic after a load");
+    idle(300);
+    if (enable_loaded) begin
+      credits_home(1500);
+    end else begin
+      for (int c = 0; c < 4; c++) begin
+        if (held[c] != base[c] - 10) begin
+          fail($sformatf("partner holds %0d %s credits after spending 10 of %0d with the loaded enable low",
+                         held[c], class_name(c), base[c]));
+        end
+      end
+      r_ctrl = 32'd1;
+      reg_write(A_CTRL, r_ctrl);
+      do_load();
+      wait_quiet(8000, "traffic after enable returns");
+      credits_home(1500);
+    end
+  endtask
+
+  task automatic test_capacity();
+    configure();
+    fill_and_drain(0);
+    dat_full_sweep();
+    fill_and_drain(1);
+    one_queue_bursts();
+    dat_stress(500, 60);
+    dat_stress(500, 85);
+    snp_dat_waiters(1500);
+    for (int round = 0; round < 3; round++) begin
+      link_stress(REQ, 1000, 70, (round == 0) ? queues : 6 - 2 * round);
+      link_stress(SNP, 1000, 70, (round == 0) ? queues : 6 - 2 * round);
+      link_stress(RSP, 500, 70, 4);
+    end
+    load_then_write(1'b1);
+    load_then_write(1'b0);
+    r_ctrl = 32'd1;
+    reg_write(A_CTRL, r_ctrl);
+    do_load();
+  endtask
+
+  // ===========================================================================
+  // Latency and link rate under same-class pairs
+  // ===========================================================================
+  // A probe into an empty queue while flit halves carry two messages of one
+  // class for other queues in every cycle.
+  task automatic pair_probe(input int pair_cls, input int probe_cls, input int pairs, input int probe_at,
+                            output int lat);
+    int id;
+    wait_quiet(8000, "before a pair burst");
+    credits_home(1500);
+    idle(20);
+    id = -1;
+    for (int i = 0; i < pairs; i++) begin
+      if (i == probe_at) begin
+        id = new_msg(probe_cls, chan_of_queue(0, i), 1, 0);
+        m_probe[id] = 1'b1;
+        push_msg(id, 0, POS_FIRST);
+        void'(send(pair_cls, chan_of_queue(1 + i % (queues - 1), i), 2, 0));
+      end
+      void'(send(pair_cls, chan_of_queue(1 + (2 * i) % (queues - 1), i), 3, 0, 0, POS_FIRST));
+      void'(send(pair_cls, chan_of_queue(1 + (2 * i + 1) % (queues - 1), i), 3, 0));
+    end
+    wait_accepted(id, 4000, "probe in a pair burst");
+    lat = cyc - m_arrive[id];
+    $display("tb: %s id %0d into an empty queue amid %s pairs: captured at lclk edge %0d, accepted at %0d, latency %0d cycles",
+             class_name(probe_cls), id, class_name(pair_cls), m_arrive[id], cyc, lat);
+    wait_quiet(8000, "pair burst");
+  endtask
+
+  task automatic test_contention();
+    int lat [3];
+    int worst;
+    int halves;
+    int start;
+    r_credits = CAPACITY;
+    configure();
+    fabric(128, 100);
+
+    // latency with pairs of the probe's class and of another class
+    pair_probe(REQ, REQ, 200, 40, lat[0]);
+    pair_probe(SNP, SNP, 200, 40, lat[1]);
+    pair_probe(SNP, REQ, 200, 40, lat[2]);
+    worst = 0;
+    for (int i = 0; i < 3; i++) begin
+      if (lat[i] > worst) begin
+        worst = lat[i];
+      end
+    end
+
+    // halves alternating two Reqs and two Snps over every queue
+    wait_quiet(8000, "before alternating pairs");
+    credits_home(1500);
+    for (int i = 0; i < 2400; i++) begin
+      int c;
+      c = (i % 2 == 0) ? REQ : SNP;
+      void'(send(c, chan_of_queue((3 * i) % queues, i), 4, 0, 0, POS_FIRST));
+      void'(send(c, chan_of_queue((3 * i + 1) % queues, i), 4, 0));
+    end
+    idle(200);
+    start  = halves_sent;
+    idle(2000);
+    halves = (halves_sent - start) / 2;
+    $display("tb: alternating Req and Snp pairs: %0d flit halves in 2000 cycles", halves_sent - start);
+    wait_quiet(20000, "alternating pairs");
+
+    // The limits on these two figures are held by the sign-off goals
+    // bench_pair_latency_cycles and bench_pair_link_halves_per_kcycle, so that
+    // a miss there leaves the functional checks of every run, and the
+    // coverage and mutant checks built on them, still running.
+    $display("FIGURE pair_latency_cycles %0d", worst);
+    $display("FIGURE pair_link_halves_per_kcycle %0d", halves);
+    if (worst > LATENCY_LIMIT || halves < 1000) begin
+      $display("tb: under same-class pairs: latency %0d cycles into an empty queue (limit %0d), %0d flit halves per kcycle (limit 1000)",
+               worst, LATENCY_LIMIT, halves);
+    end
+  endtask
+
+  // ===========================================================================
   // Run
   // ===========================================================================
   // Each test runs in a process of its own, which keeps the simulator build small.
@@ -2684,6 +3373,18 @@ module rxl_tb;
     test_done = 1'b1;
   end
 
+  initial begin
+    wait (test_id == 10);
+    test_capacity();
+    test_done = 1'b1;
+  end
+
+  initial begin
+    wait (test_id == 11);
+    test_contention();
+    test_done = 1'b1;
+  end
+
 
   // ===========================================================================
   initial begin
@@ -2713,6 +3414,8 @@ module rxl_tb;
       "lreset":      test_id = 7;
       "idle_credit": test_id = 8;
       "regs":        test_id = 9;
+      "capacity":    test_id = 10;
+      "contention":  test_id = 11;
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
     wait (test_done);

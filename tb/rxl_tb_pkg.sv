@@ -14,7 +14,7 @@ package rxl_tb_pkg;
 
   localparam int MAX_QUEUES = 24;
   localparam int CHANNELS   = 32;
-  localparam int MAX_ID     = 32768;
+  localparam int MAX_ID     = 65536;
   localparam int FILE_IDS   = 16384;
   localparam int CASE_WORDS = 16384;
 

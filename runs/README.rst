@@ -1,0 +1,29 @@
+==========
+Run record
+==========
+
+1 Run table
+===========
+
+Each run that decided something is listed below with the stage it reached.
+Slack is at SS in func mode with placement parasitics and ideal clocks
+unless the stage says otherwise, in ps. Hold is the worst hold slack at the
+same corner before the clock tree, which is not yet meaningful. Area is the
+cell and SRAM area of the synthesised netlist in um2. A dash marks a figure
+that the stage does not give.
+
+=====  ======================  ========  =======  ========  ======  ========  ====  ========  ==========================
+Run    Stage reached           Cells     WNS      TNS       Hold    Overflow  DRC   Area      Record
+=====  ======================  ========  =======  ========  ======  ========  ====  ========  ==========================
+r01    synthesis, QUEUES = 16  108,015   -245     -         -       -         -     -         ``r01_size.rst``
+r02    synthesis, QUEUES = 8   73,903    -182     -216,401  -       -         -     24,630    ``r01_size.rst``
+r03    detailed placement      67,381    -109.6   -2,198.3  -4.9    -         -     24,151    ``r03_beat_select.rst``
+r04    detailed placement      67,207    -48.4    -93.6     -3.2    -         -     24,122    ``r03_beat_select.rst``
+r05    GDS, whole sign-off     66,999    +45.2    0         +14.2   1 edge    4     26,621    ``r05_first_signoff.rst``
+=====  ======================  ========  =======  ========  ======  ========  ====  ========  ==========================
+
+Synthesis slack (r01, r02) is the synthesis tool's own estimate before any
+repair. r03 and r04 hold 75,331 and 75,175 placed instances. r05's slack is
+the sign-off's at SS (setup) and FF (hold) in func mode on extracted
+parasitics; its area is the routed cell and SRAM area, its DRC count the
+router markers. r05 holds 82,944 placed instances.
