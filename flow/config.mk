@@ -21,6 +21,10 @@ export SDC_FILE      = $(FLOW_ROOT)/constraints/rxl_top_func.sdc
 # SDC_FILE is no longer set.
 export RXL_SDC_FILE  = $(SDC_FILE)
 
+# Shift mode is timed beside func from the tree on, so that its hold misses
+# are repaired too.
+export RXL_SHIFT_SDC_FILE = $(FLOW_ROOT)/constraints/rxl_top_shift.sdc
+
 # All three flavours stay free for sizing (synthesis holds SLVT under 25% of the
 # cells). LVT comes first because the platform takes taps, fill, ties and the
 # hold buffer from the first flavour.
@@ -82,6 +86,15 @@ export MACRO_PLACEMENT_TCL = $(FLOW_ROOT)/flow/macro_place.tcl
 export SRAM_CHANNELS       = 14 12 10
 export SRAM_HALO           = 2
 
+# Stacked macros keep a gap of 20 M4 tracks. Abutted, the router left M4
+# spacing markers where the lower macro's top pin meets the upper one's edge.
+export SRAM_STACK_GAP      = 0.96
+
+# Cells are kept out of each channel mouth to this depth below the row by a
+# soft blockage. Filled, the Rsp mouth ran one track over the adjusted
+# capacity at global route.
+export CHANNEL_MOUTH_DEPTH = 8
+
 # Rows stop 2 um short of every SRAM edge, the halo of the plan.
 export MACRO_ROWS_HALO_X   = 2
 export MACRO_ROWS_HALO_Y   = 2
@@ -107,6 +120,11 @@ export PLACE_DENSITY       = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/scan_stitch.tcl
 export SCAN_CHAINS         = 16
 
+# Port buffering skips ports that are tied or under case analysis, so scan_out
+# and the clock inputs get their buffers from the hooks.
+export SCAN_OUT_BUFFER     = BUFx4_ASAP7_75t_R
+export CLOCK_PORT_BUFFER   = BUFx8_ASAP7_75t_SL
+
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
@@ -130,6 +148,10 @@ export SRAM_CLOCK_BUFFER   = BUFx16f_ASAP7_75t_SL
 
 # sclk runs from the west edge to both clock muxes through two buffers.
 export SCAN_CLOCK_BUFFER   = BUFx8_ASAP7_75t_SL
+
+# In shift the hclk tree is delayed to the lclk one by a chain of these ahead
+# of the hclk mux's sclk inputs.
+export SCLK_DELAY_BUFFER   = BUFx2_ASAP7_75t_R
 
 # The clock mux's select comes from a port, and the stock stage reports time
 # paths through it without end. Each hook writes its own slack report instead.

@@ -3,6 +3,8 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] clock_tree.tcl]
+source [file join [file dirname [info script]] modes.tcl]
+source [file join [file dirname [info script]] sclk_balance.tcl]
 
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
@@ -120,9 +122,19 @@ detailed_placement
 # runs from the west edge to both clock muxes, so it gets a buffer at the pin
 # and one beside the lclk mux.
 set sclk_net [[$block findBTerm sclk] getNet]
+# The lclk mux sits behind the port buffer and any root buffer of the tree.
 set lclk_cells {}
-foreach iterm [[[$block findBTerm lclk] getNet] getITerms] {
-  lappend lclk_cells [[$iterm getInst] getName]
+set nets [list [[$block findBTerm lclk] getNet]]
+while {[llength $nets]} {
+  set nets [lassign $nets net]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    lappend lclk_cells [$inst getName]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend nets [[$inst findITerm Y] getNet]
+    }
+  }
 }
 set far_pins {}
 foreach iterm [$sclk_net getITerms] {
@@ -145,22 +157,28 @@ insert_buffer -buffer_cell $::env(SCAN_CLOCK_BUFFER) -net [get_nets [$sclk_net g
 detailed_placement
 
 # ------------------------------------------------------------------------------
+# Clock port buffers kept
+# ------------------------------------------------------------------------------
+foreach port {lclk hclk} {
+  set loads [[[$block findBTerm $port] getNet] getITerms]
+  if {[llength $loads] != 1 || ![string match ${port}_port* [[[lindex $loads 0] getInst] getName]]} {
+    error "$port no longer meets its port buffer alone"
+  }
+}
+
+# ------------------------------------------------------------------------------
 # Constraints again
 # ------------------------------------------------------------------------------
 # Port delays count from the mean clock arrival at the registers, which the SDC
-# can only find once the tree is built, so it is read again here.
-set ::clock_tree_built 1
-read_sdc $::env(RXL_SDC_FILE)
-set_propagated_clock [all_clocks]
+# can only find once the tree is built, so both modes are read again here.
+load_timing_modes
+estimate_parasitics -placement
 
-# The SRAMs need about 50 ps of hold on every input, and their views are
-# typical only, so their clock pins carry extra hold margin in the flow alone.
-set sram_clock_pins {}
-foreach entry $::sram_clock_gates {
-  lappend sram_clock_pins [pin_of [$block findInst [lindex $entry 0]] clk]
-}
-set_clock_uncertainty -hold [expr {8 + $::env(SRAM_HOLD_MARGIN)}] $sram_clock_pins
-
+# ------------------------------------------------------------------------------
+# hclk tree delayed in shift
+# ------------------------------------------------------------------------------
+balance_sclk $::env(SCLK_DELAY_BUFFER) 24
+detailed_placement
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------

@@ -3,21 +3,50 @@
 # ==============================================================================
 
 set block [ord::get_db_block]
+set core  [$block getCoreArea]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# ------------------------------------------------------------------------------
+# Clock port buffers
+# ------------------------------------------------------------------------------
+# Port buffering leaves clock inputs out, so each clock port gets a buffer at
+# its pin here, ahead of its clock mux. dont_touch keeps the tree builder and
+# the repairs from taking it out again.
+foreach port {lclk hclk} {
+  set bterm [$block findBTerm $port]
+  set box   [$bterm getBBox]
+  set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax] - 2 * $dbu) / double($dbu)}]
+  set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax] - $dbu) / double($dbu)}]
+  set buffer [insert_buffer -buffer_cell $::env(CLOCK_PORT_BUFFER) \
+                -net [get_nets [[$bterm getNet] getName]] -location [list $x $y] \
+                -buffer_name ${port}_port -net_name ${port}_port]
+  set_dont_touch $buffer
+  puts "$port port buffer [get_full_name $buffer]"
+}
 
 # ------------------------------------------------------------------------------
 # lclk mux at its pin
 # ------------------------------------------------------------------------------
 # The placer left the mux some 50 um from the south-centre pin, and that wire
-# cost about 30 ps of insertion. The cells on the port's net go to the first
-# row under the pin and are legalised there.
+# cost about 30 ps of insertion. The port buffer and the cells it drives go to
+# the first row under the pin and are legalised there.
 set lclk_port [$block findBTerm lclk]
 set pin_x [[$lclk_port getBBox] xCenter]
-set bottom [[$block getCoreArea] yMin]
+set bottom [$core yMin]
 set root_cells {}
 foreach iterm [[$lclk_port getNet] getITerms] {
   set inst [$iterm getInst]
-  if {$inst in $root_cells} continue
   lappend root_cells $inst
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+    foreach load [[$output getNet] getITerms] {
+      if {![$load isOutputSignal]} {
+        lappend root_cells [$load getInst]
+      }
+    }
+  }
+}
+foreach inst [lsort -unique $root_cells] {
   set width [[$inst getMaster] getWidth]
   $inst setLocation [expr {$pin_x - $width / 2}] $bottom
   puts "lclk root cell [$inst getName] moved under the pin"

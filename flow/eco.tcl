@@ -5,9 +5,10 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 source [file join [file dirname [info script]] clock_tree.tcl]
+source [file join [file dirname [info script]] modes.tcl]
 
 set block [ord::get_db_block]
-set_propagated_clock [all_clocks]
+load_timing_modes
 
 proc extract_routed {name} {
   define_process_corner -ext_model_index 0 X
@@ -32,7 +33,13 @@ foreach inst [$block getInsts] {
   dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# Both modes hold scan_en constant, so no repair so far has seen the slew of
+# its buffer tree, which sign-off checks all the same. It is left free for the
+# design-rule repair on extracted wires.
 global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+repair_design_helper
+set_case_analysis 0 [get_ports scan_en]
 repair_timing_helper
 detailed_placement
 

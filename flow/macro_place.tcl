@@ -72,7 +72,8 @@ set columns [list \
   [list east {*}$sram(dat,pointer)]]
 
 lassign $::env(SRAM_CHANNELS) wide_channel narrow_channel end_channel
-set halo $::env(SRAM_HALO)
+set halo      $::env(SRAM_HALO)
+set stack_gap $::env(SRAM_STACK_GAP)
 
 proc column_width {column} {
   set inst [[ord::get_db_block] findInst [lindex $column 1]]
@@ -131,7 +132,7 @@ for {set i 0} {$i < $count} {incr i} {
     set inst   [$block findInst $name]
     set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
     place_macro -macro_name $name -location [list $x [expr {$top - $height - 0.030}]] -orientation $orient
-    set top [expr {[[$inst getBBox] yMin] / double($dbu)}]
+    set top [expr {[[$inst getBBox] yMin] / double($dbu) - $stack_gap}]
   }
   set width [column_width $column]
   set gap   [lindex $gaps $i]
@@ -163,6 +164,20 @@ foreach channel $channels {
     [expr {round($left * $dbu)}] [expr {round($row_bottom * $dbu)}] \
     [expr {round($right * $dbu)}] [$core yMax]]
   puts [format "channel %.2f to %.2f um" $left $right]
+}
+
+# The channel wiring fans out below the row, where wires along the row meet
+# it. A soft blockage keeps the placer's cells out of each mouth and leaves
+# room for repair buffers.
+set mouth_depth $::env(CHANNEL_MOUTH_DEPTH)
+foreach channel $channels {
+  lassign $channel left right
+  set blockage [odb::dbBlockage_create $block \
+    [expr {round($left * $dbu)}] [expr {round(($row_bottom - $mouth_depth) * $dbu)}] \
+    [expr {round($right * $dbu)}] [expr {round($row_bottom * $dbu)}]]
+  $blockage setSoft
+  puts [format "channel mouth %.2f to %.2f um, y %.2f to %.2f um" \
+    $left $right [expr {$row_bottom - $mouth_depth}] $row_bottom]
 }
 # Rows are split around each channel as well, so that no tap or endcap lands
 # there and no rail runs across it.

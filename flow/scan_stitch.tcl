@@ -167,6 +167,22 @@ proc drive_output {name net} {
     odb::dbInst_destroy $tie
     odb::dbNet_destroy $sink_net
   }
+
+  # Port buffering passed the tied port by, so the pin gets its own buffer
+  # here; dont_touch keeps the repairs from taking it out.
+  if {$sink eq $bterm} {
+    set block [ord::get_db_block]
+    set core  [$block getCoreArea]
+    set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+    set box   [$bterm getBBox]
+    set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax] - 2 * $dbu) / double($dbu)}]
+    set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax] - $dbu) / double($dbu)}]
+    set buffer [insert_buffer -buffer_cell $::env(SCAN_OUT_BUFFER) -load_pins [get_ports $name] \
+                  -location [list $x $y] -buffer_name scan_out_buffer -net_name scan_out_buffer]
+  } else {
+    set buffer [get_cells [[$sink getInst] getName]]
+  }
+  set_dont_touch $buffer
 }
 
 for {set chain 0} {$chain < $chain_count} {incr chain} {

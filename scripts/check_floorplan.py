@@ -326,7 +326,7 @@ def check_settings(settings, report):
     report.check(settings.get("SCAN_CHAINS") == "16",
                  f"16 scan chains set (SCAN_CHAINS {settings.get('SCAN_CHAINS')})")
     for name in ("DIE_AREA", "CORE_AREA", "FLOOR_UTILIZATION", "SRAM_CHANNELS", "SRAM_HALO",
-                 "SCAN_PLAIN_FLOPS", "PIN_ORDER_FILE"):
+                 "SRAM_STACK_GAP", "SCAN_PLAIN_FLOPS", "PIN_ORDER_FILE"):
         if name not in settings:
             raise Unreadable(f"flow settings lack {name}")
     core = [float(v) for v in settings["CORE_AREA"].split()]
@@ -370,15 +370,17 @@ def check_macros(layout, masters, core, settings, report):
         report.check(component["orient"] in ("FS", "S"),
                      f"{name} is MX or R180, clock pin south ({component['orient']})")
 
-    # The row stands flush with the north core edge, stacks directly below.
+    # The row stands flush with the north core edge, stacks the set gap below.
+    stack_gap = float(settings["SRAM_STACK_GAP"])
     for column in columns:
         column.sort(key=lambda entry: -entry[2][3])
         top = column[0][2][3]
         report.check(abs(top - core[3]) <= 0.06,
                      f"column of {column[0][0]} flush north (top {top:.3f}, core {core[3]:.3f})")
         for upper, lower in zip(column, column[1:]):
-            report.check(0.0 <= upper[2][1] - lower[2][3] <= 0.06,
-                         f"{lower[0]} stacked under {upper[0]}")
+            gap = upper[2][1] - lower[2][3]
+            report.check(abs(gap - stack_gap) <= 0.06,
+                         f"{lower[0]} stacked {stack_gap:g} um under {upper[0]} ({gap:.3f})")
 
     # Pin edge of each column: fakeram pins lie on the macro's west edge in R0,
     # so R180 faces them east and MX keeps them west.
