@@ -52,11 +52,20 @@ $(RESULTS)/1_2_yosys.sdc: $(FUNC_SDC)
 	mkdir -p $(@D)
 	cmp -s $< $@ || { rm -f $(RESULTS)/1_synth.* $(RESULTS)/[2-6]_*; cp $< $@; }
 
+# The floorplan and placement hooks clear every stage when they change.
+PLACE_INPUTS := $(addprefix $(ROOT)/flow/,floorplan.tcl macro_place.tcl pdn.tcl pins.tcl \
+                rxl_top.pins scan_swap.tcl scan_stitch.tcl)
+
+$(BUILD)/stamps/place: $(PLACE_INPUTS)
+	mkdir -p $(@D)
+	rm -f $(RESULTS)/2_* $(RESULTS)/3_* $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
+	touch $@
+
 .PHONY: layout-floorplan layout-place layout-defs
-layout-floorplan: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc
+layout-floorplan: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(BUILD)/stamps/place
 	$(LAYOUT) floorplan
 
-layout-place: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc
+layout-place: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(BUILD)/stamps/place
 	$(LAYOUT) place
 
 # ------------------------------------------------------------------------------
@@ -120,10 +129,12 @@ LATE_LAYOUT = $(LAYOUT) CTS_ARGS='$(CTS_OPTIONS)'
 # redoes what is missing.
 STAMPS := $(BUILD)/stamps
 
-CTS_INPUTS   := $(addprefix $(ROOT)/flow/,config.mk wire_rc.tcl cts_pre.tcl cts.tcl clock_tree.tcl) \
-                $(STAMPS)/cts_options
-GRT_INPUTS   := $(addprefix $(ROOT)/flow/,global_route.tcl global_route_check.tcl)
-ECO_INPUTS   := $(ROOT)/flow/eco.tcl
+SHIFT_SDC    := $(ROOT)/constraints/rxl_top_shift.sdc
+CTS_INPUTS   := $(addprefix $(ROOT)/flow/,config.mk wire_rc.tcl cts_pre.tcl cts.tcl clock_tree.tcl modes.tcl \
+                sclk_balance.tcl) \
+                $(SHIFT_SDC) $(STAMPS)/cts_options
+GRT_INPUTS   := $(addprefix $(ROOT)/flow/,global_route.tcl global_route_check.tcl modes.tcl) $(SHIFT_SDC)
+ECO_INPUTS   := $(addprefix $(ROOT)/flow/,eco.tcl modes.tcl) $(SHIFT_SDC)
 FINAL_INPUTS := $(addprefix $(ROOT)/flow/,final_report.tcl final_check.tcl)
 
 .PHONY: force
@@ -150,7 +161,7 @@ $(STAMPS)/final: $(FINAL_INPUTS)
 
 .PHONY: layout-cts layout-grt layout-route layout-eco layout-final layout-gds layout-views
 
-layout-cts: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(STAMPS)/cts
+layout-cts: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(STAMPS)/place $(STAMPS)/cts
 	$(LATE_LAYOUT) cts
 
 # Global route, then the judgement: no global route of the stage may end over
