@@ -32,7 +32,7 @@ trace.
    "R11","With the clock pin at the macro's top, about 290 um from the lclk pin, insertion reaches 340 to 380 ps.","major","Macros placed MX or R180, with their clock pins at the row's south side, about 210 um away. The estimate falls to 299 to 341 ps.","r05","Met. lclk insertion 228 to 285 ps, skew 57 ps."
    "R12","The size was set on the synthesized count. Hold, tree and shift buffers bring QUEUES = 12 to 58,000 to 64,000 placed instances.","major","Placed instances are counted in the placed database. QUEUES is set from the trial placement, the size is corrected if QUEUES = 8 overshoots, and SRAM clocks arrive early.","r01 to r05","QUEUES = 8. 75,007 placed instances before the clock tree and 82,944 after (r05), so the size is corrected."
    "R13","With one class fed and drained together, link writes and refill reads meet on one next-pointer macro in half the cycles, and releases fall to 0.8 to 0.9 per cycle.","major","Refill reads wait behind link writes and delay only their queue. Each queue is one list, and a class releases one per cycle from two or more queues.","test=workload","Pass, link_halves_per_kcycle 1000"
-   "R14","IR drop with one feed point per bump reads above 2%.","minor","Each bump is a 16 um pad fed at the M9 straps under it.","sign-off IR check","Running, no result yet"
+   "R14","IR drop with one feed point per bump reads above 2%.","minor","Each bump is a 16 um pad fed at the M9 straps under it.","sign-off IR check","Fails: 4.27% on VSS and 3.27% on VDD in r06 against 2%, worst at the Dat next-pointer SRAM; the 99th percentile of cell drop is already 2.3%, so the grid as a whole needs more metal. Open"
 
 
 2 Later review

@@ -20,10 +20,13 @@ r02    synthesis, QUEUES = 8   73,903    -182     -216,401  -       -         - 
 r03    detailed placement      67,381    -109.6   -2,198.3  -4.9    -         -     24,151    ``r03_beat_select.rst``
 r04    detailed placement      67,207    -48.4    -93.6     -3.2    -         -     24,122    ``r03_beat_select.rst``
 r05    GDS, whole sign-off     66,999    +45.2    0         +14.2   1 edge    4     26,621    ``r05_first_signoff.rst``
+r06    GDS, whole sign-off     66,999    +34.4    0         +15.4   0         0     26,718    ``r06_shift_hold.rst``
 =====  ======================  ========  =======  ========  ======  ========  ====  ========  ==========================
 
 Synthesis slack (r01, r02) is the synthesis tool's own estimate before any
 repair. r03 and r04 hold 75,331 and 75,175 placed instances. r05's slack is
 the sign-off's at SS (setup) and FF (hold) in func mode on extracted
 parasitics; its area is the routed cell and SRAM area, its DRC count the
-router markers. r05 holds 82,944 placed instances.
+router markers. r05 holds 82,944 placed instances and r06 83,880; r06's
+hold is the worst over both modes. ``signoff.csv`` holds the main figures
+of r06, written by the sign-off's ``--record``.
