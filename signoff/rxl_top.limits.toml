@@ -99,3 +99,9 @@ min    = 500
 [[goal]]
 figure = "bench_latency_cycles"
 max    = 8
+
+# ---------------------------------------------------------------- outline at RTL freeze
+# 2:1 with the south edge long, 52% starting utilization: die 314.82 x 158.49 um
+[[goal]]
+figure = "die_area_um2"
+max    = 49896
