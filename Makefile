@@ -27,7 +27,7 @@ help:
 	@echo "make route       clock tree, routing, ECO, GDS and the views for sign-off"
 	@echo "make clock-report  clock tree, gate enables, SLVT share and utilisation of the routed design, SS and FF"
 	@echo "make scan-shift  scan shift through every chain of the final netlist"
-	@echo "make signoff     the whole sign-off"
+	@echo "make signoff     layout, the whole sign-off and every check of the project's own, with a summary"
 	@echo "make four-state  four-state reset simulation of the RTL"
 	@echo "make four-state-netlist  the same on the routed netlist (XCHECK_NETLIST=FILE for another)"
 	@echo "make four-state-bad      the same on two RTL copies with a reset removed, which must fail"
@@ -85,9 +85,61 @@ ci:
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
+# The whole sign-off and the project's own checks of the routed block run side
+# by side once the layout is built. Each check runs to its end and leaves its
+# log, the summary lists every verdict, and the target fails if the sign-off
+# command does not end in SIGNOFF PASS or any check fails.
+SIGNOFF_JOBS    ?= 6
+SIGNOFF_OUT     := build/signoff/full
+SIGNOFF_REPORTS := build/reports/signoff
+PROJECT_CHECKS  := check-floorplan clock-report clock-report-fault scan-shift scan-shift-bad \
+                   four-state four-state-bad four-state-netlist views views-bad
+
 signoff: route
-	$(PYTHON) scripts/cell_report.py --def build/rxl_top/final.def --max-slvt-pct 25
-	signoff run $(CONFIG) --out build/signoff/full
+	rm -rf $(SIGNOFF_REPORTS)
+	mkdir -p $(SIGNOFF_REPORTS)
+	$(MAKE) --no-print-directory -j 2 signoff-command project-checks
+	$(MAKE) --no-print-directory signoff-check CHECK=worst-paths
+	$(MAKE) --no-print-directory signoff-check CHECK=worst-paths-bad
+	@echo "=== sign-off summary"
+	@cat $(SIGNOFF_REPORTS)/summary.txt
+	@! grep -q '^FAIL' $(SIGNOFF_REPORTS)/summary.txt
+
+.PHONY: signoff-command project-checks signoff-check worst-paths worst-paths-bad
+
+signoff-command:
+	$(PYTHON) scripts/cell_report.py --def build/rxl_top/final.def --max-slvt-pct 25 \
+	  > $(SIGNOFF_REPORTS)/cells.txt 2>&1; \
+	  echo "$$( test $$? = 0 && echo PASS || echo FAIL)  cell-report" >> $(SIGNOFF_REPORTS)/summary.txt
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) > $(SIGNOFF_REPORTS)/signoff.log 2>&1; \
+	  verdict=$$(grep -E '^SIGNOFF (PASS|FAIL)' $(SIGNOFF_REPORTS)/signoff.log | tail -n 1); \
+	  echo "$$(echo "$$verdict" | grep -q '^SIGNOFF PASS' && echo PASS || echo FAIL)  signoff: $${verdict:-no verdict}" \
+	  >> $(SIGNOFF_REPORTS)/summary.txt
+
+project-checks:
+	for check in $(PROJECT_CHECKS); do \
+	  $(MAKE) --no-print-directory signoff-check CHECK=$$check; \
+	done
+
+# One check with its log and its line in the summary
+signoff-check:
+	start=$$(date +%s); \
+	$(MAKE) --no-print-directory $(CHECK) > $(SIGNOFF_REPORTS)/$(CHECK).log 2>&1; status=$$?; \
+	echo "$$( test $$status = 0 && echo PASS || echo FAIL)  $(CHECK) ($$(( $$(date +%s) - start )) s)" \
+	  >> $(SIGNOFF_REPORTS)/summary.txt
+
+# Worst paths of the sign-off's timing reports, for the run records
+worst-paths:
+	$(PYTHON) scripts/worst_paths.py $(SIGNOFF_OUT)/timing | tee build/reports/worst_paths.txt
+
+# The script must stop on a copy whose first hold path at FF lost its slack line
+worst-paths-bad:
+	rm -rf build/worst_paths_bad
+	mkdir -p build/worst_paths_bad
+	cp -r $(SIGNOFF_OUT)/timing/func $(SIGNOFF_OUT)/timing/shift build/worst_paths_bad/
+	sed -i '0,/slack (MET)/{/slack (MET)/d}' build/worst_paths_bad/func/FF/hold.rpt
+	! $(PYTHON) scripts/worst_paths.py build/worst_paths_bad > build/worst_paths_bad/run.log 2>&1
+	grep 'FAIL  \[worst-paths\].*0 slack lines' build/worst_paths_bad/run.log
 
 clean:
 	rm -rf build/*
