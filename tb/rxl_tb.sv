@@ -3421,11 +3421,71 @@ module rxl_tb;
     wait_quiet(400, "ring probe");
   endtask
 
+  // A probe into an empty queue while every other queue of its class holds a
+  // backlog that the fabric takes with ready high. The backlog is written
+  // with ready low, so the block holds fabric credits when ready rises, and
+  // the probe follows after a delay that moves the round robin.
+  localparam int BACKLOG_HEADERS = 16;
+  localparam int BACKLOG_LINES   = 8;
+  localparam int BACKLOG_PROBES  = 16;
+
+  task automatic backlog_probe(input int c, input int probe_queue, input int delay, output int lat);
+    int id;
+    int depth;
+    int fewest;
+    wait_quiet(8000, "before a backlog");
+    credits_home(1500);
+    idle(20);
+
+    // backlog with ready low
+    depth = (c == DAT) ? BACKLOG_LINES : BACKLOG_HEADERS;
+    fab_ready[c] = 0;
+    for (int k = 0; k < depth; k++) begin
+      for (int q = 0; q < queues; q++) begin
+        if (q != probe_queue) begin
+          void'(send(c, chan_of_queue(q, k), 5, 0));
+        end
+      end
+    end
+    wait_sent(2000, "backlog fill");
+    idle(20);
+
+    // ready rises, then the probe
+    fab_ready[c] = 100;
+    idle(delay);
+    id = new_msg(c, chan_of_queue(probe_queue, 0), 1, 0);
+    m_probe[id] = 1'b1;
+    if (c == DAT) begin
+      push_msg(id, 0, POS_FIRST);
+    end else begin
+      push_msg(id, 0, POS_ALONE);
+    end
+    wait_accepted(id, 400, "probe behind a backlog");
+    lat = cyc - m_arrive[id];
+
+    // every backlog queue must still hold messages, or the probe met no backlog
+    fewest = depth;
+    for (int q = 0; q < queues; q++) begin
+      if (q != probe_queue && q_size(c, q) < fewest) begin
+        fewest = q_size(c, q);
+      end
+    end
+    if (fewest == 0) begin
+      fail($sformatf("%s backlog empty before the probe on queue %0d left", class_name(c), probe_queue));
+    end
+    $display("tb: %s id %0d into queue %0d behind a backlog, %0d cycles after ready: captured at lclk edge %0d, accepted at %0d, latency %0d cycles, fewest left %0d",
+             class_name(c), id, probe_queue, delay, m_arrive[id], cyc, lat, fewest);
+    wait_quiet(8000, "backlog");
+  endtask
+
   task automatic test_contention();
     int lat [3];
     int worst;
     int halves;
     int start;
+    int backlog_min [4];
+    int backlog_max [4];
+    int backlog_worst;
     r_credits = CAPACITY;
     configure();
     fabric(128, 100);
@@ -3465,8 +3525,38 @@ module rxl_tb;
     $display("tb: alternating Req and Snp pairs: %0d flit halves in 2000 cycles", halves_sent - start);
     wait_quiet(20000, "alternating pairs");
 
+    // latency behind a backlog in every other queue of the class, for information
+    backlog_worst = 0;
+    for (int c = 0; c < 4; c++) begin
+      int sum;
+      backlog_min[c] = 1000;
+      backlog_max[c] = 0;
+      sum = 0;
+      for (int i = 0; i < BACKLOG_PROBES; i++) begin
+        int probe_latency;
+        backlog_probe(c, i % queues, 20 + 3 * i, probe_latency);
+        sum += probe_latency;
+        if (probe_latency < backlog_min[c]) begin
+          backlog_min[c] = probe_latency;
+        end
+        if (probe_latency > backlog_max[c]) begin
+          backlog_max[c] = probe_latency;
+        end
+      end
+      $display("tb: %s behind a backlog: latency min %0d mean %0.2f max %0d cycles over %0d probes",
+               class_name(c), backlog_min[c], real'(sum) / BACKLOG_PROBES, backlog_max[c], BACKLOG_PROBES);
+      if (backlog_max[c] > backlog_worst) begin
+        backlog_worst = backlog_max[c];
+      end
+    end
+
     $display("FIGURE pair_latency_cycles %0d", worst);
     $display("FIGURE pair_link_halves_per_kcycle %0d", halves);
+    $display("FIGURE backlog_latency_cycles %0d", backlog_worst);
+    $display("FIGURE backlog_req_latency_cycles %0d", backlog_max[REQ]);
+    $display("FIGURE backlog_snp_latency_cycles %0d", backlog_max[SNP]);
+    $display("FIGURE backlog_rsp_latency_cycles %0d", backlog_max[RSP]);
+    $display("FIGURE backlog_dat_latency_cycles %0d", backlog_max[DAT]);
     if (worst > LATENCY_LIMIT) begin
       fail($sformatf("latency %0d cycles into an empty queue amid same-class pairs, above %0d", worst, LATENCY_LIMIT));
     end
