@@ -108,8 +108,10 @@ testbench holds headers to 7 and lines to 8, and the workload run measures
 The latency limit is read for a message that meets no other eligible head
 of its class in the round robin. A message sent into an empty queue while
 other queues of its class release a backlog waits its turn behind them, and
-took 7 to 10 cycles in a trial of the testbench. No run holds that case to
-the limit.
+takes longer. The contention run measures that case as information, with
+the other seven queues of the class holding a backlog and the fabric ready
+(``tb/README.rst``): headers took 7 to 13 cycles and lines 8 to 21. The
+limit is not applied to it.
 
 2.3 Throughput
 --------------
