@@ -111,9 +111,22 @@ module rxl_ingress
   // ==========================================================================
   // I1 decode
   // ==========================================================================
-  assign dec_cls  = cap_class;
-  assign dec_q    = cap_q;
-  assign dec_wait = cap_wait;
+  // An idle slot's fields are whatever the pins held. They are forced to 0
+  // here, behind the registered valid, so that no select, write enable or
+  // next-state term after I1 depends on them. The data words are only stored
+  // under a valid write enable and pass unmasked.
+  logic [1:0][4:0]     dec_chan;
+  logic [1:0][1:0]     dec_chunk;
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      dec_cls[s]   = cap_valid[s] ? cap_class[s] : CLS_REQ;
+      dec_q[s]     = cap_valid[s] ? cap_q[s] : '0;
+      dec_wait[s]  = cap_valid[s] ? cap_wait[s] : WAIT_NONE;
+      dec_chan[s]  = cap_valid[s] ? cap_chan[s] : '0;
+      dec_chunk[s] = cap_valid[s] ? cap_chunk[s] : '0;
+    end
+  end
 
   // line framing, slot 0 ahead of slot 1
   // line_next is the chunk expected next, 0 when no line is open
@@ -186,8 +199,8 @@ module rxl_ingress
   always_ff @(posedge gclk) begin
     in_cls   <= dec_cls;
     in_q     <= dec_q;
-    in_chan  <= cap_chan;
-    in_chunk <= cap_chunk;
+    in_chan  <= dec_chan;
+    in_chunk <= dec_chunk;
     in_data  <= cap_data;
     in_wait  <= dec_wait;
   end
