@@ -121,6 +121,12 @@ module rxl_dat_buf
     return (ptr == FW'(LINES - 1)) ? '0 : ptr + 1'b1;
   endfunction
 
+  // Entry of a flight pointer. A pointer past the end takes the last entry,
+  // because LINES need not be a power of two.
+  function automatic logic [FW-1:0] fl_slot(input logic [FW-1:0] ptr);
+    return (ptr > FW'(LINES - 1)) ? FW'(LINES - 1) : ptr;
+  endfunction
+
   // ==========================================================================
   // Declarations
   // ==========================================================================
@@ -784,19 +790,19 @@ module rxl_dat_buf
     for (int p = 0; p < 2; p++) begin
       for (int q = 0; q < QUEUES; q++) begin
         done_inc[p][q] = (extra[p][q] & ~gnt_any & ~fl_keep) |
-                         (acc_q & fl_extra[fl_rd][p][q]) |
-                         (acc_q & fl_marks[fl_rd][p] & (fl_q[fl_rd] == QW'(q)));
+                         (acc_q & fl_extra[fl_slot(fl_rd)][p][q]) |
+                         (acc_q & fl_marks[fl_slot(fl_rd)][p] & (fl_q[fl_slot(fl_rd)] == QW'(q)));
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (gnt_any) begin
-      fl_marks[fl_wr] <= gnt_marks;
-      fl_q[fl_wr]     <= gnt_q;
-      fl_extra[fl_wr] <= extra;
+      fl_marks[fl_slot(fl_wr)] <= gnt_marks;
+      fl_q[fl_slot(fl_wr)]     <= gnt_q;
+      fl_extra[fl_slot(fl_wr)] <= extra;
     end else if (fl_keep) begin
-      fl_extra[fl_tail] <= fl_extra[fl_tail] | extra;
+      fl_extra[fl_slot(fl_tail)] <= fl_extra[fl_slot(fl_tail)] | extra;
     end
     if (!rst_n) begin
       fl_wr  <= '0;

@@ -72,6 +72,8 @@ module rxl_egress #(
     logic [W-1:0]         head;
     logic [PW-1:0]        wr;
     logic [PW-1:0]        rd;
+    logic [PW-1:0]        wr_slot;
+    logic [PW-1:0]        rd_slot;
     logic [CW-1:0]        count;
     logic [CW-1:0]        count_d;
     logic                 valid_q;
@@ -86,14 +88,19 @@ module rxl_egress #(
       assign din = {dat_last, dat_chan, dat_data};
     end
 
+    // A pointer past the end takes the last entry, because D need not be a
+    // power of two
+    assign wr_slot  = (wr > PW'(D - 1)) ? PW'(D - 1) : wr;
+    assign rd_slot  = (rd > PW'(D - 1)) ? PW'(D - 1) : rd;
+
     assign pop[c]   = valid_q & ready[c];
     assign valid[c] = valid_q;
-    assign head     = entry[rd];
+    assign head     = entry[rd_slot];
     assign count_d  = count + CW'(push[c]) - CW'(pop[c]);
 
     always_ff @(posedge clk) begin
       if (push[c]) begin
-        entry[wr] <= din;
+        entry[wr_slot] <= din;
       end
       if (!rst_n) begin
         wr      <= '0;

@@ -129,6 +129,12 @@ module rxl_hdr_buf
     return index;
   endfunction
 
+  // Link queue entry of a pointer. A pointer past the end takes the last
+  // entry, because LQ need not be a power of two.
+  function automatic logic [LW-1:0] lq_slot(input logic [LW-1:0] ptr);
+    return (ptr > LW'(LQ - 1)) ? LW'(LQ - 1) : ptr;
+  endfunction
+
   // ==========================================================================
   // Declarations
   // ==========================================================================
@@ -717,8 +723,8 @@ module rxl_hdr_buf
         push_a_row[b]  = first_row;
         push_a_word[b] = first_word;
         push_a_live[b] = first_live;
-        np_addr[b]     = lq_row[b][lq_rd[b]];
-        np_wdata[b]    = {8'd0, lq_word[b][lq_rd[b]]};
+        np_addr[b]     = lq_row[b][lq_slot(lq_rd[b])];
+        np_wdata[b]    = {8'd0, lq_word[b][lq_slot(lq_rd[b])]};
       end else begin
         push_a[b]      = l0 & l1;
         push_a_row[b]  = link_tgt[1][8:1];
@@ -781,16 +787,16 @@ module rxl_hdr_buf
       lq_wr_b[b]   = lq_step(lq_wr[b]);
       lq_live_d[b] = lq_word_live[b];
       if (lq_pop[b]) begin
-        lq_live_d[b][lq_rd[b]] = 1'b0;
+        lq_live_d[b][lq_slot(lq_rd[b])] = 1'b0;
       end
       if (rf_go[b]) begin
         lq_live_d[b] = lq_live_d[b] & ~cam_hit[b];
       end
       if (push_a[b]) begin
-        lq_live_d[b][lq_wr[b]] = push_a_live[b];
+        lq_live_d[b][lq_slot(lq_wr[b])] = push_a_live[b];
       end
       if (push_b[b]) begin
-        lq_live_d[b][lq_wr_b[b]] = push_b_live[b];
+        lq_live_d[b][lq_slot(lq_wr_b[b])] = push_b_live[b];
       end
     end
   end
@@ -798,12 +804,12 @@ module rxl_hdr_buf
   always_ff @(posedge clk) begin
     for (int b = 0; b < 2; b++) begin
       if (push_a[b]) begin
-        lq_row[b][lq_wr[b]]  <= push_a_row[b];
-        lq_word[b][lq_wr[b]] <= push_a_word[b];
+        lq_row[b][lq_slot(lq_wr[b])]  <= push_a_row[b];
+        lq_word[b][lq_slot(lq_wr[b])] <= push_a_word[b];
       end
       if (push_b[b]) begin
-        lq_row[b][lq_wr_b[b]]  <= push_b_row[b];
-        lq_word[b][lq_wr_b[b]] <= push_b_word[b];
+        lq_row[b][lq_slot(lq_wr_b[b])]  <= push_b_row[b];
+        lq_word[b][lq_slot(lq_wr_b[b])] <= push_b_word[b];
       end
       rf_word[b] <= cam_word[b];
       rf_q[b]    <= encode(rf_pick[b]);
