@@ -19,6 +19,8 @@ def parse_args():
     parser.add_argument("--design", required=True, help="design.json")
     parser.add_argument("--netlist", required=True, help="candidate, relative to the working folder")
     parser.add_argument("--reference", required=True, help="reference, relative to the working folder")
+    parser.add_argument("--boxes", help="box list, relative to the working folder; default: the reference's")
+    parser.add_argument("--coarse-cells", default="true", help="how the reference is read")
     parser.add_argument("--work", required=True, help="working folder")
     parser.add_argument("--lib-dir", required=True)
     parser.add_argument("--constants", nargs="*", default=[], metavar="PORT=VALUE")
@@ -66,7 +68,7 @@ def main():
 
     clocks = [clock["port"] for clock in design["clocks"]]
     constants = ", ".join(item.replace("=", ": ") for item in args.constants)
-    boxes = args.reference + ".boxes"
+    boxes = args.boxes or args.reference + ".boxes"
     lines = [
         "input_paths:",
         f"  - {quoted([args.reference, boxes])}",
@@ -75,7 +77,7 @@ def main():
         f"verilog_design2_top: '{design['top']}'",
         f"liberty_files: {quoted(libraries)}",
         f"registers: {args.registers}",
-        "coarse_cells: true",
+        f"coarse_cells: {args.coarse_cells}",
         f"clock: {quoted(clocks)}",
     ]
     if constants:
