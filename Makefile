@@ -31,6 +31,7 @@ help:
 	@echo "make four-state  four-state reset simulation of the RTL"
 	@echo "make four-state-netlist  the same on the routed netlist (XCHECK_NETLIST=FILE for another)"
 	@echo "make four-state-bad      the same on two RTL copies with a reset removed, which must fail"
+	@echo "make equiv-final  equivalence of the routed netlist to the RTL"
 	@echo "make views       hand-off views of the routed design (LEF, SS and FF models, netlist, SPEF, GDS, SDCs, pins), checked"
 
 # ------------------------------------------------------------------------------
