@@ -163,13 +163,20 @@ export SKIP_REPORT_METRICS = 1
 # ------------------------------------------------------------------------------
 # Repair margins (ps)
 # ------------------------------------------------------------------------------
-# Sign-off extracts parasitics afresh; 10 ps of hold margin covers the gap seen
-# between the flow's last slack and sign-off's on a small block.
-export HOLD_SLACK_MARGIN   = 10
+# Sign-off extracts parasitics afresh; every hold end keeps this much over
+# sign-off's requirement. The flow's modes add it to the clocks' hold
+# uncertainty (flow/modes.tcl).
+export FLOW_HOLD_MARGIN    = 10
 
-# SRAM inputs need about 50 ps of hold on a typical-only view, so their clock
-# pins get this much more hold uncertainty in the flow's constraints.
-export SRAM_HOLD_MARGIN    = 15
+# The repair's own hold margin stays just under 0. From 0 up, hold repair also
+# pads ends that already meet the margin, which added 2,859 buffers to r09's
+# ECO, where no end missed.
+export HOLD_SLACK_MARGIN   = -0.01
+
+# Extra hold margin on the SRAM inputs, on top of the one above. Sign-off
+# times them on the same typical views and derates as the flow, and r09's
+# 15 ps left every SRAM input 31.5 ps or more at FF.
+export SRAM_HOLD_MARGIN    = 0
 
 # ------------------------------------------------------------------------------
 # Routing

@@ -104,6 +104,7 @@ check_placement
 # ------------------------------------------------------------------------------
 # Result
 # ------------------------------------------------------------------------------
+clear_hold_margins
 orfs_write_db  $::env(RESULTS_DIR)/5_4_eco.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
 
