@@ -241,3 +241,20 @@ $(BUILD)/routed.png: $(RESULTS)/6_final.def
 layout-check: $(RESULTS)/3_place.odb $(ROOT)/flow/check_placed.tcl
 	mkdir -p $(BUILD)/reports
 	CHECK_DB=$< $(LAYOUT_TOOL) -exit $(ROOT)/flow/check_placed.tcl 2>&1 | tee $(BUILD)/reports/check_placed.txt
+
+# ------------------------------------------------------------------------------
+# Hold buffers by the end they serve
+# ------------------------------------------------------------------------------
+# Runs in the layout's own setting, on the final database unless HOLD_DB names
+# another routed one.
+HOLD_DB     ?= $(RESULTS)/6_final.odb
+HOLD_REPORT ?= $(BUILD)/reports/hold_buffers.txt
+
+.PHONY: hold-buffers
+hold-buffers:
+	mkdir -p $(dir $(HOLD_REPORT))
+	rm -f $(HOLD_REPORT)
+	HOLD_DB_FILE=$(abspath $(HOLD_DB)) HOLD_REPORT_FILE=$(abspath $(HOLD_REPORT)) \
+	  $(LATE_LAYOUT) run RUN_SCRIPT=$(ROOT)/flow/hold_buffers.tcl RUN_LOG_NAME_STEM=hold_buffers
+	test -s $(HOLD_REPORT)
+	cat $(HOLD_REPORT)
