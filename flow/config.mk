@@ -163,10 +163,11 @@ export SKIP_REPORT_METRICS = 1
 # ------------------------------------------------------------------------------
 # Repair margins (ps)
 # ------------------------------------------------------------------------------
-# Sign-off extracts parasitics afresh; every hold end keeps this much over
-# sign-off's requirement. The flow's modes add it to the clocks' hold
-# uncertainty (flow/modes.tcl).
-export FLOW_HOLD_MARGIN    = 10
+# Sign-off extracts parasitics afresh. On r09's final layout its hold slack at
+# FF was up to 6.4 ps below the flow's on the same end (median 0.4 ps), so
+# every hold end keeps 7 ps over sign-off's requirement. The flow's modes add
+# it to the clocks' hold uncertainty (flow/modes.tcl).
+export FLOW_HOLD_MARGIN    = 7
 
 # The repair's own hold margin stays just under 0. From 0 up, hold repair also
 # pads ends that already meet the margin, which added 2,859 buffers to r09's

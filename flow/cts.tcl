@@ -185,7 +185,11 @@ estimate_parasitics -placement
 # Repair
 # ------------------------------------------------------------------------------
 report_stage_slack 4_cts_before_repair
-repair_timing_helper
+# Setup is repaired first and hold afterwards, on the sized design. Replayed on
+# r10a's tree with its hold buffers taken out, hold repair alone needed 3,875
+# buffers where the joint repair had put in 6,407.
+repair_timing_helper -setup
+repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
