@@ -94,7 +94,7 @@ SIGNOFF_JOBS    ?= 6
 SIGNOFF_OUT     := build/signoff/full
 SIGNOFF_REPORTS := build/reports/signoff
 PROJECT_CHECKS  := check-floorplan clock-report clock-report-fault scan-shift scan-shift-bad \
-                   four-state four-state-bad four-state-netlist views views-bad
+                   four-state four-state-bad four-state-netlist equiv-final hold-buffers views views-bad
 
 signoff: route
 	rm -rf $(SIGNOFF_REPORTS)
