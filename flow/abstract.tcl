@@ -1,5 +1,5 @@
 # ==============================================================================
-# abstract.tcl    timing model and LEF abstract, one corner
+# abstract.tcl    timing model and LEF abstract, one corner and mode
 # ==============================================================================
 
 set_thread_count 2
@@ -100,11 +100,12 @@ set_propagated_clock [all_clocks]
 # ------------------------------------------------------------------------------
 # Timing model
 # ------------------------------------------------------------------------------
-set design [$block getName]
+set design  [$block getName]
+set library [setting VIEWS_LIBRARY ${design}_$corner]
 file mkdir $out_dir
-set model [file join $out_dir ${design}_$corner.lib]
+set model [file join $out_dir $library.lib]
 file delete -force $model
-write_timing_model -library_name ${design}_$corner -cell_name $design $model
+write_timing_model -library_name $library -cell_name $design $model
 require_file "timing model" $model
 puts "wrote $model"
 
