@@ -6,40 +6,129 @@
 
 VIEWS_DIR     ?= $(ROOT)/build/views
 VIEWS_CORNERS := SS FF
+VIEWS_MODES   := func shift
 VIEWS_DB      ?= $(RESULTS)/6_final.odb
 VIEWS_FINAL   := $(basename $(VIEWS_DB))
 VIEWS_RUN     := $(VIEWS_DIR)/run
+VIEWS_JOBS    ?= 4
+VIEWS_SDC_func  := $(FUNC_SDC)
+VIEWS_SDC_shift := $(SHIFT_SDC)
+VIEWS_SESSIONS  := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(mode)_$(corner)))
 
-.PHONY: views views-check views-bad
+# Library of each model: rxl_top_SS and rxl_top_FF for func, rxl_top_shift_SS
+# and rxl_top_shift_FF for shift
+views_library = rxl_top$(if $(filter shift,$(1)),_shift)_$(2)
+views_mode    = $(word 1,$(subst _, ,$(1)))
+views_corner  = $(word 2,$(subst _, ,$(1)))
+
+.PHONY: views views-sessions views-check views-bad views-model-check views-model-check-bad views-insertion
 
 # ------------------------------------------------------------------------------
-# Timing models, LEF abstract and the files beside them
+# Timing models, LEF abstract, insertion report and the files beside them
 # ------------------------------------------------------------------------------
-# The models are written from a copy of the func SDC without set_driving_cell.
+# The models are written from copies of the SDCs without set_driving_cell.
 # The driving cell's delay would otherwise sit on every arc of the model and
-# come a second time from the top's own driver. Each corner is written in a
-# session of its own through the flow's run target, which gives the corner's
-# libraries. The LEF comes with SS.
+# come a second time from the top's own driver. Each corner and mode is
+# written in a session of its own through the flow's run target, which gives
+# the corner's libraries. The LEF comes with func at SS.
 views:
-	rm -f $(VIEWS_DIR)/rxl_top*
-	mkdir -p $(VIEWS_RUN)
-	sed '/^[[:space:]]*set_driving_cell/d' $(FUNC_SDC) > $(VIEWS_RUN)/rxl_top_views.sdc
-	rm -f $(VIEWS_RUN)/times.txt
-	for corner in $(VIEWS_CORNERS); do \
-	  lef=; test $$corner = SS && lef=$(VIEWS_DIR)/rxl_top.lef; \
-	  start=$$(date +%s); \
-	  $(LAYOUT) run NUM_CORES=2 RUN_SCRIPT=$(ROOT)/flow/abstract.tcl RUN_LOG_NAME_STEM=views_$$corner \
-	    VIEWS_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) VIEWS_LEF=$$lef VIEWS_DB=$(VIEWS_DB) \
-	    VIEWS_SPEF=$(VIEWS_FINAL).spef VIEWS_SDC=$(VIEWS_RUN)/rxl_top_views.sdc \
-	    > $(VIEWS_RUN)/views_$$corner.log 2>&1 || { tail -n 20 $(VIEWS_RUN)/views_$$corner.log; \
-	    echo "FAIL  [views] $$corner session failed, see $(VIEWS_RUN)/views_$$corner.log"; exit 1; }; \
-	  echo "$$corner  $$(( $$(date +%s) - start )) s" | tee -a $(VIEWS_RUN)/times.txt; \
+	start=$$(date +%s); \
+	rm -rf $(VIEWS_DIR)/rxl_top* $(VIEWS_RUN) $(VIEWS_DIR)/check $(VIEWS_DIR)/model_check; \
+	mkdir -p $(VIEWS_RUN)/liberty; \
+	$(foreach mode,$(VIEWS_MODES),sed '/^[[:space:]]*set_driving_cell/d' $(VIEWS_SDC_$(mode)) > $(VIEWS_RUN)/rxl_top_$(mode)_views.sdc || exit 1;) \
+	$(MAKE) --no-print-directory -j $(VIEWS_JOBS) views-sessions || exit 1; \
+	cp $(ROOT)/flow/rxl_top.pins $(FUNC_SDC) $(SHIFT_SDC) $(VIEWS_DIR)/; \
+	cp $(VIEWS_FINAL).v $(VIEWS_DIR)/rxl_top.v; \
+	cp $(VIEWS_FINAL).spef $(VIEWS_DIR)/rxl_top.spef; \
+	cp $(VIEWS_FINAL).gds $(VIEWS_DIR)/rxl_top.gds; \
+	$(MAKE) --no-print-directory views-insertion || exit 1; \
+	echo "sessions  $$(( $$(date +%s) - start )) s" | tee -a $(VIEWS_RUN)/times.txt; \
+	$(MAKE) --no-print-directory views-check || exit 1; \
+	$(MAKE) --no-print-directory views-model-check || exit 1; \
+	echo "views     $$(( $$(date +%s) - start )) s" | tee -a $(VIEWS_RUN)/times.txt
+
+# The block's own timing runs longest, so it is started first.
+views-sessions: $(VIEWS_SESSIONS:%=views-block-%) $(VIEWS_SESSIONS:%=views-abstract-%) $(VIEWS_SESSIONS:%=views-clock-%)
+
+views-abstract-%:
+	lef=; test $* = func_SS && lef=$(VIEWS_DIR)/rxl_top.lef; \
+	start=$$(date +%s); \
+	$(LAYOUT) run NUM_CORES=2 RUN_SCRIPT=$(ROOT)/flow/abstract.tcl RUN_LOG_NAME_STEM=views_$* \
+	  VIEWS_CORNER=$(call views_corner,$*) VIEWS_LIBRARY=$(call views_library,$(call views_mode,$*),$(call views_corner,$*)) \
+	  VIEWS_DIR=$(VIEWS_DIR) VIEWS_LEF=$$lef VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF=$(VIEWS_FINAL).spef \
+	  VIEWS_SDC=$(VIEWS_RUN)/rxl_top_$(call views_mode,$*)_views.sdc \
+	  > $(VIEWS_RUN)/model_$*.log 2>&1 || { tail -n 20 $(VIEWS_RUN)/model_$*.log; \
+	  echo "FAIL  [views] $* model session failed, see $(VIEWS_RUN)/model_$*.log"; exit 1; }; \
+	echo "model $*  $$(( $$(date +%s) - start )) s" | tee -a $(VIEWS_RUN)/times.txt
+
+views-clock-%:
+	start=$$(date +%s); \
+	$(LAYOUT) run NUM_CORES=2 RUN_SCRIPT=$(ROOT)/flow/clock_insertion.tcl RUN_LOG_NAME_STEM=views_clock_$* \
+	  VIEWS_CORNER=$(call views_corner,$*) VIEWS_MODE=$(call views_mode,$*) VIEWS_DB=$(VIEWS_DB) \
+	  VIEWS_SPEF=$(VIEWS_FINAL).spef VIEWS_SDC=$(VIEWS_SDC_$(call views_mode,$*)) VIEWS_OUT=$(VIEWS_RUN)/clock_$* \
+	  > $(VIEWS_RUN)/clock_$*.log 2>&1 || { tail -n 20 $(VIEWS_RUN)/clock_$*.log; \
+	  echo "FAIL  [views] $* clock session failed, see $(VIEWS_RUN)/clock_$*.log"; exit 1; }; \
+	echo "clock $*  $$(( $$(date +%s) - start )) s" | tee -a $(VIEWS_RUN)/times.txt
+
+# ------------------------------------------------------------------------------
+# Block side of the model check
+# ------------------------------------------------------------------------------
+# The routed netlist with its SPEF, timed by OpenSTA as the sign-off times it.
+# OpenSTA passes no clock edge through an ICG whose SE is held at 1 under the
+# arc's when condition, which leaves every gated flop unclocked in shift. The
+# sequential libraries are read from copies without that condition, as the
+# sign-off reads them.
+VIEWS_NLDM    := $(PLATFORM_DIR)/lib/NLDM
+VIEWS_LIBERTY := $(VIEWS_RUN)/liberty
+VIEWS_VTS     := RVT LVT SLVT
+VIEWS_SRAMS   := $(addprefix $(VIEWS_NLDM)/,fakeram_256x128.lib fakeram_256x64.lib fakeram7_256x32.lib)
+views_cells = $(foreach vt,$(VIEWS_VTS),$(VIEWS_NLDM)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+                $(VIEWS_NLDM)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+                $(VIEWS_NLDM)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+                $(VIEWS_LIBERTY)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+                $(VIEWS_NLDM)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) $(VIEWS_SRAMS)
+
+$(VIEWS_LIBERTY)/%.lib: $(VIEWS_NLDM)/%.lib
+	mkdir -p $(@D)
+	awk '/^ *timing_type : combinational/ { print; typed = 1; next } \
+	  typed && /^ *when : "\(ENA\) \+ \(!ENA \* SE\)";/ { typed = 0; dropped++; next } { typed = 0; print } \
+	  END { if (!dropped) exit 1 }' $< > $@.new || { rm -f $@.new; echo "FAIL  [views] no ICG condition in $<"; exit 1; }
+	mv $@.new $@
+
+.SECONDEXPANSION:
+views_seq = $(foreach vt,$(VIEWS_VTS),$(VIEWS_LIBERTY)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+
+views-block-%: $$(call views_seq,$$(call views_corner,$$*))
+	start=$$(date +%s); \
+	CHECK_LIBS='$(call views_cells,$(call views_corner,$*))' CHECK_NETLIST=$(VIEWS_FINAL).v \
+	  CHECK_SPEF=$(VIEWS_FINAL).spef CHECK_SDC=$(VIEWS_SDC_$(call views_mode,$*)) CHECK_OUT=$(VIEWS_RUN)/block_$* \
+	  sta -no_init -threads 2 -exit $(ROOT)/flow/port_slack.tcl > $(VIEWS_RUN)/block_$*.log 2>&1 \
+	  || { tail -n 20 $(VIEWS_RUN)/block_$*.log; echo "FAIL  [views] $* block session failed, see $(VIEWS_RUN)/block_$*.log"; exit 1; }; \
+	echo "block $*  $$(( $$(date +%s) - start )) s" | tee -a $(VIEWS_RUN)/times.txt
+
+# ------------------------------------------------------------------------------
+# Insertion and skew by region
+# ------------------------------------------------------------------------------
+views-insertion:
+	@for corner in $(VIEWS_CORNERS); do \
+	  report=$(VIEWS_DIR)/rxl_top_insertion_$$corner.txt; \
+	  for mode in $(VIEWS_MODES); do \
+	    test -s $(VIEWS_RUN)/clock_$${mode}_$$corner/insertion.tsv \
+	      || { echo "FAIL  [views] no insertion figures for $$mode at $$corner"; exit 1; }; \
+	  done; \
+	  { echo "Clock insertion of rxl_top at $$corner"; echo; \
+	    echo "database    $(VIEWS_DB)"; \
+	    echo "parasitics  $(VIEWS_FINAL).spef"; \
+	    echo "modes       func ($(notdir $(FUNC_SDC))), shift ($(notdir $(SHIFT_SDC)))"; \
+	    echo "insertion   late rise arrival at the flop and SRAM clock pins in ps, with the"; \
+	    echo "            SDC's derates and driving cells; skew is the latest less the earliest"; \
+	    echo; \
+	    printf '%-6s %-6s %-6s %-8s %6s %6s %8s %8s %8s %7s\n' Mode Clock Tree Region Flops SRAMs Min Max Mean Skew; \
+	    cat $(VIEWS_RUN)/clock_func_$$corner/insertion.tsv $(VIEWS_RUN)/clock_shift_$$corner/insertion.tsv | \
+	      awk -F'\t' '{ printf "%-6s %-6s %-6s %-8s %6d %6d %8.1f %8.1f %8.1f %7.1f\n", $$1, $$2, $$3, $$4, $$5, $$6, $$7, $$8, $$9, $$10 }'; \
+	  } > $$report; \
+	  cat $$report; echo; \
 	done
-	cp $(ROOT)/flow/rxl_top.pins $(FUNC_SDC) $(SHIFT_SDC) $(VIEWS_DIR)/
-	cp $(VIEWS_FINAL).v $(VIEWS_DIR)/rxl_top.v
-	cp $(VIEWS_FINAL).spef $(VIEWS_DIR)/rxl_top.spef
-	cp $(VIEWS_FINAL).gds $(VIEWS_DIR)/rxl_top.gds
-	$(MAKE) --no-print-directory views-check
 
 # ------------------------------------------------------------------------------
 # Quick check of the views
@@ -124,6 +213,30 @@ views-check:
 	    echo "$$corner      $$(wc -l < pins_$$corner.txt) pins, $$(wc -l < arcs_$$corner.txt) arcs:" \
 	      $$(awk '{ print $$3 }' arcs_$$corner.txt | sort | uniq -c | awk '{ printf "%s%s %s", (NR > 1 ? ", " : ""), $$1, $$2 }'); \
 	  done; \
+	  for corner in $(VIEWS_CORNERS); do \
+	    lib=$(VIEWS_CHECK)/rxl_top_shift_$$corner.lib; \
+	    test -s $$lib || fail "$$lib is missing or empty"; \
+	    grep -o 'pin("[^"]*")' $$lib | sed 's/^pin("//; s/")$$//' | sort | comm -3 port_names.txt - > shift_pins_diff_$$corner.txt; \
+	    test -s shift_pins_diff_$$corner.txt && fail "shift $$corner model pins differ from the ports:" $$(head -n 5 shift_pins_diff_$$corner.txt); \
+	    printf 'read_liberty %s\nputs "read [get_full_name [get_lib_cells rxl_top_shift_%s/rxl_top]]"\n' \
+	      $$lib $$corner > read_shift_$$corner.tcl; \
+	    sta -no_init -exit read_shift_$$corner.tcl > read_shift_$$corner.log 2>&1 \
+	      && grep -qx "read rxl_top_shift_$$corner/rxl_top" read_shift_$$corner.log \
+	      || fail "shift $$corner model not read by OpenSTA as library rxl_top_shift_$$corner"; \
+	    $(VIEWS_ARCS) $$lib > shift_arcs_$$corner.txt; \
+	    grep '^scan_in' port_names.txt | while read port; do \
+	      for type in setup_rising hold_rising; do \
+	        awk -v port=$$port -v type=$$type '$$1 == port && $$2 == "sclk" && $$3 == type { found = 1 } END { exit !found }' \
+	          shift_arcs_$$corner.txt || echo "$$port $$type"; \
+	      done; \
+	    done > shift_bare_$$corner.txt; \
+	    grep '^scan_out' port_names.txt | while read port; do \
+	      awk -v port=$$port '$$1 == port && $$2 == "sclk" && $$3 == "rising_edge" { found = 1 } END { exit !found }' \
+	        shift_arcs_$$corner.txt || echo "$$port rising_edge"; \
+	    done >> shift_bare_$$corner.txt; \
+	    test -s shift_bare_$$corner.txt && fail "shift $$corner model lacks sclk arcs:" $$(head -n 3 shift_bare_$$corner.txt); \
+	    echo "shift $$corner  $$(grep -c '^scan_' port_names.txt) scan ports, $$(wc -l < shift_arcs_$$corner.txt) arcs"; \
+	  done; \
 	  $(VIEWS_COMPARE) arcs_SS.txt arcs_FF.txt || status=1; \
 	  if test $$status = 0; then echo "PASS  [views] $(VIEWS_CHECK)"; else echo "FAIL  [views] $(VIEWS_CHECK)"; fi; \
 	  exit $$status; \
@@ -140,11 +253,11 @@ VIEWS_BAD := $(VIEWS_DIR)/bad
 views-bad:
 	rm -rf $(VIEWS_BAD)
 	mkdir -p $(VIEWS_BAD)/pin $(VIEWS_BAD)/corner
-	cp $(VIEWS_DIR)/rxl_top.lef $(VIEWS_DIR)/rxl_top_SS.lib $(VIEWS_BAD)/pin/
+	cp $(VIEWS_DIR)/rxl_top.lef $(VIEWS_DIR)/rxl_top_SS.lib $(VIEWS_DIR)/rxl_top_shift_*.lib $(VIEWS_BAD)/pin/
 	awk '/^    pin\("hreadyout"\)/ { skip = 1 } !skip { print } skip && /^    }/ { skip = 0 }' \
 	  $(VIEWS_DIR)/rxl_top_FF.lib > $(VIEWS_BAD)/pin/rxl_top_FF.lib
 	! cmp -s $(VIEWS_DIR)/rxl_top_FF.lib $(VIEWS_BAD)/pin/rxl_top_FF.lib
-	cp $(VIEWS_DIR)/rxl_top.lef $(VIEWS_DIR)/rxl_top_SS.lib $(VIEWS_BAD)/corner/
+	cp $(VIEWS_DIR)/rxl_top.lef $(VIEWS_DIR)/rxl_top_SS.lib $(VIEWS_DIR)/rxl_top_shift_*.lib $(VIEWS_BAD)/corner/
 	cp $(VIEWS_DIR)/rxl_top_SS.lib $(VIEWS_BAD)/corner/rxl_top_FF.lib
 	! $(MAKE) --no-print-directory views-check VIEWS_CHECK=$(VIEWS_BAD)/pin > $(VIEWS_BAD)/pin.log 2>&1
 	grep 'FAIL  \[views\] FF model pins differ from the ports: hreadyout' $(VIEWS_BAD)/pin.log
@@ -152,3 +265,61 @@ views-bad:
 	! $(MAKE) --no-print-directory views-check VIEWS_CHECK=$(VIEWS_BAD)/corner > $(VIEWS_BAD)/corner.log 2>&1
 	grep -m 3 'not above' $(VIEWS_BAD)/corner.log
 	@echo "PASS  [views] both faulty copies failed the check"
+
+# ------------------------------------------------------------------------------
+# Model check against the block
+# ------------------------------------------------------------------------------
+# Each model is read in OpenSTA at its corner, in a top with the block's
+# ports, under the block's SDC. Its port slacks must lie within the bounds
+# below of the block's own, setup at SS and hold at FF, over every port in
+# func and the scan ports in shift. A model may read up to VIEWS_OPTIMISM
+# above the block, for the interpolation in its tables. It may read up to
+# VIEWS_PESSIMISM below, because the block takes clock reconvergence credit
+# between the budgets' reference register and the register at the port's
+# other end, which the model cannot carry. The reset ports are left out:
+# their set_max_delay -ignore_clock_latency drops the capture clock's latency
+# in the block, while the model's recovery arcs count from its clock pin.
+# The block side comes from the views target.
+VIEWS_MODELS    ?= $(VIEWS_DIR)
+VIEWS_OPTIMISM  ?= 5
+VIEWS_PESSIMISM ?= 20
+VIEWS_MODEL_OUT  = $(VIEWS_MODELS)/model_check
+
+views-model-check:
+	rm -rf $(VIEWS_MODEL_OUT)
+	mkdir -p $(VIEWS_MODEL_OUT)
+	@status=0; \
+	for session in $(VIEWS_SESSIONS); do \
+	  mode=$${session%_*}; corner=$${session#*_}; \
+	  library=rxl_top_$$corner; sdc=$(FUNC_SDC); ports='*'; \
+	  if test $$mode = shift; then library=rxl_top_shift_$$corner; sdc=$(SHIFT_SDC); ports='scan_[io]*'; fi; \
+	  sides=setup; test $$corner = FF && sides=hold; \
+	  CHECK_MODEL=$(VIEWS_MODELS)/$$library.lib CHECK_LIBRARY=$$library \
+	    CHECK_LIBS="$(VIEWS_NLDM)/asap7sc7p5t_INVBUF_RVT_$${corner}_nldm_220122.lib.gz $(VIEWS_SRAMS)" \
+	    CHECK_SDC=$$sdc CHECK_REFERENCE=$(VIEWS_RUN)/block_$$session/reference.tsv \
+	    CHECK_BLOCK=$(VIEWS_RUN)/block_$$session/ports.tsv CHECK_PORTS="$$ports" CHECK_SIDES=$$sides \
+	    CHECK_OPTIMISM=$(VIEWS_OPTIMISM) CHECK_PESSIMISM=$(VIEWS_PESSIMISM) CHECK_SKIP="lrst_n hresetn" CHECK_LABEL="$$mode $$corner" CHECK_OUT=$(VIEWS_MODEL_OUT)/$$session \
+	    sta -no_init -exit $(ROOT)/flow/model_check.tcl > $(VIEWS_MODEL_OUT)/$$session.log 2>&1 || status=1; \
+	  if test -s $(VIEWS_MODEL_OUT)/$$session/report.txt; then cat $(VIEWS_MODEL_OUT)/$$session/report.txt; \
+	  else tail -n 5 $(VIEWS_MODEL_OUT)/$$session.log; echo "FAIL  [views] $$mode $$corner model check did not run"; status=1; fi; \
+	done | tee $(VIEWS_MODEL_OUT)/report.txt; \
+	! grep -q '^FAIL' $(VIEWS_MODEL_OUT)/report.txt
+
+# A copy of the views whose FF models are the SS ones renamed, as when the
+# slow view is handed over for both corners. The check must fail at FF.
+VIEWS_BAD_MODELS := $(VIEWS_DIR)/bad/models
+
+views-model-check-bad:
+	rm -rf $(VIEWS_BAD_MODELS)
+	mkdir -p $(VIEWS_BAD_MODELS)
+	cp $(VIEWS_DIR)/rxl_top_SS.lib $(VIEWS_DIR)/rxl_top_shift_SS.lib $(VIEWS_BAD_MODELS)/
+	sed 's/^library (rxl_top_SS)/library (rxl_top_FF)/' $(VIEWS_DIR)/rxl_top_SS.lib > $(VIEWS_BAD_MODELS)/rxl_top_FF.lib
+	sed 's/^library (rxl_top_shift_SS)/library (rxl_top_shift_FF)/' $(VIEWS_DIR)/rxl_top_shift_SS.lib > $(VIEWS_BAD_MODELS)/rxl_top_shift_FF.lib
+	grep -q '^library (rxl_top_FF)' $(VIEWS_BAD_MODELS)/rxl_top_FF.lib
+	grep -q '^library (rxl_top_shift_FF)' $(VIEWS_BAD_MODELS)/rxl_top_shift_FF.lib
+	! $(MAKE) --no-print-directory views-model-check VIEWS_MODELS=$(VIEWS_BAD_MODELS) > $(VIEWS_BAD_MODELS).log 2>&1
+	grep '^PASS  \[views\] func SS' $(VIEWS_BAD_MODELS).log
+	grep '^PASS  \[views\] shift SS' $(VIEWS_BAD_MODELS).log
+	grep -m 3 '^FAIL  \[views\] func FF' $(VIEWS_BAD_MODELS).log
+	grep -m 3 '^FAIL  \[views\] shift FF' $(VIEWS_BAD_MODELS).log
+	@echo "PASS  [views] the SS models used at FF failed the model check"
