@@ -80,7 +80,8 @@ close $file
 # ------------------------------------------------------------------------------
 # The slack at a port is the worst over every path through it. Clock ports
 # carry the whole design's, and ports held by case analysis a meaningless one,
-# so both are left out.
+# so both are left out. A port that meets no cell (htrans[0]) would show a
+# slack against no check at all, so it is listed without one.
 proc slack_text {value} {
   if {![string is double -strict $value] || abs($value) > 1e6} {
     return "-"
@@ -99,11 +100,14 @@ set file [open [file join $out_dir ports.tsv] w]
 foreach port [lsort -dictionary [lmap port [concat [all_inputs] [all_outputs]] {get_full_name $port}]] {
   set object [get_ports $port]
   if {[dict exists $clock_ports $port] || [sta::pin_sim_logic_value [sta::get_port_pin_error port $object]] in {0 1}} continue
+  set net [get_nets -quiet $port]
+  if {$net eq "" || ![llength [get_pins -quiet -of_objects $net]]} {
+    puts $file "$port\t[get_property $object direction]\t-\t-"
+    continue
+  }
   set setup [slack_text [get_property $object slack_max]]
   set hold  [slack_text [get_property $object slack_min]]
-  if {$setup ne "-" || $hold ne "-"} {
-    puts $file "$port\t[get_property $object direction]\t$setup\t$hold"
-  }
+  puts $file "$port\t[get_property $object direction]\t$setup\t$hold"
 }
 close $file
 puts "wrote [file join $out_dir ports.tsv] and reference.tsv"
