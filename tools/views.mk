@@ -305,21 +305,42 @@ views-model-check:
 	done | tee $(VIEWS_MODEL_OUT)/report.txt; \
 	! grep -q '^FAIL' $(VIEWS_MODEL_OUT)/report.txt
 
-# A copy of the views whose FF models are the SS ones renamed, as when the
-# slow view is handed over for both corners. The check must fail at FF.
+# Two faulty copies of the models, which must fail at FF. In the first the
+# FF models are the SS ones renamed, as when the slow view is handed over for
+# both corners. In the second the shift FF model's hold arc into scan_in[2]
+# is 10 ps short, which would hide that much of a hold miss at the top.
 VIEWS_BAD_MODELS := $(VIEWS_DIR)/bad/models
+VIEWS_BAD_ARC    := $(VIEWS_DIR)/bad/arc
 
+# Adds 'step' to every value of the 'type' arcs of one pin
+VIEWS_BAD_PORT  := scan_in[2]
+VIEWS_SHIFT_ARC := awk -v port='$(VIEWS_BAD_PORT)' -v type=hold_rising -v step=-10 \
+  '/^ *pin\("/ { inside = index($$0, "\"" port "\"") > 0; edit = 0 } \
+   /^ *timing\(\)/ { edit = 0 } \
+   inside && $$0 ~ "timing_type : " type ";" { edit = 1 } \
+   edit && /^ *(values\()?"[-0-9]/ { head = substr($$0, 1, index($$0, "\"")); rest = substr($$0, index($$0, "\"") + 1); \
+     body = substr(rest, 1, index(rest, "\"") - 1); tail = substr(rest, index(rest, "\"")); \
+     count = split(body, values, ","); body = ""; \
+     for (i = 1; i <= count; i++) body = body (i > 1 ? "," : "") (values[i] + step); \
+     $$0 = head body tail; edited++ } \
+   { print } END { exit !edited }'
 views-model-check-bad:
-	rm -rf $(VIEWS_BAD_MODELS)
-	mkdir -p $(VIEWS_BAD_MODELS)
+	rm -rf $(VIEWS_BAD_MODELS) $(VIEWS_BAD_ARC)
+	mkdir -p $(VIEWS_BAD_MODELS) $(VIEWS_BAD_ARC)
 	cp $(VIEWS_DIR)/rxl_top_SS.lib $(VIEWS_DIR)/rxl_top_shift_SS.lib $(VIEWS_BAD_MODELS)/
 	sed 's/^library (rxl_top_SS)/library (rxl_top_FF)/' $(VIEWS_DIR)/rxl_top_SS.lib > $(VIEWS_BAD_MODELS)/rxl_top_FF.lib
 	sed 's/^library (rxl_top_shift_SS)/library (rxl_top_shift_FF)/' $(VIEWS_DIR)/rxl_top_shift_SS.lib > $(VIEWS_BAD_MODELS)/rxl_top_shift_FF.lib
 	grep -q '^library (rxl_top_FF)' $(VIEWS_BAD_MODELS)/rxl_top_FF.lib
 	grep -q '^library (rxl_top_shift_FF)' $(VIEWS_BAD_MODELS)/rxl_top_shift_FF.lib
+	cp $(VIEWS_DIR)/rxl_top_SS.lib $(VIEWS_DIR)/rxl_top_FF.lib $(VIEWS_DIR)/rxl_top_shift_SS.lib $(VIEWS_BAD_ARC)/
+	$(VIEWS_SHIFT_ARC) $(VIEWS_DIR)/rxl_top_shift_FF.lib > $(VIEWS_BAD_ARC)/rxl_top_shift_FF.lib
+	! cmp -s $(VIEWS_DIR)/rxl_top_shift_FF.lib $(VIEWS_BAD_ARC)/rxl_top_shift_FF.lib
 	! $(MAKE) --no-print-directory views-model-check VIEWS_MODELS=$(VIEWS_BAD_MODELS) > $(VIEWS_BAD_MODELS).log 2>&1
 	grep '^PASS  \[views\] func SS' $(VIEWS_BAD_MODELS).log
 	grep '^PASS  \[views\] shift SS' $(VIEWS_BAD_MODELS).log
 	grep -m 3 '^FAIL  \[views\] func FF' $(VIEWS_BAD_MODELS).log
 	grep -m 3 '^FAIL  \[views\] shift FF' $(VIEWS_BAD_MODELS).log
-	@echo "PASS  [views] the SS models used at FF failed the model check"
+	! $(MAKE) --no-print-directory views-model-check VIEWS_MODELS=$(VIEWS_BAD_ARC) > $(VIEWS_BAD_ARC).log 2>&1
+	grep -c '^PASS  \[views\]' $(VIEWS_BAD_ARC).log | grep -qx 3
+	grep '^FAIL  \[views\] shift FF' $(VIEWS_BAD_ARC).log
+	@echo "PASS  [views] both faulty copies of the models failed the model check"
