@@ -51,7 +51,7 @@ views:
 views-sessions: $(VIEWS_SESSIONS:%=views-block-%) $(VIEWS_SESSIONS:%=views-abstract-%) $(VIEWS_SESSIONS:%=views-clock-%)
 
 views-abstract-%:
-	lef=; test $* = func_SS && lef=$(VIEWS_DIR)/rxl_top.lef; \
+	@lef=; test $* = func_SS && lef=$(VIEWS_DIR)/rxl_top.lef; \
 	start=$$(date +%s); \
 	$(LAYOUT) run NUM_CORES=2 RUN_SCRIPT=$(ROOT)/flow/abstract.tcl RUN_LOG_NAME_STEM=views_$* \
 	  VIEWS_CORNER=$(call views_corner,$*) VIEWS_LIBRARY=$(call views_library,$(call views_mode,$*),$(call views_corner,$*)) \
@@ -62,7 +62,7 @@ views-abstract-%:
 	echo "model $*  $$(( $$(date +%s) - start )) s" | tee -a $(VIEWS_RUN)/times.txt
 
 views-clock-%:
-	start=$$(date +%s); \
+	@start=$$(date +%s); \
 	$(LAYOUT) run NUM_CORES=2 RUN_SCRIPT=$(ROOT)/flow/clock_insertion.tcl RUN_LOG_NAME_STEM=views_clock_$* \
 	  VIEWS_CORNER=$(call views_corner,$*) VIEWS_MODE=$(call views_mode,$*) VIEWS_DB=$(VIEWS_DB) \
 	  VIEWS_SPEF=$(VIEWS_FINAL).spef VIEWS_SDC=$(VIEWS_SDC_$(call views_mode,$*)) VIEWS_OUT=$(VIEWS_RUN)/clock_$* \
@@ -99,7 +99,7 @@ $(VIEWS_LIBERTY)/%.lib: $(VIEWS_NLDM)/%.lib
 views_seq = $(foreach vt,$(VIEWS_VTS),$(VIEWS_LIBERTY)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
 
 views-block-%: $$(call views_seq,$$(call views_corner,$$*))
-	start=$$(date +%s); \
+	@start=$$(date +%s); \
 	CHECK_LIBS='$(call views_cells,$(call views_corner,$*))' CHECK_NETLIST=$(VIEWS_FINAL).v \
 	  CHECK_SPEF=$(VIEWS_FINAL).spef CHECK_SDC=$(VIEWS_SDC_$(call views_mode,$*)) CHECK_OUT=$(VIEWS_RUN)/block_$* \
 	  sta -no_init -threads 2 -exit $(ROOT)/flow/port_slack.tcl > $(VIEWS_RUN)/block_$*.log 2>&1 \
@@ -344,3 +344,48 @@ views-model-check-bad:
 	grep -c '^PASS  \[views\]' $(VIEWS_BAD_ARC).log | grep -qx 3
 	grep '^FAIL  \[views\] shift FF' $(VIEWS_BAD_ARC).log
 	@echo "PASS  [views] both faulty copies of the models failed the model check"
+
+# ------------------------------------------------------------------------------
+# Block side against a sign-off run
+# ------------------------------------------------------------------------------
+# The block side of the model check is timed by the views target itself.
+# Here the same script reads a sign-off run's netlist and parasitics, and its
+# worst setup and hold and every output's slack must equal the sign-off's
+# within VIEWS_MATCH_TOLERANCE at each mode and corner. The sign-off extracts
+# its own parasitics, so with the final SPEF the block side differs from it
+# by the extraction alone.
+VIEWS_SIGNOFF         ?= $(ROOT)/build/signoff/full
+VIEWS_MATCH           := $(VIEWS_DIR)/signoff_match
+VIEWS_MATCH_TOLERANCE ?= 1
+
+views-signoff-match:
+	rm -rf $(VIEWS_MATCH)
+	mkdir -p $(VIEWS_MATCH)
+	$(MAKE) --no-print-directory -j $(VIEWS_JOBS) $(VIEWS_SESSIONS:%=views-signoff-block-%)
+	@status=0; \
+	for session in $(VIEWS_SESSIONS); do \
+	  mode=$${session%_*}; corner=$${session#*_}; \
+	  awk -F'\t' -v label="$$mode $$corner" -v tolerance=$(VIEWS_MATCH_TOLERANCE) \
+	    'FILENAME ~ /sta.tsv$$/ { if ($$1 == "worst") signoff["worst " ($$2 == "max" ? "setup" : "hold")] = $$3 * 1000; \
+	       if ($$1 == "slack" && $$4 == 1) { key = $$6 " " ($$2 == "max" ? "setup" : "hold"); value = $$5 * 1000; \
+	         if (!(key in signoff) || value < signoff[key]) signoff[key] = value }; next } \
+	     FILENAME ~ /reference.tsv$$/ { if ($$1 == "worst") block["worst " $$2] = $$3; next } \
+	     $$2 == "output" { if ($$3 != "-") block[$$1 " setup"] = $$3; if ($$4 != "-") block[$$1 " hold"] = $$4 } \
+	     END { for (key in block) if (key in signoff) { compared++; difference = block[key] - signoff[key]; \
+	             if (difference < 0) difference = -difference; if (difference > largest) { largest = difference; where = key } \
+	             if (difference > tolerance && bad++ < 5) printf "FAIL  [views] %s %s %.3f ps here, %.3f ps in the sign-off\n", label, key, block[key], signoff[key] } \
+	           if (!("worst setup" in block) || !("worst setup" in signoff) || compared < 3) { print "FAIL  [views] " label " nothing to compare"; bad++ } \
+	           printf "%-12s worst setup %9.3f / %9.3f ps, worst hold %8.3f / %8.3f ps, %d slacks, largest difference %.3f ps (%s)\n", \
+	             label, block["worst setup"], signoff["worst setup"], block["worst hold"], signoff["worst hold"], compared, largest, where; \
+	           exit bad > 0 }' \
+	    $(VIEWS_SIGNOFF)/timing/$$mode/$$corner/sta.tsv $(VIEWS_MATCH)/$$session/reference.tsv \
+	    $(VIEWS_MATCH)/$$session/ports.tsv || status=1; \
+	done | tee $(VIEWS_MATCH)/report.txt; \
+	! grep -q '^FAIL' $(VIEWS_MATCH)/report.txt
+
+views-signoff-block-%: $$(call views_seq,$$(call views_corner,$$*))
+	test -s $(VIEWS_SIGNOFF)/timing/$(call views_mode,$*)/$(call views_corner,$*)/sta.tsv
+	CHECK_LIBS='$(call views_cells,$(call views_corner,$*))' CHECK_NETLIST=$(VIEWS_SIGNOFF)/layout/final.v \
+	  CHECK_SPEF=$(VIEWS_SIGNOFF)/parasitics/$(call views_corner,$*).spef CHECK_SDC=$(VIEWS_SDC_$(call views_mode,$*)) \
+	  CHECK_OUT=$(VIEWS_MATCH)/$* sta -no_init -threads 2 -exit $(ROOT)/flow/port_slack.tcl > $(VIEWS_MATCH)/$*.log 2>&1 \
+	  || { tail -n 20 $(VIEWS_MATCH)/$*.log; echo "FAIL  [views] $* sign-off block session failed"; exit 1; }
