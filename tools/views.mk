@@ -2,7 +2,7 @@
 # views.mk    hand-off views of the routed block
 # ==============================================================================
 # Include from the top Makefile after tools.mk, whose LAYOUT, RESULTS,
-# FUNC_SDC and SHIFT_SDC it uses.
+# PLATFORM_DIR, FUNC_SDC and SHIFT_SDC it uses.
 
 VIEWS_DIR     ?= $(ROOT)/build/views
 VIEWS_CORNERS := SS FF
@@ -21,7 +21,8 @@ views_library = rxl_top$(if $(filter shift,$(1)),_shift)_$(2)
 views_mode    = $(word 1,$(subst _, ,$(1)))
 views_corner  = $(word 2,$(subst _, ,$(1)))
 
-.PHONY: views views-sessions views-check views-bad views-model-check views-model-check-bad views-insertion
+.PHONY: views views-sessions views-check views-bad views-model-check views-model-check-bad views-insertion \
+        views-signoff-match
 
 # ------------------------------------------------------------------------------
 # Timing models, LEF abstract, insertion report and the files beside them
@@ -36,6 +37,7 @@ views:
 	rm -rf $(VIEWS_DIR)/rxl_top* $(VIEWS_RUN) $(VIEWS_DIR)/check $(VIEWS_DIR)/model_check; \
 	mkdir -p $(VIEWS_RUN)/liberty; \
 	$(foreach mode,$(VIEWS_MODES),sed '/^[[:space:]]*set_driving_cell/d' $(VIEWS_SDC_$(mode)) > $(VIEWS_RUN)/rxl_top_$(mode)_views.sdc || exit 1;) \
+	$(MAKE) --no-print-directory $(foreach corner,$(VIEWS_CORNERS),$(call views_seq,$(corner))) || exit 1; \
 	$(MAKE) --no-print-directory -j $(VIEWS_JOBS) views-sessions || exit 1; \
 	cp $(ROOT)/flow/rxl_top.pins $(FUNC_SDC) $(SHIFT_SDC) $(VIEWS_DIR)/; \
 	cp $(VIEWS_FINAL).v $(VIEWS_DIR)/rxl_top.v; \
@@ -272,13 +274,14 @@ views-bad:
 # Each model is read in OpenSTA at its corner, in a top with the block's
 # ports, under the block's SDC. Its port slacks must lie within the bounds
 # below of the block's own, setup at SS and hold at FF, over every port in
-# func and the scan ports in shift. A model may read up to VIEWS_OPTIMISM
-# above the block, for the interpolation in its tables. It may read up to
-# VIEWS_PESSIMISM below, because the block takes clock reconvergence credit
-# between the budgets' reference register and the register at the port's
-# other end, which the model cannot carry. The reset ports are left out:
-# their set_max_delay -ignore_clock_latency drops the capture clock's latency
-# in the block, while the model's recovery arcs count from its clock pin.
+# func and the scan ports in shift. A model that reads above the block would
+# hide a miss at the top, so only VIEWS_OPTIMISM is allowed that way, for the
+# interpolation in its tables. Below the block, VIEWS_PESSIMISM is allowed.
+# Every output pin of the model carries its own wire's capacitance, which its
+# tables already hold, so OpenSTA counts that wire twice (9 of the 14 ps on
+# eg_snp_data[8] at SS in r09). The reset ports are left out: their
+# set_max_delay -ignore_clock_latency drops the capture clock's latency in the
+# block, while the model's recovery arcs count from its clock pin.
 # The block side comes from the views target.
 VIEWS_MODELS    ?= $(VIEWS_DIR)
 VIEWS_OPTIMISM  ?= 5
