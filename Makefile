@@ -94,7 +94,8 @@ SIGNOFF_JOBS    ?= 6
 SIGNOFF_OUT     := build/signoff/full
 SIGNOFF_REPORTS := build/reports/signoff
 PROJECT_CHECKS  := check-floorplan clock-report clock-report-fault scan-shift scan-shift-bad \
-                   four-state four-state-bad four-state-netlist equiv-final hold-buffers views views-bad
+                   four-state four-state-bad four-state-netlist equiv-final hold-buffers views views-bad \
+                   views-model-check-bad
 
 signoff: route
 	rm -rf $(SIGNOFF_REPORTS)
@@ -102,6 +103,7 @@ signoff: route
 	$(MAKE) --no-print-directory -j 2 signoff-command project-checks
 	$(MAKE) --no-print-directory signoff-check CHECK=worst-paths
 	$(MAKE) --no-print-directory signoff-check CHECK=worst-paths-bad
+	$(MAKE) --no-print-directory signoff-check CHECK=views-signoff-match
 	@echo "=== sign-off summary"
 	@cat $(SIGNOFF_REPORTS)/summary.txt
 	@! grep -q '^FAIL' $(SIGNOFF_REPORTS)/summary.txt
