@@ -28,3 +28,13 @@ set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 100 -congestion_report_iter
 # ------------------------------------------------------------------------------
 source [file join [file dirname [info script]] modes.tcl]
 load_timing_modes
+
+# ------------------------------------------------------------------------------
+# Hold left to the ECO
+# ------------------------------------------------------------------------------
+# The repair on global routes still mends setup, but hold only where an end
+# misses by more than 1 ns, which none does. In r10b its hold pass added 2,122
+# buffers for 19 ends that had moved under the margin since the tree. The ECO
+# mends such ends on extracted wires, as sign-off reads them: 17 buffers for
+# 31 ends in r10c.
+set ::env(HOLD_SLACK_MARGIN) -1000
