@@ -64,6 +64,41 @@ proc serpentine {names} {
   return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
 }
 
+# Cell driving a flop's clock pin: its clock gate, or the clock mux for an
+# ungated flop, since the tree is not yet built
+proc clock_region {name} {
+  set clock_pin [[[ord::get_db_block] findInst $name] findITerm CLK]
+  set driver [[$clock_pin getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    error "the clock pin of $name has no driver"
+  }
+  return [[$driver getInst] getName]
+}
+
+# A strip is chained one clock region after the other, each region in its own
+# serpentine, with the regions in the order of their mean height. The region
+# trees end up to 60 ps apart at the leaves, and in r10a 850 of the 942 scan
+# hold buffers still needed served a link between two regions.
+proc chain_order {names} {
+  set regions {}
+  foreach name $names {
+    dict lappend regions [clock_region $name] $name
+  }
+  set keyed {}
+  dict for {region members} $regions {
+    set height 0.0
+    foreach name $members {
+      set height [expr {$height + [lindex [centre_of $name] 1]}]
+    }
+    lappend keyed [list [expr {$height / [llength $members]}] $members]
+  }
+  set order {}
+  foreach entry [lsort -real -index 0 $keyed] {
+    lappend order {*}[serpentine [lindex $entry 1]]
+  }
+  return $order
+}
+
 proc pin_distance {name port} {
   set box [[[ord::get_db_block] findBTerm $port] getBBox]
   lassign [centre_of $name] x y
@@ -107,10 +142,10 @@ set total [llength $by_x]
 set start 0
 for {set chain 0} {$chain < $lclk_chains} {incr chain} {
   set end [expr {($chain + 1) * $total / $lclk_chains}]
-  set members($chain) [serpentine [lrange $by_x $start [expr {$end - 1}]]]
+  set members($chain) [chain_order [lrange $by_x $start [expr {$end - 1}]]]
   set start $end
 }
-set members($hclk_chain) [serpentine $flops(hclk)]
+set members($hclk_chain) [chain_order $flops(hclk)]
 
 # ------------------------------------------------------------------------------
 # Stitching
