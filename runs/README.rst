@@ -24,6 +24,10 @@ r06    GDS, whole sign-off     66,999    +34.4    0         +15.4   0         0 
 r07    GDS, power and IR       66,999    -        -         -       0         0     -         ``r07_power_grid.rst``
 r08    GDS, whole sign-off     74,693    +33.3    0         +14.2   0         0     27,924    ``r08_frozen_rtl.rst``
 r09    GDS, whole sign-off     74,693    +33.3    0         +14.2   0         0     27,925    ``r09_signoff.rst``
+r10a   GDS, sign-off slack     74,693    +44.4    0         +14.2   0         0     -         ``r10_hold_buffers.rst``
+r10b   GDS, sign-off slack     74,693    +37.7    0         +14.0   0         0     -         ``r10_hold_buffers.rst``
+r10c   GDS, sign-off slack     74,693    +38.4    0         +11.6   0         0     -         ``r10_hold_buffers.rst``
+r10d   GDS, sign-off slack     74,693    +31.1    0         +12.3   0         0     -         ``r10_hold_buffers.rst``
 =====  ======================  ========  =======  ========  ======  ========  ====  ========  ==========================
 
 Synthesis slack (r01, r02) is the synthesis tool's own estimate before any
@@ -32,7 +36,10 @@ the sign-off's at SS (setup) and FF (hold) in func mode on extracted
 parasitics; its area is the routed cell and SRAM area, its DRC count the
 router markers. r05 holds 82,944 placed instances and r06 83,880; from r06
 on, hold is the worst over both modes. r07 ran only the power and IR
-checks. r08 holds 92,161 placed instances and r09 92,173. ``signoff.csv``
+checks. r08 holds 92,161 placed instances and r09 92,173. The r10 runs
+take r09's synthesised netlist and ran only the sign-off's slack check.
+Their DRC count is the router's markers, and they hold 89,255 (r10a), 89,376
+(r10b), 87,271 (r10c) and 86,467 (r10d) placed instances. ``signoff.csv``
 holds the main figures of r09, written by the sign-off's ``--record``.
 
 2 RTL freeze
