@@ -312,8 +312,12 @@ views-model-check:
 # FF models are the SS ones renamed, as when the slow view is handed over for
 # both corners. In the second the shift FF model's hold arc into scan_in[2]
 # is 10 ps short, which would hide that much of a hold miss at the top.
+# Each copy is judged by the findings it adds to those of the good models, so
+# a known miss of the good models neither passes nor fails a copy. The good
+# models' check must have reached a verdict at every mode and corner.
 VIEWS_BAD_MODELS := $(VIEWS_DIR)/bad/models
 VIEWS_BAD_ARC    := $(VIEWS_DIR)/bad/arc
+VIEWS_BAD_GOOD   := $(VIEWS_DIR)/bad/good
 
 # Adds 'step' to every value of the 'type' arcs of one pin
 VIEWS_BAD_PORT  := scan_in[2]
@@ -327,8 +331,12 @@ VIEWS_SHIFT_ARC := awk -v port='$(VIEWS_BAD_PORT)' -v type=hold_rising -v step=-
      for (i = 1; i <= count; i++) body = body (i > 1 ? "," : "") (values[i] + step); \
      $$0 = head body tail; edited++ } \
    { print } END { exit !edited }'
+
+# Findings of a model check log, without the verdict lines
+views_findings = { grep '^FAIL  \[views\]' $(1) || true; } | { grep -v ' model against the block, ' || true; } | LC_ALL=C sort > $(2)
+
 views-model-check-bad:
-	rm -rf $(VIEWS_BAD_MODELS) $(VIEWS_BAD_ARC)
+	rm -rf $(VIEWS_BAD_MODELS) $(VIEWS_BAD_ARC) $(VIEWS_BAD_GOOD)
 	mkdir -p $(VIEWS_BAD_MODELS) $(VIEWS_BAD_ARC)
 	cp $(VIEWS_DIR)/rxl_top_SS.lib $(VIEWS_DIR)/rxl_top_shift_SS.lib $(VIEWS_BAD_MODELS)/
 	sed 's/^library (rxl_top_SS)/library (rxl_top_FF)/' $(VIEWS_DIR)/rxl_top_SS.lib > $(VIEWS_BAD_MODELS)/rxl_top_FF.lib
@@ -338,14 +346,20 @@ views-model-check-bad:
 	cp $(VIEWS_DIR)/rxl_top_SS.lib $(VIEWS_DIR)/rxl_top_FF.lib $(VIEWS_DIR)/rxl_top_shift_SS.lib $(VIEWS_BAD_ARC)/
 	$(VIEWS_SHIFT_ARC) $(VIEWS_DIR)/rxl_top_shift_FF.lib > $(VIEWS_BAD_ARC)/rxl_top_shift_FF.lib
 	! cmp -s $(VIEWS_DIR)/rxl_top_shift_FF.lib $(VIEWS_BAD_ARC)/rxl_top_shift_FF.lib
+	-$(MAKE) --no-print-directory views-model-check VIEWS_MODEL_OUT=$(VIEWS_BAD_GOOD) > $(VIEWS_BAD_GOOD).log 2>&1
+	grep -cE '^(PASS|FAIL)  \[views\] (func|shift) (SS|FF) model against the block, ' $(VIEWS_BAD_GOOD).log | grep -qx 4
+	$(call views_findings,$(VIEWS_BAD_GOOD).log,$(VIEWS_BAD_GOOD).findings)
 	! $(MAKE) --no-print-directory views-model-check VIEWS_MODELS=$(VIEWS_BAD_MODELS) > $(VIEWS_BAD_MODELS).log 2>&1
-	grep '^PASS  \[views\] func SS' $(VIEWS_BAD_MODELS).log
-	grep '^PASS  \[views\] shift SS' $(VIEWS_BAD_MODELS).log
-	grep -m 3 '^FAIL  \[views\] func FF' $(VIEWS_BAD_MODELS).log
-	grep -m 3 '^FAIL  \[views\] shift FF' $(VIEWS_BAD_MODELS).log
+	$(call views_findings,$(VIEWS_BAD_MODELS).log,$(VIEWS_BAD_MODELS).findings)
+	LC_ALL=C comm -13 $(VIEWS_BAD_GOOD).findings $(VIEWS_BAD_MODELS).findings > $(VIEWS_BAD_MODELS).added
+	! grep -E '^FAIL  \[views\] (func|shift) SS ' $(VIEWS_BAD_MODELS).added
+	grep -m 3 '^FAIL  \[views\] func FF ' $(VIEWS_BAD_MODELS).added
+	grep -m 3 '^FAIL  \[views\] shift FF ' $(VIEWS_BAD_MODELS).added
 	! $(MAKE) --no-print-directory views-model-check VIEWS_MODELS=$(VIEWS_BAD_ARC) > $(VIEWS_BAD_ARC).log 2>&1
-	grep -c '^PASS  \[views\]' $(VIEWS_BAD_ARC).log | grep -qx 3
-	grep '^FAIL  \[views\] shift FF' $(VIEWS_BAD_ARC).log
+	$(call views_findings,$(VIEWS_BAD_ARC).log,$(VIEWS_BAD_ARC).findings)
+	LC_ALL=C comm -3 $(VIEWS_BAD_GOOD).findings $(VIEWS_BAD_ARC).findings | sed 's/^\t//' > $(VIEWS_BAD_ARC).changed
+	grep -F 'FAIL  [views] shift FF $(VIEWS_BAD_PORT) hold slack ' $(VIEWS_BAD_ARC).changed
+	! grep -vF 'FAIL  [views] shift FF $(VIEWS_BAD_PORT) hold slack ' $(VIEWS_BAD_ARC).changed
 	@echo "PASS  [views] both faulty copies of the models failed the model check"
 
 # ------------------------------------------------------------------------------
