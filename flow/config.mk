@@ -125,8 +125,10 @@ export SCAN_CHAINS         = 16
 export SCAN_OUT_BUFFER     = BUFx4_ASAP7_75t_R
 export CLOCK_PORT_BUFFER   = BUFx8_ASAP7_75t_SL
 
-# Inputs whose port buffer repair took out get a new one in the ECO.
+# Inputs whose port buffer repair took out get a new one in the ECO, as do
+# inputs with a load farther than PORT_BUFFER_REACH (um) from the pin.
 export PORT_BUFFER         = BUFx4_ASAP7_75t_SL
+export PORT_BUFFER_REACH   = 10
 
 # ------------------------------------------------------------------------------
 # Clock tree

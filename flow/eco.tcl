@@ -42,18 +42,34 @@ global_route -start_incremental
 # critical cone (lrx_valid into the ingress clock want), and sign-off wants a
 # buffer between every port and its logic. Such a port gets a new buffer at
 # its pin, which the later repairs keep.
+#
+# An input whose loads lie far from its pin gets one as well. The timing model
+# lumps the pin's wire into a pin capacitance and times the wire from an ideal
+# ramp, which read hold 6.2 ps optimistic on a scan input whose first hold
+# buffer stood 100 um away. With a buffer at the pin the wire is inside the
+# block's arcs.
+set reach [expr {$::env(PORT_BUFFER_REACH) * 1000}]
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
   set net [$bterm getNet]
   if {$net eq "NULL"} continue
+  set box [$bterm getBBox]
+  set masters {}
+  foreach iterm [$net getITerms] {
+    lappend masters [[[$iterm getInst] getMaster] getName]
+  }
+  if {$::env(CLOCK_PORT_BUFFER) in $masters} continue
   set bare 0
   foreach iterm [$net getITerms] {
     if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
       set bare 1
     }
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    if {abs($load_x - [$box xMin]) + abs($load_y - [$box yMin]) > $reach} {
+      set bare 1
+    }
   }
   if {!$bare} continue
-  set box [$bterm getBBox]
   set buffer [insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [get_nets [$net getName]] \
                 -location [list [expr {[$box xMin] / 1000.0}] [expr {([$box yMin] + 1000) / 1000.0}]] \
                 -buffer_name port_buffer -net_name port_buffer]
