@@ -89,7 +89,8 @@ ci:
 # The whole sign-off and the project's own checks of the routed block run side
 # by side once the layout is built. Each check runs to its end and leaves its
 # log, the summary lists every verdict, and the target fails if the sign-off
-# command does not end in SIGNOFF PASS or any check fails.
+# command does not end in SIGNOFF PASS or any check fails. The sign-off writes
+# its figures to runs/signoff.csv, against which later runs are compared.
 SIGNOFF_JOBS    ?= 6
 SIGNOFF_OUT     := build/signoff/full
 SIGNOFF_REPORTS := build/reports/signoff
@@ -114,7 +115,7 @@ signoff-command:
 	$(PYTHON) scripts/cell_report.py --def build/rxl_top/final.def --max-slvt-pct 25 \
 	  > $(SIGNOFF_REPORTS)/cells.txt 2>&1; \
 	  echo "$$( test $$? = 0 && echo PASS || echo FAIL)  cell-report" >> $(SIGNOFF_REPORTS)/summary.txt
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) > $(SIGNOFF_REPORTS)/signoff.log 2>&1; \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT) > $(SIGNOFF_REPORTS)/signoff.log 2>&1; \
 	  verdict=$$(grep -E '^SIGNOFF (PASS|FAIL)' $(SIGNOFF_REPORTS)/signoff.log | tail -n 1); \
 	  echo "$$(echo "$$verdict" | grep -q '^SIGNOFF PASS' && echo PASS || echo FAIL)  signoff: $${verdict:-no verdict}" \
 	  >> $(SIGNOFF_REPORTS)/summary.txt

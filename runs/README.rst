@@ -28,6 +28,10 @@ r10a   GDS, sign-off slack     74,693    +44.4    0         +14.2   0         0 
 r10b   GDS, sign-off slack     74,693    +37.7    0         +14.0   0         0     -         ``r10_hold_buffers.rst``
 r10c   GDS, sign-off slack     74,693    +38.4    0         +11.6   0         0     -         ``r10_hold_buffers.rst``
 r10d   GDS, sign-off slack     74,693    +31.1    0         +12.3   0         0     -         ``r10_hold_buffers.rst``
+r11a   GDS, sign-off to DRC    74,803    +51.1    0         +12.6   0         -     -         ``r11_release.rst``
+r11b   GDS, stopped            74,803    -        -         -       0         -     -         ``r11_release.rst``
+r11c   GDS, whole sign-off     74,803    @R11C_SETUP@    0         @R11C_HOLD@   0         0     -         ``r11_release.rst``
+r11    GDS, whole sign-off     74,803    @R11_SETUP@    0         @R11_HOLD@   0         0     @R11_AREA@    ``r11_release.rst``
 =====  ======================  ========  =======  ========  ======  ========  ====  ========  ==========================
 
 Synthesis slack (r01, r02) is the synthesis tool's own estimate before any
@@ -41,6 +45,8 @@ take r09's synthesised netlist and ran only the sign-off's slack check.
 Their DRC count is the router's markers, and they hold 89,255 (r10a), 89,376
 (r10b), 87,271 (r10c) and 86,467 (r10d) placed instances. ``signoff.csv``
 holds the main figures of r09, written by the sign-off's ``--record``.
+The r11 runs are clean-checkout ``make signoff`` runs of the changed RTL;
+r11a was stopped in DRC and r11b in the sign-off, and r11 is release 1.0.
 
 2 RTL freeze
 ============
@@ -51,3 +57,10 @@ die of 314.82 x 158.49 um (die_area_um2 49,896) around a core of 312.66 x
 156.33 um, sized for 52% starting utilization as a 2:1 rectangle
 (``doc/plan.rst``, section 12.2). Later RTL changes need a reason from a
 report, a review or a failing test.
+
+Two RTL changes followed the freeze, each for a report (``r11_release.rst``).
+An idle slot's fields are forced to 0 at I1 decode, for the unknown Dat
+payload in the four-state run of the routed netlist of r09, and every index
+of an array whose depth is not a power of two is clamped to the array, for
+the equivalence claim that had to treat x as a don't-care. Synthesis grew
+from 74,710 to 74,803 cells.
