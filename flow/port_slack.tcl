@@ -40,8 +40,13 @@ read_verilog $netlist
 link_design rxl_top
 read_spef $spef
 
+# Constraints written out by the sign-off's timer give times in ns.
 set ::clock_tree_built 1
+if {[info exists ::env(CHECK_SDC_NS)] && $::env(CHECK_SDC_NS)} {
+  set_cmd_units -time ns -capacitance fF -resistance kohm
+}
 read_sdc $sdc
+set_cmd_units -time ps -capacitance fF -resistance kohm
 foreach clock [all_clocks] {
   set_propagated_clock $clock
 }
@@ -62,7 +67,14 @@ file mkdir $out_dir
 set file [open [file join $out_dir reference.tsv] w]
 puts $file [format "worst\tsetup\t%.3f" [worst_slack -max]]
 puts $file [format "worst\thold\t%.3f" [worst_slack -min]]
-foreach clock [all_clocks] {
+# Constraints written out by a timer already name their reference pins and
+# carry no budget helper, so they give no reference here.
+if {[info commands at_mean_arrival] eq ""} {
+  close $file
+  puts "no budget helper in $sdc, references not written"
+  set file {}
+}
+foreach clock [expr {$file eq "" ? {} : [all_clocks]}] {
   set name [get_full_name $clock]
   set edge [at_mean_arrival $name]
   set at [lsearch -exact $edge -reference_pin]
@@ -73,7 +85,9 @@ foreach clock [all_clocks] {
   puts $file [format "reference\t%s\t%s\t%.3f\t%.3f" $name [get_full_name $pin] \
                 [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
 }
-close $file
+if {$file ne ""} {
+  close $file
+}
 
 # ------------------------------------------------------------------------------
 # Port slacks
