@@ -370,7 +370,10 @@ views-model-check-bad:
 # worst setup and hold and every output's slack must equal the sign-off's
 # within VIEWS_MATCH_TOLERANCE at each mode and corner. The sign-off extracts
 # its own parasitics, so with the final SPEF the block side differs from it
-# by the extraction alone.
+# by the extraction alone. The block side reads the sign-off's own effective
+# constraints: the budget helper picks the register nearest the mean clock
+# arrival afresh in each timer, and in r11 the two picks lay 1.46 ps apart at
+# SS, which moved every port slack by that much.
 VIEWS_SIGNOFF         ?= $(ROOT)/build/signoff/full
 VIEWS_MATCH           := $(VIEWS_DIR)/signoff_match
 VIEWS_MATCH_TOLERANCE ?= 1
@@ -403,6 +406,7 @@ views-signoff-match:
 views-signoff-block-%: $$(call views_seq,$$(call views_corner,$$*))
 	test -s $(VIEWS_SIGNOFF)/timing/$(call views_mode,$*)/$(call views_corner,$*)/sta.tsv
 	CHECK_LIBS='$(call views_cells,$(call views_corner,$*))' CHECK_NETLIST=$(VIEWS_SIGNOFF)/layout/final.v \
-	  CHECK_SPEF=$(VIEWS_SIGNOFF)/parasitics/$(call views_corner,$*).spef CHECK_SDC=$(VIEWS_SDC_$(call views_mode,$*)) \
+	  CHECK_SPEF=$(VIEWS_SIGNOFF)/parasitics/$(call views_corner,$*).spef \
+	  CHECK_SDC=$(VIEWS_SIGNOFF)/timing/$(call views_mode,$*)/$(call views_corner,$*)/effective.sdc CHECK_SDC_NS=1 \
 	  CHECK_OUT=$(VIEWS_MATCH)/$* sta -no_init -threads 2 -exit $(ROOT)/flow/port_slack.tcl > $(VIEWS_MATCH)/$*.log 2>&1 \
 	  || { tail -n 20 $(VIEWS_MATCH)/$*.log; echo "FAIL  [views] $* sign-off block session failed"; exit 1; }
