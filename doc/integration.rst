@@ -1,0 +1,362 @@
+.. ============================================================================
+.. integration.rst    integration notes of rxl_top
+.. ============================================================================
+
+==================================
+rxl_top integration notes
+==================================
+
+1 Block
+=======
+
+rxl_top is the receive buffer and ordered-release block of one coherent
+accelerator link. The chip takes it four times, once per link, as a hard
+block with its own clock tree, power grid and scan chains. A copy can be
+placed as drawn or mirrored about the vertical axis, which reverses its
+south pin order (section 2.3). The figures in these
+notes come from run r11 (``runs/r11_release.rst``), built from commit
+``0cbe1f4``, unless a figure names another run. The port and register
+behaviour is specified in the interface specification (``doc/interface.rst``).
+
+2 Outline, pins and layers
+==========================
+
+2.1 Outline
+-----------
+
+The block's footprint is given in the following table.
+
+======================  ========================================================
+Item                    Value
+======================  ========================================================
+Die                     314.82 x 158.49 um (49,896 um2), origin at the south-west
+Core                    312.66 x 156.33 um, 1.08 um inside the die
+Rows                    579 rows of 5790 sites, on the kit's 0.054 x 0.27 um grid
+SRAMs                   17, in one row along the north core edge
+Routing layers          M1 to M7 for signals, M8 and M9 for the supply mesh
+Obstruction             M1 to M9 over the whole outline
+Supply pins             VDD and VSS on M9, vertical straps 1.6 um wide
+======================  ========================================================
+
+The top must not route over the block on any layer up to M9. Supply is
+taken at the block's M9 straps (section 5). Cells of the top must keep the
+kit's usual spacing from the outline, since the block's rows reach 1.08 um
+from it.
+
+2.2 Pin sides
+-------------
+
+Every signal pin lies on the south or the west edge. The wide ports sit on
+the south edge in the neighbours' order, from west to east, and the
+register, reset and test ports on the west edge, from south to north, as
+the following table gives. The spans are die coordinates along the edge,
+read from the final DEF of r11 for the west edge.
+
+==================  ========  ====  ==============  ======
+Group               Edge      Pins  Span (um)       Layers
+==================  ========  ====  ==============  ======
+Link ingress        south     276   2.0 to 96.7     M5, M7
+Link credit return  south     4     97.0 to 98.0    M5, M7
+Fabric credits      south     5     98.4 to 99.8    M5, M7
+Egress Req          south     130   100.1 to 144.5  M5, M7
+Egress Snp          south     130   144.9 to 193.3  M5, M7
+lclk                south     1     157.4 (centre)  M7
+Egress Rsp          south     66    193.6 to 216.0  M5, M7
+Egress data         south     264   216.3 to 306.9  M5, M7
+Register port       west      88    19.3 to 54.1    M4, M6
+Resets and test     west      36    54.5 to 68.5    M4, M6
+==================  ========  ====  ==============  ======
+
+The south pins alternate between M5 and M7 and lie 0.344 um apart. lclk
+stands alone in a 4 um gap at the centre of the south edge, inside the
+egress Snp group. The block has 1,000 pins.
+
+2.3 Pin order and bit order
+---------------------------
+
+The pin order file ``rxl_top.pins`` of the views lists every port by edge in
+the order in which it is placed: south from west to east, west from south
+to north. Each bus runs from bit 0 upward in that direction, which is the
+bit order of the link layer and the fabric port beside the block. A copy
+mirrored about the vertical axis reverses the south order, so its
+neighbours must take their buses in descending order from west to east.
+The exact pin shapes are in the LEF abstract.
+
+3 Clocks
+========
+
+3.1 Clock table
+---------------
+
+The block has three clock inputs. lclk and hclk are asynchronous to each
+other, and sclk is used only in scan shift.
+
+=====  ==========  ========  ============  ============================================
+Clock  Period      Pin       Tree          Use
+=====  ==========  ========  ============  ============================================
+lclk   1.111 ns    south     trunk, mux,   link ingress, buffers, egress, six regional
+                   centre    six gates     gates
+hclk   3.333 ns    west      one tree      register port and its crossings
+sclk   10.0 ns     west      both muxes    scan shift, through the lclk and hclk muxes
+=====  ==========  ========  ============  ============================================
+
+3.2 Insertion delay
+-------------------
+
+The top must plan its clock tree for the insertion delays below, from the
+block's clock pin to the registers and SRAM clock pins, read from the routed
+database with extracted parasitics (``rxl_top_insertion_SS.txt`` and
+``rxl_top_insertion_FF.txt`` of the views).
+
+The table gives the late arrival at the clock pins of registers and SRAMs
+in ps, with the constraints' derates. The views hold the same figures for
+every region.
+
+=====  =====  ======================  ===========================  ===========================
+Mode   Clock  Pins                    SS min, max, mean, skew      FF min, max, mean, skew
+=====  =====  ======================  ===========================  ===========================
+func   lclk   15,089 flops, 17 SRAMs  276.3, 329.4, 314.4, 53.0    177.1, 209.8, 196.4, 32.7
+func   hclk   508 flops               137.4, 141.7, 139.4, 4.3     86.7, 90.6, 88.4, 3.9
+shift  sclk   15,597 flops, 17 SRAMs  357.5, 480.1, 398.3, 122.6   239.2, 271.9, 258.7, 32.7
+=====  =====  ======================  ===========================  ===========================
+
+The SRAM clock pins are the earliest lclk pins of their regions, because
+each is clocked about 20 ps ahead of its region's first register to save
+hold buffers on the SRAM inputs.
+
+The top should deliver lclk to the four copies within its own skew budget,
+because the port budgets below count from the mean arrival at each copy's
+port registers. In shift, sclk reaches every chain flop through both muxes.
+The hclk tree in shift is delayed on purpose to balance hold between the two
+domains, so sclk insertion is larger than either functional clock's.
+
+3.3 Port budgets
+----------------
+
+Each interface leaves the time below outside the block. The budgets count
+from the mean clock arrival at the block's port registers, and the block's
+sign-off keeps those registers within 5% of the period or 30 ps of that
+mean. Hold is checked with a minimum external delay of 0 and 8 ps of
+uncertainty.
+
+========================  =============  =====  ==========  ============  ============
+Interface                 Ports          Clock  Period      External      In block
+========================  =============  =====  ==========  ============  ============
+Link ingress              lrx_* in       lclk   1111 ps     500 ps        576 ps
+Link credit return        lcr_valid out  lclk   1111 ps     450 ps        626 ps
+Fabric credits            fcr_valid in   lclk   1111 ps     560 ps        516 ps
+Fabric credit readiness   fcr_ready out  lclk   1111 ps     560 ps        516 ps
+Egress valid, data        eg_* out       lclk   1111 ps     560 ps        516 ps
+Egress ready              eg_*_ready in  lclk   1111 ps     560 ps        516 ps
+Register port inputs      h* in          hclk   3333 ps     1500 ps       1733 ps
+Register port outputs     hrdata etc.    hclk   3333 ps     1500 ps       1733 ps
+Scan ports (shift)        scan_*         sclk   10000 ps    2000 ps       7900 ps
+========================  =============  =====  ==========  ============  ============
+
+The link ingress inputs drive capture flops placed at the pins, and every
+egress output comes from a register under its pin. lrst_n and hresetn are
+asynchronous inputs, bounded inside the block at one period of their own
+clock in func (1111 ps and 3333 ps) and of sclk in shift, without a hold
+check.
+
+4 Resets and handshakes
+=======================
+
+4.1 Power-up
+------------
+
+Both resets assert asynchronously and are released through two-flop
+synchronizers in their own domains, so lclk and hclk must run while their
+resets are low for the synchronous resets behind them to take effect. The
+first lclk edge in reset opens the six regional gates and the next reaches
+the flops behind them. The block's four-state check held lrst_n low for 40
+lclk cycles and hresetn for 5 hclk cycles, and released both together at
+power-up. The interface specification (section 7) allows either release
+order. The testbench applies each reset alone in mid-traffic.
+
+After both resets no link credits are advertised, because CTRL.enable is
+0. Software waits until STATUS reads 0, writes the configuration with
+CTRL.enable = 1 and writes LOAD. The block then advertises LINK_CREDITS of
+each class on lcr_valid (interface specification, section 7.3).
+
+4.2 Link reset
+--------------
+
+lrst_n is the link's reset as well as the lclk domain's. The link partner's
+credit counters and the fabric port's credit and beat state must take the
+same reset at the same time. While the lclk domain is in reset, every
+buffer is emptied, slots are dropped uncounted, lcr_valid, fcr_ready and
+every eg_*_valid are low, and fcr_valid and eg_*_ready are ignored. The
+lclk domain leaves reset at the third lclk edge after lrst_n rises, or the
+fourth when the first synchronizer stage resolves late. fcr_ready then
+rises, and the fabric must hold fcr_valid low until it does. The hclk side
+sees STATUS.lclk_reset and loads the configuration in force again after
+the release.
+
+4.3 Register port reset
+-----------------------
+
+hresetn alone returns the registers to their defaults and abandons an
+access in progress, while traffic continues with the configuration already
+loaded. A load or snapshot handshake in progress runs to its end.
+hreadyout is low from hresetn until the first hclk edge after the
+synchronized reset releases, so an access in the first cycle after hresetn
+rises is held by wait states. This relies on the bus presenting this
+slave's hreadyout as HREADY to the master.
+
+4.4 Handshakes after reset
+--------------------------
+
+The handshakes after each reset are summarized in the following table.
+
+==============  ===============================  ===============================  ==========================
+Reset           Link partner                     Fabric                           Register port
+==============  ===============================  ===============================  ==========================
+lrst_n          restarts its credit counts at    waits for fcr_ready, then        accesses to lclk state end
+                0 and counts lcr_valid again     grants credits on fcr_valid      with ERROR until
+                                                                                  STATUS.lclk_reset is 0
+hresetn alone   no change                        no change                        waits for hreadyout
+==============  ===============================  ===============================  ==========================
+
+5 Power
+=======
+
+The block has one supply pair, VDD and VSS, at the kit's 0.7 V. Its power
+and static IR drop are given in the following table.
+
+==================================  ====================  ======================================
+Figure                              Value                 Basis
+==================================  ====================  ======================================
+Power at the sustained workload     102.9 mW              TT, activity of the workload run,
+                                                          SRAMs at the powers below
+Static IR drop, VDD                 0.87% of 0.7 V        supply fed at the bumps below
+Static IR drop, VSS                 1.55% of 0.7 V        supply fed at the bumps below
+Drop left to the rest of the chip   1.13% VDD, 0.45% VSS  the 2% per rail of the requirements
+==================================  ====================  ======================================
+
+The requirements give 2% per rail, shared out between the levels of the
+chip because their drops add. The block's own grid takes the figures above
+from the M9 straps down to the cells, so the package, the bumps and any
+grid of the chip above M9 must keep within the rest.
+
+The IR drop is judged with the supply fed at flip-chip bumps. Each rail's
+bumps lie on a 50 um pitch, offset by half a pitch from the other rail's,
+which gives about 18 bumps per rail over the core. Each bump is a 16 um pad
+fed at the M9 straps under it. The 17 SRAMs are taken at 4 mW per 256x128,
+2.5 mW per 256x64 and 1.5 mW per 256x32, and the cells at the activity of
+the workload simulation. A chip whose bumps lie differently over the block
+must repeat the analysis with its own feed points.
+
+6 Scan
+======
+
+The block has 16 scan chains of mux-D scan flops that shift on sclk. Chains
+0 to 14 hold the lclk flops and chain 15 the hclk flops. The kit's scan flop
+has only an inverted output, so a chain of an odd number of flops inverts
+the pattern shifted through it.
+
+The chains of run r11 are listed below, as the project's scan shift
+simulation of the routed netlist traced them.
+
+=======  =====  ===============  ===========  =================================
+Chains   Clock  Flops per chain  Scan in      Scan out
+=======  =====  ===============  ===========  =================================
+0 to 14  lclk   1,005 or 1,006   scan_in[n]   scan_out[n], inverted on the
+                                              chains of 1,005 flops
+15       hclk   472              scan_in[15]  scan_out[15], not inverted
+=======  =====  ===============  ===========  =================================
+
+Each lclk chain is stitched one clock region after the other. The 42 flops
+on no chain are the synchronizer stages and the reset synchronizers.
+
+Shift is run as follows:
+
+1. test_mode is set to 1, which selects sclk at both clock muxes, holds the
+   SRAM chip enables low and keeps both reset synchronizers inactive.
+2. scan_en is set to 1, which opens every regional clock gate and selects
+   the scan input of every chain flop.
+3. scan_in is shifted on rising sclk edges, and scan_out is sampled before
+   the next rising edge.
+
+lclk and hclk must be held low in shift. Capture at speed is not
+supported by the constraints or checked.
+
+7 Views
+=======
+
+``make views`` writes the hand-off views from the routed database into
+``build/views`` and checks them. The views are listed in the following
+table.
+
+================================  =============================================================
+File                              Content and how it is made
+================================  =============================================================
+``rxl_top.lef``                   abstract of the outline, signal pins on M4 to M7, VDD and VSS
+                                  on the M9 straps, M1 to M9 obstructed, written by the router
+``rxl_top_SS.lib``,               func models (libraries ``rxl_top_SS``, ``rxl_top_FF``), each
+``rxl_top_FF.lib``                written by the router in a session of its own from the final
+                                  database, its parasitics and the func constraints less
+                                  set_driving_cell
+``rxl_top_shift_SS.lib``,         shift models (libraries ``rxl_top_shift_SS``,
+``rxl_top_shift_FF.lib``          ``rxl_top_shift_FF``), made the same way from the shift
+                                  constraints: sclk setup and hold on ``scan_in``, sclk to
+                                  ``scan_out``
+``rxl_top_insertion_SS.txt``,     insertion delay and skew of each clock and region, from the
+``rxl_top_insertion_FF.txt``      routed database with its parasitics
+``rxl_top.v``                     final netlist
+``rxl_top.spef``                  parasitics of the final database
+``rxl_top.gds``                   merged GDS
+``rxl_top_func.sdc``,             block constraints of each mode
+``rxl_top_shift.sdc``
+``rxl_top.pins``                  pin order
+================================  =============================================================
+
+``make views`` then runs two checks. ``views-check`` fails unless the LEF and
+every model hold exactly the ports of the final DEF, the LEF has the DEF's
+outline, each func model has setup and hold arcs on lclk and hclk and a
+clock-to-output arc on every output, each shift model has sclk arcs on every
+scan port, and every clock-to-output arc is slower at SS than at FF.
+``views-model-check`` reads each model in a small top with the block's own
+constraints, and compares its port slacks (setup at SS, hold at FF) with
+those of the routed block timed in the same way. A model may read at most 5
+ps above the block, since optimism would hide a miss at the top, and at most
+20 ps below it. Each model output pin carries its own wire's capacitance,
+which its tables already include, so the model reads low on outputs. In r11
+the models read at most 0.2 ps above the block and at most 13.2 ps below it
+(hrdata[1] at SS). ``views-bad`` and ``views-model-check-bad`` show both checks
+failing on faulty copies, and ``views-signoff-match`` shows the block side
+equal to the sign-off's own timing within 1 ps on the sign-off's netlist and
+parasitics.
+
+The models' clock-to-output arcs come without the constraints' cell-delay
+derates, while their setup and hold arcs carry them. The top must apply the
+same cell-delay derates to the block instance as to its own cells, and no
+-cell_check derate. The timing exceptions of the block's constraints are not
+carried into the models. lrst_n and hresetn, which the block constrains with
+a maximum delay that ignores clock latency, are left out of the model check.
+In shift, time the block with the shift models in one session per corner,
+with scan_en and test_mode held at 1 and lclk and hclk at 0, as the shift
+constraints do.
+
+8 Estimates
+===========
+
+The SRAMs have one typical timing view each, used at both corners with a
+10% derate on their cell delays. Every path that starts or ends at an SRAM
+(read data into the registers behind the macros, address, data and write enable into
+the macros) and the SRAM leakage rest on that view, so their slack and the
+power figure are estimates. The SRAM power for the IR analysis is taken
+from the requirements, not from a view.
+
+9 Not run
+=========
+
+The following has not been run on the block:
+
+* gate-level simulation with delays (the netlist runs are zero-delay),
+* capture at speed and any ATPG pattern set,
+* hold at SS and setup at FF in the model check (sign-off times both),
+* a top with four copies, timed flat or with the models,
+* IR drop with any bump pattern other than the one in section 5, and
+  dynamic drop,
+* the SRAMs at any corner other than their typical view under a derate.
