@@ -440,14 +440,14 @@ derives the budget.
 The tree builder balances the registers and SRAM pins themselves, not the
 gates. A region with a deep tree below its gate (Dat, egress) therefore
 gets its gate clock earlier than a region with a shallow one (ingress), and
-the gate clock pins spread over 49.2 ps in r09 at SS. The earlier plan asked
+the gate clock pins spread over 45.0 ps in r11 at SS. The earlier plan asked
 for the gate outputs within 20 ps of each other. That target was dropped,
-because its only purpose is the enable timing, and every enable has 395 ps
-or more of setup slack at SS (the smallest at the Req gate). Balancing the
-gates instead would move the spread of the trees below them, up to 54 ps,
-into the skew at the registers.
+because its only purpose is the enable timing, and every enable has 596.8 ps
+or more of setup slack at SS (the smallest at the egress gate). Balancing
+the gates instead would move the spread of the trees below them, up to
+46 ps, into the skew at the registers.
 
-The tree of r09, measured at SS on extracted parasitics after routing and
+The tree of r11, measured at SS on extracted parasitics after routing and
 the ECO by the project's clock report (``make clock-report``), gives the
 values in the following table. The minimum of a region with SRAMs is an
 SRAM clock pin.
@@ -455,20 +455,20 @@ SRAM clock pin.
 =============  ======  =====  ================  =========  ============
 Region         Flops   SRAMs  Insertion (ps)    Skew (ps)  Gate (ps)
 =============  ======  =====  ================  =========  ============
-ungated        863     0      297.2 to 311.9    14.7       -
-ingress        799     0      300.0 to 315.1    15.1       173.4
-Req            3,014   4      263.0 to 322.8    59.8       156.3
-Snp            3,167   4      273.5 to 315.0    41.5       148.7
-Rsp            2,853   4      277.3 to 325.9    48.5       152.2
-Dat            1,769   5      270.7 to 319.9    49.2       124.2
-egress         2,624   0      298.5 to 311.9    13.4       143.8
-all lclk       15,089  17     263.0 to 325.9    62.8       -
-hclk           508     0      144.3 to 149.4    5.1        -
+ungated        863     0      299.4 to 315.3    15.8       -
+ingress        799     0      302.3 to 316.0    13.7       182.3
+Req            3,014   4      280.5 to 323.5    43.0       156.5
+Snp            3,167   4      287.0 to 323.4    36.4       155.1
+Rsp            2,853   4      276.3 to 322.6    46.3       142.8
+Dat            1,769   5      285.3 to 329.4    44.1       137.3
+egress         2,624   0      298.2 to 313.2    15.0       142.4
+all lclk       15,089  17     276.3 to 329.4    53.0       -
+hclk           508     0      137.4 to 141.7    4.3        -
 =============  ======  =====  ================  =========  ============
 
 14,226 of the 15,089 lclk flops (94.3%) are behind the six gates. At FF the
 lclk insertion is lower and the skew smaller, and every limit is met there
-too. In shift both muxes pass sclk, whose arrivals span 344.5 to 462.3 ps
+too. In shift both muxes pass sclk, whose arrivals span 357.5 to 480.1 ps
 because the hclk tree is delayed on purpose to balance hold between the
 domains (``flow/sclk_balance.tcl``). The limits above name lclk and are not
 applied to sclk.
@@ -758,6 +758,12 @@ Hold slack, FF (sign-off)                 +14.2 ps                        +14.2 
 The instance counts include the 17 macros. Hold buffers and clock buffers
 are counted by name in the final netlist.
 
+Release 1.0 (r11) holds the two RTL changes after the freeze and fewer hold
+buffers. Synthesis gives 74,803 cells, and the final layout holds 86,317
+placed instances, 3,673 of them hold buffers, at 56.5% utilization and 2.4%
+SLVT, with +37.3 ps of setup at SS and +10.7 ps of hold at FF
+(``runs/r11_release.rst``).
+
 12.5 Clock insertion budget
 ---------------------------
 
@@ -786,8 +792,8 @@ trunk of at most 133 ps at the worst mux and gate, which is about 225 um of
 Manhattan distance. The row's far ends reach about 218 um. The upper macro
 of each stacked pair and the single Dat next-pointer macro have their clock
 pins 42 um further north, so they must lie within about 110 um of the
-row's center line. The tree of r05 reached 285 ps at most, and that of r09
-(section 6.3) 325.9 ps, inside the estimate.
+row's center line. The tree of r05 reached 285 ps at most, and that of r11
+(section 6.3) 329.4 ps, inside the estimate.
 
 12.6 Port budgets
 -----------------

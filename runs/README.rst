@@ -28,10 +28,11 @@ r10a   GDS, sign-off slack     74,693    +44.4    0         +14.2   0         0 
 r10b   GDS, sign-off slack     74,693    +37.7    0         +14.0   0         0     -         ``r10_hold_buffers.rst``
 r10c   GDS, sign-off slack     74,693    +38.4    0         +11.6   0         0     -         ``r10_hold_buffers.rst``
 r10d   GDS, sign-off slack     74,693    +31.1    0         +12.3   0         0     -         ``r10_hold_buffers.rst``
-r11a   GDS, sign-off to DRC    74,803    +51.1    0         +12.6   0         -     -         ``r11_release.rst``
-r11b   GDS, stopped            74,803    -        -         -       0         -     -         ``r11_release.rst``
-r11c   GDS, whole sign-off     74,803    @R11C_SETUP@    0         @R11C_HOLD@   0         0     -         ``r11_release.rst``
-r11    GDS, whole sign-off     74,803    @R11_SETUP@    0         @R11_HOLD@   0         0     @R11_AREA@    ``r11_release.rst``
+r11a   GDS, sign-off to DRC    74,786    +51.1    0         +12.6   0         -     -         ``r11_release.rst``
+r11b   GDS, stopped            74,786    -        -         -       0         -     -         ``r11_release.rst``
+r11c   GDS, whole sign-off     74,786    +36.6    0         +10.7   0         0     27,495    ``r11_release.rst``
+r11d   GDS, sign-off to DRC    74,786    +37.3    0         +10.7   0         -     -         ``r11_release.rst``
+r11    GDS, whole sign-off     74,786    +37.3    0         +10.7   0         0     27,510    ``r11_release.rst``
 =====  ======================  ========  =======  ========  ======  ========  ====  ========  ==========================
 
 Synthesis slack (r01, r02) is the synthesis tool's own estimate before any
@@ -46,7 +47,8 @@ Their DRC count is the router's markers, and they hold 89,255 (r10a), 89,376
 (r10b), 87,271 (r10c) and 86,467 (r10d) placed instances. ``signoff.csv``
 holds the main figures of r09, written by the sign-off's ``--record``.
 The r11 runs are clean-checkout ``make signoff`` runs of the changed RTL;
-r11a was stopped in DRC and r11b in the sign-off, and r11 is release 1.0.
+r11a and r11d were stopped in DRC and r11b in the sign-off, r11c failed
+the sign-off's record check alone, and r11 is release 1.0.
 
 2 RTL freeze
 ============

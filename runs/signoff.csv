@@ -1,20 +1,25 @@
 name,figure,value
+rxl_top,bench_backlog_dat_latency_cycles,21
+rxl_top,bench_backlog_latency_cycles,21
+rxl_top,bench_backlog_req_latency_cycles,13
+rxl_top,bench_backlog_rsp_latency_cycles,13
+rxl_top,bench_backlog_snp_latency_cycles,13
 rxl_top,bench_latency_cycles,8
 rxl_top,bench_lines_per_kcycle,500
 rxl_top,bench_link_halves_per_kcycle,1000
 rxl_top,bench_pair_latency_cycles,7
 rxl_top,bench_pair_link_halves_per_kcycle,1000
 rxl_top,bench_release_per_kcycle,1000
-rxl_top,cell_area_um2,12827.1
+rxl_top,cell_area_um2,12412.3
 rxl_top,core_area_um2,48878.1
 rxl_top,die_area_um2,49895.8
 rxl_top,excepted_endpoints,612
 rxl_top,exceptions,19
-rxl_top,hold_slack_ns,0.014183
+rxl_top,hold_slack_ns,0.010712
 rxl_top,max_delays_ns,14.444
 rxl_top,period_ns,1.111
-rxl_top,power_mw,103.042
-rxl_top,setup_slack_ns,0.033263
-rxl_top,synth_cells,74693
+rxl_top,power_mw,102.882
+rxl_top,setup_slack_ns,0.037325
+rxl_top,synth_cells,74786
 rxl_top,timed_endpoints,65819
-rxl_top,wire_length_um,756045
+rxl_top,wire_length_um,762170
