@@ -89,14 +89,17 @@ ci:
 # The whole sign-off and the project's own checks of the routed block run side
 # by side once the layout is built. Each check runs to its end and leaves its
 # log, the summary lists every verdict, and the target fails if the sign-off
-# command does not end in SIGNOFF PASS or any check fails. The sign-off writes
-# its figures to runs/signoff.csv, against which later runs are compared.
+# command does not end in SIGNOFF PASS or any check fails. The sign-off
+# compares its figures with runs/signoff.csv, which only make record writes.
+# SIGNOFF_FLAGS takes --release for a release run.
 SIGNOFF_JOBS    ?= 6
+SIGNOFF_FLAGS   ?=
+MAX_INSTANCES   := 84500
 SIGNOFF_OUT     := build/signoff/full
 SIGNOFF_REPORTS := build/reports/signoff
 PROJECT_CHECKS  := check-floorplan clock-report clock-report-fault scan-shift scan-shift-bad \
-                   four-state four-state-bad four-state-netlist equiv-final hold-buffers views views-bad \
-                   views-model-check-bad
+                   shift-proof shift-proof-bad four-state four-state-bad four-state-netlist equiv-final \
+                   hold-buffers hold-buffer-bound-bad views views-bad views-model-check-bad
 
 signoff: route
 	rm -rf $(SIGNOFF_REPORTS)
@@ -105,17 +108,26 @@ signoff: route
 	$(MAKE) --no-print-directory signoff-check CHECK=worst-paths
 	$(MAKE) --no-print-directory signoff-check CHECK=worst-paths-bad
 	$(MAKE) --no-print-directory signoff-check CHECK=views-signoff-match
+	$(MAKE) --no-print-directory signoff-check CHECK=power-breakdown
+	$(MAKE) --no-print-directory signoff-check CHECK=power-breakdown-bad
 	@echo "=== sign-off summary"
 	@cat $(SIGNOFF_REPORTS)/summary.txt
 	@! grep -q '^FAIL' $(SIGNOFF_REPORTS)/summary.txt
 
-.PHONY: signoff-command project-checks signoff-check worst-paths worst-paths-bad
+.PHONY: signoff-command project-checks signoff-check worst-paths worst-paths-bad record
+
+# The sign-off's figures of the routed layout written to runs/signoff.csv, after
+# a change meant to move them; the file is committed with a run record.
+RECORD_CHECKS ?= size,placement,slack,power
+
+record:
+	signoff run $(CONFIG) --only $(RECORD_CHECKS) -j $(SIGNOFF_JOBS) --record --out build/signoff/record
 
 signoff-command:
 	$(PYTHON) scripts/cell_report.py --def build/rxl_top/final.def --max-slvt-pct 25 \
-	  > $(SIGNOFF_REPORTS)/cells.txt 2>&1; \
+	  --max-instances $(MAX_INSTANCES) > $(SIGNOFF_REPORTS)/cells.txt 2>&1; \
 	  echo "$$( test $$? = 0 && echo PASS || echo FAIL)  cell-report" >> $(SIGNOFF_REPORTS)/summary.txt
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT) > $(SIGNOFF_REPORTS)/signoff.log 2>&1; \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > $(SIGNOFF_REPORTS)/signoff.log 2>&1; \
 	  verdict=$$(grep -E '^SIGNOFF (PASS|FAIL)' $(SIGNOFF_REPORTS)/signoff.log | tail -n 1); \
 	  echo "$$(echo "$$verdict" | grep -q '^SIGNOFF PASS' && echo PASS || echo FAIL)  signoff: $${verdict:-no verdict}" \
 	  >> $(SIGNOFF_REPORTS)/summary.txt
@@ -144,6 +156,70 @@ worst-paths-bad:
 	sed -i '0,/slack (MET)/{/slack (MET)/d}' build/worst_paths_bad/func/FF/hold.rpt
 	! $(PYTHON) scripts/worst_paths.py build/worst_paths_bad > build/worst_paths_bad/run.log 2>&1
 	grep 'FAIL  \[worst-paths\].*0 slack lines' build/worst_paths_bad/run.log
+
+# ------------------------------------------------------------------------------
+# Shift-mode proof
+# ------------------------------------------------------------------------------
+# The D pins of the chain flops are false paths in shift. The proof ties
+# test_mode and scan_en to 1 in the routed netlist and passes only if every
+# chain flop then loads SI alone, from chain flops and scan_in ports.
+SHIFT_PROOF_NETLIST ?= build/flow/results/asap7/rxl_top/base/6_final.v
+SHIFT_PROOF_LIB_DIR ?= /opt/orfs/flow/platforms/asap7/lib/NLDM
+SHIFT_PROOF_LIBERTY := $(wildcard $(foreach vt,RVT LVT SLVT,$(SHIFT_PROOF_LIB_DIR)/asap7sc7p5t_*_$(vt)_TT_*.lib*)) \
+                       $(wildcard $(SHIFT_PROOF_LIB_DIR)/fakeram*.lib)
+SHIFT_PROOF_BAD     := build/shift_proof_bad
+
+.PHONY: shift-proof shift-proof-bad
+
+shift-proof: $(SHIFT_PROOF_NETLIST) scripts/shift_proof.py scripts/scan_chains.py
+	mkdir -p build/reports
+	$(PYTHON) scripts/shift_proof.py $(SHIFT_PROOF_NETLIST) --liberty $(SHIFT_PROOF_LIBERTY) \
+	  > build/reports/shift_proof.txt; status=$$?; cat build/reports/shift_proof.txt; \
+	  test $$status -eq 0 && test "$$(tail -n 1 build/reports/shift_proof.txt)" = "PROOF PASS"
+
+# The first chain flop of the netlist gets its SE tied to 0 in a copy. The
+# proof must fail on that flop alone, with exit 1.
+shift-proof-bad: $(SHIFT_PROOF_NETLIST) scripts/shift_proof.py scripts/scan_chains.py
+	rm -rf $(SHIFT_PROOF_BAD)
+	mkdir -p $(SHIFT_PROOF_BAD)
+	awk -v low="1'b0" -v chosen=$(SHIFT_PROOF_BAD)/flop.txt ' \
+	  !done && /^[ \t]*SDFH[A-Za-z0-9_]*[ \t]/ { flop = $$2 } \
+	  !done && flop != "" && sub(/\.SE\([^()]*\)/, ".SE(" low ")") { done = 1; print flop > chosen } \
+	  { print }' $(SHIFT_PROOF_NETLIST) > $(SHIFT_PROOF_BAD)/net.v
+	test -s $(SHIFT_PROOF_BAD)/flop.txt
+	test "$$(diff $(SHIFT_PROOF_NETLIST) $(SHIFT_PROOF_BAD)/net.v | grep -c '^>')" = 1
+	$(PYTHON) scripts/shift_proof.py $(SHIFT_PROOF_BAD)/net.v --liberty $(SHIFT_PROOF_LIBERTY) \
+	  > $(SHIFT_PROOF_BAD)/proof.txt; status=$$?; grep -E '^(FAIL|PROOF|UNREADABLE)' $(SHIFT_PROOF_BAD)/proof.txt; \
+	  test $$status -eq 1
+	grep -qF "$$(sed 's/^\\//' $(SHIFT_PROOF_BAD)/flop.txt): SE is 0, not 1" $(SHIFT_PROOF_BAD)/proof.txt
+	tail -n 1 $(SHIFT_PROOF_BAD)/proof.txt | grep -q '^PROOF FAIL  1 of '
+
+# ------------------------------------------------------------------------------
+# Power breakdown
+# ------------------------------------------------------------------------------
+# Power at the workload by clock network, registers, logic and SRAMs, from the
+# sign-off's own table of instances, with its total held to the goal below.
+.PHONY: power-breakdown power-breakdown-bad
+# The datasheet states 102.9 mW at the workload
+POWER_MAX_MW := 102.9
+
+power-breakdown:
+	mkdir -p build/reports
+	$(PYTHON) scripts/power_breakdown.py --table $(SIGNOFF_OUT)/power/instances.tsv \
+	  --report $(SIGNOFF_OUT)/report.json --def build/rxl_top/final.def --config $(CONFIG) \
+	  --max-mw $(POWER_MAX_MW) | tee build/reports/power_breakdown.txt
+
+# The script must fail on a copy whose first SRAM row has 1 mW more in total_w
+power-breakdown-bad:
+	rm -rf build/power_bad
+	mkdir -p build/power_bad
+	awk -F'\t' -v OFS='\t' 'NR > 1 && !done && $$2 ~ /^fakeram/ { $$6 = sprintf("%.17g", $$6 + 0.001); done = 1 } 1' \
+	  $(SIGNOFF_OUT)/power/instances.tsv > build/power_bad/instances.tsv
+	$(PYTHON) scripts/power_breakdown.py --table build/power_bad/instances.tsv \
+	  --report $(SIGNOFF_OUT)/report.json --def build/rxl_top/final.def --config $(CONFIG) \
+	  --max-mw $(POWER_MAX_MW) > build/power_bad/run.log 2>&1; test $$? = 1
+	grep -q '^FAIL  total .* differs from the sign-off' build/power_bad/run.log
+	tail -n 1 build/power_bad/run.log | grep -qx 'POWER FAIL'
 
 clean:
 	rm -rf build/*

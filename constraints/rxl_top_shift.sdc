@@ -26,6 +26,22 @@ set_case_analysis 0 [get_ports lclk]
 set_case_analysis 0 [get_ports hclk]
 
 # ------------------------------------------------------------------------------
+# Chain flops
+# ------------------------------------------------------------------------------
+# The scan flop's Liberty keeps one setup and one hold check on D with no
+# condition, beside the two that scan_en = 1 turns off, so shift would still
+# time every functional path into a chain flop, the lclk and hclk crossings
+# among them. Shift loads SI alone, so those checks are false paths here. The
+# shift proof on the routed netlist shows that, with test_mode and scan_en at
+# 1, no chain flop's next state depends on its D pin or on a flop off the
+# chains. SI, SE, the scan ports, the gates' test enables and the clock muxes
+# stay timed.
+set chain_flops [get_cells * -filter "ref_name =~ SDFH*"]
+set chain_d     [get_pins -of_objects $chain_flops -filter "lib_pin_name == D"]
+puts "shift: [llength $chain_d] D pins of [llength $chain_flops] chain flops are false paths"
+set_false_path -to $chain_d
+
+# ------------------------------------------------------------------------------
 # Derates
 # ------------------------------------------------------------------------------
 set_timing_derate -early -cell_delay 0.95

@@ -231,8 +231,8 @@ foreach scene $scenes {
     set slack [get_property $path slack]
     if {![dict exists $slack_of $scene $pin] || $slack < [dict get $slack_of $scene $pin]} {
       dict set slack_of $scene $pin $slack
-      if {$scene eq "shift_fast"} {
-        dict set start_of $pin [get_full_name [get_property $path startpoint]]
+      if {$scene in {fast shift_fast}} {
+        dict set start_of $scene $pin [get_full_name [get_property $path startpoint]]
       }
     }
   }
@@ -285,6 +285,7 @@ dict for {root tree} $trees {
   set needed {}
   set timed 0
   set worst_pin ""
+  set worst_func_pin ""
   foreach scene $scenes {
     set worst ""
     foreach end [dict get $tree ends] {
@@ -295,6 +296,8 @@ dict for {root tree} $trees {
         set worst $slack
         if {$scene eq "shift_fast"} {
           set worst_pin $pin
+        } elseif {$scene eq "fast"} {
+          set worst_func_pin $pin
         }
       }
     }
@@ -305,9 +308,12 @@ dict for {root tree} $trees {
       lappend needed [dict get $scene_names $scene]
     }
   }
+  # Shift no longer times D pins, so a data end falls back to its func FF path.
   set kind ""
-  if {$class in {scan_in data} && $worst_pin ne "" && [dict exists $start_of $worst_pin]} {
-    set kind [launch_kind $worst_pin [dict get $start_of $worst_pin]]
+  if {$class in {scan_in data} && $worst_pin ne "" && [dict exists $start_of shift_fast $worst_pin]} {
+    set kind [launch_kind $worst_pin [dict get $start_of shift_fast $worst_pin]]
+  } elseif {$class in {scan_in data} && $worst_func_pin ne "" && [dict exists $start_of fast $worst_func_pin]} {
+    set kind [launch_kind $worst_func_pin [dict get $start_of fast $worst_func_pin]]
   }
   set label [expr {[llength $needed] ? [join $needed ", "] : "none"}]
   if {!$timed} {
@@ -353,7 +359,7 @@ foreach key [lsort [dict keys $buffers_by_need]] {
   puts $report [format "  %-12s %-12s %-40s %8d" $class $kind $label [dict get $buffers_by_need $key]]
 }
 puts $report ""
-puts $report "Scan-in and data trees by the launch of their worst shift FF path"
+puts $report "Scan-in and data trees by the launch of their worst shift FF path, else func FF path"
 foreach key [lsort [dict keys $buffers_by_kind]] {
   lassign [split $key |] class kind
   puts $report [format "  %-12s %-14s %8d" $class $kind [dict get $buffers_by_kind $key]]

@@ -77,6 +77,7 @@ def main():
                                                           "platforms", "asap7", "lef"))
     parser.add_argument("--max-slvt-pct", type=float, default=25.0)
     parser.add_argument("--max-util-pct", type=float, default=None)
+    parser.add_argument("--max-instances", type=int, default=None)
     args = parser.parse_args()
 
     lefs = glob.glob(os.path.join(args.lef_dir, "*.lef"))
@@ -136,6 +137,9 @@ def main():
     misses = 0
     if slvt_pct > args.max_slvt_pct:
         print(f"MISS  SLVT share {slvt_pct:.1f}% over {args.max_slvt_pct}%")
+        misses += 1
+    if args.max_instances is not None and cells + macros > args.max_instances:
+        print(f"MISS  {cells + macros} placed instances over {args.max_instances}")
         misses += 1
     if args.max_util_pct is not None and util_pct > args.max_util_pct:
         print(f"MISS  utilisation {util_pct:.1f}% over {args.max_util_pct}%")

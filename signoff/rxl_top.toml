@@ -64,6 +64,19 @@ figure = "bench_pair_link_halves_per_kcycle"
 min    = 1000
 
 # ------------------------------------------------------------------------------
+# Release 1.1 recovery
+# ------------------------------------------------------------------------------
+# Power at the workload and cell area may not grow past release 1.0 (r11:
+# 102.882 mW, 12,412.3 um2) while hold buffers are cut.
+[[goal]]
+figure = "power_mw"
+max    = 102.9
+
+[[goal]]
+figure = "cell_area_um2"
+max    = 12412.3
+
+# ------------------------------------------------------------------------------
 # IR drop
 # ------------------------------------------------------------------------------
 # Feed points under the planned bumps, written by scripts/bump_sources.py.
