@@ -139,6 +139,10 @@ $(BUILD)/reports/timing_place.txt: $(RESULTS)/3_place.odb $(ROOT)/flow/report_ti
 CTS_OPTIONS := -max_skew 60 -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
                -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 
+# The router's hold repair also pads ends that meet the margin narrowly unless
+# told to keep nothing in hand there; r11 carried about 730 such buffers.
+export HOLD_REPAIR_ARGS := -hold_missed_only
+
 LATE_LAYOUT = $(LAYOUT) CTS_ARGS='$(CTS_OPTIONS)'
 
 # A stage is redone, with all after it, when one of its own inputs changes: its
@@ -148,7 +152,7 @@ STAMPS := $(BUILD)/stamps
 
 SHIFT_SDC    := $(ROOT)/constraints/rxl_top_shift.sdc
 CTS_INPUTS   := $(addprefix $(ROOT)/flow/,config.mk wire_rc.tcl cts_pre.tcl cts.tcl clock_tree.tcl modes.tcl \
-                sclk_balance.tcl) \
+                sclk_balance.tcl capture_clock.tcl) \
                 $(SHIFT_SDC) $(STAMPS)/cts_options
 GRT_INPUTS   := $(addprefix $(ROOT)/flow/,global_route.tcl global_route_check.tcl modes.tcl) $(SHIFT_SDC)
 ECO_INPUTS   := $(addprefix $(ROOT)/flow/,eco.tcl modes.tcl) $(SHIFT_SDC)
@@ -156,7 +160,7 @@ FINAL_INPUTS := $(addprefix $(ROOT)/flow/,final_report.tcl final_check.tcl)
 
 $(STAMPS)/cts_options: force
 	mkdir -p $(@D)
-	echo '$(CTS_OPTIONS)' > $@.new
+	echo '$(CTS_OPTIONS) $(HOLD_REPAIR_ARGS)' > $@.new
 	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(STAMPS)/cts.sum: $(STAMPS)/cts_options
@@ -250,6 +254,9 @@ layout-check: $(RESULTS)/3_place.odb $(ROOT)/flow/check_placed.tcl
 HOLD_DB     ?= $(RESULTS)/6_final.odb
 HOLD_REPORT ?= $(BUILD)/reports/hold_buffers.txt
 
+# Release 1.1 bound on the hold buffers of the final layout
+HOLD_BUFFERS_MAX ?= 1500
+
 .PHONY: hold-buffers
 hold-buffers:
 	mkdir -p $(dir $(HOLD_REPORT))
@@ -258,3 +265,16 @@ hold-buffers:
 	  $(LATE_LAYOUT) run RUN_SCRIPT=$(ROOT)/flow/hold_buffers.tcl RUN_LOG_NAME_STEM=hold_buffers
 	test -s $(HOLD_REPORT)
 	cat $(HOLD_REPORT)
+	$(MAKE) --no-print-directory hold-buffer-bound
+
+# The count of the report against the bound; the bad run must fail at a bound of 0
+.PHONY: hold-buffer-bound hold-buffer-bound-bad
+hold-buffer-bound:
+	count=$$(sed -n 's/^\([0-9][0-9]*\) hold buffers in .*/\1/p' $(HOLD_REPORT)); \
+	  test -n "$$count" || { echo "FAIL  no hold buffer count in $(HOLD_REPORT)"; exit 1; }; \
+	  test $$count -le $(HOLD_BUFFERS_MAX) || { echo "FAIL  $$count hold buffers, over $(HOLD_BUFFERS_MAX)"; exit 1; }; \
+	  echo "PASS  $$count hold buffers, at most $(HOLD_BUFFERS_MAX)"
+
+hold-buffer-bound-bad:
+	! $(MAKE) --no-print-directory hold-buffer-bound HOLD_BUFFERS_MAX=0 > $(HOLD_REPORT).bad 2>&1
+	grep -q '^FAIL  [0-9]* hold buffers, over 0' $(HOLD_REPORT).bad
