@@ -48,15 +48,14 @@ lclk skew over the same pins                      80 ps max     Lumpsucker-RXL r
 lclk flops behind the six gates                   85% min       Lumpsucker-RXL requirements
 Setup slack at each gate's ENA pin                0 ps min      Lumpsucker-RXL requirements
 SLVT share of the standard cells                  25% max       Lumpsucker-RXL requirements
-Spread of the six gate clock pins                 20 ps max     earlier plan, now reported only
 ================================================  ============  ===============================================
 
-The gate spread is a target of the tree's plan rather than a requirement.
-It is reported as MET or OPEN and does not fail the target. hclk and sclk
-have no limits of their own and are reported only. Each limit can be
+The spread of the six gate clock pins is reported for information on an
+INFO line. The plan dropped its earlier 20 ps target (plan, section 6.3), so
+the spread has no bound and does not fail the target. hclk and sclk have no
+limits of their own and are reported only. Each limit can be
 tightened for a trial through ``CLOCK_MAX_INSERTION``, ``CLOCK_MAX_SKEW``,
-``CLOCK_MIN_GATED_PCT``, ``CLOCK_MIN_ENABLE_SLACK``,
-``CLOCK_MAX_GATE_SPREAD`` and ``MAX_SLVT_PCT``.
+``CLOCK_MIN_GATED_PCT``, ``CLOCK_MIN_ENABLE_SLACK`` and ``MAX_SLVT_PCT``.
 
 ``make clock-report-fault`` writes a copy of the routed database with the Req
 gate's ENA pin left open (``tests/cases/clock_enable_open.tcl``) and passes

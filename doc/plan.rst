@@ -445,7 +445,8 @@ for the gate outputs within 20 ps of each other. That target was dropped,
 because its only purpose is the enable timing, and every enable has 596.8 ps
 or more of setup slack at SS (the smallest at the egress gate). Balancing
 the gates instead would move the spread of the trees below them, up to
-46 ps, into the skew at the registers.
+46 ps, into the skew at the registers. The clock report gives the spread
+for information, with no bound, and it is no open item.
 
 The tree of r11, measured at SS on extracted parasitics after routing and
 the ECO by the project's clock report (``make clock-report``), gives the

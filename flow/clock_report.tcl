@@ -20,7 +20,6 @@ set max_insertion    [setting CLOCK_MAX_INSERTION 350]
 set max_skew         [setting CLOCK_MAX_SKEW 80]
 set min_gated_pct    [setting CLOCK_MIN_GATED_PCT 85]
 set min_enable_slack [setting CLOCK_MIN_ENABLE_SLACK 0]
-set max_gate_spread  [setting CLOCK_MAX_GATE_SPREAD 20]
 
 # ------------------------------------------------------------------------------
 # Corner
@@ -284,10 +283,9 @@ if {[dict size $gate_arrival]} {
   set arrivals [lsort -real [dict values $gate_arrival]]
   set spread   [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]
   lappend gate_lines [format "%-20s %-8s %14.1f" spread "" $spread]
-  # The 20 ps spread is a target of the tree's plan, not a requirement, so it
-  # is shown apart and leaves the exit status alone.
-  set plan_line [format "%s  gate clock pin spread %.1f ps, plan target at most %s ps (not a requirement)" \
-                   [expr {$spread <= $max_gate_spread ? "MET " : "OPEN"}] $spread $max_gate_spread]
+  # The plan dropped its target for this spread, so it is reported for
+  # information and leaves the exit status alone.
+  set plan_line [format "INFO  gate clock pin spread %.1f ps (no target; plan section 6.3)" $spread]
 }
 
 # ------------------------------------------------------------------------------
