@@ -154,7 +154,19 @@ Scan ports (shift)        scan_*         sclk   10000 ps    2000 ps       7900 p
 ========================  =============  =====  ==========  ============  ============
 
 The link ingress inputs drive capture flops placed at the pins, and every
-egress output comes from a register under its pin. lrst_n and hresetn are
+egress output comes from a register under its pin. Input capture registers
+whose hold at a minimum input delay of 0 would otherwise need delay cells
+are clocked about 35 ps ahead of the mean arrival at SS, inside the
+sign-off's window (plan, section 6.4).
+
+In shift, the sclk budget of 2000 ps applies to what shift uses. The scan
+inputs are timed into the scan input of the first flop of their chain, and
+every output is timed from the flop or logic behind it. The D pins of the
+chain flops are false paths in shift (plan, section 11), so the other
+inputs have no timed path there. scan_en and test_mode are held at 1 by the
+shift constraints and must be settled before the first sclk edge. lrst_n
+and hresetn keep their bound of one sclk period into the reset
+synchronizers. lrst_n and hresetn are
 asynchronous inputs, bounded inside the block at one period of their own
 clock in func (1111 ps and 3333 ps) and of sclk in shift, without a hold
 check.

@@ -475,6 +475,38 @@ domains (``flow/sclk_balance.tcl``). The limits above name lclk and are not
 applied to sclk.
 
 
+6.4 Input capture registers
+---------------------------
+
+Input budgets count from the register nearest the mean lclk arrival, and a
+hold check at an input takes that register's early arrival as the launch
+edge and the capture register's late arrival as the capture edge. The two
+branches share only the trunk, so no common-path credit applies, and the
+5% early and late derates act on the whole insertion. In r11 at FF, for
+lrx_data[2] into its capture flop, the reference register was reached
+early at 162.3 ps and the capture flop late at 195.4 ps. Hold then asks for
+the 33.1 ps between them, 8 ps of uncertainty, the flop's hold time of up
+to 7.7 ps and the flow's 7 ps margin, which is 49 to 56 ps of data delay,
+while the driver, the port buffer and the wire give about 20 ps. With a
+minimum input delay of 0, every input register clocked at the mean
+therefore needs one to three hold buffers at both corners, about 1,270 in
+r11.
+
+The input capture registers are therefore clocked early. Once the tree is
+built, each register within four cells of an input whose hold would miss
+and whose setup keeps at least twice the early edge in hand is taken off
+its leaf net with the others of its leaf, and hung on a buffer of its own
+fed from a higher net of the same branch, never above its gate or clock
+mux. The aim is 35 ps ahead of the mean late arrival at SS, about 23 ps at
+FF, and a group may land at most 10 ps beyond the aim. The sign-off keeps
+port registers within 5% of the period of the mean, 55.5 ps on lclk, so
+the aim leaves about 10 ps for routing. Setup into these registers comes
+from the pins and keeps hundreds of ps. Hold moves to the paths they
+launch, which have the register's clock-to-output delay of about 35 ps at
+FF to cover the earlier edge. The hclk tree has no buffer level above its
+leaves, so its capture registers stay where the tree puts them.
+
+
 7 Resets
 ========
 
@@ -654,6 +686,19 @@ their own, and the fifteen lclk chains are within 10% of each other in
 length, stitched by placement, and section 12.4 gives their lengths. The
 chains invert, because the kit's scan flop has only a QN output. Each SRAM's chip enable is held low by
 test_mode, and every regional gate passes the clock while scan_en is high.
+
+The kit's scan flop keeps one setup and one hold check on D without a
+condition, beside the two that scan_en = 1 turns off. The shift constraints
+therefore make the D pins of the chain flops false paths, which is an
+exception inside sclk. It rests on a proof on the routed netlist (``make
+shift-proof``). With test_mode and scan_en tied to 1, constants are carried
+through each cell's Liberty function, and every chain flop must then have
+SE at 1, a next state that no longer depends on D, and an SI cone that ends
+only at chain flops, scan_in ports or constants. The proof is structural
+after constant propagation, so it can reject a safe netlist but not pass an
+unsafe one. ``make shift-proof-bad`` ties one flop's SE to 0 in a copy, and
+the proof must fail on that flop. SI, SE, the scan ports, the gates' test
+enables and the clock muxes stay timed in shift.
 
 
 12 Sizes and margins

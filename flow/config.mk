@@ -151,6 +151,14 @@ export POST_CTS_TCL        = $(FLOW_ROOT)/flow/cts.tcl
 export SRAM_CLOCK_EARLY    = 20
 export SRAM_CLOCK_BUFFER   = BUFx16f_ASAP7_75t_SL
 
+# Input capture registers hang on buffers of their own, this many ps ahead of
+# their clock's mean register arrival at SS. The sign-off allows port registers
+# 55.5 ps either side of the mean on lclk. Registers up to CAPTURE_DEPTH cells
+# behind an input count.
+export INPUT_CLOCK_EARLY   = 35
+export CAPTURE_CLOCK_BUFFER = BUFx8_ASAP7_75t_SL
+export CAPTURE_DEPTH       = 4
+
 # sclk runs from the west edge to both clock muxes through two buffers.
 export SCAN_CLOCK_BUFFER   = BUFx8_ASAP7_75t_SL
 

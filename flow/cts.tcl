@@ -5,6 +5,7 @@
 source [file join [file dirname [info script]] clock_tree.tcl]
 source [file join [file dirname [info script]] modes.tcl]
 source [file join [file dirname [info script]] sclk_balance.tcl]
+source [file join [file dirname [info script]] capture_clock.tcl]
 
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
@@ -116,6 +117,18 @@ foreach entry $::sram_clock_gates {
 detailed_placement
 
 # ------------------------------------------------------------------------------
+# Input capture registers
+# ------------------------------------------------------------------------------
+set capture_ports {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT"} continue
+  if {[$bterm getName] in {lclk hclk sclk lrst_n hresetn test_mode scan_en}} continue
+  lappend capture_ports [$bterm getName]
+}
+clock_capture_registers $capture_ports
+detailed_placement
+
+# ------------------------------------------------------------------------------
 # sclk
 # ------------------------------------------------------------------------------
 # sclk is held low in func mode, so the tree builder leaves its net alone. It
@@ -189,7 +202,7 @@ report_stage_slack 4_cts_before_repair
 # r10a's tree with its hold buffers taken out, hold repair alone needed 3,875
 # buffers where the joint repair had put in 6,407.
 repair_timing_helper -setup
-repair_timing_helper -hold
+repair_timing_helper -hold {*}$::env(HOLD_REPAIR_ARGS)
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

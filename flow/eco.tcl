@@ -80,7 +80,7 @@ foreach bterm [$block getBTerms] {
 unset_case_analysis [get_ports scan_en]
 repair_design_helper
 set_case_analysis 0 [get_ports scan_en]
-repair_timing_helper
+repair_timing_helper {*}$::env(HOLD_REPAIR_ARGS)
 detailed_placement
 
 # Nets of every new, resized or moved cell lose their wires and are routed
