@@ -173,8 +173,9 @@ proc clock_capture_registers {ports} {
   }
 
   # A few rounds on the timer: a group still late by more than 5 ps climbs one
-  # level, and one that went more than 10 ps past the aim steps back and stays
-  # below that level
+  # level, and one that went more than 5 ps past the aim steps back and stays
+  # below that level. Routing moved groups up to 7 ps further than placement
+  # showed, and the window ends 20 ps beyond the aim.
   for {set round 0} {$round < 4} {incr round} {
     foreach entry $placed {
       lassign $entry buffer clock member before ancestors level
@@ -191,7 +192,7 @@ proc clock_capture_registers {ports} {
     foreach entry $placed {
       lassign $entry buffer clock member before ancestors level top
       set arrival [pin_arrival $member CLK]
-      if {$arrival < $aim($clock) - 10 && $level > 0} {
+      if {$arrival < $aim($clock) - 5 && $level > 0} {
         incr level -1
         set top $level
         incr changed
