@@ -33,6 +33,14 @@ r11b   GDS, stopped            74,786    -        -         -       0         - 
 r11c   GDS, whole sign-off     74,786    +36.6    0         +10.7   0         0     27,495    ``r11_release.rst``
 r11d   GDS, sign-off to DRC    74,786    +37.3    0         +10.7   0         -     -         ``r11_release.rst``
 r11    GDS, whole sign-off     74,786    +37.3    0         +10.7   0         0     27,510    ``r11_release.rst``
+r12a   GDS, sign-off slack     74,786    +55.0    0         +12.6   0         0     -         ``r12_hold_recovery.rst``
+r12b   clock tree, replay      74,786    -        -         -       -         -     -         ``r12_hold_recovery.rst``
+r12c   GDS, sign-off slack     74,786    +39.5    0         +6.1    0         0     -         ``r12_hold_recovery.rst``
+r12d   GDS, stopped            74,786    -        -         -       0         0     -         ``r12_hold_recovery.rst``
+r12e   GDS, sign-off slack     74,786    +27.2    0         +5.7    0         0     -         ``r12_hold_recovery.rst``
+r12f   GDS, sign-off record    74,786    +52.1    0         +7.0    0         0     -         ``r12_hold_recovery.rst``
+r12g   GDS, sign-off record    74,786    +36.8     0         +7.9     0         0     -         ``r12_hold_recovery.rst``
+r13    GDS, release sign-off   74,786    @RSU@    0         @RHO@   0         0     @RA@      ``r13_release.rst``
 =====  ======================  ========  =======  ========  ======  ========  ====  ========  ==========================
 
 Synthesis slack (r01, r02) is the synthesis tool's own estimate before any
@@ -44,11 +52,17 @@ on, hold is the worst over both modes. r07 ran only the power and IR
 checks. r08 holds 92,161 placed instances and r09 92,173. The r10 runs
 take r09's synthesised netlist and ran only the sign-off's slack check.
 Their DRC count is the router's markers, and they hold 89,255 (r10a), 89,376
-(r10b), 87,271 (r10c) and 86,467 (r10d) placed instances. ``signoff.csv``
-holds the main figures of r09, written by the sign-off's ``--record``.
+(r10b), 87,271 (r10c) and 86,467 (r10d) placed instances. The main
+figures of r09 were the first held in ``signoff.csv``.
 The r11 runs are clean-checkout ``make signoff`` runs of the changed RTL;
 r11a and r11d were stopped in DRC and r11b in the sign-off, r11c failed
 the sign-off's record check alone, and r11 is release 1.0.
+The r12 runs take r11's synthesised netlist through the flow with the hold
+buffer changes of release 1.1 and run parts of the sign-off; their DRC
+count is the router's markers. r12b replayed only the clock tree stage,
+and r12d's slack check was stopped. ``signoff.csv`` holds the figures of
+r12g, written by ``make record`` (the sign-off's size, placement, slack
+and power checks with ``--record``), and r13 is release 1.1.
 
 2 RTL freeze
 ============
