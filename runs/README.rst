@@ -39,7 +39,7 @@ r12c   GDS, sign-off slack     74,786    +39.5    0         +6.1    0         0 
 r12d   GDS, stopped            74,786    -        -         -       0         0     -         ``r12_hold_recovery.rst``
 r12e   GDS, sign-off slack     74,786    +27.2    0         +5.7    0         0     -         ``r12_hold_recovery.rst``
 r12f   GDS, sign-off record    74,786    +52.1    0         +7.0    0         0     -         ``r12_hold_recovery.rst``
-r12g   GDS, sign-off record    74,786    +36.8     0         +7.9     0         0     -         ``r12_hold_recovery.rst``
+r12g   GDS, sign-off record    74,786    +36.8    0         +7.9    0         0     -         ``r12_hold_recovery.rst``
 r13    GDS, release sign-off   74,786    @RSU@    0         @RHO@   0         0     @RA@      ``r13_release.rst``
 =====  ======================  ========  =======  ========  ======  ========  ====  ========  ==========================
 
