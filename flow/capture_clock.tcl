@@ -242,6 +242,23 @@ proc clock_capture_registers {ports} {
   }
   puts "$dropped_count capture buffers gained under 5 ps and were taken out"
 
+  # A leaf buffer whose registers all moved is left driving nothing, and goes
+  set emptied 0
+  foreach entry $kept {
+    lassign $entry buffer clock member before ancestors
+    set leaf [lindex $ancestors 0]
+    if {[llength [$leaf getITerms]] > 1 || [llength [$leaf getBTerms]] > 0} continue
+    set driver [$leaf getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    odb::dbInst_destroy [$driver getInst]
+    odb::dbNet_destroy $leaf
+    incr emptied
+  }
+  if {$emptied} {
+    estimate_parasitics -placement
+  }
+  puts "$emptied leaf buffers left without registers were taken out"
+
   set registers_moved 0
   foreach entry $kept {
     lassign $entry buffer clock member before
