@@ -117,8 +117,12 @@ signoff: route
 .PHONY: signoff-command project-checks signoff-check worst-paths worst-paths-bad record
 
 # The sign-off's figures of the routed layout written to runs/signoff.csv, after
-# a change meant to move them; the file is committed with a run record.
-RECORD_CHECKS ?= size,placement,slack,power
+# a change meant to move them; the file is committed with a run record. The
+# list holds every check whose figures the layout or the constraints move:
+# sizes and areas, wire length, power, slack, and the timed and excepted
+# endpoints and exceptions that the constraints give. The bench's figures
+# move only with the RTL or the bench, and come from a whole run.
+RECORD_CHECKS ?= size,placement,routing,power,slack,constrained,exceptions
 
 record:
 	signoff run $(CONFIG) --only $(RECORD_CHECKS) -j $(SIGNOFF_JOBS) --record --out build/signoff/record
