@@ -440,36 +440,39 @@ derives the budget.
 The tree builder balances the registers and SRAM pins themselves, not the
 gates. A region with a deep tree below its gate (Dat, egress) therefore
 gets its gate clock earlier than a region with a shallow one (ingress), and
-the gate clock pins spread over 45.0 ps in r11 at SS. The earlier plan asked
+the gate clock pins spread over 44.9 ps in r13 at SS. The earlier plan asked
 for the gate outputs within 20 ps of each other. That target was dropped,
-because its only purpose is the enable timing, and every enable has 596.8 ps
+because its only purpose is the enable timing, and every enable has 599.1 ps
 or more of setup slack at SS (the smallest at the egress gate). Balancing
 the gates instead would move the spread of the trees below them, up to
 46 ps, into the skew at the registers. The clock report gives the spread
 for information, with no bound, and it is no open item.
 
-The tree of r11, measured at SS on extracted parasitics after routing and
-the ECO by the project's clock report (``make clock-report``), gives the
-values in the following table. The minimum of a region with SRAMs is an
-SRAM clock pin.
+The tree of r13 (release 1.1), measured at SS on extracted parasitics
+after routing and the ECO by the project's clock report (``make clock-report``), gives the
+values in the following table. The minimum of the ungated region and of
+each region with SRAMs is an early input capture register (section 6.4) or
+an SRAM clock pin.
 
 =============  ======  =====  ================  =========  ============
 Region         Flops   SRAMs  Insertion (ps)    Skew (ps)  Gate (ps)
 =============  ======  =====  ================  =========  ============
-ungated        863     0      299.4 to 315.3    15.8       -
-ingress        799     0      302.3 to 316.0    13.7       182.3
-Req            3,014   4      280.5 to 323.5    43.0       156.5
-Snp            3,167   4      287.0 to 323.4    36.4       155.1
-Rsp            2,853   4      276.3 to 322.6    46.3       142.8
-Dat            1,769   5      285.3 to 329.4    44.1       137.3
-egress         2,624   0      298.2 to 313.2    15.0       142.4
-all lclk       15,089  17     276.3 to 329.4    53.0       -
-hclk           508     0      137.4 to 141.7    4.3        -
+ungated        863     0      275.0 to 323.9    48.9       -
+ingress        799     0      300.9 to 314.0    13.1       181.7
+Req            3,014   4      272.8 to 326.3    53.5       156.2
+Snp            3,167   4      286.8 to 324.0    37.2       154.7
+Rsp            2,853   4      276.4 to 323.0    46.6       142.4
+Dat            1,769   5      273.1 to 331.5    58.4       136.8
+egress         2,624   0      294.6 to 312.7    18.1       142.1
+all lclk       15,089  17     272.8 to 331.5    58.8       -
+hclk           508     0      116.3 to 163.7    47.4       -
 =============  ======  =====  ================  =========  ============
 
-14,226 of the 15,089 lclk flops (94.3%) are behind the six gates. At FF the
+The early input capture registers widen the ungated and hclk spans, and
+the lclk skew is 5.8 ps above r11's 53.0 ps. 14,226 of the 15,089 lclk
+flops (94.3%) are behind the six gates. At FF the
 lclk insertion is lower and the skew smaller, and every limit is met there
-too. In shift both muxes pass sclk, whose arrivals span 357.5 to 480.1 ps
+too. In shift both muxes pass sclk, whose arrivals span 360.6 to 480.3 ps
 because the hclk tree is delayed on purpose to balance hold between the
 domains (``flow/sclk_balance.tcl``). The limits above name lclk and are not
 applied to sclk.
@@ -498,9 +501,12 @@ and whose setup keeps at least twice the early edge in hand is taken off
 its leaf net with the others of its leaf, and hung on a buffer of its own
 fed from a higher net of the same branch, never above its gate or clock
 mux. The aim is 35 ps ahead of the mean late arrival at SS, about 23 ps at
-FF, and a group may land at most 10 ps beyond the aim. The sign-off keeps
+FF, and a group may land at most 5 ps beyond the aim. The sign-off keeps
 port registers within 5% of the period of the mean, 55.5 ps on lclk, so
-the aim leaves about 10 ps for routing. Setup into these registers comes
+the aim leaves about 15 ps for routing, which moved groups by up to 7 ps
+(``runs/r12_hold_recovery.rst``). A group climbs one buffer level at a
+time, so a group that would pass the aim at the next level stays short of
+it, and most large groups landed 10 to 20 ps early. Setup into these registers comes
 from the pins and keeps hundreds of ps. Hold moves to the paths they
 launch, which have the register's clock-to-output delay of about 35 ps at
 FF to cover the earlier edge. The hclk tree has no buffer level above its

@@ -181,6 +181,43 @@ the rest (the flow read 42.3 ps at SS before the ECO and 18.1 ps after
 it). r12f asks for the early edge and 200 ps, which keeps the wait lookup
 on the tree and moves 306 registers instead of 310.
 
+r12g::
+
+  setup func SS
+       36.8  port budget        lclk  11  eg_req_ready -> u_req.room_ok/D
+       45.6  port budget        lclk  13  lrx_data[130] -> u_ingress.cap_wait[2]/D
+       54.3  register u_req     lclk  24  u_req.rd_entry[1] -> u_req.credit_ok/D
+       55.8  port budget        lclk  13  lrx_data[0] -> u_ingress.cap_wait[0]/D
+       59.2  port budget        lclk  12  lrx_data[130] -> u_ingress.cap_wait[3]/D
+  hold func FF
+        7.9  scan               lclk   2  u_req.rd_entry[6] -> u_req.lq_word[367]/SI
+        8.2  scan               lclk   2  u_rsp.q_sv[0] -> u_rsp.q_hv[3]/SI
+        8.2  scan               lclk   2  u_snp.cand[3] -> u_snp.free_map[223]/SI
+        8.4  scan               lclk   2  u_req.i2_q[5] -> u_req.q_head[5]/SI
+        8.5  scan               lclk   2  u_req.rd_v -> u_req.wb_cnt[2]/SI
+
+r12f left the earliest capture registers 52.2 ps ahead of the lclk mean at
+SS on the flow's own parasitics (project's reading, midway between early
+and late arrivals as the sign-off measures), 3.3 ps inside the sign-off's
+window of 55.5 ps. Routing had moved them up to 7 ps beyond the placed
+estimate. r12g lets a group overshoot the aim by 5 ps instead of 10 and
+reads 38.4 ps at worst, for 10 more hold buffers. Its setup at SS fell from
++52.1 to +36.8 ps on the egress ready path into room_ok, which no capture
+register lies on; the two runs differ in the tree and repair from that
+stage on. The power breakdown of r12g's sign-off (``make
+power-breakdown`` on its files) against r11's:
+
+===============  ==========  ==========
+Class            r11 (mW)    r12g (mW)
+===============  ==========  ==========
+Clock network    6.017       6.158
+Registers        12.653      12.644
+Logic            4.794       4.635
+of it hold       0.335       0.131
+SRAMs            79.418      79.410
+Total            102.882     102.847
+===============  ==========  ==========
+
 Register names drop their ``$_...`` suffixes here. In r12c the early capture
 registers move hold onto the paths they launch (into ``in_data`` and onto
 their scan links), and the repair that keeps nothing in hand leaves hold
@@ -189,4 +226,12 @@ nearer the flow's margin than before.
 7 Not checked
 =============
 
-TBD
+Only parts of the sign-off ran on the r12 runs: the slack check, with the
+size, placement and power checks on r12f and r12g. Routing, DRC, LVS,
+equivalence, IR drop, the clocks check and the bench ran first on the
+release run r13 (``r13_release.rst``). The port register window was read by
+the project's own script on the flow's parasitics, not by the sign-off's
+clocks check, whose run on r12e was stopped unfinished. The hold classes come
+from placement estimates with the buffers out. The shift proof ran on r11's
+routed netlist, not on these runs. r12b replayed the tree stage alone and
+was not taken further. r12d's slack check was stopped.
