@@ -10,16 +10,16 @@ rxl_top,bench_link_halves_per_kcycle,1000
 rxl_top,bench_pair_latency_cycles,7
 rxl_top,bench_pair_link_halves_per_kcycle,1000
 rxl_top,bench_release_per_kcycle,1000
-rxl_top,cell_area_um2,12173.8
+rxl_top,cell_area_um2,12209.5
 rxl_top,core_area_um2,48878.1
 rxl_top,die_area_um2,49895.8
-rxl_top,excepted_endpoints,612
-rxl_top,exceptions,19
-rxl_top,hold_slack_ns,0.0079
+rxl_top,excepted_endpoints,15803
+rxl_top,exceptions,20
+rxl_top,hold_slack_ns,0.006881
 rxl_top,max_delays_ns,14.444
 rxl_top,period_ns,1.111
-rxl_top,power_mw,102.847
-rxl_top,setup_slack_ns,0.036828
+rxl_top,power_mw,102.822
+rxl_top,setup_slack_ns,0.037581
 rxl_top,synth_cells,74786
-rxl_top,timed_endpoints,65819
-rxl_top,wire_length_um,762170
+rxl_top,timed_endpoints,50628
+rxl_top,wire_length_um,758580
