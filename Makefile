@@ -99,7 +99,7 @@ SIGNOFF_OUT     := build/signoff/full
 SIGNOFF_REPORTS := build/reports/signoff
 PROJECT_CHECKS  := check-floorplan clock-report clock-report-fault scan-shift scan-shift-bad \
                    shift-proof shift-proof-bad four-state four-state-bad four-state-netlist equiv-final \
-                   hold-buffers hold-buffer-bound-bad views views-bad views-model-check-bad
+                   hold-buffers hold-buffer-bound-bad cell-report-bad views views-bad views-model-check-bad
 
 signoff: route
 	rm -rf $(SIGNOFF_REPORTS)
@@ -147,6 +147,28 @@ signoff-check:
 	$(MAKE) --no-print-directory $(CHECK) > $(SIGNOFF_REPORTS)/$(CHECK).log 2>&1; status=$$?; \
 	echo "$$( test $$status = 0 && echo PASS || echo FAIL)  $(CHECK) ($$(( $$(date +%s) - start )) s)" \
 	  >> $(SIGNOFF_REPORTS)/summary.txt
+
+# The cell report's bounds must fail one below the measured figures: the
+# placed instances at their count less one, and the SLVT share 0.1 point
+# under its own.
+CELL_REPORT_BAD := build/cell_report_bad
+
+.PHONY: cell-report-bad
+
+cell-report-bad:
+	rm -rf $(CELL_REPORT_BAD)
+	mkdir -p $(CELL_REPORT_BAD)
+	$(PYTHON) scripts/cell_report.py --def build/rxl_top/final.def --max-slvt-pct 100 > $(CELL_REPORT_BAD)/measured.txt
+	count=$$(sed -n 's/^placed_instances \([0-9][0-9]*\) .*/\1/p' $(CELL_REPORT_BAD)/measured.txt); \
+	  slvt=$$(sed -n 's/^flavours .* slvt_pct \([0-9.][0-9.]*\)$$/\1/p' $(CELL_REPORT_BAD)/measured.txt); \
+	  test -n "$$count" && test -n "$$slvt" || { echo "FAIL  no count or SLVT share in the cell report"; exit 1; }; \
+	  below=$$(awk -v s=$$slvt 'BEGIN { printf "%.1f", s - 0.1 }'); \
+	  ! $(PYTHON) scripts/cell_report.py --def build/rxl_top/final.def --max-slvt-pct 100 \
+	    --max-instances $$((count - 1)) > $(CELL_REPORT_BAD)/instances.txt && \
+	  grep -x "MISS  $$count placed instances over $$((count - 1))" $(CELL_REPORT_BAD)/instances.txt && \
+	  ! $(PYTHON) scripts/cell_report.py --def build/rxl_top/final.def --max-slvt-pct $$below \
+	    > $(CELL_REPORT_BAD)/slvt.txt && \
+	  grep -x "MISS  SLVT share $$slvt% over $$below%" $(CELL_REPORT_BAD)/slvt.txt
 
 # Worst paths of the sign-off's timing reports, for the run records
 worst-paths:
@@ -204,7 +226,7 @@ shift-proof-bad: $(SHIFT_PROOF_NETLIST) scripts/shift_proof.py scripts/scan_chai
 # Power at the workload by clock network, registers, logic and SRAMs, from the
 # sign-off's own table of instances, with its total held to the goal below.
 .PHONY: power-breakdown power-breakdown-bad
-# The datasheet states 102.9 mW at the workload
+# Release 1.1 holds the power at the workload to release 1.0's 102.9 mW
 POWER_MAX_MW := 102.9
 
 power-breakdown:
