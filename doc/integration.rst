@@ -14,8 +14,8 @@ accelerator link. The chip takes it four times, once per link, as a hard
 block with its own clock tree, power grid and scan chains. A copy can be
 placed as drawn or mirrored about the vertical axis, which reverses its
 south pin order (section 2.3). The figures in these
-notes come from run r11 (``runs/r11_release.rst``), built from commit
-``0cbe1f4``, unless a figure names another run. The port and register
+notes come from run r13 (``runs/r13_release.rst``), release 1.1, built from
+commit ``5bb9b44``, unless a figure names another run. The port and register
 behaviour is specified in the interface specification (``doc/interface.rst``).
 
 2 Outline, pins and layers
@@ -50,7 +50,8 @@ Every signal pin lies on the south or the west edge. The wide ports sit on
 the south edge in the neighbours' order, from west to east, and the
 register, reset and test ports on the west edge, from south to north, as
 the following table gives. The spans are die coordinates along the edge,
-read from the final DEF of r11 for the west edge.
+read from the final DEF of r11 for the west edge. The floorplan and pin
+placement are unchanged in r13.
 
 ==================  ========  ====  ==============  ======
 Group               Edge      Pins  Span (um)       Layers
@@ -115,14 +116,16 @@ every region.
 =====  =====  ======================  ===========================  ===========================
 Mode   Clock  Pins                    SS min, max, mean, skew      FF min, max, mean, skew
 =====  =====  ======================  ===========================  ===========================
-func   lclk   15,089 flops, 17 SRAMs  276.3, 329.4, 314.4, 53.0    177.1, 209.8, 196.4, 32.7
-func   hclk   508 flops               137.4, 141.7, 139.4, 4.3     86.7, 90.6, 88.4, 3.9
-shift  sclk   15,597 flops, 17 SRAMs  357.5, 480.1, 398.3, 122.6   239.2, 271.9, 258.7, 32.7
+func   lclk   15,089 flops, 17 SRAMs  272.8, 331.5, 314.8, 58.8    167.8, 211.0, 196.4, 43.1
+func   hclk   508 flops               116.3, 163.7, 159.3, 47.4    70.6, 102.1, 98.7, 31.5
+shift  sclk   15,597 flops, 17 SRAMs  360.6, 480.3, 404.9, 119.7   235.4, 278.6, 264.0, 43.1
 =====  =====  ======================  ===========================  ===========================
 
-The SRAM clock pins are the earliest lclk pins of their regions, because
-each is clocked about 20 ps ahead of its region's first register to save
-hold buffers on the SRAM inputs.
+The earliest pins of a region are its SRAM clock pins, each clocked about
+20 ps ahead of its region's first register to save hold buffers on the
+SRAM inputs, or input capture registers clocked early (section 3.3). The
+early capture registers widen the spans of the regions that hold them,
+the hclk span among them.
 
 The top should deliver lclk to the four copies within its own skew budget,
 because the port budgets below count from the mean arrival at each copy's
@@ -155,9 +158,12 @@ Scan ports (shift)        scan_*         sclk   10000 ps    2000 ps       7900 p
 
 The link ingress inputs drive capture flops placed at the pins, and every
 egress output comes from a register under its pin. Input capture registers
-whose hold at a minimum input delay of 0 would otherwise need delay cells
-are clocked about 35 ps ahead of the mean arrival at SS, inside the
-sign-off's window (plan, section 6.4).
+whose hold at a minimum input delay of 0 would otherwise need delay cells,
+and whose setup keeps the early edge and 200 ps in hand, are clocked early
+by the tree, aimed at 35 ps ahead of the mean arrival at SS and kept inside
+the sign-off's window (plan, section 6.4). In r13 that took 299 registers
+in 25 groups (277 on lclk in 21 groups, 22 on hclk in 4), and the
+sign-off's clocks check, which holds port registers to the window, passed.
 
 In shift, the sclk budget of 2000 ps applies to what shift uses. The scan
 inputs are timed into the scan input of the first flop of their chain, and
@@ -239,12 +245,17 @@ and static IR drop are given in the following table.
 ==================================  ====================  ======================================
 Figure                              Value                 Basis
 ==================================  ====================  ======================================
-Power at the sustained workload     102.9 mW              TT, activity of the workload run,
+Power at the sustained workload     102.8 mW              TT, activity of the workload run,
                                                           SRAMs at the powers below
 Static IR drop, VDD                 0.87% of 0.7 V        supply fed at the bumps below
 Static IR drop, VSS                 1.55% of 0.7 V        supply fed at the bumps below
 Drop left to the rest of the chip   1.13% VDD, 0.45% VSS  the 2% per rail of the requirements
 ==================================  ====================  ======================================
+
+Of the 102.8 mW, the clock network takes 6.1 mW, the registers 12.7 mW,
+the other logic 4.6 mW and the SRAMs 79.4 mW, of which 47.5 mW are the
+SRAM powers below, which the sign-off adds to each SRAM's Liberty power
+(``make power-breakdown``, ``runs/r13_release.rst``, section 7).
 
 The requirements give 2% per rail, shared out between the levels of the
 chip because their drops add. The block's own grid takes the figures above
@@ -267,7 +278,7 @@ The block has 16 scan chains of mux-D scan flops that shift on sclk. Chains
 has only an inverted output, so a chain of an odd number of flops inverts
 the pattern shifted through it.
 
-The chains of run r11 are listed below, as the project's scan shift
+The chains of run r13 are listed below, as the project's scan shift
 simulation of the routed netlist traced them.
 
 =======  =====  ===============  ===========  =================================
@@ -333,10 +344,12 @@ constraints, and compares its port slacks (setup at SS, hold at FF) with
 those of the routed block timed in the same way. A model may read at most 5
 ps above the block, since optimism would hide a miss at the top, and at most
 20 ps below it. Each model output pin carries its own wire's capacitance,
-which its tables already include, so the model reads low on outputs. In r11
-the models read at most 0.2 ps above the block and at most 13.2 ps below it
-(hrdata[1] at SS). ``views-bad`` and ``views-model-check-bad`` show both checks
-failing on faulty copies, and ``views-signoff-match`` shows the block side
+which its tables already include, so the model reads low on outputs. In r13
+the models read at most 0.3 ps above the block (lrx_class[1] at SS) and at
+most 13.1 ps below it (hrdata[1] at SS). The shift models are compared on
+the 32 slacks of scan_in and scan_out, the ports that they model.
+``views-bad`` and ``views-model-check-bad`` show both checks failing on
+faulty copies, and ``views-signoff-match`` shows the block side
 equal to the sign-off's own timing within 1 ps on the sign-off's netlist and
 parasitics.
 

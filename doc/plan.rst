@@ -816,6 +816,11 @@ placed instances, 3,673 of them hold buffers, at 56.5% utilization and 2.4%
 SLVT, with +37.3 ps of setup at SS and +10.7 ps of hold at FF
 (``runs/r11_release.rst``).
 
+Release 1.1 (r13) keeps that RTL and cuts the hold buffers at their causes
+(section 6.4, section 11). Its final layout holds 83,580 placed instances,
+860 of them hold buffers, at 56.1% utilization and 3.2% SLVT, with +37.6 ps
+of setup at SS and +6.9 ps of hold at FF (``runs/r13_release.rst``).
+
 12.5 Clock insertion budget
 ---------------------------
 

@@ -40,7 +40,10 @@ r12d   GDS, stopped            74,786    -        -         -       0         0 
 r12e   GDS, sign-off slack     74,786    +27.2    0         +5.7    0         0     -         ``r12_hold_recovery.rst``
 r12f   GDS, sign-off record    74,786    +52.1    0         +7.0    0         0     -         ``r12_hold_recovery.rst``
 r12g   GDS, sign-off record    74,786    +36.8    0         +7.9    0         0     -         ``r12_hold_recovery.rst``
-r13    GDS, release sign-off   74,786    @RSU@    0         @RHO@   0         0     @RA@      ``r13_release.rst``
+r13a   GDS, release sign-off   74,786    -        -         -       0         0     -         ``r13_release.rst``
+r13b   GDS, stopped            74,786    -        -         -       0         -     -         ``r13_release.rst``
+r13c   GDS, release sign-off   74,786    +37.6    0         +6.9    0         0     27,308    ``r13_release.rst``
+r13    GDS, release sign-off   74,786    +37.6    0         +6.9    0         0     27,308    ``r13_release.rst``
 =====  ======================  ========  =======  ========  ======  ========  ====  ========  ==========================
 
 Synthesis slack (r01, r02) is the synthesis tool's own estimate before any
@@ -62,7 +65,14 @@ buffer changes of release 1.1 and run parts of the sign-off; their DRC
 count is the router's markers. r12b replayed only the clock tree stage,
 and r12d's slack check was stopped. ``signoff.csv`` holds the figures of
 r12g, written by ``make record`` (the sign-off's size, placement, slack
-and power checks with ``--record``), and r13 is release 1.1.
+and power checks with ``--record``), until the release trials. r13a and
+r13b are fresh-clone release runs that did not pass (``r13_release.rst``,
+section 2); their logs were lost with the machine they ran on, so only
+what was read during the runs is given. r13c passed, and was repeated as
+r13 once the cell report's bounds had a check on a bad input. ``signoff.csv`` now holds the
+figures of a build of commit ``48473f3``, written by ``make record`` with
+the routing, constrained and exceptions checks added, and r13 is release
+1.1.
 
 2 RTL freeze
 ============

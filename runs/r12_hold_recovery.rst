@@ -1,6 +1,6 @@
-=================================================
+===================================================
 r12: hold buffers cut at their causes (release 1.1)
-=================================================
+===================================================
 
 1 What was run
 ==============
