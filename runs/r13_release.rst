@@ -176,10 +176,10 @@ in no scene. The early clocking found 542 registers behind inputs, of which
 307 needed hold and had setup to spare, and clocked 299 of them early in 25
 groups. A group climbs whole buffer levels: by the flow's estimate at the
 tree stage, the 21 lclk groups landed at 284.9 to 310.1 ps against an aim
-of 289.0 ps, 5.5 to 45.0 ps ahead of their earlier arrival, and only 4 of
-them came within 5 ps of the aim, so part of the hold still falls to
-buffers. The other 235 registers behind inputs either met hold or had too
-little setup to be chosen. The 117 output buffers are
+of 289.0 ps, 5.5 to 45.0 ps ahead of their earlier arrival. Only 4 of
+them reached the aim, each less than 5 ps beyond it, so part of the hold
+still falls to buffers. The other 235 registers behind inputs either met
+hold or had too little setup to be chosen. The 117 output buffers are
 needed in shift at FF. Those figures are read from the flow's log of the
 tree stage and from ``make hold-buffers``; no further run tried to move
 them.
