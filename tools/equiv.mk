@@ -24,8 +24,9 @@ EQUIV_SDC     ?= $(EQUIV_RESULTS)/1_2_yosys.sdc
 
 # RTL in the compile order of design.json, from another tree if given
 EQUIV_RTL_ROOT ?= $(EQUIV_ROOT)
+EQUIV_DESIGN  ?= design.json
 EQUIV_RTL     := $(addprefix $(EQUIV_RTL_ROOT)/,$(shell python3 -c "import json; \
-                 print(' '.join(json.load(open('$(EQUIV_ROOT)/design.json'))['files']))"))
+                 print(' '.join(json.load(open('$(EQUIV_ROOT)/$(EQUIV_DESIGN)'))['files']))"))
 
 # eqcheck refuses a path through a symbolic link, and build is one: every
 # path it is given is relative to the real working folder, inputs one below.
@@ -113,8 +114,8 @@ $(EQUIV_IN)/words.v: $(EQUIV_IN)/stages/hints.lec
 # ------------------------------------------------------------------------------
 # Job and reference
 # ------------------------------------------------------------------------------
-$(EQUIV_DIR)/job.yaml: $(EQUIV_IN)/net.v $(EQUIV_ROOT)/tools/equiv_job.py $(EQUIV_ROOT)/design.json
-	python3 $(EQUIV_ROOT)/tools/equiv_job.py --design $(EQUIV_ROOT)/design.json \
+$(EQUIV_DIR)/job.yaml: $(EQUIV_IN)/net.v $(EQUIV_ROOT)/tools/equiv_job.py $(EQUIV_ROOT)/$(EQUIV_DESIGN)
+	python3 $(EQUIV_ROOT)/tools/equiv_job.py --design $(EQUIV_ROOT)/$(EQUIV_DESIGN) \
 	  --work $(EQUIV_DIR) --netlist in/net.v --reference $(EQUIV_GOLDEN) --boxes in/ref.v.boxes \
 	  --coarse-cells $(EQUIV_COARSE) --lib-dir $(EQUIV_LIB_DIR) \
 	  --constants $(EQUIV_CONSTANTS) --registers $(EQUIV_REGISTERS) --extra $(EQUIV_EXTRA) --hints in/stages \

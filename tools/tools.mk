@@ -37,11 +37,14 @@ $(NETLIST): $(RTL) $(FUNC_SDC) $(ROOT)/tools/synth.tcl
 # ------------------------------------------------------------------------------
 # The flow takes the netlist as its synthesis result. make -o keeps it from
 # running its own synthesis, and a new netlist clears the stages after it.
-RESULTS := $(BUILD)/results/asap7/rxl_top/base
+# The ECO's checks run on its own variant of the flow.
+FLOW_VARIANT ?= base
+BASE_RESULTS := $(BUILD)/results/asap7/rxl_top/base
+RESULTS      := $(BUILD)/results/asap7/rxl_top/$(FLOW_VARIANT)
 
 LAYOUT = $(MAKE) --no-print-directory -C $(BUILD) -f $(FLOW_HOME)/Makefile \
          DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(BUILD) \
-         OPENROAD_EXE=$(LAYOUT_TOOL) SYNTH_NETLIST_FILES=$(NETLIST) \
+         OPENROAD_EXE=$(LAYOUT_TOOL) SYNTH_NETLIST_FILES=$(NETLIST) FLOW_VARIANT=$(FLOW_VARIANT) \
          -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 $(RESULTS)/1_2_yosys.v: $(NETLIST)

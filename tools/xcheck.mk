@@ -21,8 +21,9 @@ XCHECK_NETLIST  ?= $(XCHECK_RESULTS)/6_final.v
 XCHECK_ARGS     ?=
 
 XCHECK_TB     := $(XCHECK_ROOT)/tb/xcheck/rxl_xcheck_tb.sv
+XCHECK_DESIGN ?= design.json
 XCHECK_RTL    := $(addprefix $(XCHECK_ROOT)/,$(shell python3 -c "import json; \
-                 print(' '.join(json.load(open('$(XCHECK_ROOT)/design.json'))['files']))"))
+                 print(' '.join(json.load(open('$(XCHECK_ROOT)/$(XCHECK_DESIGN)'))['files']))"))
 XCHECK_MODELS := $(wildcard $(XCHECK_ROOT)/tb/models/*.v)
 XCHECK_RAMS   := $(wildcard $(XCHECK_ROOT)/tb/models/fakeram*.v)
 
