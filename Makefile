@@ -15,6 +15,7 @@ include tools/scan.mk
 include tools/clock.mk
 include tools/xcheck.mk
 include tools/views.mk
+include tools/eco.mk
 
 .PHONY: help bench model floorplan place route picture doc-pictures early check-floorplan ci signoff clean
 
@@ -97,11 +98,44 @@ SIGNOFF_FLAGS   ?=
 MAX_INSTANCES   := 84500
 SIGNOFF_OUT     := build/signoff/full
 SIGNOFF_REPORTS := build/reports/signoff
+LEVEL_VIEWS     := build/rxl_top
+CHECK_REPORTS   := build/reports
+CHECK_WORK      := build
 PROJECT_CHECKS  := check-floorplan clock-report clock-report-fault scan-shift scan-shift-bad \
                    shift-proof shift-proof-bad four-state four-state-bad four-state-netlist equiv-final \
                    hold-buffers hold-buffer-bound-bad cell-report-bad views views-bad views-model-check-bad
 
-signoff: route
+# The ECO keeps release 1.1's floorplan and placement, which its frozen check
+# holds, so the floorplan check runs on release 1.1 alone. Every other check
+# runs on the ECO's database, its netlist and the patched RTL, in folders of
+# their own.
+ECO_PROJECT_CHECKS := $(filter-out check-floorplan,$(PROJECT_CHECKS))
+ECO_LEVEL := CONFIG=signoff/rxl_top_eco.toml FLOW_VARIANT=$(ECO_VARIANT) LEVEL_VIEWS=build/rxl_top_eco \
+             SIGNOFF_OUT=build/signoff/eco SIGNOFF_REPORTS=build/reports/signoff_eco \
+             CHECK_REPORTS=build/reports/eco CHECK_WORK=build/eco/checks PROJECT_CHECKS='$(ECO_PROJECT_CHECKS)' \
+             CLOCK_REPORTS=$(ROOT)/build/reports/eco CLOCK_FAULT=$(ROOT)/build/eco/checks/clock_fault \
+             SCAN_NETLIST=$(ECO_RESULTS)/6_final.v SCAN_DIR=$(ROOT)/build/eco/checks/scan \
+             SCAN_REPORT=$(ROOT)/build/reports/eco/scan_shift.txt \
+             XCHECK_DESIGN=eco/design.json XCHECK_RESULTS=$(ECO_RESULTS) XCHECK_DIR=$(ROOT)/build/eco/checks/xcheck \
+             XCHECK_REPORTS=$(ROOT)/build/reports/eco \
+             EQUIV_DESIGN=eco/design.json EQUIV_RESULTS=$(ECO_RESULTS) EQUIV_SYNTH=$(ECO_NETLIST) \
+             EQUIV_SDC=$(FUNC_SDC) EQUIV_FINAL_DIR=$(ROOT)/build/eco/checks/equiv_final \
+             HOLD_REPORT=$(ROOT)/build/reports/eco/hold_buffers.txt \
+             VIEWS_DIR=$(ROOT)/build/eco/views VIEWS_SIGNOFF=$(ROOT)/build/signoff/eco
+
+# Release 1.1 is signed off first, then the ECO on it. Each level's summary is
+# printed, and a FAIL in either fails the target.
+signoff: eco
+	$(MAKE) --no-print-directory signoff-level
+	$(MAKE) --no-print-directory signoff-level $(ECO_LEVEL)
+	@echo "=== sign-off summary, release 1.1"
+	@cat $(SIGNOFF_REPORTS)/summary.txt
+	@echo "=== sign-off summary, release 1.2 ECO"
+	@cat build/reports/signoff_eco/summary.txt
+	@! grep -q '^FAIL' $(SIGNOFF_REPORTS)/summary.txt build/reports/signoff_eco/summary.txt
+
+# One level: the sign-off command and the project's checks
+signoff-level:
 	rm -rf $(SIGNOFF_REPORTS)
 	mkdir -p $(SIGNOFF_REPORTS)
 	$(MAKE) --no-print-directory -j 2 signoff-command project-checks
@@ -110,11 +144,8 @@ signoff: route
 	$(MAKE) --no-print-directory signoff-check CHECK=views-signoff-match
 	$(MAKE) --no-print-directory signoff-check CHECK=power-breakdown
 	$(MAKE) --no-print-directory signoff-check CHECK=power-breakdown-bad
-	@echo "=== sign-off summary"
-	@cat $(SIGNOFF_REPORTS)/summary.txt
-	@! grep -q '^FAIL' $(SIGNOFF_REPORTS)/summary.txt
 
-.PHONY: signoff-command project-checks signoff-check worst-paths worst-paths-bad record
+.PHONY: signoff-level signoff-command project-checks signoff-check worst-paths worst-paths-bad record record-eco
 
 # The sign-off's figures of the routed layout written to runs/signoff.csv, after
 # a change meant to move them; the file is committed with a run record. The
@@ -127,8 +158,14 @@ RECORD_CHECKS ?= size,placement,routing,power,slack,constrained,exceptions
 record:
 	signoff run $(CONFIG) --only $(RECORD_CHECKS) -j $(SIGNOFF_JOBS) --record --out build/signoff/record
 
+# The ECO's figures, with its frozen check and the bench of the patched RTL,
+# whose tests differ from release 1.1's
+record-eco:
+	signoff run signoff/rxl_top_eco.toml --only $(RECORD_CHECKS),frozen,bench -j $(SIGNOFF_JOBS) --record \
+	  --out build/signoff/record_eco
+
 signoff-command:
-	$(PYTHON) scripts/cell_report.py --def build/rxl_top/final.def --max-slvt-pct 25 \
+	$(PYTHON) scripts/cell_report.py --def $(LEVEL_VIEWS)/final.def --max-slvt-pct 25 \
 	  --max-instances $(MAX_INSTANCES) > $(SIGNOFF_REPORTS)/cells.txt 2>&1; \
 	  echo "$$( test $$? = 0 && echo PASS || echo FAIL)  cell-report" >> $(SIGNOFF_REPORTS)/summary.txt
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > $(SIGNOFF_REPORTS)/signoff.log 2>&1; \
@@ -151,37 +188,38 @@ signoff-check:
 # The cell report's bounds must fail one below the measured figures: the
 # placed instances at their count less one, and the SLVT share 0.1 point
 # under its own.
-CELL_REPORT_BAD := build/cell_report_bad
+CELL_REPORT_BAD := $(CHECK_WORK)/cell_report_bad
 
 .PHONY: cell-report-bad
 
 cell-report-bad:
 	rm -rf $(CELL_REPORT_BAD)
 	mkdir -p $(CELL_REPORT_BAD)
-	$(PYTHON) scripts/cell_report.py --def build/rxl_top/final.def --max-slvt-pct 100 > $(CELL_REPORT_BAD)/measured.txt
+	$(PYTHON) scripts/cell_report.py --def $(LEVEL_VIEWS)/final.def --max-slvt-pct 100 > $(CELL_REPORT_BAD)/measured.txt
 	count=$$(sed -n 's/^placed_instances \([0-9][0-9]*\) .*/\1/p' $(CELL_REPORT_BAD)/measured.txt); \
 	  slvt=$$(sed -n 's/^flavours .* slvt_pct \([0-9.][0-9.]*\)$$/\1/p' $(CELL_REPORT_BAD)/measured.txt); \
 	  test -n "$$count" && test -n "$$slvt" || { echo "FAIL  no count or SLVT share in the cell report"; exit 1; }; \
 	  below=$$(awk -v s=$$slvt 'BEGIN { printf "%.1f", s - 0.1 }'); \
-	  ! $(PYTHON) scripts/cell_report.py --def build/rxl_top/final.def --max-slvt-pct 100 \
+	  ! $(PYTHON) scripts/cell_report.py --def $(LEVEL_VIEWS)/final.def --max-slvt-pct 100 \
 	    --max-instances $$((count - 1)) > $(CELL_REPORT_BAD)/instances.txt && \
 	  grep -x "MISS  $$count placed instances over $$((count - 1))" $(CELL_REPORT_BAD)/instances.txt && \
-	  ! $(PYTHON) scripts/cell_report.py --def build/rxl_top/final.def --max-slvt-pct $$below \
+	  ! $(PYTHON) scripts/cell_report.py --def $(LEVEL_VIEWS)/final.def --max-slvt-pct $$below \
 	    > $(CELL_REPORT_BAD)/slvt.txt && \
 	  grep -x "MISS  SLVT share $$slvt% over $$below%" $(CELL_REPORT_BAD)/slvt.txt
 
 # Worst paths of the sign-off's timing reports, for the run records
 worst-paths:
-	$(PYTHON) scripts/worst_paths.py $(SIGNOFF_OUT)/timing | tee build/reports/worst_paths.txt
+	mkdir -p $(CHECK_REPORTS)
+	$(PYTHON) scripts/worst_paths.py $(SIGNOFF_OUT)/timing | tee $(CHECK_REPORTS)/worst_paths.txt
 
 # The script must stop on a copy whose first hold path at FF lost its slack line
 worst-paths-bad:
-	rm -rf build/worst_paths_bad
-	mkdir -p build/worst_paths_bad
-	cp -r $(SIGNOFF_OUT)/timing/func $(SIGNOFF_OUT)/timing/shift build/worst_paths_bad/
-	sed -i '0,/slack (MET)/{/slack (MET)/d}' build/worst_paths_bad/func/FF/hold.rpt
-	! $(PYTHON) scripts/worst_paths.py build/worst_paths_bad > build/worst_paths_bad/run.log 2>&1
-	grep 'FAIL  \[worst-paths\].*0 slack lines' build/worst_paths_bad/run.log
+	rm -rf $(CHECK_WORK)/worst_paths_bad
+	mkdir -p $(CHECK_WORK)/worst_paths_bad
+	cp -r $(SIGNOFF_OUT)/timing/func $(SIGNOFF_OUT)/timing/shift $(CHECK_WORK)/worst_paths_bad/
+	sed -i '0,/slack (MET)/{/slack (MET)/d}' $(CHECK_WORK)/worst_paths_bad/func/FF/hold.rpt
+	! $(PYTHON) scripts/worst_paths.py $(CHECK_WORK)/worst_paths_bad > $(CHECK_WORK)/worst_paths_bad/run.log 2>&1
+	grep 'FAIL  \[worst-paths\].*0 slack lines' $(CHECK_WORK)/worst_paths_bad/run.log
 
 # ------------------------------------------------------------------------------
 # Shift-mode proof
@@ -189,19 +227,19 @@ worst-paths-bad:
 # The D pins of the chain flops are false paths in shift. The proof ties
 # test_mode and scan_en to 1 in the routed netlist and passes only if every
 # chain flop then loads SI alone, from chain flops and scan_in ports.
-SHIFT_PROOF_NETLIST ?= build/flow/results/asap7/rxl_top/base/6_final.v
+SHIFT_PROOF_NETLIST ?= $(RESULTS)/6_final.v
 SHIFT_PROOF_LIB_DIR ?= /opt/orfs/flow/platforms/asap7/lib/NLDM
 SHIFT_PROOF_LIBERTY := $(wildcard $(foreach vt,RVT LVT SLVT,$(SHIFT_PROOF_LIB_DIR)/asap7sc7p5t_*_$(vt)_TT_*.lib*)) \
                        $(wildcard $(SHIFT_PROOF_LIB_DIR)/fakeram*.lib)
-SHIFT_PROOF_BAD     := build/shift_proof_bad
+SHIFT_PROOF_BAD     := $(CHECK_WORK)/shift_proof_bad
 
 .PHONY: shift-proof shift-proof-bad
 
 shift-proof: $(SHIFT_PROOF_NETLIST) scripts/shift_proof.py scripts/scan_chains.py
-	mkdir -p build/reports
+	mkdir -p $(CHECK_REPORTS)
 	$(PYTHON) scripts/shift_proof.py $(SHIFT_PROOF_NETLIST) --liberty $(SHIFT_PROOF_LIBERTY) \
-	  > build/reports/shift_proof.txt; status=$$?; cat build/reports/shift_proof.txt; \
-	  test $$status -eq 0 && test "$$(tail -n 1 build/reports/shift_proof.txt)" = "PROOF PASS"
+	  > $(CHECK_REPORTS)/shift_proof.txt; status=$$?; cat $(CHECK_REPORTS)/shift_proof.txt; \
+	  test $$status -eq 0 && test "$$(tail -n 1 $(CHECK_REPORTS)/shift_proof.txt)" = "PROOF PASS"
 
 # The first chain flop of the netlist gets its SE tied to 0 in a copy. The
 # proof must fail on that flop alone, with exit 1.
@@ -230,22 +268,71 @@ shift-proof-bad: $(SHIFT_PROOF_NETLIST) scripts/shift_proof.py scripts/scan_chai
 POWER_MAX_MW := 102.9
 
 power-breakdown:
-	mkdir -p build/reports
+	mkdir -p $(CHECK_REPORTS)
 	$(PYTHON) scripts/power_breakdown.py --table $(SIGNOFF_OUT)/power/instances.tsv \
-	  --report $(SIGNOFF_OUT)/report.json --def build/rxl_top/final.def --config $(CONFIG) \
-	  --max-mw $(POWER_MAX_MW) | tee build/reports/power_breakdown.txt
+	  --report $(SIGNOFF_OUT)/report.json --def $(LEVEL_VIEWS)/final.def --config $(CONFIG) \
+	  --max-mw $(POWER_MAX_MW) | tee $(CHECK_REPORTS)/power_breakdown.txt
 
 # The script must fail on a copy whose first SRAM row has 1 mW more in total_w
 power-breakdown-bad:
-	rm -rf build/power_bad
-	mkdir -p build/power_bad
+	rm -rf $(CHECK_WORK)/power_bad
+	mkdir -p $(CHECK_WORK)/power_bad
 	awk -F'\t' -v OFS='\t' 'NR > 1 && !done && $$2 ~ /^fakeram/ { $$6 = sprintf("%.17g", $$6 + 0.001); done = 1 } 1' \
-	  $(SIGNOFF_OUT)/power/instances.tsv > build/power_bad/instances.tsv
-	$(PYTHON) scripts/power_breakdown.py --table build/power_bad/instances.tsv \
-	  --report $(SIGNOFF_OUT)/report.json --def build/rxl_top/final.def --config $(CONFIG) \
-	  --max-mw $(POWER_MAX_MW) > build/power_bad/run.log 2>&1; test $$? = 1
-	grep -q '^FAIL  total .* differs from the sign-off' build/power_bad/run.log
-	tail -n 1 build/power_bad/run.log | grep -qx 'POWER FAIL'
+	  $(SIGNOFF_OUT)/power/instances.tsv > $(CHECK_WORK)/power_bad/instances.tsv
+	$(PYTHON) scripts/power_breakdown.py --table $(CHECK_WORK)/power_bad/instances.tsv \
+	  --report $(SIGNOFF_OUT)/report.json --def $(LEVEL_VIEWS)/final.def --config $(CONFIG) \
+	  --max-mw $(POWER_MAX_MW) > $(CHECK_WORK)/power_bad/run.log 2>&1; test $$? = 1
+	grep -q '^FAIL  total .* differs from the sign-off' $(CHECK_WORK)/power_bad/run.log
+	tail -n 1 $(CHECK_WORK)/power_bad/run.log | grep -qx 'POWER FAIL'
 
 clean:
 	rm -rf build/*
+
+# ------------------------------------------------------------------------------
+# Release 1.2 ECO: sources
+# ------------------------------------------------------------------------------
+# rtl/ and tb/ stay as release 1.1 built them. The ECO's RTL and testbench are
+# the patches in eco/, applied to a copy; a patch that does not apply whole
+# stops the build.
+ECO_SRC     := build/eco/src
+ECO_PATCHES := eco/rtl.patch eco/tb.patch
+
+.PHONY: eco-src
+
+eco-src:
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	  patch -p1 --batch --forward --no-backup-if-mismatch -r - -d $(ECO_SRC) < $$patch || \
+	    { echo "FAIL  $$patch does not apply"; exit 1; }; \
+	done
+
+# ------------------------------------------------------------------------------
+# Release 1.2 ECO: patch and layout
+# ------------------------------------------------------------------------------
+# The gates that the routed netlist of release 1.1 lacks, found at the points
+# of eco/points.txt and checked by simulation against the resynthesised one.
+ECO_ROUTED_NETLIST := $(RESULTS)/6_final.v
+ECO_LIB_DIR        := $(PLATFORM_DIR)/lib/NLDM
+ECO_LIBERTY        := $(foreach vt,LVT RVT SLVT,$(ECO_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+                        $(ECO_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                        $(foreach group,SIMPLE AO OA,$(ECO_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_211120.lib.gz)) \
+                      $(wildcard $(ECO_LIB_DIR)/fakeram*.lib)
+
+.PHONY: eco-patch eco
+
+eco-patch:
+	mkdir -p build/eco build/reports
+	$(PYTHON) scripts/eco_patch.py $(ECO_ROUTED_NETLIST) $(ECO_NETLIST) --points eco/points.txt \
+	  --liberty $(ECO_LIBERTY) --tie scan_en=0 test_mode=0 --tcl $(ECO_PATCH) \
+	  | tee build/reports/eco_patch.txt
+	tail -n 1 build/reports/eco_patch.txt | grep -qx 'PATCH PASS'
+
+# Release 1.1's layout, then the ECO on it
+eco: route
+	$(MAKE) --no-print-directory eco-src
+	$(MAKE) --no-print-directory eco-synth
+	$(MAKE) --no-print-directory eco-patch
+	$(MAKE) --no-print-directory eco-layout
+	$(MAKE) --no-print-directory eco-final
