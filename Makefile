@@ -20,7 +20,7 @@ include tools/eco.mk
 .PHONY: help bench model floorplan place route picture doc-pictures early check-floorplan ci signoff clean
 
 help:
-	@echo "make ci          checks run on every landing (bench, flow to placement, equivalence, early sign-off, four-state RTL)"
+	@echo "make ci          checks run on every landing (bench, flow to placement, equivalence, early sign-off, four-state RTL, ECO patches and bench)"
 	@echo "make bench       testbench, coverage-free, through the sign-off command"
 	@echo "make model       Murphi models (not in CI)"
 	@echo "make synth       synthesis"
@@ -28,7 +28,9 @@ help:
 	@echo "make route       clock tree, routing, ECO, GDS and the views for sign-off"
 	@echo "make clock-report  clock tree, gate enables, SLVT share and utilisation of the routed design, SS and FF"
 	@echo "make scan-shift  scan shift through every chain of the final netlist"
-	@echo "make signoff     layout, the whole sign-off and every check of the project's own, with a summary"
+	@echo "make signoff     release 1.1's layout and the release 1.2 ECO on it, each with the whole sign-off and every check of the project's own"
+	@echo "make eco         release 1.1's layout, then the ECO: patched sources, synthesis, patch, layout stage and GDS"
+	@echo "make record      sign-off figures of release 1.1 into runs/signoff.csv (make record-eco for the ECO's)"
 	@echo "make four-state  four-state reset simulation of the RTL"
 	@echo "make four-state-netlist  the same on the routed netlist (XCHECK_NETLIST=FILE for another)"
 	@echo "make four-state-bad      the same on two RTL copies with a reset removed, which must fail"
@@ -83,6 +85,14 @@ ci:
 	$(MAKE) early
 	$(MAKE) four-state
 	$(MAKE) four-state-bad
+	$(MAKE) ci-eco
+
+# The ECO's patches must apply to a copy, and its testbench runs on the
+# patched RTL.
+.PHONY: ci-eco
+ci-eco:
+	$(MAKE) --no-print-directory eco-src
+	signoff run signoff/rxl_top_eco.toml --only lock,design,bench -j 4 --out build/signoff/ci_eco
 
 # ------------------------------------------------------------------------------
 # Sign-off
