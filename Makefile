@@ -144,6 +144,14 @@ signoff: eco
 	@cat build/reports/signoff_eco/summary.txt
 	@! grep -q '^FAIL' $(SIGNOFF_REPORTS)/summary.txt build/reports/signoff_eco/summary.txt
 
+# The project's checks of the ECO alone, while working
+.PHONY: eco-project-checks
+eco-project-checks:
+	rm -rf build/reports/signoff_eco
+	mkdir -p build/reports/signoff_eco
+	$(MAKE) --no-print-directory project-checks $(ECO_LEVEL)
+	cat build/reports/signoff_eco/summary.txt
+
 # One level: the sign-off command and the project's checks
 signoff-level:
 	rm -rf $(SIGNOFF_REPORTS)

@@ -130,3 +130,38 @@ interface specification, section 7.4). It replaces the interim rule of
 holding fcr_valid low for four lclk edges. The idle_credit run of the
 testbench checks it with the fabric leaving reset both before and after the
 block is ready.
+
+
+3 Review after release 1.1
+==========================
+
+A review of the register port after release 1.1, which read the RTL
+against the interface specification, found the case below. It is fixed in
+release 1.2 by a functional ECO on release 1.1's routed database.
+
+.. csv-table::
+   :header: "No.", "Case", "Severity", "Fix", "Covered by", "Result"
+   :widths: 4, 30, 14, 22, 14, 16
+
+   "6","A LOAD write whose data phase meets the address phase of a non-zero ERROR write is lost. The ERROR write sees an idle command channel in its address phase and is accepted, its clear then overwrites the armed load, and lclk applies a clear. Both writes end OKAY and STATUS.load_busy only pulses. A clear of stale ERROR bits written right behind the start-up LOAD leaves CTRL.enable at 0 in lclk, so no link credit is ever advertised.","Hang at bring-up, loss of configuration in mid-run.","The command channel counts as busy from the data phase of a LOAD write with bit 0 set (eco/rtl.patch), so the ERROR write is refused in its address phase. Section 3.1.","load_clear, cmd_pairs, cmd_pairs_lreset and reset_width in the regs and lreset runs of the ECO's testbench","Fails on the release 1.1 RTL, passes on the patched RTL and on the ECO's netlist."
+
+3.1 Case 6, a LOAD lost behind an error clear
+---------------------------------------------
+
+Two fixes were open. Gating clear_start with an idle channel, with the
+ERROR write ended by ERROR, keeps the ERROR write's outcome but leaves
+STATUS.load_busy at 0 in the LOAD's data phase, against section 6.2 of the
+interface specification. Counting the LOAD as busy from its data phase
+gives both outcomes that the specification states: the ERROR write ends
+with ERROR and clears nothing (sections 6.5 and 8), and the LOAD applies
+(section 6.3). It is one more term in load_busy, so it was chosen.
+
+The neighbouring pipelined pairs keep their outcomes. A second LOAD in the
+next address phase ends with ERROR, as a LOAD while busy does. A clear holds
+hreadyout low, so a LOAD or a second clear behind it waits until the clear
+ends and then completes. A counter read behind a LOAD uses the snapshot
+channel and ends with OKAY.
+
+The testbench of release 1.1 missed the case because its single-transfer
+master starts an address phase only after the previous data phase ends,
+and its pipelined sequences put no ERROR write right behind a LOAD.

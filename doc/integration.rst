@@ -211,12 +211,25 @@ rises, and the fabric must hold fcr_valid low until it does. The hclk side
 sees STATUS.lclk_reset and loads the configuration in force again after
 the release.
 
+lrst_n must be held low for at least three hclk periods, 10.0 ns at the
+3.333 ns hclk period, plus the setup time of its synchronizer's first flop.
+The hclk side sees the reset only through a two-flop synchronizer: one
+period until an edge samples it, one through the second stage and one more
+until the load and snapshot requests are cleared. A shorter pulse can let
+the lclk domain apply a pending LOAD after the reset instead of the
+automatic load, and a pulse shorter than about 2.2 ns may not reach hclk at
+all (interface specification, section 7.1).
+
 4.3 Register port reset
 -----------------------
 
 hresetn alone returns the registers to their defaults and abandons an
 access in progress, while traffic continues with the configuration already
-loaded. A load or snapshot handshake in progress runs to its end.
+loaded. A load or snapshot handshake in progress runs to its end. hresetn
+clears its synchronizer asynchronously and the lclk domain never sees it,
+so the design sets no minimum width of its own. The cell library states no
+minimum pulse width for the asynchronous clear, so hresetn must be held low
+for at least one hclk period (3.333 ns).
 hreadyout is low from hresetn until the first hclk edge after the
 synchronized reset releases, so an access in the first cycle after hresetn
 rises is held by wait states. This relies on the bus presenting this

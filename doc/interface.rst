@@ -246,8 +246,8 @@ to hclk registers complete without wait states, and hreadyout is 1 when
 the slave is idle and out of reset. After hresetn, hreadyout stays low as
 section 7.2 gives.
 
-Three kinds of access need the lclk domain: a LOAD write, an ERROR write
-that clears bits, and a read of an IN or OUT counter. They end with an
+Three kinds of access need the lclk domain: a LOAD write, a write to
+ERROR, and a read of an IN or OUT counter. They end with an
 ERROR response, and never stall the bus, while STATUS.lclk_reset is 1.
 
 6.2 Register map
@@ -282,9 +282,9 @@ All other offsets are unmapped. The fields are defined further as follows:
 * A QMAP write of a value of ``QUEUES`` or more stores the value modulo
   ``QUEUES``.
 * STATUS.lclk_reset is 1 while the lclk domain is in reset, seen a few hclk
-  cycles late through a synchronizer. STATUS.load_busy is 1 from a LOAD
-  write, and while an automatic load is pending or running, until the
-  handshake has returned to idle.
+  cycles late through a synchronizer. STATUS.load_busy is 1 from the data
+  phase of a LOAD write with bit 0 set, and while an automatic load is
+  pending or running, until the handshake has returned to idle.
 * ERROR bits are kept in the lclk domain and read through synchronizers, so
   a read shows an event a few hclk cycles after it. Bits 4 to 6 are never
   set, because header classes have no framing.
@@ -324,8 +324,13 @@ STATUS.lclk_reset is 1 when it starts or becomes 1 while it waits.
 
 A write of ones to ERROR clears those bits by a command over the load
 handshake. The write holds hreadyout low until the cleared bits are seen in
-hclk. It ends with an ERROR response, and clears nothing, while a load is
-busy or the lclk domain is in reset. A write of zeros completes at once.
+hclk. A write to ERROR ends with an ERROR response, and clears nothing,
+while a load is busy or the lclk domain is in reset. The slave decides this
+in the address phase, before the data are known, so a write of zeros is
+refused in the same way. A load is busy from the data phase of a LOAD write
+with bit 0 set, so an ERROR write whose address phase meets that data phase
+is refused. Otherwise a write of zeros ends with OKAY after one wait state
+and clears nothing.
 
 
 7 Resets and integration
@@ -352,6 +357,18 @@ STATUS.lclk_reset returns to 0, the hclk side starts a load of the current
 register values by itself, and credits are advertised again if that load
 carries CTRL.enable = 1.
 
+lrst_n must stay low for at least three hclk periods (10.0 ns at the
+3.333 ns hclk period) plus the setup time of the synchronizer's first
+flop. The lclk domain enters reset at once, but the hclk side sees lrst_n
+only through its two-flop synchronizer. Up to one hclk period passes before
+an edge samples the low level, one more passes through the second stage,
+and one more before the load and snapshot requests are cleared. A shorter
+pulse can end while a LOAD request is still up, and the lclk domain then
+applies that load after its reset instead of the automatic load of the
+current register values. A pulse shorter than about one hclk period less
+one lclk period (2.2 ns) may never be seen in hclk, and a counter read
+waiting on lclk then ends with OKAY and the count from before the reset.
+
 7.2 hresetn
 -----------
 
@@ -365,6 +382,13 @@ domain is seen in reset. A load in progress is therefore applied whole with
 its own data, which are held in a register that hresetn does not clear.
 STATUS.load_busy reads 1 until the handshake ends, and a LOAD write in that
 time ends with an ERROR response.
+
+hresetn has no minimum width of the design's own. It clears its two-flop
+synchronizer asynchronously, and a pulse that clears both flops holds the
+hclk side in reset until the second hclk edge after it ends. The lclk domain
+never sees hresetn. The cell library states no minimum pulse width for the
+asynchronous clear, so hresetn must be held low for at least one hclk
+period (3.333 ns).
 
 hreadyout is low from hresetn until the first hclk edge after the
 synchronized reset releases. An access whose address phase starts in the
@@ -439,7 +463,9 @@ the testbench must accept both.
    * - A LOAD while STATUS.load_busy is 1
      - ERROR response, nothing started. The load in progress completes.
    * - An ERROR clear while a load is busy
-     - ERROR response, nothing cleared.
+     - ERROR response, nothing cleared. This includes an ERROR write whose
+       address phase meets the data phase of a LOAD write with bit 0 set,
+       and then the load is applied.
    * - An error event at the lclk edge that applies a clear
      - Whether the bit reads 1 or 0 afterwards is free. An event after that
        edge sets the bit again.
@@ -474,9 +500,11 @@ the testbench must accept both.
        defaults and the lclk domain is empty with CTRL.enable 0. Whether an
        automatic load runs is free, and it carries the defaults.
    * - lrst_n alone
-     - As section 7.1. A counter read in progress ends with ERROR. After the
-       automatic load the lclk domain holds the register values current when
-       that load starts.
+     - As section 7.1, with lrst_n low for at least its minimum width. A
+       counter read in progress ends with ERROR, or with OKAY and the count
+       from before the reset when its snapshot returned before
+       STATUS.lclk_reset is seen (section 6.4). After the automatic load the
+       lclk domain holds the register values current when that load starts.
    * - hresetn alone
      - As section 7.2. Traffic continues unchanged.
    * - hresetn during a LOAD
