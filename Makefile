@@ -118,8 +118,8 @@ PROJECT_CHECKS  := check-floorplan clock-report clock-report-fault scan-shift sc
 # The ECO keeps release 1.1's floorplan and placement, which its frozen check
 # holds, so the floorplan check runs on release 1.1 alone. Every other check
 # runs on the ECO's database, its netlist and the patched RTL, in folders of
-# their own.
-ECO_PROJECT_CHECKS := $(filter-out check-floorplan,$(PROJECT_CHECKS))
+# their own, and the patch check runs again with its bad input.
+ECO_PROJECT_CHECKS := $(filter-out check-floorplan,$(PROJECT_CHECKS)) eco-patch eco-patch-bad
 ECO_LEVEL := CONFIG=signoff/rxl_top_eco.toml FLOW_VARIANT=$(ECO_VARIANT) LEVEL_VIEWS=build/rxl_top_eco \
              SIGNOFF_OUT=build/signoff/eco SIGNOFF_REPORTS=build/reports/signoff_eco \
              CHECK_REPORTS=build/reports/eco CHECK_WORK=build/eco/checks PROJECT_CHECKS='$(ECO_PROJECT_CHECKS)' \
@@ -346,6 +346,26 @@ eco-patch:
 	  --liberty $(ECO_LIBERTY) --tie scan_en=0 test_mode=0 --tcl $(ECO_PATCH) \
 	  | tee build/reports/eco_patch.txt
 	tail -n 1 build/reports/eco_patch.txt | grep -qx 'PATCH PASS'
+
+# The patch check must fail on a copy of the resynthesised netlist whose last
+# AND2 gate became an OR2, away from the point: registers then differ.
+ECO_PATCH_BAD := $(CHECK_WORK)/eco_patch_bad
+
+.PHONY: eco-patch-bad
+eco-patch-bad:
+	rm -rf $(ECO_PATCH_BAD)
+	mkdir -p $(ECO_PATCH_BAD)
+	last=$$(grep -n '^  AND2x2_ASAP7_75t_R ' $(ECO_NETLIST) | tail -n 1 | cut -d: -f1); \
+	  test -n "$$last" && \
+	  awk -v line=$$last 'NR == line { sub(/AND2x2_ASAP7_75t_R/, "OR2x2_ASAP7_75t_R") } { print }' \
+	    $(ECO_NETLIST) > $(ECO_PATCH_BAD)/new.v
+	test "$$(diff $(ECO_NETLIST) $(ECO_PATCH_BAD)/new.v | grep -c '^>')" = 1
+	$(PYTHON) scripts/eco_patch.py $(ECO_ROUTED_NETLIST) $(ECO_PATCH_BAD)/new.v --points eco/points.txt \
+	  --liberty $(ECO_LIBERTY) --tie scan_en=0 test_mode=0 --tcl $(ECO_PATCH_BAD)/patch.tcl \
+	  > $(ECO_PATCH_BAD)/run.log 2>&1; test $$? = 1
+	grep -m 3 'differs: register' $(ECO_PATCH_BAD)/run.log
+	tail -n 1 $(ECO_PATCH_BAD)/run.log | grep -qx 'PATCH FAIL'
+	test ! -e $(ECO_PATCH_BAD)/patch.tcl
 
 # Release 1.1's layout, then the ECO on it
 eco: route
