@@ -130,7 +130,7 @@ ECO_LEVEL := CONFIG=signoff/rxl_top_eco.toml FLOW_VARIANT=$(ECO_VARIANT) LEVEL_V
              XCHECK_REPORTS=$(ROOT)/build/reports/eco \
              EQUIV_DESIGN=eco/design.json EQUIV_RESULTS=$(ECO_RESULTS) EQUIV_SYNTH=$(ECO_NETLIST) \
              EQUIV_SDC=$(FUNC_SDC) EQUIV_FINAL_DIR=$(ROOT)/build/eco/checks/equiv_final \
-             HOLD_REPORT=$(ROOT)/build/reports/eco/hold_buffers.txt \
+             HOLD_REPORT=$(ROOT)/build/reports/eco/hold_buffers.txt ECO_PATCH=$(ROOT)/build/eco/checks/patch.tcl \
              VIEWS_DIR=$(ROOT)/build/eco/views VIEWS_SIGNOFF=$(ROOT)/build/signoff/eco
 
 # Release 1.1 is signed off first, then the ECO on it. Each level's summary is
@@ -331,7 +331,9 @@ eco-src:
 # ------------------------------------------------------------------------------
 # The gates that the routed netlist of release 1.1 lacks, found at the points
 # of eco/points.txt and checked by simulation against the resynthesised one.
-ECO_ROUTED_NETLIST := $(RESULTS)/6_final.v
+# The routed netlist is release 1.1's in every variant, since the ECO's own
+# checks run this again.
+ECO_ROUTED_NETLIST := $(BASE_RESULTS)/6_final.v
 ECO_LIB_DIR        := $(PLATFORM_DIR)/lib/NLDM
 ECO_LIBERTY        := $(foreach vt,LVT RVT SLVT,$(ECO_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
                         $(ECO_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
@@ -341,11 +343,11 @@ ECO_LIBERTY        := $(foreach vt,LVT RVT SLVT,$(ECO_LIB_DIR)/asap7sc7p5t_SEQ_$
 .PHONY: eco-patch eco
 
 eco-patch:
-	mkdir -p build/eco build/reports
+	mkdir -p build/eco $(CHECK_REPORTS)
 	$(PYTHON) scripts/eco_patch.py $(ECO_ROUTED_NETLIST) $(ECO_NETLIST) --points eco/points.txt \
 	  --liberty $(ECO_LIBERTY) --tie scan_en=0 test_mode=0 --tcl $(ECO_PATCH) \
-	  | tee build/reports/eco_patch.txt
-	tail -n 1 build/reports/eco_patch.txt | grep -qx 'PATCH PASS'
+	  | tee $(CHECK_REPORTS)/eco_patch.txt
+	tail -n 1 $(CHECK_REPORTS)/eco_patch.txt | grep -qx 'PATCH PASS'
 
 # The patch check must fail on a copy of the resynthesised netlist whose last
 # AND2 gate became an OR2, away from the point: registers then differ.

@@ -2,18 +2,18 @@
 # ==============================================================================
 # eco_patch.py    functional patch from a new netlist to a routed one
 # ==============================================================================
-"""Finds the registers and outputs whose next state differs between a routed
-netlist and a resynthesised one, and the smallest set of the new netlist's
-gates that gives the routed netlist the new functions.
+"""Carries a functional change from a resynthesised netlist into a routed one.
 
-Both netlists are simulated with the same random words on the ports and on
-every register, paired by instance name. A net of the new netlist whose
-signature equals one of the routed netlist's is taken from there; the gates
-of the changed registers' fan-in cones that match nothing are copied. The
-result is proved again by simulating the patched routed netlist.
+Each point of the point file gives a function of registers and ports before
+and after the change. The routed net of the old function and the new
+netlist's net of the new one are found by exhaustive simulation over the
+point's sources. The new net's fan-in cone is copied down to values that the
+routed netlist already has, and the old net's loads move to the copy.
 
-Exits 1 when the patched netlist still differs, and 2 on text that cannot be
-read or a cell without a function inside a cone.
+The patched routed netlist is then simulated against the new one, every
+register's next state and every output, on random words and on all patterns
+of the sources. Exits 1 when a point is not found or the netlists differ,
+and 2 on text that cannot be read.
 """
 
 import argparse
