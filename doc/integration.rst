@@ -13,9 +13,13 @@ rxl_top is the receive buffer and ordered-release block of one coherent
 accelerator link. The chip takes it four times, once per link, as a hard
 block with its own clock tree, power grid and scan chains. A copy can be
 placed as drawn or mirrored about the vertical axis, which reverses its
-south pin order (section 2.3). The figures in these
-notes come from run r13 (``runs/r13_release.rst``), release 1.1, built from
-commit ``5bb9b44``, unless a figure names another run. The port and register
+south pin order (section 2.3). Release 1.2 is release
+1.1's routed database with four gates added by a functional ECO
+(``eco/README.rst``); its outline, pins, placement and clock tree are
+release 1.1's. The figures in these notes come from run r14
+(``runs/r14_eco.rst``), release 1.2, built from commit ``32b3ead``, unless
+a figure names another run. Where r14 gave the same figure as r13, release
+1.1's run, the text names r13. The port and register
 behaviour is specified in the interface specification (``doc/interface.rst``).
 
 2 Outline, pins and layers
@@ -51,7 +55,7 @@ the south edge in the neighbours' order, from west to east, and the
 register, reset and test ports on the west edge, from south to north, as
 the following table gives. The spans are die coordinates along the edge,
 read from the final DEF of r11 for the west edge. The floorplan and pin
-placement are unchanged in r13.
+placement are unchanged in r13 and in r14, whose frozen check holds them.
 
 ==================  ========  ====  ==============  ======
 Group               Edge      Pins  Span (um)       Layers
@@ -321,7 +325,9 @@ supported by the constraints or checked.
 =======
 
 ``make views`` writes the hand-off views from the routed database into
-``build/views`` and checks them. The views are listed in the following
+``build/views`` and checks them. Release 1.2's views come from the ECO's
+database: ``make signoff`` writes them to ``build/eco/views`` with the same
+checks. The views are listed in the following
 table.
 
 ================================  =============================================================

@@ -44,6 +44,9 @@ r13a   GDS, release sign-off   74,786    -        -         -       0         0 
 r13b   GDS, stopped            74,786    -        -         -       0         -     -         ``r13_release.rst``
 r13c   GDS, release sign-off   74,786    +37.6    0         +6.9    0         0     27,308    ``r13_release.rst``
 r13    GDS, release sign-off   74,786    +37.6    0         +6.9    0         0     27,308    ``r13_release.rst``
+r14a   ECO, whole sign-off     74,219    +37.6    0         +6.9    0         0     27,308    ``r14_eco.rst``
+r14b   ECO, release sign-off   74,219    +37.6    0         +6.9    0         0     27,308    ``r14_eco.rst``
+r14    ECO, release sign-off   74,219    +37.6    0         +6.9    0         0     27,308    ``r14_eco.rst``
 =====  ======================  ========  =======  ========  ======  ========  ====  ========  ==========================
 
 Synthesis slack (r01, r02) is the synthesis tool's own estimate before any
@@ -73,6 +76,14 @@ r13 once the cell report's bounds had a check on a bad input. ``signoff.csv`` no
 figures of a build of commit ``48473f3``, written by ``make record`` with
 the routing, constrained and exceptions checks added, and r13 is release
 1.1.
+The r14 runs sign off the release 1.2 ECO, which adds four gates to r13's
+routed database. Their cell count is that of the patched RTL's synthesised
+netlist, against which the ECO is proved; the routed ECO holds 83,583
+placed instances. r14a ran in the working tree. r14b and r14 are
+fresh-clone ``make signoff`` runs that rebuilt and signed off release 1.1
+(with r13's figures) before the ECO; r14b failed the project's patch check
+at the ECO's level, which read the wrong netlist there. ``signoff.csv`` holds the ECO's figures under
+rxl_top_eco, written by ``make record-eco``, and r14 is release 1.2.
 
 2 RTL freeze
 ============
