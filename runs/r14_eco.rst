@@ -219,6 +219,8 @@ bench failed on it::
     traffic before it, lrst_n 10 hclk edges in; access 2 of the pair ends OKAY
 
 The verdicts and the project checks' summaries are in ``r14_signoff.txt``.
+r14's routed DEF of release 1.1 has the MD5 sum of r13's (75ad0fc0...),
+and its ECO's DEF that of r14a's (eac9e060...).
 
 Timing and size before and after the ECO, from r14's two sign-offs (SS
 setup, FF hold, in ps unless given)::
