@@ -71,8 +71,10 @@ check-floorplan: layout-defs layout-check
 	$(PYTHON) scripts/cell_report.py --def $(BUILD)/def/3_5_place_dp.def --max-slvt-pct 25
 	mkdir -p $(BUILD)/reports
 	$(PYTHON) scripts/bump_sources.py --def $(BUILD)/def/3_5_place_dp.def > $(BUILD)/reports/power_sources.txt
-	grep '^sources\.' $(CONFIG) | diff -q - $(BUILD)/reports/power_sources.txt || \
-	  { echo "FAIL  [power] sources in $(CONFIG) do not match the M9 straps; rerun scripts/bump_sources.py"; exit 1; }
+	for config in $(CONFIG) signoff/rxl_top_eco.toml; do \
+	  grep '^sources\.' $$config | diff -q - $(BUILD)/reports/power_sources.txt || \
+	    { echo "FAIL  [power] sources in $$config do not match the M9 straps; rerun scripts/bump_sources.py"; exit 1; }; \
+	done
 
 early: layout-defs
 	signoff run $(CONFIG) --early $(BUILD)/def/3_5_place_dp.def --out build/signoff/early
