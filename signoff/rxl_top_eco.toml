@@ -22,9 +22,10 @@ gds   = "build/rxl_top_eco/final.gds"
 # ------------------------------------------------------------------------------
 # Frozen release 1.1 layout
 # ------------------------------------------------------------------------------
-# The ECO adds gates in the base layers without moving any start cell. The
-# cells it removes are the gate that the fix leaves without loads and the
-# fill cells under the new gates.
+# The ECO adds gates in the base layers without moving any start cell. It
+# removes the gate that the fix leaves without loads, and fill cells under
+# the new gates, which the check does not count. The rerouted nets use M1 to
+# M5, so V5 and the layers above are held.
 [frozen]
 start  = "build/rxl_top/final.def"
 keep   = ["ports", "placement", "clock_tree", "pins", "pin_order", "outline"]
