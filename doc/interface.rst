@@ -439,8 +439,16 @@ the testbench must accept both.
      - The writes enter the banks' write buffers and the read goes first. A
        header captured at edge 0 into an empty queue keeps its 7 edges
        under a same-class pair in every flit half. Older heads of the class
-       wait while such pairs keep both write buffers occupied, up to
-       LINK_CREDITS[c]/2 cycles (Lumpsucker-RXL specification, section 3.2).
+       wait while such pairs keep both write buffers occupied. A header is
+       transferred within LINK_CREDITS[c] + 4 x QUEUES + 24 cycles of the
+       transfer of the last message that it waits on, or of its capture at
+       the pins when it waits on none, while the class's ready is high and
+       fabric credits are available (Lumpsucker-RXL specification,
+       section 2.5).
+   * - An older head offered in the cycle in which its class grants another head
+     - The older head is recorded and is granted the next time it is
+       offered and the class can grant. One head per class is recorded at a
+       time, the lowest queue number first.
    * - A fence mark and a grant of the marked queue's newest entry on one edge
      - The waiter waits for the granted message. It is transferred only after
        that message, and every message of the named class granted up to

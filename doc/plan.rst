@@ -127,6 +127,83 @@ to ``QUEUES`` heads and the round-robin grant in one cycle. Eligibility is
 formed from registered state only, so this loop is a single
 register-to-register path of 1.111 ns less 35 ps uncertainty.
 
+2.4 Release arbiter
+-------------------
+
+Each header class grants at most one head per cycle among the heads that it
+offers. A head is offered when it is eligible (order rule met, successor
+known) and its payload read cannot wait (section 3.2): it was written at
+the last edge (a young head), or its bank's write buffer is open. The
+round robin starts its search above the last grant (``gnt_above``).
+
+The round robin alone does not bound the wait of an older head. A young
+head is offered in every cycle, but an older head only in the cycles in
+which its bank is open. A stream of one header a cycle into other queues
+can leave the bank open one cycle in four, and in each of those cycles a
+young head can lie above ``gnt_above``. The older head is then passed over
+for as long as the stream lasts (design review, case 7).
+
+Each header class therefore keeps one late record (``late``, one flop per
+queue, at most one set). The rules are these:
+
+* A head that is offered and not granted, in a cycle in which the class
+  grants another head, takes the record if the record is free or is
+  released at the same edge. Of several such heads the lowest queue number
+  takes it.
+* A recorded head that is offered is granted ahead of the round robin.
+  The record is released at that grant, and ``gnt_above`` moves as for
+  any grant.
+* The record is cleared by lrst_n and by nothing else. A recorded head
+  stays eligible until it is granted, because done counts only rise.
+
+A recorded head is therefore granted in the next cycle in which it is
+offered and the class can grant (fabric credit and egress room). The record
+adds one 2:1 selection after the round-robin pick and an OR of ``QUEUES``
+terms beside it. Its update is a lowest-set-bit search on the same pick,
+which ends at the record's flops.
+
+2.5 Release bound
+-----------------
+
+The bound below holds for a head of a header class that is eligible while
+the class's ready is high and the class holds a fabric credit. It is
+counted in lclk cycles from the edge at which the head becomes eligible.
+
+While both slots of consecutive flit halves carry headers of the class,
+both write buffers stay occupied and only young heads are offered
+(section 3.2). Each such pair takes two link credits and the class returns
+at most one credit per cycle, so the partner's credits H fall by at least
+one in each cycle of the burst. The partner holds at most
+LINK_CREDITS[c], so a burst of pairs lasts at most LINK_CREDITS[c] - 1
+cycles. After it, at most one header of the class reaches I2 in a cycle.
+A single header goes to the bank that is not being read, or to the bank
+with more free entries, so each bank takes a write at most every other
+cycle while no older head of it is read. A bank whose ring drains in every
+cycle is then open at least one cycle in two, and within 2 cycles of the
+burst's end every older head is offered. An older head that is offered and
+passed over takes the record when it is free, and each record holder is
+granted at its next offer, so at most ``QUEUES`` - 1 older heads go ahead
+of it, each within 4 cycles. The head is therefore granted within
+
+   LINK_CREDITS[c] - 1 + 2 + 4 x ``QUEUES`` cycles
+
+of becoming eligible, which is 545 cycles at the default of 512 credits
+and ``QUEUES`` = 8. Req, Snp and Rsp all default to 512 credits, so they
+share this figure. At the ports the testbench counts from the
+transfer of the last message that the head waits on, which adds the done
+count's 3 cycles and the release's 3, and checks LINK_CREDITS[c] +
+4 x ``QUEUES`` + 24 cycles (568 at the defaults).
+
+Release 1.2 of this specification gave LINK_CREDITS[c]/2 cycles in section
+3.2. That counted two credits per pair and none returned. The class returns one
+credit per released header, which halves the rate at which a burst uses
+up the partner's credits (design review, case 9). Holding credit return
+back while an older head waits would restore the shorter figure, but it
+adds a term to the credit path and lowers the link rate whenever a bank
+stays occupied for a few cycles, and the requirements set no bound on
+this wait. The bound is therefore restated rather than the credit rule
+changed.
+
 
 3 Memories
 ==========
@@ -204,8 +281,7 @@ go to different banks. While both slots of consecutive flit halves carry
 headers of one class, both rings stay occupied and only heads written at
 the last edge are released, which keeps the latency into an empty queue
 at 7 edges. Older heads wait until the partner's credits end such a
-burst, within LINK_CREDITS[c]/2 cycles, which is 256 cycles at the
-default of 512.
+burst, and the release bound of section 2.5 holds for them.
 
 **Header next-pointer macros.** Next-pointer writes also come first. Two
 links written in one cycle can fall on one macro, because the macro is
