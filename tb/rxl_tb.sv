@@ -2165,6 +2165,8 @@ module rxl_tb;
         refill_near_row(c, shift);
       end
     end
+
+    test_release_burst();
   endtask
 
   // ===========================================================================
@@ -3571,6 +3573,8 @@ module rxl_tb;
     if (halves < HALVES_LIMIT) begin
       fail($sformatf("link takes %0d flit halves per kcycle under alternating pairs, below %0d", halves, HALVES_LIMIT));
     end
+
+    test_release_stream();
   endtask
 
   // ===========================================================================
@@ -4086,6 +4090,8 @@ module rxl_tb;
       end
     end
   endtask
+
+  `include "rxl_tb_release.svh"
 
   // ===========================================================================
   // Run
