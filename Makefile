@@ -20,17 +20,17 @@ include tools/eco.mk
 .PHONY: help bench model floorplan place route picture doc-pictures early check-floorplan ci signoff clean
 
 help:
-	@echo "make ci          checks run on every landing (bench, flow to placement, equivalence, early sign-off, four-state RTL, ECO patches and bench)"
+	@echo "make ci          checks run on every landing (bench, coverage, mutants, flow to placement, equivalence, early sign-off, four-state RTL)"
 	@echo "make bench       testbench, coverage-free, through the sign-off command"
 	@echo "make model       Murphi models (not in CI)"
 	@echo "make synth       synthesis"
 	@echo "make place       floorplan to detailed placement, with DEF of each stage"
-	@echo "make route       clock tree, routing, ECO, GDS and the views for sign-off"
+	@echo "make route       clock tree, routing, GDS and the views for sign-off"
 	@echo "make clock-report  clock tree, gate enables, SLVT share and utilisation of the routed design, SS and FF"
 	@echo "make scan-shift  scan shift through every chain of the final netlist"
-	@echo "make signoff     release 1.1's layout and the release 1.2 ECO on it, each with the whole sign-off and every check of the project's own"
-	@echo "make eco         release 1.1's layout, then the ECO: patched sources, synthesis, patch, layout stage and GDS"
-	@echo "make record      sign-off figures of release 1.1 into runs/signoff.csv (make record-eco for the ECO's)"
+	@echo "make signoff     the layout, the whole sign-off and every check of the project's own"
+	@echo "make eco         the layout, then a functional ECO from the patches in eco/ (none in this release)"
+	@echo "make record      sign-off figures of the routed layout into runs/signoff.csv"
 	@echo "make four-state  four-state reset simulation of the RTL"
 	@echo "make four-state-netlist  the same on the routed netlist (XCHECK_NETLIST=FILE for another)"
 	@echo "make four-state-bad      the same on two RTL copies with a reset removed, which must fail"
@@ -71,7 +71,7 @@ check-floorplan: layout-defs layout-check
 	$(PYTHON) scripts/cell_report.py --def $(BUILD)/def/3_5_place_dp.def --max-slvt-pct 25
 	mkdir -p $(BUILD)/reports
 	$(PYTHON) scripts/bump_sources.py --def $(BUILD)/def/3_5_place_dp.def > $(BUILD)/reports/power_sources.txt
-	for config in $(CONFIG) signoff/rxl_top_eco.toml; do \
+	for config in $(CONFIG); do \
 	  grep '^sources\.' $$config | diff -q - $(BUILD)/reports/power_sources.txt || \
 	    { echo "FAIL  [power] sources in $$config do not match the M9 straps; rerun scripts/bump_sources.py"; exit 1; }; \
 	done
@@ -87,14 +87,6 @@ ci:
 	$(MAKE) early
 	$(MAKE) four-state
 	$(MAKE) four-state-bad
-	$(MAKE) ci-eco
-
-# The ECO's patches must apply to a copy, and its testbench runs on the
-# patched RTL.
-.PHONY: ci-eco
-ci-eco:
-	$(MAKE) --no-print-directory eco-src
-	signoff run signoff/rxl_top_eco.toml --only lock,design,bench -j 4 --out build/signoff/ci_eco
 
 # ------------------------------------------------------------------------------
 # Sign-off
@@ -117,42 +109,13 @@ PROJECT_CHECKS  := check-floorplan clock-report clock-report-fault scan-shift sc
                    shift-proof shift-proof-bad four-state four-state-bad four-state-netlist equiv-final \
                    hold-buffers hold-buffer-bound-bad cell-report-bad views views-bad views-model-check-bad
 
-# The ECO keeps release 1.1's floorplan and placement, which its frozen check
-# holds, so the floorplan check runs on release 1.1 alone. Every other check
-# runs on the ECO's database, its netlist and the patched RTL, in folders of
-# their own, and the patch check runs again with its bad input.
-ECO_PROJECT_CHECKS := $(filter-out check-floorplan,$(PROJECT_CHECKS)) eco-patch eco-patch-bad
-ECO_LEVEL := CONFIG=signoff/rxl_top_eco.toml FLOW_VARIANT=$(ECO_VARIANT) LEVEL_VIEWS=build/rxl_top_eco \
-             SIGNOFF_OUT=build/signoff/eco SIGNOFF_REPORTS=build/reports/signoff_eco \
-             CHECK_REPORTS=build/reports/eco CHECK_WORK=build/eco/checks PROJECT_CHECKS='$(ECO_PROJECT_CHECKS)' \
-             CLOCK_REPORTS=$(ROOT)/build/reports/eco CLOCK_FAULT=$(ROOT)/build/eco/checks/clock_fault \
-             SCAN_NETLIST=$(ECO_RESULTS)/6_final.v SCAN_DIR=$(ROOT)/build/eco/checks/scan \
-             SCAN_REPORT=$(ROOT)/build/reports/eco/scan_shift.txt \
-             XCHECK_DESIGN=eco/design.json XCHECK_RESULTS=$(ECO_RESULTS) XCHECK_DIR=$(ROOT)/build/eco/checks/xcheck \
-             XCHECK_REPORTS=$(ROOT)/build/reports/eco \
-             EQUIV_DESIGN=eco/design.json EQUIV_RESULTS=$(ECO_RESULTS) EQUIV_SYNTH=$(ECO_NETLIST) \
-             EQUIV_SDC=$(FUNC_SDC) EQUIV_FINAL_DIR=$(ROOT)/build/eco/checks/equiv_final \
-             HOLD_REPORT=$(ROOT)/build/reports/eco/hold_buffers.txt ECO_PATCH=$(ROOT)/build/eco/checks/patch.tcl \
-             VIEWS_DIR=$(ROOT)/build/eco/views VIEWS_SIGNOFF=$(ROOT)/build/signoff/eco
-
-# Release 1.1 is signed off first, then the ECO on it. Each level's summary is
-# printed, and a FAIL in either fails the target.
-signoff: eco
+# The layout is built, then the sign-off command and the project's checks run
+# on it. The summary is printed, and a FAIL fails the target.
+signoff: route
 	$(MAKE) --no-print-directory signoff-level
-	$(MAKE) --no-print-directory signoff-level $(ECO_LEVEL)
-	@echo "=== sign-off summary, release 1.1"
+	@echo "=== sign-off summary"
 	@cat $(SIGNOFF_REPORTS)/summary.txt
-	@echo "=== sign-off summary, release 1.2 ECO"
-	@cat build/reports/signoff_eco/summary.txt
-	@! grep -q '^FAIL' $(SIGNOFF_REPORTS)/summary.txt build/reports/signoff_eco/summary.txt
-
-# The project's checks of the ECO alone, while working
-.PHONY: eco-project-checks
-eco-project-checks:
-	rm -rf build/reports/signoff_eco
-	mkdir -p build/reports/signoff_eco
-	$(MAKE) --no-print-directory project-checks $(ECO_LEVEL)
-	cat build/reports/signoff_eco/summary.txt
+	@! grep -q '^FAIL' $(SIGNOFF_REPORTS)/summary.txt
 
 # One level: the sign-off command and the project's checks
 signoff-level:
@@ -165,7 +128,7 @@ signoff-level:
 	$(MAKE) --no-print-directory signoff-check CHECK=power-breakdown
 	$(MAKE) --no-print-directory signoff-check CHECK=power-breakdown-bad
 
-.PHONY: signoff-level signoff-command project-checks signoff-check worst-paths worst-paths-bad record record-eco
+.PHONY: signoff-level signoff-command project-checks signoff-check worst-paths worst-paths-bad record
 
 # The sign-off's figures of the routed layout written to runs/signoff.csv, after
 # a change meant to move them; the file is committed with a run record. The
@@ -177,12 +140,6 @@ RECORD_CHECKS ?= size,placement,routing,power,slack,constrained,exceptions
 
 record:
 	signoff run $(CONFIG) --only $(RECORD_CHECKS) -j $(SIGNOFF_JOBS) --record --out build/signoff/record
-
-# The ECO's figures, with its frozen check and the bench of the patched RTL,
-# whose tests differ from release 1.1's
-record-eco:
-	signoff run signoff/rxl_top_eco.toml --only $(RECORD_CHECKS),frozen,bench -j $(SIGNOFF_JOBS) --record \
-	  --out build/signoff/record_eco
 
 signoff-command:
 	$(PYTHON) scripts/cell_report.py --def $(LEVEL_VIEWS)/final.def --max-slvt-pct 25 \
@@ -284,8 +241,9 @@ shift-proof-bad: $(SHIFT_PROOF_NETLIST) scripts/shift_proof.py scripts/scan_chai
 # Power at the workload by clock network, registers, logic and SRAMs, from the
 # sign-off's own table of instances, with its total held to the goal below.
 .PHONY: power-breakdown power-breakdown-bad
-# Release 1.1 holds the power at the workload to release 1.0's 102.9 mW
-POWER_MAX_MW := 102.9
+# Release 2.0 holds the power at the workload to release 1.2's 102.82 mW and
+# at most 1% more, which the fixes and the spare cells may cost
+POWER_MAX_MW := 103.85
 
 power-breakdown:
 	mkdir -p $(CHECK_REPORTS)
@@ -309,13 +267,13 @@ clean:
 	rm -rf build/*
 
 # ------------------------------------------------------------------------------
-# Release 1.2 ECO: sources
+# Functional ECO: sources
 # ------------------------------------------------------------------------------
-# rtl/ and tb/ stay as release 1.1 built them. The ECO's RTL and testbench are
-# the patches in eco/, applied to a copy; a patch that does not apply whole
-# stops the build.
+# A functional ECO on the frozen base keeps rtl/ and tb/ as the base built
+# them. Its RTL and testbench changes are patches in eco/, applied to a copy;
+# a patch that does not apply whole stops the build. This release has none.
 ECO_SRC     := build/eco/src
-ECO_PATCHES := eco/rtl.patch eco/tb.patch
+ECO_PATCHES := $(wildcard eco/*.patch)
 
 .PHONY: eco-src
 
@@ -329,11 +287,11 @@ eco-src:
 	done
 
 # ------------------------------------------------------------------------------
-# Release 1.2 ECO: patch and layout
+# Functional ECO: patch and layout
 # ------------------------------------------------------------------------------
-# The gates that the routed netlist of release 1.1 lacks, found at the points
-# of eco/points.txt and checked by simulation against the resynthesised one.
-# The routed netlist is release 1.1's in every variant, since the ECO's own
+# The gates that the base's routed netlist lacks, found at the points of
+# eco/points.txt and checked by simulation against the resynthesised one.
+# The routed netlist is the base's in every variant, since the ECO's own
 # checks run this again.
 ECO_ROUTED_NETLIST := $(BASE_RESULTS)/6_final.v
 ECO_LIB_DIR        := $(PLATFORM_DIR)/lib/NLDM
@@ -371,8 +329,9 @@ eco-patch-bad:
 	tail -n 1 $(ECO_PATCH_BAD)/run.log | grep -qx 'PATCH FAIL'
 	test ! -e $(ECO_PATCH_BAD)/patch.tcl
 
-# Release 1.1's layout, then the ECO on it
+# The base's layout, then the ECO on it
 eco: route
+	test -n "$(ECO_PATCHES)" || { echo "FAIL  no ECO patches in eco/"; exit 1; }
 	$(MAKE) --no-print-directory eco-src
 	$(MAKE) --no-print-directory eco-synth
 	$(MAKE) --no-print-directory eco-patch

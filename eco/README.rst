@@ -1,47 +1,52 @@
 ==========================
-Release 1.2 ECO
+Functional ECO
 ==========================
 
-Release 1.2 is release 1.1's routed database with one functional change,
-made as an ECO. ``rtl/`` and ``tb/`` stay as release 1.1 built them, so
-that ``make route`` still rebuilds release 1.1. This folder holds the
-change, which ``make eco-src`` applies to a copy in ``build/eco/src``.
+A functional ECO changes a frozen base's routed database without a new
+synthesis of the layout. ``rtl/`` and ``tb/`` then stay as the base built
+them, so that ``make route`` still rebuilds the base, and the change is held
+in this folder as patches that ``make eco-src`` applies to a copy in
+``build/eco/src``. Release 2.0 carries no ECO: every fix up to it is in
+``rtl/``, and this folder holds only this description. The steps and scripts
+below are the block's ECO tools for the next change.
 
-1 Files
-=======
+1 Files of an ECO
+=================
 
-The files are listed in the order in which the ECO uses them.
+An ECO adds the files below to this folder, and its own sign-off
+configuration ``signoff/rxl_top_eco.toml``, which includes the same locked
+limits, takes the patched RTL and the resynthesised netlist, and holds a
+``[frozen]`` table against the base's routed DEF.
 
 ==================  ===========================================================
 File                Content
 ==================  ===========================================================
-``rtl.patch``       The command channel counts as busy from the data phase of
-                    a LOAD write with bit 0 set (``rxl_cdc.sv``).
-``tb.patch``        Pipelined pairs on the command channel and minimum-width
-                    lrst_n pulses, run inside the ``regs`` and ``lreset`` runs.
+``rtl.patch``       The RTL change.
+``tb.patch``        The new tests, applied with the RTL change.
 ``design.json``     The design file of the patched copy, for the sign-off and
                     the project's checks.
-``points.txt``      The rectification point: the net of release 1.1 that
-                    computes the old busy-or-reset condition, and the new one.
+``points.txt``      The rectification points: the base's routed net that
+                    computes the old condition, and the new one.
 ==================  ===========================================================
 
 2 Steps
 =======
 
-``make eco`` builds release 1.1's layout and then runs the steps below. The
-ECO stage moves no start cell and keeps release 1.1's clock tree, pins and
-outline.
+``make eco`` builds the base's layout and then runs the steps below. The ECO
+stage moves no start cell and keeps the base's clock tree, pins and outline.
 
-#. ``eco-src`` applies both patches to a copy, and fails if one does not
+#. ``eco-src`` applies the patches to a copy, and fails if one does not
    apply.
-#. ``eco-synth`` synthesises the patched RTL with release 1.1's synthesis
-   script. The result is the netlist against which the ECO is proved.
+#. ``eco-synth`` synthesises the patched RTL with the release's own
+   synthesis script. The result is the netlist against which the ECO is
+   proved.
 #. ``eco-patch`` (``scripts/eco_patch.py``) finds, by exhaustive simulation
    over the registers and ports of ``points.txt``, the routed net that
-   computes the old condition and the resynthesised netlist's net of the
-   new one. It copies that net's fan-in cone down to nets that the routed
-   netlist already has, and checks the patched routed netlist against the
-   resynthesised one by simulation, register by register.
+   computes the old condition and the resynthesised netlist's net of the new
+   one. It copies that net's fan-in cone down to nets that the routed netlist
+   already has, and checks the patched routed netlist against the
+   resynthesised one by simulation, register by register. ``eco-patch-bad``
+   must see that check fail on a changed gate.
 #. ``eco-layout`` (``flow/functional_eco.tcl``) adds the gates, moves the
    loads of the old net to the new one, removes the gates left without
    loads, places each new gate on fill sites next to the cells it connects
@@ -49,31 +54,27 @@ outline.
 #. ``eco-final`` runs the flow's final report and GDS merge on the ECO's
    variant and copies the views for the sign-off into ``build/rxl_top_eco``.
 
-The ECO is signed off by ``signoff/rxl_top_eco.toml``, whose frozen check
-compares it with release 1.1's routed DEF.
+Release 2.0 has spare cells (``spare_*``, Lumpsucker-RXL specification,
+section 12). A change that the spare gates can make is then made in the
+metal layers alone: the ECO stage reconnects spare inputs in place of
+adding gates, and the frozen check's base layers can include every cell
+layer.
 
-3 Tests
-=======
+3 Earlier releases
+==================
 
-The tests of ``tb.patch`` run on the patched RTL with ``+test=regs`` and
-``+test=lreset``, or alone as ``load_clear``, ``cmd_pairs``,
-``cmd_pairs_lreset`` and ``reset_width``. The sign-off takes at most 12
-bench runs, so they are not listed as runs of their own.
+Releases are named by commit. Each rebuilds from a clean clone of its
+commit, placed beside the locked limits, with ``make signoff``.
 
-==================  ===========================================================
-Test                Checks
-==================  ===========================================================
-load_clear          LOAD, then a clear of all ones in the next address phase.
-                    The LOAD applies, the clear ends with ERROR and ERROR is
-                    unchanged.
-cmd_pairs           LOAD then LOAD, clear then LOAD, clear then clear, LOAD
-                    then a counter read, LOAD then a zero write to ERROR.
-cmd_pairs_lreset    The first five pairs with lrst_n alone pulled low 1, 2, 4,
-                    7 or 10 hclk edges into the pair.
-reset_width         lrst_n pulses of the minimum width (three hclk periods)
-                    across a counter read and across a LOAD.
-==================  ===========================================================
+=======  ========  ===========================================================
+Release  Commit    What ``make signoff`` builds there
+=======  ========  ===========================================================
+1.0      0cbe1f4   release 1.0's layout and its sign-off (run r11)
+1.1      5bb9b44   release 1.1's layout and its sign-off (run r13)
+1.2      32b3ead   release 1.1's layout, then the release 1.2 ECO on it from
+                   that commit's ``eco/`` patches, and both sign-offs (run r14)
+=======  ========  ===========================================================
 
-The configuration in lclk is observed at the ports only: four waits tell
-the configurations apart, and the partner's link credits show LINK_CREDITS
-and CTRL.enable.
+Release 1.2's ECO (the command channel fix of design review case 6) is
+recorded in ``runs/r14_eco.rst``. Its fix and tests are now in ``rtl/`` and
+``tb/``.

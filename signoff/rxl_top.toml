@@ -64,13 +64,14 @@ figure = "bench_pair_link_halves_per_kcycle"
 min    = 1000
 
 # ------------------------------------------------------------------------------
-# Release 1.1 recovery
+# Release 2.0 bars
 # ------------------------------------------------------------------------------
-# Power at the workload and cell area may not grow past release 1.0 (r11:
-# 102.882 mW, 12,412.3 um2) while hold buffers are cut.
+# Power at the workload may rise above release 1.2's 102.82 mW (r14) only by
+# what the fixes and the spare cells cost, and by at most 1%. Cell area stays
+# within release 1.0's 12,412.3 um2 (r11), spare cells included.
 [[goal]]
 figure = "power_mw"
-max    = 102.9
+max    = 103.85
 
 [[goal]]
 figure = "cell_area_um2"
@@ -130,3 +131,12 @@ reason = "snapshot held stable while the acknowledge is high; hclk takes it unde
 what   = "unread_input"
 names  = ["htrans[0]"]
 reason = "NONSEQ and SEQ transfers are served alike, so htrans[1] alone marks an active transfer"
+
+# ------------------------------------------------------------------------------
+# Planted faults
+# ------------------------------------------------------------------------------
+# Each takes one review fix out of rtl/, and the bench must then fail.
+[[fault]]
+name  = "case6_load_busy"
+patch = "tests/cases/fault_case6_load_busy.patch"
+fails = "bench"
