@@ -226,10 +226,15 @@ Figure                                              Value
 Header latency                                      7 cycles
 Line latency                                        8 cycles
 Flit halves taken                                   1 per cycle
-Messages released per class, two or more queues     1 per cycle
+Messages released per class, two or more queues     1 per cycle (1)
 Messages released from one queue                    1 per 2 cycles
 Lines released                                      1 per 2 cycles
 ==================================================  ==================
+
+(1) With the heads' banks open. While headers of the class arrive in most
+cycles, an older head is released only in the cycles in which its bank is
+open, and the rate of a class with only older heads can fall to about one
+message in two cycles until the arrivals pause.
 
 
 6 Registers
@@ -440,15 +445,16 @@ the testbench must accept both.
        header captured at edge 0 into an empty queue keeps its 7 edges
        under a same-class pair in every flit half. Older heads of the class
        wait while such pairs keep both write buffers occupied. A header is
-       transferred within LINK_CREDITS[c] + 4 x QUEUES + 24 cycles of the
-       transfer of the last message that it waits on, or of its capture at
-       the pins when it waits on none, while the class's ready is high and
-       fabric credits are available (Lumpsucker-RXL specification,
-       section 2.5).
-   * - An older head offered in the cycle in which its class grants another head
-     - The older head is recorded and is granted the next time it is
-       offered and the class can grant. One head per class is recorded at a
-       time, the lowest queue number first.
+       transferred within LINK_CREDITS[c] + QUEUES x (QUEUES + 24) + 8 cycles
+       of the latest of its capture at the pins, the transfer of the message
+       before it in its queue and the transfer of the last message that it
+       waits on, while the class's ready is high and fabric credits are
+       available (Lumpsucker-RXL specification, section 2.5).
+   * - A header passed over by other grants of its class for 8 cycles
+     - The class stops returning link credits until that header has been
+       granted, and then returns the credits it owes, one per cycle. Which
+       of several passed headers is served first is free, within the bound
+       above.
    * - A fence mark and a grant of the marked queue's newest entry on one edge
      - The waiter waits for the granted message. It is transferred only after
        that message, and every message of the named class granted up to

@@ -141,68 +141,86 @@ head is offered in every cycle, but an older head only in the cycles in
 which its bank is open. A stream of one header a cycle into other queues
 can leave the bank open one cycle in four, and in each of those cycles a
 young head can lie above ``gnt_above``. The older head is then passed over
-for as long as the stream lasts (design review, case 7).
+for as long as the stream lasts (design review, case 7). Same-class pairs,
+or pairs mixed with single headers, can also keep both banks closed for
+as long as the partner holds credits, and then no older head is offered
+at all (design review, cases 9 and 12).
 
 Each header class therefore keeps one late record (``late``, one flop per
-queue, at most one set). The rules are these:
+queue, at most one set) and an age count of the record (``late_age``). A
+head counts as passed in a cycle in which the class grants another head,
+when its order rule is met (``q_ok``), whether or not its successor is
+known or its bank is open. The rules are these:
 
-* A head that is offered and not granted, in a cycle in which the class
-  grants another head, takes the record if the record is free or is
-  released at the same edge. Of several such heads the lowest queue number
-  takes it.
+* When the record is free, or is released at the same edge, it goes to the
+  first passed head above the granted queue in round-robin order. Handing
+  it on in this order keeps the record from circling among the lowest
+  queues of a backlog (design review, case 11).
 * A recorded head that is offered is granted ahead of the round robin.
-  The record is released at that grant, and ``gnt_above`` moves as for
-  any grant.
-* The record is cleared by lrst_n and by nothing else. A recorded head
-  stays eligible until it is granted, because done counts only rise.
+  The record is released at that grant, and ``gnt_above`` moves as for any
+  grant.
+* ``late_age`` counts the cycles for which the record has been held, from
+  0 at each take, and stops at ``LATE_HOLD`` = 8. While it stands at 8 the
+  class returns no link credit. The owed credits are returned once the
+  recorded head has been granted.
+* lrst_n clears the record and its age. A recorded head keeps its order
+  rule met until it is granted, because done counts only rise.
 
-A recorded head is therefore granted in the next cycle in which it is
-offered and the class can grant (fabric credit and egress room). The record
-adds one 2:1 selection after the round-robin pick and an OR of ``QUEUES``
-terms beside it. Its update is a lowest-set-bit search on the same pick,
-which ends at the record's flops.
+The record adds one 2:1 selection after the round-robin pick and an OR of
+``QUEUES`` terms beside it. Its update is a round-robin search over the
+passed heads, which ends at the record's flops, and the hold adds one term
+to the credit send, which is registered.
 
 2.5 Release bound
 -----------------
 
-The bound below holds for a head of a header class that is eligible while
-the class's ready is high and the class holds a fabric credit. It is
-counted in lclk cycles from the edge at which the head becomes eligible.
+The bound below holds for a head of a header class while the class's
+ready is high and the class holds a fabric credit. It is counted in lclk
+cycles from the edge at which the head's order rule is met and it is its
+queue's head.
 
-While both slots of consecutive flit halves carry headers of the class,
-both write buffers stay occupied and only young heads are offered
-(section 3.2). Each such pair takes two link credits and the class returns
-at most one credit per cycle, so the partner's credits H fall by at least
-one in each cycle of the burst. The partner holds at most
-LINK_CREDITS[c], so a burst of pairs lasts at most LINK_CREDITS[c] - 1
-cycles. After it, at most one header of the class reaches I2 in a cycle.
-A single header goes to the bank that is not being read, or to the bank
-with more free entries, so each bank takes a write at most every other
-cycle while no older head of it is read. A bank whose ring drains in every
-cycle is then open at least one cycle in two, and within 2 cycles of the
-burst's end every older head is offered. An older head that is offered and
-passed over takes the record when it is free, and each record holder is
-granted at its next offer, so at most ``QUEUES`` - 1 older heads go ahead
-of it, each within 4 cycles. The head is therefore granted within
+The head is passed in every cycle in which the class grants another head,
+so it takes the record after at most ``QUEUES`` - 1 other heads have held
+it, because each hand-on goes to the first passed head above the last
+holder. A holder is offered once no header of its class reaches I2 for a
+cycle and its ring holds at most one entry, or once its bank's ring has
+drained (section 3.2). A bank with a held head takes no port read, so its
+ring drains one entry a cycle when no header reaches I2. Keeping the
+holder's bank closed therefore takes a header of the class at I2 in every
+cycle, or nearly so, and each of those headers takes a link credit.
 
-   LINK_CREDITS[c] - 1 + 2 + 4 x ``QUEUES`` cycles
+* The first holder's age reaches 8 within 8 cycles, and credit return then
+  stops. The partner holds at most LINK_CREDITS[c] credits, so at most
+  that many headers arrive before the banks open. The link queues then
+  drain within ``QUEUES`` + 1 cycles, the holder's successor is read and
+  it is offered, within 3 more cycles.
+* Each later holder finds the partner with only the credits returned since
+  the last hold ended. Its age reaches 8 after 8 cycles, by which time the
+  partner has received at most 8 + 2 credits, and the banks open and the
+  link queues drain within 8 + 2 + ``QUEUES`` + 4 more cycles.
 
-of becoming eligible, which is 545 cycles at the default of 512 credits
-and ``QUEUES`` = 8. Req, Snp and Rsp all default to 512 credits, so they
-share this figure. At the ports the testbench counts from the
-transfer of the last message that the head waits on, which adds the done
-count's 3 cycles and the release's 3, and checks LINK_CREDITS[c] +
-4 x ``QUEUES`` + 24 cycles (568 at the defaults).
+The head is therefore granted within
+
+   8 + LINK_CREDITS[c] + ``QUEUES`` + 4 + (``QUEUES`` - 1) x (``QUEUES`` + 22)
+
+cycles, and within LINK_CREDITS[c] + ``QUEUES`` x (``QUEUES`` + 24) cycles
+(768 at the default of 512 credits and ``QUEUES`` = 8). Req, Snp and Rsp
+all default to 512 credits. At the ports the testbench counts from the
+latest of the capture of the header at the pins, the transfer of the
+message before it in its queue, and the transfer of the last message that
+it waits on, and allows 8 cycles more for the done count and the release
+pipeline, which gives LINK_CREDITS[c] + ``QUEUES`` x (``QUEUES`` + 24) + 8
+cycles (776 at the defaults).
 
 Release 1.2 of this specification gave LINK_CREDITS[c]/2 cycles in section
-3.2. That counted two credits per pair and none returned. The class returns one
-credit per released header, which halves the rate at which a burst uses
-up the partner's credits (design review, case 9). Holding credit return
-back while an older head waits would restore the shorter figure, but it
-adds a term to the credit path and lowers the link rate whenever a bank
-stays occupied for a few cycles, and the requirements set no bound on
-this wait. The bound is therefore restated rather than the credit rule
-changed.
+3.2. That counted two credits per pair and none returned. The class
+returns one credit per released header, which halves the rate at which a
+burst of pairs uses up the partner's credits (design review, case 9), and
+pairs mixed with single headers use them up more slowly still. The hold
+on credit return bounds the wait whatever the pattern. It is taken only
+while a recorded head has waited 8 cycles, which does not occur while the
+class drains a backlog with its banks open, so the link rate of section
+5.4 is kept.
 
 
 3 Memories
