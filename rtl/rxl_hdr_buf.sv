@@ -65,6 +65,10 @@ module rxl_hdr_buf
   localparam int FW  = (EG_ROOM > 1) ? $clog2(EG_ROOM) : 1;
   localparam int RW  = $clog2(EG_ROOM + 1);
 
+  // Cycles a recorded head may wait before link credit return stops
+  localparam int LATE_HOLD = 8;
+  localparam int LAW       = $clog2(LATE_HOLD + 1);
+
   // Write buffer entries per bank, a power of two and at least 2
   localparam int WB  = 1 << WB_LOG;
 
@@ -172,6 +176,7 @@ module rxl_hdr_buf
   logic [QUEUES-1:0]          q_more;
   logic [QUEUES-1:0]          q_sv;
   logic [QUEUES-1:0]          q_elig;
+  logic [QUEUES-1:0]          q_ok;
   logic [QUEUES-1:0][8:0]     q_head;
   logic [QUEUES-1:0][1:0]     q_h_wcls;
   logic [QUEUES-1:0][10:0]    q_h_fence;
@@ -198,6 +203,9 @@ module rxl_hdr_buf
   // release
   logic [QUEUES-1:0]          gnt_above;
   logic [QUEUES-1:0]          q_young;
+  logic [QUEUES-1:0]          late;
+  logic [LAW-1:0]             late_age;
+  logic                       late_hold;
   logic                       rd_v;
   logic [8:0]                 rd_entry;
   logic                       r1_v;
@@ -524,7 +532,7 @@ module rxl_hdr_buf
 
     i2_count  = 2'(i2_vld[0]) + 2'(i2_vld[1]);
     adv_start = cfg_enable & ~adv_done;
-    lcr_send  = cfg_enable & adv_done & (owe != '0) & credit_ok;
+    lcr_send  = cfg_enable & adv_done & (owe != '0) & credit_ok & ~late_hold;
 
     // A slot sent without a credit must not wrap the count
     if (held + 10'(lcr_send) < 10'(i2_count)) begin
@@ -853,6 +861,7 @@ module rxl_hdr_buf
   logic [QW-1:0]            gnt_q;
   logic [QUEUES-1:0][1:0]   gone_marks;
   logic [QUEUES-1:0]        q_ready;
+  logic                     late_hit;
 
   // Eligibility is registered, so only the enables and the pick sit before the credit
   always_comb begin
@@ -862,8 +871,14 @@ module rxl_hdr_buf
       q_ready[q] = q_elig[q] & (q_young[q] | wb_open[q_head[q][0]]);
     end
 
+    // A recorded head goes ahead of the round robin whenever it is offered
     gnt_en   = fc_nz & room_ok & (~rd_v | rd_go);
-    gnt_pick = rr_pick(q_ready, gnt_above);
+    late_hit = |(late & q_ready);
+    if (late_hit) begin
+      gnt_pick = late;
+    end else begin
+      gnt_pick = rr_pick(q_ready, gnt_above);
+    end
     gnt      = gnt_pick & {QUEUES{gnt_en}};
     gnt_any  = gnt_en & (|q_ready);
 
@@ -879,6 +894,40 @@ module rxl_hdr_buf
   end
 
   // ==========================================================================
+  // Late record
+  // ==========================================================================
+  // An older head is offered only while its bank is open, so the round robin
+  // alone can pass it over for as long as headers of the class keep arriving.
+  // A head passed over by another grant is recorded, one per class, and the
+  // record goes on in round-robin order from the granted queue. While the
+  // record has waited LATE_HOLD cycles the class returns no link credit, so
+  // that the partner's headers stop and the banks open.
+  logic [QUEUES-1:0] passed;
+  logic [QUEUES-1:0] late_d;
+  logic [LAW-1:0]    late_age_d;
+
+  always_comb begin
+    passed = q_ok & ~gnt_pick & {QUEUES{gnt_any}};
+    late_d = late;
+    if (gnt_any && late_hit) begin
+      late_d = '0;
+    end
+    if (late_d == '0) begin
+      late_d = rr_pick(passed, ~((gnt_pick - 1'b1) | gnt_pick));
+    end
+
+    if (late == '0 || (gnt_any && late_hit)) begin
+      late_age_d = '0;
+    end else if (late_age == LAW'(LATE_HOLD)) begin
+      late_age_d = late_age;
+    end else begin
+      late_age_d = late_age + 1'b1;
+    end
+  end
+
+  assign late_hold = late_age == LAW'(LATE_HOLD);
+
+  // ==========================================================================
   // Queue lists
   // ==========================================================================
   link_t                    rf_data [2];
@@ -890,6 +939,7 @@ module rxl_hdr_buf
   logic [QUEUES-1:0]        q_more_d;
   logic [QUEUES-1:0]        q_sv_d;
   logic [QUEUES-1:0]        q_elig_d;
+  logic [QUEUES-1:0]        q_ok_d;
   logic [QUEUES-1:0][8:0]   q_head_d;
   logic [QUEUES-1:0][1:0]   q_h_wcls_d;
   logic [QUEUES-1:0][10:0]  q_h_fence_d;
@@ -1022,7 +1072,8 @@ module rxl_hdr_buf
 
       // Complete once the successor is known or its read is under way. A granted
       // queue's new head is weighed in the next cycle, one release in two cycles.
-      q_elig_d[q] = q_hv_d[q] & n_ok & (~q_more_d[q] | q_sv_d[q] | rf_issue[q]);
+      q_ok_d[q]   = q_hv_d[q] & n_ok;
+      q_elig_d[q] = q_ok_d[q] & (~q_more_d[q] | q_sv_d[q] | rf_issue[q]);
     end
   end
 
@@ -1043,12 +1094,18 @@ module rxl_hdr_buf
       q_more    <= '0;
       q_sv      <= '0;
       q_elig    <= '0;
+      q_ok      <= '0;
       gnt_above <= '0;
+      late      <= '0;
+      late_age  <= '0;
     end else begin
       q_hv      <= q_hv_d;
       q_more    <= q_more_d;
       q_sv      <= q_sv_d;
       q_elig    <= q_elig_d;
+      q_ok      <= q_ok_d;
+      late      <= late_d;
+      late_age  <= late_age_d;
       if (gnt_any) begin
         gnt_above <= ~((gnt_pick - 1'b1) | gnt_pick);
       end
