@@ -231,10 +231,10 @@ Messages released from one queue                    1 per 2 cycles
 Lines released                                      1 per 2 cycles
 ==================================================  ==================
 
-(1) With the heads' banks open. While headers of the class arrive in most
-cycles, an older head is released only in the cycles in which its bank is
-open, and the rate of a class with only older heads can fall to about one
-message in two cycles until the arrivals pause.
+(1) While headers of the class arrive in most cycles, an older head is
+released only in the cycles in which its bank's write buffer can take the
+next write, and young heads go first. The rate then depends on the queues
+and banks that the arrivals take.
 
 
 6 Registers
@@ -445,12 +445,12 @@ the testbench must accept both.
        header captured at edge 0 into an empty queue keeps its 7 edges
        under a same-class pair in every flit half. Older heads of the class
        wait while such pairs keep both write buffers occupied. A header is
-       transferred within LINK_CREDITS[c] + QUEUES x (QUEUES + 24) + 8 cycles
+       transferred within LINK_CREDITS[c] + QUEUES x (2 x QUEUES + 40) + 8 cycles
        of the latest of its capture at the pins, the transfer of the message
        before it in its queue and the transfer of the last message that it
        waits on, while the class's ready is high and fabric credits are
        available (Lumpsucker-RXL specification, section 2.5).
-   * - A header passed over by other grants of its class for 8 cycles
+   * - A header passed over by 8 grants of other headers of its class
      - The class stops returning link credits until that header has been
        granted, and then returns the credits it owes, one per cycle. Which
        of several passed headers is served first is free, within the bound

@@ -159,10 +159,10 @@ known or its bank is open. The rules are these:
 * A recorded head that is offered is granted ahead of the round robin.
   The record is released at that grant, and ``gnt_above`` moves as for any
   grant.
-* ``late_age`` counts the cycles for which the record has been held, from
-  0 at each take, and stops at ``LATE_HOLD`` = 8. While it stands at 8 the
-  class returns no link credit. The owed credits are returned once the
-  recorded head has been granted.
+* ``late_age`` counts the grants of other heads while the record is held,
+  from 0 at each take, and stops at ``LATE_HOLD`` = 8. While it stands at
+  8 the class returns no link credit. The owed credits are returned once
+  the recorded head has been granted.
 * lrst_n clears the record and its age. A recorded head keeps its order
   rule met until it is granted, because done counts only rise.
 
@@ -182,35 +182,43 @@ queue's head.
 The head is passed in every cycle in which the class grants another head,
 so it takes the record after at most ``QUEUES`` - 1 other heads have held
 it, because each hand-on goes to the first passed head above the last
-holder. A holder is offered once no header of its class reaches I2 for a
-cycle and its ring holds at most one entry, or once its bank's ring has
-drained (section 3.2). A bank with a held head takes no port read, so its
-ring drains one entry a cycle when no header reaches I2. Keeping the
-holder's bank closed therefore takes a header of the class at I2 in every
-cycle, or nearly so, and each of those headers takes a link credit.
+holder. A holder is offered once its successor is known and its bank is
+open (section 3.2). A bank with a held head takes no port read. Its ring
+then drops or writes one entry in every cycle, so with no young head
+offered the bank is open in every cycle in which its ring holds at most
+one entry, and a young head is offered only in the cycle after its own
+arrival. Keeping the holder waiting therefore takes a header of the class
+at I2 in nearly every cycle, and each of those headers takes a link credit.
 
-* The first holder's age reaches 8 within 8 cycles, and credit return then
-  stops. The partner holds at most LINK_CREDITS[c] credits, so at most
-  that many headers arrive before the banks open. The link queues then
-  drain within ``QUEUES`` + 1 cycles, the holder's successor is read and
-  it is offered, within 3 more cycles.
+* The first holder's age reaches 8 after 8 grants of other heads, at most
+  16 cycles, since a queue releases one head in two cycles and other
+  grants need other heads. Credit return then stops. The partner holds at
+  most LINK_CREDITS[c] credits, so at most that many headers arrive before
+  the banks open. The link queues then drain within ``QUEUES`` + 1 cycles.
+  The holder's refill read is chosen in round robin among at most
+  ``QUEUES`` queues of its next-pointer macro, so the holder is offered
+  within ``QUEUES`` + 2 more cycles.
 * Each later holder finds the partner with only the credits returned since
-  the last hold ended. Its age reaches 8 after 8 cycles, by which time the
-  partner has received at most 8 + 2 credits, and the banks open and the
-  link queues drain within 8 + 2 + ``QUEUES`` + 4 more cycles.
+  the last hold ended. Its age reaches 8 within 16 cycles, by which time the
+  partner has received at most 16 + 2 credits, and the banks open, the
+  link queues drain and the refill is read within 18 + 2 x ``QUEUES`` + 4
+  more cycles.
 
 The head is therefore granted within
 
-   8 + LINK_CREDITS[c] + ``QUEUES`` + 4 + (``QUEUES`` - 1) x (``QUEUES`` + 22)
+   16 + LINK_CREDITS[c] + 2 x ``QUEUES`` + 3 + (``QUEUES`` - 1) x (2 x ``QUEUES`` + 38)
 
-cycles, and within LINK_CREDITS[c] + ``QUEUES`` x (``QUEUES`` + 24) cycles
-(768 at the default of 512 credits and ``QUEUES`` = 8). Req, Snp and Rsp
-all default to 512 credits. At the ports the testbench counts from the
-latest of the capture of the header at the pins, the transfer of the
+cycles, and within LINK_CREDITS[c] + ``QUEUES`` x (2 x ``QUEUES`` + 40)
+cycles (960 at the default of 512 credits and ``QUEUES`` = 8). Req, Snp
+and Rsp all default to 512 credits. At the ports the testbench counts from
+the latest of the capture of the header at the pins, the transfer of the
 message before it in its queue, and the transfer of the last message that
 it waits on, and allows 8 cycles more for the done count and the release
-pipeline, which gives LINK_CREDITS[c] + ``QUEUES`` x (``QUEUES`` + 24) + 8
-cycles (776 at the defaults).
+pipeline, which gives LINK_CREDITS[c] + ``QUEUES`` x (2 x ``QUEUES`` + 40)
++ 8 cycles (968 at the defaults). The bound is reached only by traffic
+built against the arbiter. In a simulation of one class buffer, pairs in
+every flit half gave a worst wait of 259 cycles, and random Req slots at
+up to one header per cycle 43 cycles.
 
 Release 1.2 of this specification gave LINK_CREDITS[c]/2 cycles in section
 3.2. That counted two credits per pair and none returned. The class
@@ -218,9 +226,10 @@ returns one credit per released header, which halves the rate at which a
 burst of pairs uses up the partner's credits (design review, case 9), and
 pairs mixed with single headers use them up more slowly still. The hold
 on credit return bounds the wait whatever the pattern. It is taken only
-while a recorded head has waited 8 cycles, which does not occur while the
-class drains a backlog with its banks open, so the link rate of section
-5.4 is kept.
+after a recorded head has been passed over by 8 grants, which is rare
+while the class drains a backlog with its banks open. In the same
+simulation, random Req slots at 0.9 headers per cycle held credits for up
+to 14 cycles in 4,000, and no slot waited for a credit.
 
 
 3 Memories
@@ -291,6 +300,11 @@ two kinds:
   entries holds at most ``WB`` - 2, or ``WB`` - 1 with no header of the
   class at I2, so that the ring can take one more write in the cycle of
   the read.
+* When no head written at the last edge is offered, also a head whose
+  bank's ring holds ``WB`` - 1 entries while no read of that bank is in
+  the class read register. The ring then writes or drops its oldest entry
+  in this cycle, so it holds at most ``WB`` - 1 after a write at this
+  edge and takes the next one with the read.
 
 A granted read therefore never waits. At I2 the allocator knows from the
 registered grant which bank its class reads at the I3 edge, and a single
@@ -298,8 +312,12 @@ header goes to the other bank. Two headers of one class in one flit half
 go to different banks. While both slots of consecutive flit halves carry
 headers of one class, both rings stay occupied and only heads written at
 the last edge are released, which keeps the latency into an empty queue
-at 7 edges. Older heads wait until the partner's credits end such a
-burst, and the release bound of section 2.5 holds for them.
+at 7 edges, because the third kind of offer is made only while no young
+head is offered. Older heads wait until the partner's credits end such a
+burst, and the release bound of section 2.5 holds for them. Without the
+third kind, a class whose queues hold only older heads released about one
+message in two cycles while its own single headers kept arriving (design
+review, case 13).
 
 **Header next-pointer macros.** Next-pointer writes also come first. Two
 links written in one cycle can fall on one macro, because the macro is
