@@ -141,68 +141,95 @@ head is offered in every cycle, but an older head only in the cycles in
 which its bank is open. A stream of one header a cycle into other queues
 can leave the bank open one cycle in four, and in each of those cycles a
 young head can lie above ``gnt_above``. The older head is then passed over
-for as long as the stream lasts (design review, case 7).
+for as long as the stream lasts (design review, case 7). Same-class pairs,
+or pairs mixed with single headers, can also keep both banks closed for
+as long as the partner holds credits, and then no older head is offered
+at all (design review, cases 9 and 12).
 
 Each header class therefore keeps one late record (``late``, one flop per
-queue, at most one set). The rules are these:
+queue, at most one set) and an age count of the record (``late_age``). A
+head counts as passed in a cycle in which the class grants another head,
+when its order rule is met (``q_ok``), whether or not its successor is
+known or its bank is open. The rules are these:
 
-* A head that is offered and not granted, in a cycle in which the class
-  grants another head, takes the record if the record is free or is
-  released at the same edge. Of several such heads the lowest queue number
-  takes it.
+* When the record is free, or is released at the same edge, it goes to the
+  first passed head above the granted queue in round-robin order. Handing
+  it on in this order keeps the record from circling among the lowest
+  queues of a backlog (design review, case 11).
 * A recorded head that is offered is granted ahead of the round robin.
-  The record is released at that grant, and ``gnt_above`` moves as for
-  any grant.
-* The record is cleared by lrst_n and by nothing else. A recorded head
-  stays eligible until it is granted, because done counts only rise.
+  The record is released at that grant, and ``gnt_above`` moves as for any
+  grant.
+* ``late_age`` counts the grants of other heads while the record is held,
+  from 0 at each take, and stops at ``LATE_HOLD`` = 8. While it stands at
+  8 the class returns no link credit. The owed credits are returned once
+  the recorded head has been granted.
+* lrst_n clears the record and its age. A recorded head keeps its order
+  rule met until it is granted, because done counts only rise.
 
-A recorded head is therefore granted in the next cycle in which it is
-offered and the class can grant (fabric credit and egress room). The record
-adds one 2:1 selection after the round-robin pick and an OR of ``QUEUES``
-terms beside it. Its update is a lowest-set-bit search on the same pick,
-which ends at the record's flops.
+The record adds one 2:1 selection after the round-robin pick and an OR of
+``QUEUES`` terms beside it. Its update is a round-robin search over the
+passed heads, which ends at the record's flops, and the hold adds one term
+to the credit send, which is registered.
 
 2.5 Release bound
 -----------------
 
-The bound below holds for a head of a header class that is eligible while
-the class's ready is high and the class holds a fabric credit. It is
-counted in lclk cycles from the edge at which the head becomes eligible.
+The bound below holds for a head of a header class while the class's
+ready is high and the class holds a fabric credit. It is counted in lclk
+cycles from the edge at which the head's order rule is met and it is its
+queue's head.
 
-While both slots of consecutive flit halves carry headers of the class,
-both write buffers stay occupied and only young heads are offered
-(section 3.2). Each such pair takes two link credits and the class returns
-at most one credit per cycle, so the partner's credits H fall by at least
-one in each cycle of the burst. The partner holds at most
-LINK_CREDITS[c], so a burst of pairs lasts at most LINK_CREDITS[c] - 1
-cycles. After it, at most one header of the class reaches I2 in a cycle.
-A single header goes to the bank that is not being read, or to the bank
-with more free entries, so each bank takes a write at most every other
-cycle while no older head of it is read. A bank whose ring drains in every
-cycle is then open at least one cycle in two, and within 2 cycles of the
-burst's end every older head is offered. An older head that is offered and
-passed over takes the record when it is free, and each record holder is
-granted at its next offer, so at most ``QUEUES`` - 1 older heads go ahead
-of it, each within 4 cycles. The head is therefore granted within
+The head is passed in every cycle in which the class grants another head,
+so it takes the record after at most ``QUEUES`` - 1 other heads have held
+it, because each hand-on goes to the first passed head above the last
+holder. A holder is offered once its successor is known and its bank is
+open (section 3.2). A bank with a held head takes no port read. Its ring
+then drops or writes one entry in every cycle, so with no young head
+offered the bank is open in every cycle in which its ring holds at most
+one entry, and a young head is offered only in the cycle after its own
+arrival. Keeping the holder waiting therefore takes a header of the class
+at I2 in nearly every cycle, and each of those headers takes a link credit.
 
-   LINK_CREDITS[c] - 1 + 2 + 4 x ``QUEUES`` cycles
+* The first holder's age reaches 8 after 8 grants of other heads, at most
+  16 cycles, since a queue releases one head in two cycles and other
+  grants need other heads. Credit return then stops. The partner holds at
+  most LINK_CREDITS[c] credits, so at most that many headers arrive before
+  the banks open. The link queues then drain within ``QUEUES`` + 1 cycles.
+  The holder's refill read is chosen in round robin among at most
+  ``QUEUES`` queues of its next-pointer macro, so the holder is offered
+  within ``QUEUES`` + 2 more cycles.
+* Each later holder finds the partner with only the credits returned since
+  the last hold ended. Its age reaches 8 within 16 cycles, by which time the
+  partner has received at most 16 + 2 credits, and the banks open, the
+  link queues drain and the refill is read within 18 + 2 x ``QUEUES`` + 4
+  more cycles.
 
-of becoming eligible, which is 545 cycles at the default of 512 credits
-and ``QUEUES`` = 8. Req, Snp and Rsp all default to 512 credits, so they
-share this figure. At the ports the testbench counts from the
-transfer of the last message that the head waits on, which adds the done
-count's 3 cycles and the release's 3, and checks LINK_CREDITS[c] +
-4 x ``QUEUES`` + 24 cycles (568 at the defaults).
+The head is therefore granted within
+
+   16 + LINK_CREDITS[c] + 2 x ``QUEUES`` + 3 + (``QUEUES`` - 1) x (2 x ``QUEUES`` + 38)
+
+cycles, and within LINK_CREDITS[c] + ``QUEUES`` x (2 x ``QUEUES`` + 40)
+cycles (960 at the default of 512 credits and ``QUEUES`` = 8). Req, Snp
+and Rsp all default to 512 credits. At the ports the testbench counts from
+the latest of the capture of the header at the pins, the transfer of the
+message before it in its queue, and the transfer of the last message that
+it waits on, and allows 8 cycles more for the done count and the release
+pipeline, which gives LINK_CREDITS[c] + ``QUEUES`` x (2 x ``QUEUES`` + 40)
++ 8 cycles (968 at the defaults). The bound is reached only by traffic
+built against the arbiter. In a simulation of one class buffer, pairs in
+every flit half gave a worst wait of 259 cycles, and random Req slots at
+up to one header per cycle 43 cycles.
 
 Release 1.2 of this specification gave LINK_CREDITS[c]/2 cycles in section
-3.2. That counted two credits per pair and none returned. The class returns one
-credit per released header, which halves the rate at which a burst uses
-up the partner's credits (design review, case 9). Holding credit return
-back while an older head waits would restore the shorter figure, but it
-adds a term to the credit path and lowers the link rate whenever a bank
-stays occupied for a few cycles, and the requirements set no bound on
-this wait. The bound is therefore restated rather than the credit rule
-changed.
+3.2. That counted two credits per pair and none returned. The class
+returns one credit per released header, which halves the rate at which a
+burst of pairs uses up the partner's credits (design review, case 9), and
+pairs mixed with single headers use them up more slowly still. The hold
+on credit return bounds the wait whatever the pattern. It is taken only
+after a recorded head has been passed over by 8 grants, which is rare
+while the class drains a backlog with its banks open. In the same
+simulation, random Req slots at 0.9 headers per cycle held credits for up
+to 14 cycles in 4,000, and no slot waited for a credit.
 
 
 3 Memories
@@ -273,6 +300,11 @@ two kinds:
   entries holds at most ``WB`` - 2, or ``WB`` - 1 with no header of the
   class at I2, so that the ring can take one more write in the cycle of
   the read.
+* When no head written at the last edge is offered, also a head whose
+  bank's ring holds ``WB`` - 1 entries while no read of that bank is in
+  the class read register. The ring then writes or drops its oldest entry
+  in this cycle, so it holds at most ``WB`` - 1 after a write at this
+  edge and takes the next one with the read.
 
 A granted read therefore never waits. At I2 the allocator knows from the
 registered grant which bank its class reads at the I3 edge, and a single
@@ -280,8 +312,12 @@ header goes to the other bank. Two headers of one class in one flit half
 go to different banks. While both slots of consecutive flit halves carry
 headers of one class, both rings stay occupied and only heads written at
 the last edge are released, which keeps the latency into an empty queue
-at 7 edges. Older heads wait until the partner's credits end such a
-burst, and the release bound of section 2.5 holds for them.
+at 7 edges, because the third kind of offer is made only while no young
+head is offered. Older heads wait until the partner's credits end such a
+burst, and the release bound of section 2.5 holds for them. Without the
+third kind, a class whose queues hold only older heads released about one
+message in two cycles while its own single headers kept arriving (design
+review, case 13).
 
 **Header next-pointer macros.** Next-pointer writes also come first. Two
 links written in one cycle can fall on one macro, because the macro is
