@@ -68,7 +68,7 @@
   int release_from [4];
 
   function automatic int release_bound(input int c);
-    return adv[c] + 4 * queues + 24;
+    return adv[c] + queues * (2 * queues + 40) + 8;
   endfunction
 
   function automatic int release_opcode(input int c);
