@@ -450,7 +450,7 @@ the testbench must accept both.
        before it in its queue and the transfer of the last message that it
        waits on, while the class's ready is high and fabric credits are
        available (Lumpsucker-RXL specification, section 2.5).
-   * - A header passed over by 8 grants of other headers of its class
+   * - A recorded header kept waiting through 8 grants or arrivals of its class
      - The class stops returning link credits until that header has been
        granted, and then returns the credits it owes, one per cycle. Which
        of several passed headers is served first is free, within the bound

@@ -159,10 +159,12 @@ known or its bank is open. The rules are these:
 * A recorded head that is offered is granted ahead of the round robin.
   The record is released at that grant, and ``gnt_above`` moves as for any
   grant.
-* ``late_age`` counts the grants of other heads while the record is held,
-  from 0 at each take, and stops at ``LATE_HOLD`` = 8. While it stands at
-  8 the class returns no link credit. The owed credits are returned once
-  the recorded head has been granted.
+* ``late_age`` counts the cycles with a grant of another head or a header
+  of the class at I2 while the record is held, from 0 at each take, and
+  stops at ``LATE_HOLD`` = 8. These are the only cycles that can keep an
+  eligible holder from its grant. While the age stands at 8 the class
+  returns no link credit. The owed credits are returned once the recorded
+  head has been granted.
 * lrst_n clears the record and its age. A recorded head keeps its order
   rule met until it is granted, because done counts only rise.
 
@@ -190,19 +192,19 @@ one entry, and a young head is offered only in the cycle after its own
 arrival. Keeping the holder waiting therefore takes a header of the class
 at I2 in nearly every cycle, and each of those headers takes a link credit.
 
-* The first holder's age reaches 8 after 8 grants of other heads, at most
-  16 cycles, since a queue releases one head in two cycles and other
-  grants need other heads. Credit return then stops. The partner holds at
-  most LINK_CREDITS[c] credits, so at most that many headers arrive before
-  the banks open. The link queues then drain within ``QUEUES`` + 1 cycles.
-  The holder's refill read is chosen in round robin among at most
+* A holder ages in every cycle that keeps it waiting, apart from its
+  refill read and the cycle in which its ring drains, so its age reaches 8
+  within 8 such cycles, and credit return then stops. The partner holds
+  at most LINK_CREDITS[c] credits, so at most that many headers arrive
+  before the banks open. The link queues then drain within ``QUEUES`` + 1
+  cycles. The holder's refill read is chosen in round robin among at most
   ``QUEUES`` queues of its next-pointer macro, so the holder is offered
   within ``QUEUES`` + 2 more cycles.
 * Each later holder finds the partner with only the credits returned since
-  the last hold ended. Its age reaches 8 within 16 cycles, by which time the
-  partner has received at most 16 + 2 credits, and the banks open, the
-  link queues drain and the refill is read within 18 + 2 x ``QUEUES`` + 4
-  more cycles.
+  the last hold ended. Its age reaches 8 within 16 cycles of waiting, by
+  which time the partner has received at most 16 + 2 credits, and the
+  banks open, the link queues drain and the refill is read within
+  18 + 2 x ``QUEUES`` + 4 more cycles.
 
 The head is therefore granted within
 
@@ -215,10 +217,10 @@ the latest of the capture of the header at the pins, the transfer of the
 message before it in its queue, and the transfer of the last message that
 it waits on, and allows 8 cycles more for the done count and the release
 pipeline, which gives LINK_CREDITS[c] + ``QUEUES`` x (2 x ``QUEUES`` + 40)
-+ 8 cycles (968 at the defaults). The bound is reached only by traffic
-built against the arbiter. In a simulation of one class buffer, pairs in
-every flit half gave a worst wait of 259 cycles, and random Req slots at
-up to one header per cycle 43 cycles.
++ 8 cycles (968 at the defaults). The argument is not a proof, and no
+traffic built to reach the bound has been tried. In a simulation of one
+class buffer, pairs in every flit half gave a worst wait of 259 cycles,
+and random Req slots at up to one header per cycle 37 cycles.
 
 Release 1.2 of this specification gave LINK_CREDITS[c]/2 cycles in section
 3.2. That counted two credits per pair and none returned. The class
@@ -226,10 +228,10 @@ returns one credit per released header, which halves the rate at which a
 burst of pairs uses up the partner's credits (design review, case 9), and
 pairs mixed with single headers use them up more slowly still. The hold
 on credit return bounds the wait whatever the pattern. It is taken only
-after a recorded head has been passed over by 8 grants, which is rare
-while the class drains a backlog with its banks open. In the same
+after a recorded head has waited through 8 grants or arrivals, which is
+rare while the class drains a backlog with its banks open. In the same
 simulation, random Req slots at 0.9 headers per cycle held credits for up
-to 14 cycles in 4,000, and no slot waited for a credit.
+to 18 cycles in 4,000, and no slot waited for a credit.
 
 
 3 Memories
