@@ -862,13 +862,22 @@ module rxl_hdr_buf
   logic [QUEUES-1:0][1:0]   gone_marks;
   logic [QUEUES-1:0]        q_ready;
   logic                     late_hit;
+  logic                     any_young;
+  logic [1:0]               open_now;
 
   // Eligibility is registered, so only the enables and the pick sit before the credit
   always_comb begin
     // Only heads whose read cannot wait are offered. A head written at the last
     // edge is still in its ring, or left it while the ring held nothing else.
+    // With no such head offered, a ring one short of full that no read holds
+    // drains or drops an entry in this cycle, so its bank is open too.
+    any_young = |(q_elig & q_young);
+    for (int b = 0; b < 2; b++) begin
+      open_now[b] = wb_open[b] |
+                    (~any_young & (wb_cnt[b] == (WB_LOG + 1)'(WB - 1)) & ~(rd_v & (rd_entry[0] == b[0])));
+    end
     for (int q = 0; q < QUEUES; q++) begin
-      q_ready[q] = q_elig[q] & (q_young[q] | wb_open[q_head[q][0]]);
+      q_ready[q] = q_elig[q] & (q_young[q] | open_now[q_head[q][0]]);
     end
 
     // A recorded head goes ahead of the round robin whenever it is offered
@@ -899,9 +908,11 @@ module rxl_hdr_buf
   // An older head is offered only while its bank is open, so the round robin
   // alone can pass it over for as long as headers of the class keep arriving.
   // A head passed over by another grant is recorded, one per class, and the
-  // record goes on in round-robin order from the granted queue. While the
-  // record has waited LATE_HOLD cycles the class returns no link credit, so
-  // that the partner's headers stop and the banks open.
+  // record goes on in round-robin order from the granted queue. Its age
+  // counts the cycles with another grant or a header of the class at I2, the
+  // only things that keep an eligible head waiting. Once it reaches LATE_HOLD
+  // the class returns no link credit, so that the partner's headers stop and
+  // the banks open.
   logic [QUEUES-1:0] passed;
   logic [QUEUES-1:0] late_d;
   logic [LAW-1:0]    late_age_d;
@@ -918,10 +929,10 @@ module rxl_hdr_buf
 
     if (late == '0 || (gnt_any && late_hit)) begin
       late_age_d = '0;
-    end else if (late_age == LAW'(LATE_HOLD)) begin
-      late_age_d = late_age;
-    end else begin
+    end else if ((gnt_any || (|i2_vld)) && late_age != LAW'(LATE_HOLD)) begin
       late_age_d = late_age + 1'b1;
+    end else begin
+      late_age_d = late_age;
     end
   end
 
