@@ -140,3 +140,8 @@ reason = "NONSEQ and SEQ transfers are served alike, so htrans[1] alone marks an
 name  = "case6_load_busy"
 patch = "tests/cases/fault_case6_load_busy.patch"
 fails = "bench"
+
+[[fault]]
+name  = "case7_late_record"
+patch = "tests/cases/fault_case7_late_record.patch"
+fails = "bench"
