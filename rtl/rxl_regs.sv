@@ -10,6 +10,7 @@ module rxl_regs
 ) (
   input  logic                   hclk,
   input  logic                   rst_n,
+  input  logic                   rst_early_n,
 
   // AHB-Lite
   input  logic                   hsel,
@@ -90,31 +91,55 @@ module rxl_regs
   state_t     state_next;
   logic       phase_write;
   logic [9:0] phase_word;
+  logic       phase_aligned;
   logic       phase_okay;
+  logic       slave_ready;
+  logic       early_phase;
+  logic       taken;
   logic       accept;
   logic [9:0] word;
+  logic       aligned;
 
-  assign accept = hsel && htrans[1] && hready && hreadyout;
-  assign word   = haddr[11:2];
+  assign taken   = hsel && htrans[1] && hready;
+  assign accept  = taken || early_phase;
+  assign word    = haddr[11:2];
+  assign aligned = hsize == 3'd2 && haddr[1:0] == 2'b00;
+
+  // An address phase taken after hresetn rises but before rst_n does is kept
+  // here and decided at the first edge out of reset. The flop takes no reset
+  // from rst_n, which would drop that phase, and forgets a phase taken while
+  // hresetn was low through rst_early_n instead.
+  always_ff @(posedge hclk) begin
+    early_phase <= !rst_n && (taken || (early_phase && rst_early_n));
+  end
+
+  // address phase, from the bus or kept through reset
+  logic       address_write;
+  logic [9:0] address_word;
+  logic       address_aligned;
+
+  assign address_write   = early_phase ? phase_write : hwrite;
+  assign address_word    = early_phase ? phase_word : word;
+  assign address_aligned = early_phase ? phase_aligned : aligned;
 
   // address phase decision
   state_t accept_state;
 
   always_comb begin
     accept_state = ST_IDLE;
-    if (hsize != 3'd2 || haddr[1:0] != 2'b00 || !is_mapped(word)) begin
+    if (!address_aligned || !is_mapped(address_word)) begin
       accept_state = ST_ERROR1;
-    end else if (hwrite && word == A_LOAD) begin
+    end else if (address_write && address_word == A_LOAD) begin
       if (load_busy || lreset_status) begin
         accept_state = ST_ERROR1;
       end
-    end else if (hwrite && word == A_ERROR) begin
+    end else if (address_write && address_word == A_ERROR) begin
       if (load_busy || lreset_status) begin
         accept_state = ST_ERROR1;
       end else begin
         accept_state = ST_CLEAR;
       end
-    end else if (!hwrite && is_counter(word[9:3])) begin
+    end else if (!address_write && is_counter(address_word[9:3])) begin
       if (lreset_status) begin
         accept_state = ST_ERROR1;
       end else begin
@@ -170,27 +195,28 @@ module rxl_regs
     endcase
   end
 
-  // hreadyout is low through reset and rises at the first edge after it, so
-  // that an address phase in the first cycle after hresetn rises is held on
-  // the bus until the synchronised reset has released the slave.
   always_ff @(posedge hclk) begin
     if (!rst_n) begin
-      state      <= ST_IDLE;
-      phase_okay <= 1'b0;
-      hreadyout  <= 1'b0;
-      hresp      <= 1'b0;
+      state       <= ST_IDLE;
+      phase_okay  <= 1'b0;
+      slave_ready <= 1'b1;
+      hresp       <= 1'b0;
     end else begin
-      state      <= state_next;
-      phase_okay <= accept && accept_state == ST_IDLE;
-      hreadyout  <= state_next == ST_IDLE || state_next == ST_ERROR2 || state_next == ST_DONE;
-      hresp      <= state_next == ST_ERROR1 || state_next == ST_ERROR2;
+      state       <= state_next;
+      phase_okay  <= accept && accept_state == ST_IDLE;
+      slave_ready <= state_next == ST_IDLE || state_next == ST_ERROR2 || state_next == ST_DONE;
+      hresp       <= state_next == ST_ERROR1 || state_next == ST_ERROR2;
     end
   end
 
+  // High from the moment hresetn falls, without waiting for an edge
+  assign hreadyout = !rst_early_n || (slave_ready && !early_phase);
+
   always_ff @(posedge hclk) begin
-    if (accept) begin
-      phase_write <= hwrite;
-      phase_word  <= word;
+    if (taken) begin
+      phase_write   <= hwrite;
+      phase_word    <= word;
+      phase_aligned <= aligned;
     end
   end
 
