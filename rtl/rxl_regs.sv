@@ -275,7 +275,7 @@ module rxl_regs
       end
       for (int c = 0; c < 4; c++) begin
         if (is_credits(phase_word[9:2]) && phase_word[1:0] == c[1:0]) begin
-          if (hwdata[9:0] > capacity(c[1:0])) begin
+          if (hwdata > 32'(capacity(c[1:0]))) begin
             reg_credits[c] <= capacity(c[1:0]);
           end else begin
             reg_credits[c] <= hwdata[9:0];
