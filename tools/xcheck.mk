@@ -97,7 +97,7 @@ four-state-bad:
 	rm -rf $(XCHECK_BAD) && mkdir -p $(XCHECK_BAD)/regs $(XCHECK_BAD)/egress
 	cp $(XCHECK_RTL) $(XCHECK_BAD)/regs
 	cp $(XCHECK_RTL) $(XCHECK_BAD)/egress
-	sed -i '/^      hreadyout  <= 1.b0;$$/d' $(XCHECK_BAD)/regs/rxl_regs.sv
+	sed -i '/^      slave_ready <= 1.b1;$$/d' $(XCHECK_BAD)/regs/rxl_regs.sv
 	sed -i '/^        valid_q <= 1.b0;$$/d' $(XCHECK_BAD)/egress/rxl_egress.sv
 	! cmp -s $(XCHECK_ROOT)/rtl/rxl_regs.sv $(XCHECK_BAD)/regs/rxl_regs.sv
 	! cmp -s $(XCHECK_ROOT)/rtl/rxl_egress.sv $(XCHECK_BAD)/egress/rxl_egress.sv
