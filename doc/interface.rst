@@ -277,8 +277,11 @@ All other offsets are unmapped. The fields are defined further as follows:
 
 * CTRL, LINK_CREDITS, ORDER_MASK_REQ, ORDER_MASK_SNP and QMAP act in the
   lclk domain only after a LOAD.
-* A LINK_CREDITS write above the class capacity (512 for a header class,
-  256 for Dat) stores the capacity.
+* A LINK_CREDITS write whose 32-bit value is above the class capacity (512
+  for a header class, 256 for Dat) stores the capacity. A write of 0 stores
+  0. A class whose LINK_CREDITS is 0 when its advertisement starts
+  advertises no credit, and its partner then sends nothing of that class
+  until LINK_CREDITS is written and an lclk reset follows.
 * A QMAP write of a value of ``QUEUES`` or more stores the value modulo
   ``QUEUES``.
 * STATUS.lclk_reset is 1 while the lclk domain is in reset, seen a few hclk
