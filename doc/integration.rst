@@ -234,10 +234,17 @@ clears its synchronizer asynchronously and the lclk domain never sees it,
 so the design sets no minimum width of its own. The cell library states no
 minimum pulse width for the asynchronous clear, so hresetn must be held low
 for at least one hclk period (3.333 ns).
-hreadyout is low from hresetn until the first hclk edge after the
-synchronized reset releases, so an access in the first cycle after hresetn
-rises is held by wait states. This relies on the bus presenting this
-slave's hreadyout as HREADY to the master.
+
+hreadyout is high while hresetn is low, from the moment it falls, and
+whenever the slave owns no data phase, as AHB-Lite requires. The slave
+takes an address phase on hsel, htrans[1] and hready, so any bus that
+drives HREADY from a default slave outside this slave's data phases works
+with it. hresetn must be released in the first half of an hclk cycle, as a
+release just after a rising edge of hclk is. An access taken at the next
+edge is then held by two wait states until the slave leaves reset and
+completes normally. After a release in the second half of a cycle, an
+access at the next edge is not taken and ends OKAY with nothing written
+(interface specification, section 7.2).
 
 4.4 Handshakes after reset
 --------------------------
@@ -250,7 +257,8 @@ Reset           Link partner                     Fabric                         
 lrst_n          restarts its credit counts at    waits for fcr_ready, then        accesses to lclk state end
                 0 and counts lcr_valid again     grants credits on fcr_valid      with ERROR until
                                                                                   STATUS.lclk_reset is 0
-hresetn alone   no change                        no change                        waits for hreadyout
+hresetn alone   no change                        no change                        an access right after the
+                                                                                  release takes wait states
 ==============  ===============================  ===============================  ==========================
 
 5 Power

@@ -76,7 +76,7 @@ hwrite            in   1      hclk   write when high
 hsize             in   3      hclk   transfer size, 2 (word) only
 hwdata            in   32     hclk   write data
 hready            in   1      hclk   previous transfer complete on the bus
-hreadyout         out  1      hclk   this slave's transfer complete
+hreadyout         out  1      hclk   this slave's transfer complete, 1 in reset
 hresp             out  1      hclk   ERROR response when high
 hrdata            out  32     hclk   read data
 ================  ===  =====  =====  ==================================================
@@ -241,10 +241,11 @@ Lines released                                      1 per 2 cycles
 All registers are 32 bits wide, and only word accesses (hsize = 2,
 haddr[1:0] = 0) are legal. An access to an unmapped offset, or of another
 size, ends with an ERROR response, which takes two cycles as AHB-Lite
-specifies. A write to a read-only register is ignored with OKAY. Accesses
-to hclk registers complete without wait states, and hreadyout is 1 when
-the slave is idle and out of reset. After hresetn, hreadyout stays low as
-section 7.2 gives.
+specifies. A write to a read-only register is ignored with OKAY. An address
+phase is taken when hsel, htrans[1] and hready are high at an hclk edge.
+Accesses to hclk registers complete without wait states, and hreadyout is
+1 whenever the slave owns no data phase, in reset as well. An access taken
+just after hresetn rises has wait states, as section 7.2 gives.
 
 Three kinds of access need the lclk domain: a LOAD write, a write to
 ERROR, and a read of an IN or OUT counter. They end with an
@@ -393,11 +394,29 @@ never sees hresetn. The cell library states no minimum pulse width for the
 asynchronous clear, so hresetn must be held low for at least one hclk
 period (3.333 ns).
 
-hreadyout is low from hresetn until the first hclk edge after the
-synchronized reset releases. An access whose address phase starts in the
-first hclk cycle after hresetn rises is held by wait states and then
-completes normally. This relies on the bus presenting this slave's
-hreadyout as HREADY to the master.
+hreadyout is 1 while hresetn is low, from the moment it falls, as AHB-Lite
+requires of every slave. hresp returns to 0 at the first hclk edge with
+hresetn low. An address phase at an hclk edge at which hresetn is low is
+not taken, because the bus is in reset. hreadyout stays 1, nothing is
+written or started, and the registers hold their defaults after the reset.
+
+The bus must release hresetn in the first half of an hclk cycle, as the
+AHB-Lite release just after a rising edge of hclk does. The hclk side then
+leaves reset at the third hclk edge after hresetn rises. An address phase
+taken before then, from the first edge after hresetn rises on, is held by
+wait states with hresp at 0 until the slave has left reset. It then
+completes as an access taken at that edge would: a write is applied, a read
+returns its data, an illegal access ends with the two-cycle ERROR response,
+and an access that needs the lclk domain follows section 6.1 and section 8
+with the state of that edge. A register access taken at the first edge
+after hresetn rises has two wait states.
+
+The slave takes an address phase before it leaves reset only if hresetn was
+already high at the falling hclk edge before the phase's edge. After a
+release in the second half of a cycle, the address phase at the next edge
+is therefore not taken. Its data phase ends OKAY without wait states and
+nothing is written, while the address phase at the edge after that is
+taken. A release close to a falling edge may be seen at either side of it.
 
 7.3 Start-up
 ------------
@@ -478,9 +497,18 @@ the testbench must accept both.
    * - A counter read while messages are stored or transferred
      - The value lies between the counts at the start and the end of the
        access.
+   * - An address phase at an hclk edge at which hresetn is low
+     - Not taken. hreadyout stays 1, nothing changes, and the registers hold
+       their defaults after the reset.
    * - An access in the first hclk cycle after hresetn rises
-     - Held by wait states until the slave leaves reset, then completes
-       normally with registers at their defaults.
+     - With hresetn released in the first half of the cycle, the access is
+       taken at the next edge and held by wait states until the slave
+       leaves reset. It then completes as if taken at that edge, with the
+       registers at their defaults: a write is applied, a read returns
+       data, an illegal access ends with the two-cycle ERROR, and an access
+       that needs lclk follows section 6.1. After a release in the second
+       half, the access is not taken and ends OKAY with nothing written
+       (section 7.2).
    * - An access in the first hclk cycles after lrst_n rises
      - Until STATUS.lclk_reset reads 0, accesses that need lclk end with an
        ERROR response. During the automatic load that follows, LOAD and

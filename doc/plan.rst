@@ -539,8 +539,9 @@ lrst_n alone    buffers and queues emptied, slots dropped,          registers ke
 hresetn alone   traffic continues with the loaded configuration     registers to defaults, pending
                                                                     access abandoned, pending load or
                                                                     snapshot handshake run to its end,
-                                                                    hreadyout low until the slave
-                                                                    leaves reset
+                                                                    hreadyout high, an access taken
+                                                                    before the slave leaves reset
+                                                                    held until it does
 ==============  ==================================================  ===================================
 
 Configuration crosses from hclk to lclk by a four-phase request and
@@ -555,11 +556,54 @@ therefore never starts a false load, and a load is applied whole or not at
 all. Counters cross the other way by the same kind of snapshot handshake,
 and single status bits cross through rxl_sync.
 
-hreadyout is low from hresetn until the first hclk edge after the
-synchronized hclk reset releases. An access in the first cycle after
-hresetn rises is therefore held by wait states and then completes. This
-relies on the bus presenting this slave's hreadyout as HREADY to the
-master.
+The register port takes an address phase on hsel, htrans[1] and hready,
+the bus's HREADY, and drives hreadyout high in reset and whenever it owns
+no data phase, as AHB-Lite requires. The bus may therefore complete an
+address phase at the first hclk edge after hresetn rises, two edges before
+the synchronized reset releases the register logic. Such a phase is kept
+in early_phase, a flop that the synchronized reset does not clear, while
+the phase registers hold its write bit, word address and alignment. At the
+first edge out of reset the slave decides the kept phase as it decides one
+from the bus, with the load and lclk status of that edge, and hreadyout is
+low until then. No transfer is thus accepted while the logic behind the
+port is in reset, and none is lost.
+
+early_phase must still forget a phase presented at an edge at which hresetn
+was low. The slave must know, after the edge that took a phase, whether
+hresetn was high at that edge, and hreadyout must show the answer before
+the next edge. The synchronized reset gives it one edge too late. The first
+stage of the synchronizer would give it in time, but its value can be
+metastable for up to a cycle after that edge, and a first stage that feeds
+anything but the second stage breaks the reset scheme of the sign-off's
+crossings check, which failed on a placed netlist built that way. The hclk
+rxl_rst_sync therefore has a second two-flop chain (``EARLY``), cleared by
+hresetn like the first, whose first stage takes the falling edge of hclk
+and whose second stage takes the rising edge. Its output, rst_early_n,
+rises at the first rising edge after a release in the first half of a
+cycle. hreadyout is forced high while rst_early_n is low, so it rises as
+soon as hresetn falls, and early_phase holds its phase only while
+rst_early_n is high. The first stage has half a period (1.67 ns) less the
+flop delays to resolve. The price is the rule that hresetn is released in
+the first half of a cycle, which the AHB-Lite release just after a rising
+edge meets. A phase at the edge after a later release is not taken, and the
+interface specification (section 7.2) gives its outcome.
+
+Two other structures were weighed. Driving hreadyout or the capture from
+hresetn itself would let the raw reset reach logic outside its
+synchronizer, untimed, which the same crossing rule refuses. A front-end
+flop cleared asynchronously by hresetn and read at once would be another
+first stage read by logic. The chosen chain adds two flops with an
+asynchronous clear, which stay off the scan chains like the other
+synchronizer stages, and both are listed with the hresetn crossing.
+early_phase, slave_ready (the registered part of hreadyout) and the phase
+registers are ordinary flops and are swapped to scan flops. test_mode holds
+rst_early_n high in shift, as it holds the synchronized resets. The lclk
+synchronizer is built without the second chain.
+
+early_phase takes no reset, but while hresetn is low rst_early_n is low, so
+hreadyout is 1 and early_phase takes the bus's phase at each edge without
+its old value. It is known from the first edge at which the bus is known,
+and hreadyout is 1 in reset whatever early_phase holds.
 
 
 8 Modes
