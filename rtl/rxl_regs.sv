@@ -10,7 +10,7 @@ module rxl_regs
 ) (
   input  logic                   hclk,
   input  logic                   rst_n,
-  input  logic                   rst_early_n,
+  input  logic                   hresetn,
 
   // AHB-Lite
   input  logic                   hsel,
@@ -105,12 +105,12 @@ module rxl_regs
   assign word    = haddr[11:2];
   assign aligned = hsize == 3'd2 && haddr[1:0] == 2'b00;
 
-  // An address phase taken after hresetn rises but before rst_n does is kept
-  // here and decided at the first edge out of reset. The flop takes no reset
-  // from rst_n, which would drop that phase, and forgets a phase taken while
-  // hresetn was low through rst_early_n instead.
+  // An address phase taken while rst_n is low is kept here and decided at
+  // the first edge out of reset. The flop takes no reset from rst_n, which
+  // would drop that phase. While hresetn is low hreadyout is 1, so the bus
+  // ends the phase at the next edge and the flop lets it go.
   always_ff @(posedge hclk) begin
-    early_phase <= !rst_n && (taken || (early_phase && rst_early_n));
+    early_phase <= !rst_n && (taken || (early_phase && !hready));
   end
 
   // address phase, from the bus or kept through reset
@@ -209,8 +209,8 @@ module rxl_regs
     end
   end
 
-  // High from the moment hresetn falls, without waiting for an edge
-  assign hreadyout = !rst_early_n || (slave_ready && !early_phase);
+  // High while hresetn is low, and low from its release while a kept phase waits
+  assign hreadyout = !hresetn || (slave_ready && !early_phase);
 
   always_ff @(posedge hclk) begin
     if (taken) begin

@@ -73,7 +73,6 @@ module rxl_top
   logic hclk_root;
   logic lrst_sync_n;
   logic hrst_sync_n;
-  logic hrst_early_n;
 
   rxl_clk_mux u_lclk_mux (
     .clk_func (lclk),
@@ -90,21 +89,17 @@ module rxl_top
   );
 
   rxl_rst_sync u_lrst_sync (
-    .clk         (lclk_root),
-    .rst_in_n    (lrst_n),
-    .test_mode   (test_mode),
-    .rst_out_n   (lrst_sync_n),
-    .rst_early_n ()
+    .clk       (lclk_root),
+    .rst_in_n  (lrst_n),
+    .test_mode (test_mode),
+    .rst_out_n (lrst_sync_n)
   );
 
-  rxl_rst_sync #(
-    .EARLY (1'b1)
-  ) u_hrst_sync (
-    .clk         (hclk_root),
-    .rst_in_n    (hresetn),
-    .test_mode   (test_mode),
-    .rst_out_n   (hrst_sync_n),
-    .rst_early_n (hrst_early_n)
+  rxl_rst_sync u_hrst_sync (
+    .clk       (hclk_root),
+    .rst_in_n  (hresetn),
+    .test_mode (test_mode),
+    .rst_out_n (hrst_sync_n)
   );
 
   // ==========================================================================
@@ -539,7 +534,7 @@ module rxl_top
   ) u_regs (
     .hclk          (hclk_root),
     .rst_n         (hrst_sync_n),
-    .rst_early_n   (hrst_early_n),
+    .hresetn       (hresetn),
     .hsel          (hsel),
     .haddr         (haddr),
     .htrans        (htrans),

@@ -97,7 +97,7 @@ reason = "the link reset asserts asynchronously and is released through its two-
 [[crossing]]
 scheme = "reset"
 from   = ["hresetn"]
-to     = ["u_hrst_sync.held", "u_hrst_sync.meta", "u_hrst_sync.g_early.early_held", "u_hrst_sync.g_early.early_meta"]
+to     = ["u_hrst_sync.held", "u_hrst_sync.meta"]
 modes  = ["func"]
 reason = "the bus reset asserts asynchronously and is released through its two-flop synchroniser, and through a second two-flop chain whose first stage takes the falling edge, for the register port's front end"
 
