@@ -236,15 +236,14 @@ minimum pulse width for the asynchronous clear, so hresetn must be held low
 for at least one hclk period (3.333 ns).
 
 hreadyout is high while hresetn is low, from the moment it falls, and
-whenever the slave owns no data phase, as AHB-Lite requires. The slave
-takes an address phase on hsel, htrans[1] and hready, so any bus that
-drives HREADY from a default slave outside this slave's data phases works
-with it. hresetn must be released in the first half of an hclk cycle, as a
-release just after a rising edge of hclk is. An access taken at the next
-edge is then held by two wait states until the slave leaves reset and
-completes normally. After a release in the second half of a cycle, an
-access at the next edge is not taken and ends OKAY with nothing written
-(interface specification, section 7.2).
+whenever the slave owns no data phase, as AHB-Lite requires. It follows
+hresetn through gates, not flops, so it changes as hresetn does. The
+slave takes an address phase on hsel, htrans[1] and hready, so any bus
+that drives HREADY from a default slave outside this slave's data phases
+works with it. An access taken in the first cycles after hresetn rises is
+held by wait states until the slave leaves reset and then completes
+normally, at any phase of the release (interface specification, section
+7.2).
 
 4.4 Handshakes after reset
 --------------------------

@@ -396,27 +396,22 @@ period (3.333 ns).
 
 hreadyout is 1 while hresetn is low, from the moment it falls, as AHB-Lite
 requires of every slave. hresp returns to 0 at the first hclk edge with
-hresetn low. An address phase at an hclk edge at which hresetn is low is
-not taken, because the bus is in reset. hreadyout stays 1, nothing is
-written or started, and the registers hold their defaults after the reset.
+hresetn low. The hclk side leaves reset at the second or third hclk edge
+after hresetn rises, through its synchronizer.
 
-The bus must release hresetn in the first half of an hclk cycle, as the
-AHB-Lite release just after a rising edge of hclk does. The hclk side then
-leaves reset at the third hclk edge after hresetn rises. An address phase
-taken before then, from the first edge after hresetn rises on, is held by
-wait states with hresp at 0 until the slave has left reset. It then
-completes as an access taken at that edge would: a write is applied, a read
-returns its data, an illegal access ends with the two-cycle ERROR response,
-and an access that needs the lclk domain follows section 6.1 and section 8
-with the state of that edge. A register access taken at the first edge
-after hresetn rises has two wait states.
+An address phase taken from the first edge after hresetn rises until the
+slave has left reset is held by wait states with hresp at 0. It then
+completes as an access taken at the first edge out of reset would: a write
+is applied, a read returns its data, an illegal access ends with the
+two-cycle ERROR response, and an access that needs the lclk domain follows
+section 6.1 and section 8 with the state of that edge. A register access
+taken at the first edge after hresetn rises has two or three wait states.
+This holds at any phase of the release against hclk.
 
-The slave takes an address phase before it leaves reset only if hresetn was
-already high at the falling hclk edge before the phase's edge. After a
-release in the second half of a cycle, the address phase at the next edge
-is therefore not taken. Its data phase ends OKAY without wait states and
-nothing is written, while the address phase at the edge after that is
-taken. A release close to a falling edge may be seen at either side of it.
+An address phase at an hclk edge at which hresetn is low is not taken. Its
+data phase ends at the next edge with OKAY and nothing is written, because
+hreadyout is 1. If hresetn rises before that next edge, hreadyout falls at
+once and the phase is held and completed like one taken after the release.
 
 7.3 Start-up
 ------------
@@ -498,17 +493,16 @@ the testbench must accept both.
      - The value lies between the counts at the start and the end of the
        access.
    * - An address phase at an hclk edge at which hresetn is low
-     - Not taken. hreadyout stays 1, nothing changes, and the registers hold
-       their defaults after the reset.
+     - Not taken. hreadyout stays 1, the data phase ends OKAY at the next
+       edge, nothing changes, and the registers hold their defaults after
+       the reset. When hresetn rises before that next edge, the phase is
+       held and completed as in the next row.
    * - An access in the first hclk cycle after hresetn rises
-     - With hresetn released in the first half of the cycle, the access is
-       taken at the next edge and held by wait states until the slave
-       leaves reset. It then completes as if taken at that edge, with the
-       registers at their defaults: a write is applied, a read returns
-       data, an illegal access ends with the two-cycle ERROR, and an access
-       that needs lclk follows section 6.1. After a release in the second
-       half, the access is not taken and ends OKAY with nothing written
-       (section 7.2).
+     - Taken at the next edge and held by wait states until the slave
+       leaves reset. It then completes as if taken at the first edge out of
+       reset, with the registers at their defaults: a write is applied, a
+       read returns data, an illegal access ends with the two-cycle ERROR,
+       and an access that needs lclk follows section 6.1 (section 7.2).
    * - An access in the first hclk cycles after lrst_n rises
      - Until STATUS.lclk_reset reads 0, accesses that need lclk end with an
        ERROR response. During the automatic load that follows, LOAD and

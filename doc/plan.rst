@@ -568,42 +568,30 @@ from the bus, with the load and lclk status of that edge, and hreadyout is
 low until then. No transfer is thus accepted while the logic behind the
 port is in reset, and none is lost.
 
-early_phase must still forget a phase presented at an edge at which hresetn
-was low. The slave must know, after the edge that took a phase, whether
-hresetn was high at that edge, and hreadyout must show the answer before
-the next edge. The synchronized reset gives it one edge too late. The first
-stage of the synchronizer would give it in time, but its value can be
-metastable for up to a cycle after that edge, and a first stage that feeds
-anything but the second stage breaks the reset scheme of the sign-off's
-crossings check, which failed on a placed netlist built that way. The hclk
-rxl_rst_sync therefore has a second two-flop chain (``EARLY``), cleared by
-hresetn like the first, whose first stage takes the falling edge of hclk
-and whose second stage takes the rising edge. Its output, rst_early_n,
-rises at the first rising edge after a release in the first half of a
-cycle. hreadyout is forced high while rst_early_n is low, so it rises as
-soon as hresetn falls, and early_phase holds its phase only while
-rst_early_n is high. The first stage has half a period (1.67 ns) less the
-flop delays to resolve. The price is the rule that hresetn is released in
-the first half of a cycle, which the AHB-Lite release just after a rising
-edge meets. A phase at the edge after a later release is not taken, and the
-interface specification (section 7.2) gives its outcome.
+early_phase must still let go of a phase presented at an edge at which
+hresetn was low, and hreadyout must be 1 while hresetn is low yet fall as
+soon as it rises, or the bus would end a phase taken at the first edge
+after the release before the slave has it. No synchronized copy of hresetn
+is early enough for that. hreadyout is therefore 1 while hresetn itself is
+low, through gates, and 0 while early_phase holds a phase after the
+release. early_phase keeps its phase only while the bus holds it with
+HREADY low, so a phase taken while hresetn is low ends at the next edge
+with OKAY, unless hresetn rose before that edge and hreadyout held it.
 
-Two other structures were weighed. Driving hreadyout or the capture from
-hresetn itself would let the raw reset reach logic outside its
-synchronizer, untimed, which the same crossing rule refuses. A front-end
-flop cleared asynchronously by hresetn and read at once would be another
-first stage read by logic. The chosen chain adds two flops with an
-asynchronous clear, which stay off the scan chains like the other
-synchronizer stages, and both are listed with the hresetn crossing.
+This path from hresetn to hreadyout reaches no flop, so the reset scheme
+of the sign-off's crossings check, which allows the raw reset into its
+synchronizer only, still holds, and it passed on a placed netlist. The
+path is timed from the port under the existing maximum delay on hresetn.
+Two other structures were tried first. Reading the synchronizer's first
+stage failed that crossings rule. A second chain whose first stage takes
+the falling edge passed it but took the first access only after a release
+in the first half of an hclk cycle.
+
+early_phase takes no reset, but while hresetn is low hreadyout is 1, so
+the bus ends every phase at the next edge and early_phase then follows the
+bus alone. It is known from the first edge at which the bus is known.
 early_phase, slave_ready (the registered part of hreadyout) and the phase
-registers are ordinary flops and are swapped to scan flops. test_mode holds
-rst_early_n high in shift, as it holds the synchronized resets. The lclk
-synchronizer is built without the second chain.
-
-early_phase takes no reset, but while hresetn is low rst_early_n is low, so
-hreadyout is 1 and early_phase takes the bus's phase at each edge without
-its old value. It is known from the first edge at which the bus is known,
-and hreadyout is 1 in reset whatever early_phase holds.
+registers are ordinary flops and are swapped to scan flops.
 
 
 8 Modes
