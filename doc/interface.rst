@@ -76,7 +76,7 @@ hwrite            in   1      hclk   write when high
 hsize             in   3      hclk   transfer size, 2 (word) only
 hwdata            in   32     hclk   write data
 hready            in   1      hclk   previous transfer complete on the bus
-hreadyout         out  1      hclk   this slave's transfer complete
+hreadyout         out  1      hclk   this slave's transfer complete, 1 in reset
 hresp             out  1      hclk   ERROR response when high
 hrdata            out  32     hclk   read data
 ================  ===  =====  =====  ==================================================
@@ -246,10 +246,11 @@ and banks that the arrivals take.
 All registers are 32 bits wide, and only word accesses (hsize = 2,
 haddr[1:0] = 0) are legal. An access to an unmapped offset, or of another
 size, ends with an ERROR response, which takes two cycles as AHB-Lite
-specifies. A write to a read-only register is ignored with OKAY. Accesses
-to hclk registers complete without wait states, and hreadyout is 1 when
-the slave is idle and out of reset. After hresetn, hreadyout stays low as
-section 7.2 gives.
+specifies. A write to a read-only register is ignored with OKAY. An address
+phase is taken when hsel, htrans[1] and hready are high at an hclk edge.
+Accesses to hclk registers complete without wait states, and hreadyout is
+1 whenever the slave owns no data phase, in reset as well. An access taken
+just after hresetn rises has wait states, as section 7.2 gives.
 
 Three kinds of access need the lclk domain: a LOAD write, a write to
 ERROR, and a read of an IN or OUT counter. They end with an
@@ -282,8 +283,11 @@ All other offsets are unmapped. The fields are defined further as follows:
 
 * CTRL, LINK_CREDITS, ORDER_MASK_REQ, ORDER_MASK_SNP and QMAP act in the
   lclk domain only after a LOAD.
-* A LINK_CREDITS write above the class capacity (512 for a header class,
-  256 for Dat) stores the capacity.
+* A LINK_CREDITS write whose 32-bit value is above the class capacity (512
+  for a header class, 256 for Dat) stores the capacity. A write of 0 stores
+  0. A class whose LINK_CREDITS is 0 when its advertisement starts
+  advertises no credit, and its partner then sends nothing of that class
+  until LINK_CREDITS is written and an lclk reset follows.
 * A QMAP write of a value of ``QUEUES`` or more stores the value modulo
   ``QUEUES``.
 * STATUS.lclk_reset is 1 while the lclk domain is in reset, seen a few hclk
@@ -395,11 +399,24 @@ never sees hresetn. The cell library states no minimum pulse width for the
 asynchronous clear, so hresetn must be held low for at least one hclk
 period (3.333 ns).
 
-hreadyout is low from hresetn until the first hclk edge after the
-synchronized reset releases. An access whose address phase starts in the
-first hclk cycle after hresetn rises is held by wait states and then
-completes normally. This relies on the bus presenting this slave's
-hreadyout as HREADY to the master.
+hreadyout is 1 while hresetn is low, from the moment it falls, as AHB-Lite
+requires of every slave. hresp returns to 0 at the first hclk edge with
+hresetn low. The hclk side leaves reset at the second or third hclk edge
+after hresetn rises, through its synchronizer.
+
+An address phase taken from the first edge after hresetn rises until the
+slave has left reset is held by wait states with hresp at 0. It then
+completes as an access taken at the first edge out of reset would: a write
+is applied, a read returns its data, an illegal access ends with the
+two-cycle ERROR response, and an access that needs the lclk domain follows
+section 6.1 and section 8 with the state of that edge. A register access
+taken at the first edge after hresetn rises has two or three wait states.
+This holds at any phase of the release against hclk.
+
+An address phase at an hclk edge at which hresetn is low is not taken. Its
+data phase ends at the next edge with OKAY and nothing is written, because
+hreadyout is 1. If hresetn rises before that next edge, hreadyout falls at
+once and the phase is held and completed like one taken after the release.
 
 7.3 Start-up
 ------------
@@ -489,9 +506,17 @@ the testbench must accept both.
    * - A counter read while messages are stored or transferred
      - The value lies between the counts at the start and the end of the
        access.
+   * - An address phase at an hclk edge at which hresetn is low
+     - Not taken. hreadyout stays 1, the data phase ends OKAY at the next
+       edge, nothing changes, and the registers hold their defaults after
+       the reset. When hresetn rises before that next edge, the phase is
+       held and completed as in the next row.
    * - An access in the first hclk cycle after hresetn rises
-     - Held by wait states until the slave leaves reset, then completes
-       normally with registers at their defaults.
+     - Taken at the next edge and held by wait states until the slave
+       leaves reset. It then completes as if taken at the first edge out of
+       reset, with the registers at their defaults: a write is applied, a
+       read returns data, an illegal access ends with the two-cycle ERROR,
+       and an access that needs lclk follows section 6.1 (section 7.2).
    * - An access in the first hclk cycles after lrst_n rises
      - Until STATUS.lclk_reset reads 0, accesses that need lclk end with an
        ERROR response. During the automatic load that follows, LOAD and

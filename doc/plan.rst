@@ -653,8 +653,9 @@ lrst_n alone    buffers and queues emptied, slots dropped,          registers ke
 hresetn alone   traffic continues with the loaded configuration     registers to defaults, pending
                                                                     access abandoned, pending load or
                                                                     snapshot handshake run to its end,
-                                                                    hreadyout low until the slave
-                                                                    leaves reset
+                                                                    hreadyout high, an access taken
+                                                                    before the slave leaves reset
+                                                                    held until it does
 ==============  ==================================================  ===================================
 
 Configuration crosses from hclk to lclk by a four-phase request and
@@ -669,11 +670,42 @@ therefore never starts a false load, and a load is applied whole or not at
 all. Counters cross the other way by the same kind of snapshot handshake,
 and single status bits cross through rxl_sync.
 
-hreadyout is low from hresetn until the first hclk edge after the
-synchronized hclk reset releases. An access in the first cycle after
-hresetn rises is therefore held by wait states and then completes. This
-relies on the bus presenting this slave's hreadyout as HREADY to the
-master.
+The register port takes an address phase on hsel, htrans[1] and hready,
+the bus's HREADY, and drives hreadyout high in reset and whenever it owns
+no data phase, as AHB-Lite requires. The bus may therefore complete an
+address phase at the first hclk edge after hresetn rises, two edges before
+the synchronized reset releases the register logic. Such a phase is kept
+in early_phase, a flop that the synchronized reset does not clear, while
+the phase registers hold its write bit, word address and alignment. At the
+first edge out of reset the slave decides the kept phase as it decides one
+from the bus, with the load and lclk status of that edge, and hreadyout is
+low until then. No transfer is thus accepted while the logic behind the
+port is in reset, and none is lost.
+
+early_phase must still let go of a phase presented at an edge at which
+hresetn was low, and hreadyout must be 1 while hresetn is low yet fall as
+soon as it rises, or the bus would end a phase taken at the first edge
+after the release before the slave has it. No synchronized copy of hresetn
+is early enough for that. hreadyout is therefore 1 while hresetn itself is
+low, through gates, and 0 while early_phase holds a phase after the
+release. early_phase keeps its phase only while the bus holds it with
+HREADY low, so a phase taken while hresetn is low ends at the next edge
+with OKAY, unless hresetn rose before that edge and hreadyout held it.
+
+This path from hresetn to hreadyout reaches no flop, so the reset scheme
+of the sign-off's crossings check, which allows the raw reset into its
+synchronizer only, still holds, and it passed on a placed netlist. The
+path is timed from the port under the existing maximum delay on hresetn.
+Two other structures were tried first. Reading the synchronizer's first
+stage failed that crossings rule. A second chain whose first stage takes
+the falling edge passed it but took the first access only after a release
+in the first half of an hclk cycle.
+
+early_phase takes no reset, but while hresetn is low hreadyout is 1, so
+the bus ends every phase at the next edge and early_phase then follows the
+bus alone. It is known from the first edge at which the bus is known.
+early_phase, slave_ready (the registered part of hreadyout) and the phase
+registers are ordinary flops and are swapped to scan flops.
 
 
 8 Modes
