@@ -145,3 +145,8 @@ fails = "bench"
 name  = "case7_late_record"
 patch = "tests/cases/fault_case7_late_record.patch"
 fails = "bench"
+
+[[fault]]
+name  = "case8_first_access"
+patch = "tests/cases/fault_case8_first_access.patch"
+fails = "bench"
