@@ -143,7 +143,7 @@ release 1.2 by a functional ECO on release 1.1's routed database.
    :header: "No.", "Case", "Severity", "Fix", "Covered by", "Result"
    :widths: 4, 30, 14, 22, 14, 16
 
-   "6","A LOAD write whose data phase meets the address phase of a non-zero ERROR write is lost. The ERROR write sees an idle command channel in its address phase and is accepted, its clear then overwrites the armed load, and lclk applies a clear. Both writes end OKAY and STATUS.load_busy only pulses. A clear of stale ERROR bits written right behind the start-up LOAD leaves CTRL.enable at 0 in lclk, so no link credit is ever advertised.","Hang at bring-up, loss of configuration in mid-run.","The command channel counts as busy from the data phase of a LOAD write with bit 0 set (eco/rtl.patch), so the ERROR write is refused in its address phase. Section 3.1.","load_clear, cmd_pairs, cmd_pairs_lreset and reset_width in the regs and lreset runs of the ECO's testbench","Fails on the release 1.1 RTL, passes on the patched RTL and on the ECO's netlist."
+   "6","A LOAD write whose data phase meets the address phase of a non-zero ERROR write is lost. The ERROR write sees an idle command channel in its address phase and is accepted, its clear then overwrites the armed load, and lclk applies a clear. Both writes end OKAY and STATUS.load_busy only pulses. A clear of stale ERROR bits written right behind the start-up LOAD leaves CTRL.enable at 0 in lclk, so no link credit is ever advertised.","Hang at bring-up, loss of configuration in mid-run.","The command channel counts as busy from the data phase of a LOAD write with bit 0 set, so the ERROR write is refused in its address phase. Section 3.1. Release 1.2 carried it as an ECO. Release 2.0 has it in the RTL.","load_clear, cmd_pairs, cmd_pairs_lreset and reset_width in the regs and lreset runs","Fails on the release 1.1 RTL, passes on release 1.2's ECO and on release 2.0's RTL. The sign-off's fault check takes the fix out and sees the bench fail."
 
 3.1 Case 6, a LOAD lost behind an error clear
 ---------------------------------------------
