@@ -21,9 +21,14 @@ module rxl_xcheck_tb;
   localparam int LCLK_RELEASE_EDGES = 3;
   localparam int HCLK_RELEASE_EDGES = 3;
 
-  localparam int          AHB_WAIT_LIMIT = 64;
-  localparam int          MAX_REPORTS    = 20;
-  localparam logic [31:0] ID_VALUE       = 32'h5258_4C01;
+  // An access taken at the first hclk edge after hresetn rises has two or
+  // three wait states. hreadyout is checked this long after hresetn falls.
+  localparam int          AHB_WAIT_LIMIT  = 64;
+  localparam int          FIRST_WAITS_MIN = 2;
+  localparam int          FIRST_WAITS_MAX = 3;
+  localparam realtime     HRESET_SETTLE   = 0.1;
+  localparam int          MAX_REPORTS     = 20;
+  localparam logic [31:0] ID_VALUE        = 32'h5258_4C01;
 
   localparam logic [11:0] A_ID     = 12'h000;
   localparam logic [11:0] A_CTRL   = 12'h004;
@@ -82,9 +87,6 @@ module rxl_xcheck_tb;
   wire          hresp;
   wire  [31:0]  hrdata;
 
-  // The bus presents this slave's hreadyout as HREADY
-  assign hready = hreadyout;
-
   rxl_top dut (.*);
 
   // hclk starts a quarter nanosecond late so that no edge of it meets an
@@ -107,16 +109,18 @@ module rxl_xcheck_tb;
   string phase_name [3] = '{"power-up", "lrst_n", "hresetn"};
   int    phase = PH_POWER;
 
-  int lclk_checked     [3];
-  int lclk_held        [3];
-  int hclk_checked     [3];
-  int hclk_held        [3];
-  int beats_checked    [3];
-  int reads_checked    [3];
-  int last_idle_x      [3];
-  int scan_out_x       [3];
-  int phase_failures   [3];
-  int payload_failures [3];
+  int lclk_checked        [3];
+  int lclk_held           [3];
+  int hclk_checked        [3];
+  int hclk_held           [3];
+  int hreset_low_checked  [3];
+  int hreset_fall_checked [3];
+  int beats_checked       [3];
+  int reads_checked       [3];
+  int last_idle_x         [3];
+  int scan_out_x          [3];
+  int phase_failures      [3];
+  int payload_failures    [3];
   int failures = 0;
 
   function automatic void flag(input string what);
@@ -190,6 +194,24 @@ module rxl_xcheck_tb;
   endfunction
 
   // ===========================================================================
+  // Bus
+  // ===========================================================================
+  // HREADY is the block's hreadyout in a data phase that the block owns, and
+  // the default slave's ready of 1 otherwise. The bus is reset by hresetn, so
+  // it owns no data phase while hresetn is low. Unknown until the first reset.
+  logic bus_owned;
+
+  always @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      bus_owned <= 1'b0;
+    end else if (hready === 1'b1) begin
+      bus_owned <= hsel && htrans[1];
+    end
+  end
+
+  assign hready = bus_owned ? hreadyout : 1'b1;
+
+  // ===========================================================================
   // Output checks
   // ===========================================================================
   // Outputs are sampled between edges, where they are settled in a
@@ -243,17 +265,33 @@ module rxl_xcheck_tb;
     end
   end
 
+  // hreadyout is 1 while hresetn is low, from the moment it falls, and
+  // whenever the block owns no data phase. hresp is 0 outside its data
+  // phases and from the first hclk edge with hresetn low.
   always @(negedge hclk) begin
+    if (hresetn === 1'b0) begin
+      hreset_low_checked[phase]++;
+      if (hreadyout !== 1'b1) flag($sformatf("hreadyout = %b with hresetn low", hreadyout));
+    end
     if (hclk_watch) begin
       hclk_checked[phase]++;
-      if ($isunknown(hreadyout)) flag($sformatf("hreadyout = %b", hreadyout));
+      if (hresetn !== 1'b0 && $isunknown(hreadyout)) flag($sformatf("hreadyout = %b", hreadyout));
       if ($isunknown(hresp)) flag($sformatf("hresp = %b", hresp));
+      if (hresetn === 1'b1 && bus_owned === 1'b0) begin
+        if (hreadyout === 1'b0) flag("hreadyout = 0 outside a data phase of the block");
+        if (hresp === 1'b1) flag("hresp = 1 outside a data phase of the block");
+      end
       if (hclk_held_now()) begin
         hclk_held[phase]++;
-        if (hreadyout !== 1'b0) flag($sformatf("hreadyout = %b in hclk reset", hreadyout));
         if (hresp !== 1'b0) flag($sformatf("hresp = %b in hclk reset", hresp));
       end
     end
+  end
+
+  always @(negedge hresetn) begin
+    #(HRESET_SETTLE);
+    hreset_fall_checked[phase]++;
+    if (hreadyout !== 1'b1) flag($sformatf("hreadyout = %b just after hresetn falls", hreadyout));
   end
 
   // ===========================================================================
@@ -393,11 +431,14 @@ module rxl_xcheck_tb;
   // ===========================================================================
   // Register master
   // ===========================================================================
-  // The address phase starts at the call, between edges. Every sample is
-  // taken between edges and applies to the edge after it. An hresetn edge
-  // ends the transfer without an outcome.
+  // The address phase starts at the call, between edges. Every sample of
+  // the bus's hready is taken between edges and applies to the edge after
+  // it. An hclk edge with hresetn low ends the transfer without an outcome.
+  // The sequence starts no access while hresetn is low.
   int  ahb_transfers = 0;
+  int  ahb_waits = 0;
   bit  ahb_cut = 1'b0;
+  bit  ahb_data_phase = 1'b0;
 
   task automatic ahb_access(input logic [11:0] addr, input bit write, input logic [31:0] wdata,
                             output logic [31:0] rdata, output logic error);
@@ -406,19 +447,20 @@ module rxl_xcheck_tb;
     logic [31:0] data_seen;
     int waits;
 
-    ahb_cut = 1'b0;
-    rdata   = 'x;
-    error   = 1'bx;
-    hsel    = 1'b1;
-    haddr   = addr;
-    htrans  = 2'b10;
-    hwrite  = write;
-    hsize   = 3'd2;
+    ahb_cut   = 1'b0;
+    ahb_waits = -1;
+    rdata     = 'x;
+    error     = 1'bx;
+    hsel      = 1'b1;
+    haddr     = addr;
+    htrans    = 2'b10;
+    hwrite    = write;
+    hsize     = 3'd2;
 
     // address phase
     waits = 0;
     forever begin
-      ready_seen = hreadyout;
+      ready_seen = hready;
       @(posedge hclk);
       if (hresetn !== 1'b1) begin
         ahb_cut = 1'b1;
@@ -445,8 +487,9 @@ module rxl_xcheck_tb;
       hsize  = {3{idle}};
       hwdata = write ? wdata : {32{idle}};
       waits  = 0;
+      ahb_data_phase = 1'b1;
       forever begin
-        ready_seen = hreadyout;
+        ready_seen = hready;
         resp_seen  = hresp;
         data_seen  = hrdata;
         @(posedge hclk);
@@ -466,14 +509,16 @@ module rxl_xcheck_tb;
       end
     end
 
+    ahb_data_phase = 1'b0;
     hsel   = 1'b0;
     htrans = 2'b00;
     haddr  = {12{idle}};
     hwrite = idle;
     hsize  = {3{idle}};
     if (!ahb_cut) begin
-      rdata = data_seen;
-      error = resp_seen;
+      rdata     = data_seen;
+      error     = resp_seen;
+      ahb_waits = waits;
       ahb_transfers++;
       if (!write && resp_seen === 1'b0) begin
         reads_checked[phase]++;
@@ -496,6 +541,14 @@ module rxl_xcheck_tb;
   task automatic reg_read(input logic [11:0] addr, output logic [31:0] data, output logic error);
     @(negedge hclk);
     ahb_access(addr, 1'b0, '0, data, error);
+  endtask
+
+  // An access whose address phase is taken at the first edge after hresetn
+  // rises is held until the slave leaves reset.
+  task automatic check_first_waits(input string what);
+    if (ahb_cut || ahb_waits < FIRST_WAITS_MIN || ahb_waits > FIRST_WAITS_MAX) begin
+      flag($sformatf("%s in the first cycle after hresetn has %0d wait states", what, ahb_waits));
+    end
   endtask
 
   task automatic wait_status_clear(input string what);
@@ -530,8 +583,8 @@ module rxl_xcheck_tb;
   end
 
   always @(negedge hresetn) begin
-    $display("xcheck hresetn falls at %0t: hsel %b htrans %b hreadyout %b, eg valid %b%b%b%b, %0d slots sent",
-             $realtime, hsel, htrans, hreadyout, eg_dat_valid, eg_rsp_valid, eg_snp_valid, eg_req_valid, slots_sent);
+    $display("xcheck hresetn falls at %0t: hsel %b htrans %b, master in a data phase %b, eg valid %b%b%b%b, %0d slots sent",
+             $realtime, hsel, htrans, ahb_data_phase, eg_dat_valid, eg_rsp_valid, eg_snp_valid, eg_req_valid, slots_sent);
   end
 
   initial begin
@@ -634,7 +687,9 @@ module rxl_xcheck_tb;
     if (error !== 1'b0 || value !== ID_VALUE) begin
       flag($sformatf("ID access in the first cycle after hresetn ends %b with %h", error, value));
     end
-    $display("xcheck ID read in the first hclk cycle after hresetn rises ends hresp %b with %h", error, value);
+    check_first_waits("ID read");
+    $display("xcheck ID read in the first hclk cycle after hresetn rises ends hresp %b with %h after %0d wait states",
+             error, value, ahb_waits);
     reg_read(A_CTRL, value, error);
     if (value !== 32'd0) begin
       flag($sformatf("CTRL reads %h after hresetn", value));
@@ -648,6 +703,9 @@ module rxl_xcheck_tb;
     #(0.5);
     hresetn = 1'b1;
     ahb_access(A_STATUS, 1'b0, '0, value, error);
+    check_first_waits("STATUS read");
+    $display("xcheck STATUS read in the first hclk cycle after hresetn rises ends hresp %b after %0d wait states",
+             error, ahb_waits);
     ready_mode = '{READY_RANDOM, READY_RANDOM, READY_RANDOM, READY_RANDOM};
     grant_all(16);
     send_mix(8);
@@ -666,12 +724,19 @@ module rxl_xcheck_tb;
         || hclk_held[PH_HRESET] == 0 || beats_checked[PH_LRESET] == 0 || beats_checked[PH_HRESET] == 0) begin
       flag("a reset or the traffic around it was never seen at the outputs");
     end
+    if (hreset_low_checked[PH_POWER] == 0 || hreset_low_checked[PH_HRESET] == 0
+        || hreset_fall_checked[PH_POWER] == 0 || hreset_fall_checked[PH_HRESET] == 0) begin
+      flag("hreadyout was never checked with hresetn low");
+    end
     for (int p = 0; p < 3; p++) begin
       $display("xcheck %s lclk %0d (held %0d) hclk %0d (held %0d) beats %0d reads %0d, failures control %0d payload %0d, eg_dat_last unknown while idle %0d, scan_out unknown %0d",
                phase_name[p], lclk_checked[p], lclk_held[p], hclk_checked[p], hclk_held[p],
                beats_checked[p], reads_checked[p], phase_failures[p] - payload_failures[p], payload_failures[p],
                last_idle_x[p], scan_out_x[p]);
     end
+    $display("xcheck hresetn low: hclk %0d, %0d, %0d, falls %0d, %0d, %0d (power-up, lrst_n, hresetn)",
+             hreset_low_checked[0], hreset_low_checked[1], hreset_low_checked[2],
+             hreset_fall_checked[0], hreset_fall_checked[1], hreset_fall_checked[2]);
     $display("xcheck slots sent %0d, register transfers %0d", slots_sent, ahb_transfers);
     if (failures == 0) begin
       $display("XCHECK PASS power-up lclk %0d hclk %0d, lrst_n lclk %0d hclk %0d, hresetn lclk %0d hclk %0d cycles checked",
