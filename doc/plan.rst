@@ -217,7 +217,22 @@ the latest of the capture of the header at the pins, the transfer of the
 message before it in its queue, and the transfer of the last message that
 it waits on, and allows 8 cycles more for the done count and the release
 pipeline, which gives LINK_CREDITS[c] + ``QUEUES`` x (2 x ``QUEUES`` + 40)
-+ 8 cycles (968 at the defaults). The argument is not a proof, and no
++ 8 cycles (968 at the defaults).
+
+A burst of same-class pairs in every flit half has a tighter bound. Each
+cycle of the burst is an arrival, so the holder's age reaches 8 within 8
+cycles and credit return stops. The partner then spends at most
+LINK_CREDITS[c] credits at two a cycle, so the burst ends within
+LINK_CREDITS[c]/2 cycles. With no arrivals the banks open within 2
+cycles, and the older heads leave one a cycle in the record's order, each
+queue's refill read taking at most ``QUEUES`` + 2 cycles. An older head
+whose order rule is met when the burst starts is therefore transferred
+within LINK_CREDITS[c]/2 + 2 x ``QUEUES`` + 24 cycles at the ports (296 at
+the defaults), counted as above. This is the bound that release 1.2 of
+this specification stated without the constant, and the hold on credit
+return is what makes the RTL meet it.
+
+The argument for the general bound is not a proof, and no
 traffic built to reach the bound has been tried. In a simulation of one
 class buffer, pairs in every flit half gave a worst wait of 259 cycles,
 and random Req slots at up to one header per cycle 37 cycles.
