@@ -159,10 +159,12 @@ known or its bank is open. The rules are these:
 * A recorded head that is offered is granted ahead of the round robin.
   The record is released at that grant, and ``gnt_above`` moves as for any
   grant.
-* ``late_age`` counts the grants of other heads while the record is held,
-  from 0 at each take, and stops at ``LATE_HOLD`` = 8. While it stands at
-  8 the class returns no link credit. The owed credits are returned once
-  the recorded head has been granted.
+* ``late_age`` counts the cycles with a grant of another head or a header
+  of the class at I2 while the record is held, from 0 at each take, and
+  stops at ``LATE_HOLD`` = 8. These are the only cycles that can keep an
+  eligible holder from its grant. While the age stands at 8 the class
+  returns no link credit. The owed credits are returned once the recorded
+  head has been granted.
 * lrst_n clears the record and its age. A recorded head keeps its order
   rule met until it is granted, because done counts only rise.
 
@@ -190,19 +192,19 @@ one entry, and a young head is offered only in the cycle after its own
 arrival. Keeping the holder waiting therefore takes a header of the class
 at I2 in nearly every cycle, and each of those headers takes a link credit.
 
-* The first holder's age reaches 8 after 8 grants of other heads, at most
-  16 cycles, since a queue releases one head in two cycles and other
-  grants need other heads. Credit return then stops. The partner holds at
-  most LINK_CREDITS[c] credits, so at most that many headers arrive before
-  the banks open. The link queues then drain within ``QUEUES`` + 1 cycles.
-  The holder's refill read is chosen in round robin among at most
+* A holder ages in every cycle that keeps it waiting, apart from its
+  refill read and the cycle in which its ring drains, so its age reaches 8
+  within 8 such cycles, and credit return then stops. The partner holds
+  at most LINK_CREDITS[c] credits, so at most that many headers arrive
+  before the banks open. The link queues then drain within ``QUEUES`` + 1
+  cycles. The holder's refill read is chosen in round robin among at most
   ``QUEUES`` queues of its next-pointer macro, so the holder is offered
   within ``QUEUES`` + 2 more cycles.
 * Each later holder finds the partner with only the credits returned since
-  the last hold ended. Its age reaches 8 within 16 cycles, by which time the
-  partner has received at most 16 + 2 credits, and the banks open, the
-  link queues drain and the refill is read within 18 + 2 x ``QUEUES`` + 4
-  more cycles.
+  the last hold ended. Its age reaches 8 within 16 cycles of waiting, by
+  which time the partner has received at most 16 + 2 credits, and the
+  banks open, the link queues drain and the refill is read within
+  18 + 2 x ``QUEUES`` + 4 more cycles.
 
 The head is therefore granted within
 
@@ -215,10 +217,25 @@ the latest of the capture of the header at the pins, the transfer of the
 message before it in its queue, and the transfer of the last message that
 it waits on, and allows 8 cycles more for the done count and the release
 pipeline, which gives LINK_CREDITS[c] + ``QUEUES`` x (2 x ``QUEUES`` + 40)
-+ 8 cycles (968 at the defaults). The bound is reached only by traffic
-built against the arbiter. In a simulation of one class buffer, pairs in
-every flit half gave a worst wait of 259 cycles, and random Req slots at
-up to one header per cycle 43 cycles.
++ 8 cycles (968 at the defaults).
+
+A burst of same-class pairs in every flit half has a tighter bound. Each
+cycle of the burst is an arrival, so the holder's age reaches 8 within 8
+cycles and credit return stops. The partner then spends at most
+LINK_CREDITS[c] credits at two a cycle, so the burst ends within
+LINK_CREDITS[c]/2 cycles. With no arrivals the banks open within 2
+cycles, and the older heads leave one a cycle in the record's order, each
+queue's refill read taking at most ``QUEUES`` + 2 cycles. An older head
+whose order rule is met when the burst starts is therefore transferred
+within LINK_CREDITS[c]/2 + 2 x ``QUEUES`` + 24 cycles at the ports (296 at
+the defaults), counted as above. This is the bound that release 1.2 of
+this specification stated without the constant, and the hold on credit
+return is what makes the RTL meet it.
+
+The argument for the general bound is not a proof, and no
+traffic built to reach the bound has been tried. In a simulation of one
+class buffer, pairs in every flit half gave a worst wait of 259 cycles,
+and random Req slots at up to one header per cycle 37 cycles.
 
 Release 1.2 of this specification gave LINK_CREDITS[c]/2 cycles in section
 3.2. That counted two credits per pair and none returned. The class
@@ -226,10 +243,10 @@ returns one credit per released header, which halves the rate at which a
 burst of pairs uses up the partner's credits (design review, case 9), and
 pairs mixed with single headers use them up more slowly still. The hold
 on credit return bounds the wait whatever the pattern. It is taken only
-after a recorded head has been passed over by 8 grants, which is rare
-while the class drains a backlog with its banks open. In the same
+after a recorded head has waited through 8 grants or arrivals, which is
+rare while the class drains a backlog with its banks open. In the same
 simulation, random Req slots at 0.9 headers per cycle held credits for up
-to 14 cycles in 4,000, and no slot waited for a credit.
+to 18 cycles in 4,000, and no slot waited for a credit.
 
 
 3 Memories
@@ -651,8 +668,9 @@ lrst_n alone    buffers and queues emptied, slots dropped,          registers ke
 hresetn alone   traffic continues with the loaded configuration     registers to defaults, pending
                                                                     access abandoned, pending load or
                                                                     snapshot handshake run to its end,
-                                                                    hreadyout low until the slave
-                                                                    leaves reset
+                                                                    hreadyout high, an access taken
+                                                                    before the slave leaves reset
+                                                                    held until it does
 ==============  ==================================================  ===================================
 
 Configuration crosses from hclk to lclk by a four-phase request and
@@ -667,11 +685,42 @@ therefore never starts a false load, and a load is applied whole or not at
 all. Counters cross the other way by the same kind of snapshot handshake,
 and single status bits cross through rxl_sync.
 
-hreadyout is low from hresetn until the first hclk edge after the
-synchronized hclk reset releases. An access in the first cycle after
-hresetn rises is therefore held by wait states and then completes. This
-relies on the bus presenting this slave's hreadyout as HREADY to the
-master.
+The register port takes an address phase on hsel, htrans[1] and hready,
+the bus's HREADY, and drives hreadyout high in reset and whenever it owns
+no data phase, as AHB-Lite requires. The bus may therefore complete an
+address phase at the first hclk edge after hresetn rises, two edges before
+the synchronized reset releases the register logic. Such a phase is kept
+in early_phase, a flop that the synchronized reset does not clear, while
+the phase registers hold its write bit, word address and alignment. At the
+first edge out of reset the slave decides the kept phase as it decides one
+from the bus, with the load and lclk status of that edge, and hreadyout is
+low until then. No transfer is thus accepted while the logic behind the
+port is in reset, and none is lost.
+
+early_phase must still let go of a phase presented at an edge at which
+hresetn was low, and hreadyout must be 1 while hresetn is low yet fall as
+soon as it rises, or the bus would end a phase taken at the first edge
+after the release before the slave has it. No synchronized copy of hresetn
+is early enough for that. hreadyout is therefore 1 while hresetn itself is
+low, through gates, and 0 while early_phase holds a phase after the
+release. early_phase keeps its phase only while the bus holds it with
+HREADY low, so a phase taken while hresetn is low ends at the next edge
+with OKAY, unless hresetn rose before that edge and hreadyout held it.
+
+This path from hresetn to hreadyout reaches no flop, so the reset scheme
+of the sign-off's crossings check, which allows the raw reset into its
+synchronizer only, still holds, and it passed on a placed netlist. The
+path is timed from the port under the existing maximum delay on hresetn.
+Two other structures were tried first. Reading the synchronizer's first
+stage failed that crossings rule. A second chain whose first stage takes
+the falling edge passed it but took the first access only after a release
+in the first half of an hclk cycle.
+
+early_phase takes no reset, but while hresetn is low hreadyout is 1, so
+the bus ends every phase at the next edge and early_phase then follows the
+bus alone. It is known from the first edge at which the bus is known.
+early_phase, slave_ready (the registered part of hreadyout) and the phase
+registers are ordinary flops and are swapped to scan flops.
 
 
 8 Modes

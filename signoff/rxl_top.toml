@@ -100,7 +100,7 @@ scheme = "reset"
 from   = ["hresetn"]
 to     = ["u_hrst_sync.held", "u_hrst_sync.meta"]
 modes  = ["func"]
-reason = "the bus reset asserts asynchronously and is released through its two-flop synchroniser"
+reason = "the bus reset asserts asynchronously and is released through its two-flop synchroniser, and through a second two-flop chain whose first stage takes the falling edge, for the register port's front end"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -139,4 +139,14 @@ reason = "NONSEQ and SEQ transfers are served alike, so htrans[1] alone marks an
 [[fault]]
 name  = "case6_load_busy"
 patch = "tests/cases/fault_case6_load_busy.patch"
+fails = "bench"
+
+[[fault]]
+name  = "case7_late_record"
+patch = "tests/cases/fault_case7_late_record.patch"
+fails = "bench"
+
+[[fault]]
+name  = "case8_first_access"
+patch = "tests/cases/fault_case8_first_access.patch"
 fails = "bench"
