@@ -66,9 +66,14 @@
   int release_older [$];
   int release_tail [4 * MAX_QUEUES];
   int release_from [4];
+  int release_pairs_end;
 
   function automatic int release_bound(input int c);
     return adv[c] + queues * (2 * queues + 40) + 8;
+  endfunction
+
+  function automatic int pair_bound(input int c);
+    return adv[c] / 2 + 2 * queues + 24;
   endfunction
 
   function automatic int release_opcode(input int c);
@@ -94,7 +99,7 @@
   // A message is counted from the latest of its capture, the transfer of its
   // predecessor in its queue, the transfer of the message that it waits on,
   // and the edge from which its class's ready stays high.
-  function automatic int release_wait(input int k);
+  function automatic int release_start(input int k);
     int id;
     int from;
     id   = release_ids[k];
@@ -108,7 +113,22 @@
     if (release_from[m_cls[id]] > from) begin
       from = release_from[m_cls[id]];
     end
-    return m_accept[id] - from;
+    return from;
+  endfunction
+
+  function automatic int release_wait(input int k);
+    return m_accept[release_ids[k]] - release_start(k);
+  endfunction
+
+  // A Req whose count starts while the pairs still arrive takes the tighter
+  // bound of a pair burst.
+  function automatic int release_limit(input int k);
+    int c;
+    c = m_cls[release_ids[k]];
+    if (c == REQ && release_start(k) <= release_pairs_end) begin
+      return pair_bound(c);
+    end
+    return release_bound(c);
   endfunction
 
   // the message sent last is one of the older heads
@@ -134,9 +154,9 @@
       int cycles;
       id     = release_ids[k];
       cycles = release_wait(k);
-      if (cycles > release_bound(m_cls[id])) begin
+      if (cycles > release_limit(k)) begin
         fail($sformatf("%s: %s id %0d on queue %0d waits %0d cycles, above the release bound of %0d",
-                       what, class_name(m_cls[id]), id, m_queue[id], cycles, release_bound(m_cls[id])));
+                       what, class_name(m_cls[id]), id, m_queue[id], cycles, release_limit(k)));
       end
     end
   endfunction
@@ -163,6 +183,7 @@
     for (int c = 0; c < 4; c++) begin
       release_from[c] = cyc;
     end
+    release_pairs_end = -1;
   endtask
 
   task automatic release_ready(input int c);
@@ -378,6 +399,7 @@
       release_older_last();
       void'(release_send(REQ, (pairs % 2 == 0) ? qd : qc, pairs, STREAM_OPCODE, 0, POS_ANY));
       release_older_last();
+      release_pairs_end = cyc + 1;
       pairs++;
       if (pairs > 2 * adv[REQ]) begin
         fail($sformatf("%s: the pair burst outlasts the partner's credits", what));
@@ -412,8 +434,9 @@
     release_largest(worst, worst_id);
     $display("tb: release: %s: %0d halves of pairs, %0d headers in the %0d cycles after them", what, pairs, sent,
              TAIL_CYCLES);
-    $display("tb: release: %s: waiter id %0d waits %0d cycles, older heads up to %0d, largest wait %0d (id %0d), bound %0d",
-             what, release_ids[release_older[0]], waiter_wait, older_worst, worst, worst_id, release_bound(REQ));
+    $display("tb: release: %s: waiter id %0d waits %0d cycles, older heads up to %0d, largest wait %0d (id %0d), bounds %0d in the pairs and %0d",
+             what, release_ids[release_older[0]], waiter_wait, older_worst, worst, worst_id, pair_bound(REQ),
+             release_bound(REQ));
     release_judge(what);
   endtask
 
