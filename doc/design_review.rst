@@ -165,3 +165,96 @@ channel and ends with OKAY.
 The testbench of release 1.1 missed the case because its single-transfer
 master starts an address phase only after the previous data phase ends,
 and its pipelined sequences put no ERROR write right behind a LOAD.
+
+
+4 Review after release 1.2
+==========================
+
+A review of release 1.2's RTL, by reading and with short simulations of
+its own, found the four cases below. The block had not gone to silicon, so
+release 2.0 is a new base with every fix in the RTL. Each case has tests
+that fail on release 1.2's RTL, and the sign-off's fault check takes each
+of the fixes of cases 6, 7 and 8 out of the RTL and sees the bench fail.
+
+.. csv-table::
+   :header: "No.", "Case", "Severity", "Fix", "Covered by", "Result"
+   :widths: 4, 30, 10, 26, 14, 16
+
+   "7","An older head of a header class can wait without bound. A Req waits on queue 0 behind a Snp that egress holds for ten cycles, and then one Req header arrives every cycle on queues 1 and 2 in turn, slots in turn. Each new header is granted as a young head in the cycle after it is written. The older head is offered only while its bank's write ring is open, one cycle in four here, and then the round robin takes a young head above the last grant. The Req leaves only when the stream stops.","Critical","A late record per header class: a head passed over by another grant is recorded and granted ahead of the round robin when it is offered, the record goes on in round-robin order, and link credit return stops once the record has waited through 8 grants or arrivals. An older head is also offered when its ring is one short of full and holds no read while no young head is offered. Specification, sections 2.4, 2.5 and 3.2, and section 4.1 below.","Release bound tests of the contention run: 15 stream cases over Req, Snp and Rsp","Fails on release 1.2's RTL (1,998 cycles against a bound of 968). Passes on release 2.0's."
+   "8","hreadyout is low in reset, so the first transfer after hresetn is lost and ends OKAY. On a bus whose HREADY comes from a default slave outside this slave's data phases, a write of 1 to CTRL in the first hclk cycle after hresetn rises completes its address phase, but the slave takes it only with its own hreadyout high, which is still 0. The data phase ends OKAY and CTRL reads 0.","Serious","hreadyout is 1 while hresetn is low and whenever the slave owns no data phase. Address phases are taken on hsel, htrans[1] and hready. A phase taken before the slave leaves reset is kept, held by wait states and completed at the first edge out of reset, at any phase of the release. Section 4.2.","The testbench's bus with a default slave, the hreset and regs runs, the four-state run","Fails on release 1.2's RTL in every run (hreadyout low while hresetn is low). Passes on release 2.0's."
+   "9","Under same-class pairs in every flit half, older heads wait about twice the stated bound: 499 to 500 cycles against LINK_CREDITS[c]/2 = 256. Each ring takes a write and a drain every cycle, so only young heads are offered, and their freed entries return link credits about one a cycle.","Major, text","The hold on credit return of case 7 ends a pair burst within LINK_CREDITS[c]/2 cycles of the hold. The specification states LINK_CREDITS[c]/2 + 2 x QUEUES + 24 cycles at the ports for pair bursts and LINK_CREDITS[c] + QUEUES x (2 x QUEUES + 40) + 8 cycles in general (section 2.5).","Release bound tests of the pairs run: three pair bursts followed by streams","Fails on release 1.2's RTL (504 to 516 cycles against 296). Passes on release 2.0's."
+   "10","A write of 0x400 to LINK_CREDITS0 stores 0, because the clamp compares hwdata[9:0] only. The class then never advertises a credit until the next lrst_n.","Minor","The clamp compares the whole word. A write of 0 stores 0, and the interface specification states that such a class advertises no credit.","LINK_CREDITS writes above the field and of 0 in the regs run","Fails on release 1.2's RTL. Passes on release 2.0's."
+
+4.1 Review of the release arbiter change
+----------------------------------------
+
+The arbiter change was written into the specification before its RTL and
+reviewed three times by reviewers who had no part in it, each given the
+requirements, the specification and the change. They worked case 7, the
+back-to-back release of one class across the heads in one cycle, and
+cases of their own through it, with simulations of one class buffer
+outside the repository. Each review's findings were fixed in the
+specification before the next, and the RTL was committed after the
+second. The change that answered the third review (case 19) was not
+reviewed again.
+
+.. csv-table::
+   :header: "No.", "Case", "Severity", "Fix, or reason for none", "Result"
+   :widths: 4, 34, 10, 32, 20
+
+   "11","With the record handed to the lowest passed queue, a backlog drain in queues 0 to 6 keeps the record circling among queues 0, 1 and 2, and a header into empty queue 7 waits 347 cycles, against 1 before.","Serious","The record goes on to the first passed head above the granted queue, in round-robin order.","Queue 7 waited 5 cycles in the second review's simulation."
+   "12","Pairs in every other flit half with a single between them keep both rings at one entry with a header at I1 in every cycle, so no older head is offered at all and one waited 1,007 cycles, beyond the first bound of LINK_CREDITS[c] + 4 x QUEUES + 32.","Serious","Link credit return stops while the record has waited 8 cycles, later 8 grants or arrivals, so the partner's headers end and the banks open. The bound was derived again.","347 cycles with the hold alone, 38 with the third kind of offer (case 16), in the reviewers' and this project's simulations."
+   "13","A class whose queues hold only older heads releases about one message in two cycles while its own single headers keep arriving. This existed before the change.","Major","A third kind of offer: with no young head offered, a head whose ring is one short of full and holds no read. The interface specification states the condition on its throughput figure.","The case-7 stream keeps 2,000 headers in 2,000 cycles after the older head leaves."
+   "14","The bound at the ports ignored the head's place in its queue and the refill read of its successor, which can wait about 200 cycles behind link writes.","Major","The bound counts from the latest of the capture, the transfer of the message before it in its queue and the transfer of the message it waits on. Heads waiting for their refill take the record too, so the hold also ends link writes.","Stated in the specification, section 2.5."
+   "15","The interface row said that only older heads are recorded, at once. Young heads take the record too, and only when it is free. Whether a head is offered cannot be seen at the ports.","Minor","The row states the outcome at the ports, the credit hold and the bound.","Text."
+   "16","After the record releases the older head in case 7, the stream's two queues hold backlogs with no young heads, and the class runs at about 0.6 headers per cycle for as long as the stream lasts: 1,670 headers in 2,000 cycles against 2,000 before.","Serious","The third kind of offer of case 13. A ring of four entries per bank was weighed and rejected, because its 1,300 or so flops would break the cell area bar.","2,000 headers in 2,000 cycles in the case-7 stream. Pair latency stays 7 cycles in the contention run."
+   "17","The hand-on is a second round-robin search after the grant's pick, about twice the depth of the gnt_above update, into the record's flops.","Major, timing risk","None needed at the measured slack. At placement the record's flops kept 142 ps or more and the grant path's queue registers 142 ps or more, against a worst lclk path of -0.4 to +13.6 ps elsewhere (runs r15a and r15b).","Measured, section 4.3."
+   "18","The specification said the hold does not occur in ordinary traffic. It does, for a few cycles, in random traffic and when egress ready is low.","Minor","The text gives the measured figures. The age counts grants and arrivals, not cycles, so egress ready low no longer ages it.","Up to 18 cycles of hold in 4,000 at 0.9 headers per cycle, no slot waiting for a credit."
+   "19","With the age counted by grants alone, a pair burst that meets no grant leaves the age below 8, and owed credits keep returning: a holder waited 208 cycles with the age at 4.","Major","The age also counts cycles with a header of the class at I2.","Pairs in every flit half: worst wait 259 cycles in the project's simulation of one class buffer."
+   "20","The bound allowed 3 cycles for the holder's refill read, which is chosen in round robin among up to QUEUES queues of its next-pointer macro.","Minor","The bound allows QUEUES + 2 cycles for it.","Stated in the specification, section 2.5."
+
+4.2 Case 8, the first access after hresetn
+------------------------------------------
+
+AHB-Lite asks every slave to hold HREADYOUT high in reset, and a bus with
+a default slave presents a slave's HREADYOUT as HREADY only in that
+slave's own data phases. The slave must therefore take an address phase
+on the bus's HREADY, and hold the first phase after hresetn rises while
+its synchronized reset still holds the register logic. Three structures
+were tried. Reading the first stage of the reset synchronizer broke the
+sign-off's reset scheme, which lets the raw reset reach only its
+synchronizer. A second chain whose first stage takes the falling edge of
+hclk passed that check, but took the first access only after a release in
+the first half of an hclk cycle. The chosen structure drives hreadyout
+high from hresetn itself through gates, which reach no flop, and keeps the
+phase in a flop that the synchronized reset does not clear for as long as
+the bus holds it (Lumpsucker-RXL specification, section 7). Crossings and
+structure passed on a placed netlist, and a directed check outside the
+repository saw the first write land after a release in the second half of
+an hclk cycle too.
+
+4.3 Timing of the arbiter change
+--------------------------------
+
+The release of one class closes the credit decrement, the eligibility of
+the heads and the grant in one cycle, the block's known timing risk. Each
+version of the change was placed before its RTL was committed, and the
+grant path's endpoints were timed at SS with placement parasitics, as the
+following table shows (ps). r15a is the first version (record only), r15b
+the version with the hold, and the base is release 1.2's RTL placed on
+the same day.
+
+======================================  ======  ======  ======
+Endpoint group (Req class)              Base    r15a    r15b
+======================================  ======  ======  ======
+Late record flops                       -       231.0   142.3
+Queue heads (q_head)                    274.3   209.6   142.6
+Eligibility (q_elig)                    120.9   84.9    102.7
+Grant pointer (gnt_above)               358.1   393.9   305.8
+Read register (rd_entry)                337.7   328.6   325.5
+Worst lclk path of the block            10.5    13.6    -0.4
+======================================  ======  ======  ======
+
+The worst lclk path lies in the ingress capture and the link queue refill
+logic in every column, not in the grant path, which keeps over 100 ps at
+placement.
