@@ -110,6 +110,30 @@ export POST_PDN_TCL        = $(FLOW_ROOT)/flow/pins.tcl
 export PIN_ORDER_FILE      = $(FLOW_ROOT)/flow/rxl_top.pins
 
 # ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+# Groups are placed and locked once the grid, taps and pins exist, ahead of
+# the first global placement. Pins are placed by then, so the flow skips its
+# global placement without I/O, and its hook is the earliest point.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_ROOT)/flow/spare_cells.tcl
+export SPARE_PREFIX    = spare_
+
+# Master, count and the input level of least leakage, per group
+export SPARE_GROUP     = INVx1_ASAP7_75t_R    3 high \
+                         NAND2x1_ASAP7_75t_R  1 low  \
+                         NOR2x1_ASAP7_75t_R   2 high \
+                         OR3x1_ASAP7_75t_R    1 high \
+                         AOI21x1_ASAP7_75t_R  1 high \
+                         OAI21x1_ASAP7_75t_R  1 low  \
+                         AO32x1_ASAP7_75t_R   1 high \
+                         XOR2x1_ASAP7_75t_R   1 high \
+                         DFFHQNx1_ASAP7_75t_R 1 high
+export SPARE_TIE_CELLS = TIEHIx1_ASAP7_75t_L TIELOx1_ASAP7_75t_L
+
+# Manhattan distance (um) from any standard cell to the nearest group
+export SPARE_REACH     = 14.5
+
+# ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
 # After the scan swap the cells fill about half of the free rows; 0.60 leaves
