@@ -30,7 +30,7 @@ clock-report:
 	  tail -n 1 $(CLOCK_REPORTS)/clock_$$corner.txt 2>/dev/null | sed "s/^/$$corner  /" \
 	    || echo "$$corner  FAIL  no report, see clock_$$corner.log"; \
 	done; \
-	$(PYTHON) $(ROOT)/scripts/cell_report.py --def $(FINAL_DEF) --max-slvt-pct $(MAX_SLVT_PCT) \
+	$(PYTHON) $(ROOT)/scripts/cell_report.py --def $(FINAL_DEF) --config $(ROOT)/flow/config.mk --max-slvt-pct $(MAX_SLVT_PCT) \
 	  | tee $(CLOCK_REPORTS)/cells_final.txt || status=1; \
 	exit $$status
 

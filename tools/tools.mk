@@ -58,7 +58,7 @@ $(RESULTS)/1_2_yosys.sdc: $(FUNC_SDC)
 # The floorplan and placement hooks and the flow settings clear every stage
 # when their content changes.
 PLACE_INPUTS := $(addprefix $(ROOT)/flow/,config.mk floorplan.tcl macro_place.tcl pdn.tcl pins.tcl \
-                rxl_top.pins scan_swap.tcl scan_stitch.tcl)
+                rxl_top.pins scan_swap.tcl scan_stitch.tcl spare_cells.tcl)
 
 # A stage's stamp follows a checksum of its inputs, which is rewritten only
 # when their content changes, so a checkout that only touches dates redoes
