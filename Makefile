@@ -36,6 +36,7 @@ help:
 	@echo "make four-state-bad      the same on two RTL copies with a reset removed, which must fail"
 	@echo "make equiv-final  equivalence of the routed netlist to the RTL"
 	@echo "make views       hand-off views of the routed design (LEF, SS and FF models, netlist, SPEF, GDS, SDCs, pins), checked"
+	@echo "make spare-plan  spare cell mix, group area, lattice count by reach and the reach's wire delay at SS, from the placed DEF"
 
 # ------------------------------------------------------------------------------
 # Function
@@ -68,7 +69,7 @@ doc-pictures: layout-picture $(BUILD)/routed.png
 check-floorplan: layout-defs layout-check
 	$(PYTHON) scripts/check_floorplan.py --config flow/config.mk --pins flow/rxl_top.pins \
 	  --floorplan-def $(BUILD)/def/2_1_floorplan.def --def $(BUILD)/def/3_5_place_dp.def
-	$(PYTHON) scripts/cell_report.py --def $(BUILD)/def/3_5_place_dp.def --max-slvt-pct 25
+	$(PYTHON) scripts/cell_report.py --def $(BUILD)/def/3_5_place_dp.def --config flow/config.mk --max-slvt-pct 25
 	mkdir -p $(BUILD)/reports
 	$(PYTHON) scripts/bump_sources.py --def $(BUILD)/def/3_5_place_dp.def > $(BUILD)/reports/power_sources.txt
 	for config in $(CONFIG) signoff/rxl_top_eco.toml; do \
@@ -83,6 +84,9 @@ ci:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci
 	$(MAKE) place
 	$(MAKE) check-floorplan
+	$(MAKE) cell-report-spares-bad SPARE_REPORT_DEF=$(BUILD)/def/3_5_place_dp.def
+	$(MAKE) spare-plan
+	$(MAKE) spare-plan-bad
 	$(MAKE) equiv
 	$(MAKE) early
 	$(MAKE) four-state
@@ -115,7 +119,8 @@ CHECK_REPORTS   := build/reports
 CHECK_WORK      := build
 PROJECT_CHECKS  := check-floorplan clock-report clock-report-fault scan-shift scan-shift-bad \
                    shift-proof shift-proof-bad four-state four-state-bad four-state-netlist equiv-final \
-                   hold-buffers hold-buffer-bound-bad cell-report-bad views views-bad views-model-check-bad
+                   hold-buffers hold-buffer-bound-bad cell-report-bad cell-report-spares-bad views views-bad \
+                   views-model-check-bad
 
 # The ECO keeps release 1.1's floorplan and placement, which its frozen check
 # holds, so the floorplan check runs on release 1.1 alone. Every other check
@@ -185,7 +190,7 @@ record-eco:
 	  --out build/signoff/record_eco
 
 signoff-command:
-	$(PYTHON) scripts/cell_report.py --def $(LEVEL_VIEWS)/final.def --max-slvt-pct 25 \
+	$(PYTHON) scripts/cell_report.py --def $(LEVEL_VIEWS)/final.def --config flow/config.mk --max-slvt-pct 25 \
 	  --max-instances $(MAX_INSTANCES) > $(SIGNOFF_REPORTS)/cells.txt 2>&1; \
 	  echo "$$( test $$? = 0 && echo PASS || echo FAIL)  cell-report" >> $(SIGNOFF_REPORTS)/summary.txt
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > $(SIGNOFF_REPORTS)/signoff.log 2>&1; \
@@ -215,17 +220,74 @@ CELL_REPORT_BAD := $(CHECK_WORK)/cell_report_bad
 cell-report-bad:
 	rm -rf $(CELL_REPORT_BAD)
 	mkdir -p $(CELL_REPORT_BAD)
-	$(PYTHON) scripts/cell_report.py --def $(LEVEL_VIEWS)/final.def --max-slvt-pct 100 > $(CELL_REPORT_BAD)/measured.txt
+	$(PYTHON) scripts/cell_report.py --def $(LEVEL_VIEWS)/final.def --config flow/config.mk --max-slvt-pct 100 > $(CELL_REPORT_BAD)/measured.txt
 	count=$$(sed -n 's/^placed_instances \([0-9][0-9]*\) .*/\1/p' $(CELL_REPORT_BAD)/measured.txt); \
 	  slvt=$$(sed -n 's/^flavours .* slvt_pct \([0-9.][0-9.]*\)$$/\1/p' $(CELL_REPORT_BAD)/measured.txt); \
 	  test -n "$$count" && test -n "$$slvt" || { echo "FAIL  no count or SLVT share in the cell report"; exit 1; }; \
 	  below=$$(awk -v s=$$slvt 'BEGIN { printf "%.1f", s - 0.1 }'); \
-	  ! $(PYTHON) scripts/cell_report.py --def $(LEVEL_VIEWS)/final.def --max-slvt-pct 100 \
+	  ! $(PYTHON) scripts/cell_report.py --def $(LEVEL_VIEWS)/final.def --config flow/config.mk --max-slvt-pct 100 \
 	    --max-instances $$((count - 1)) > $(CELL_REPORT_BAD)/instances.txt && \
 	  grep -x "MISS  $$count placed instances over $$((count - 1))" $(CELL_REPORT_BAD)/instances.txt && \
-	  ! $(PYTHON) scripts/cell_report.py --def $(LEVEL_VIEWS)/final.def --max-slvt-pct $$below \
+	  ! $(PYTHON) scripts/cell_report.py --def $(LEVEL_VIEWS)/final.def --config flow/config.mk --max-slvt-pct $$below \
 	    > $(CELL_REPORT_BAD)/slvt.txt && \
 	  grep -x "MISS  SLVT share $$slvt% over $$below%" $(CELL_REPORT_BAD)/slvt.txt
+
+# The spare check must fail on three copies of a DEF, each with one fault: the
+# first group's XOR spare removed, its spare flop one site east, and its NAND
+# spare's input A on the high tie. Each run must exit 1 with that miss alone.
+SPARE_REPORT_DEF ?= $(LEVEL_VIEWS)/final.def
+SPARE_REPORT_BAD := $(CHECK_WORK)/cell_report_spares_bad
+
+.PHONY: cell-report-spares-bad
+
+cell-report-spares-bad:
+	rm -rf $(SPARE_REPORT_BAD)
+	mkdir -p $(SPARE_REPORT_BAD)
+	$(PYTHON) scripts/cell_report.py --def $(SPARE_REPORT_DEF) --config flow/config.mk --max-slvt-pct 100 \
+	  > $(SPARE_REPORT_BAD)/good.txt
+	for fault in remove move retie; do \
+	  awk -f tests/cases/spare_$$fault.awk $(SPARE_REPORT_DEF) > $(SPARE_REPORT_BAD)/$$fault.def; \
+	  test "$$(diff $(SPARE_REPORT_DEF) $(SPARE_REPORT_BAD)/$$fault.def | grep -c '^>')" -ge 1 || exit 1; \
+	  $(PYTHON) scripts/cell_report.py --def $(SPARE_REPORT_BAD)/$$fault.def --config flow/config.mk \
+	    --max-slvt-pct 100 > $(SPARE_REPORT_BAD)/$$fault.txt; status=$$?; \
+	  grep '^MISS' $(SPARE_REPORT_BAD)/$$fault.txt; \
+	  test $$status -eq 1 && test "$$(grep -c '^MISS' $(SPARE_REPORT_BAD)/$$fault.txt)" -eq 1 || exit 1; \
+	done
+	grep -qx 'MISS  spare: spare_[a-z]*_00 lacks its xor2_1 (XOR2x1_ASAP7_75t_R)' $(SPARE_REPORT_BAD)/remove.txt
+	grep -qx 'MISS  spare: spare_[a-z]*_00_dffhqn_1 is moved off its group spare_[a-z]*_00' $(SPARE_REPORT_BAD)/move.txt
+	grep -qx 'MISS  spare: spare_[a-z]*_00_nand2_1/A is on spare_[a-z]*_00_high, not tied low in spare_[a-z]*_00' \
+	  $(SPARE_REPORT_BAD)/retie.txt
+
+# ------------------------------------------------------------------------------
+# Spare cell derivation
+# ------------------------------------------------------------------------------
+# Cell mix, group area, lattice count by reach and the reach's wire delay at
+# SS, from the placed DEF. The spares take 1% of release 1.2's cell area (r14).
+SPARE_PLAN_DEF  ?= $(BUILD)/def/3_5_place_dp.def
+SPARE_BASE_AREA := 12210
+SPARE_PLAN_ARGS  = --def $(SPARE_PLAN_DEF) --cell-area $(SPARE_BASE_AREA) --platform $(PLATFORM_DIR) \
+                   --wire-rc $(PLATFORM_DIR)/setRC.tcl flow/wire_rc.tcl
+
+.PHONY: spare-plan spare-plan-bad
+
+spare-plan:
+	mkdir -p $(BUILD)/reports
+	$(PYTHON) scripts/spare_plan.py $(SPARE_PLAN_ARGS) --config flow/config.mk | tee $(BUILD)/reports/spare_plan.txt
+
+# A copy of the flow settings with the NAND spare tied high and a reach of
+# 15 um must give exactly those two misses and exit 1.
+spare-plan-bad:
+	rm -rf $(CHECK_WORK)/spare_plan_bad
+	mkdir -p $(CHECK_WORK)/spare_plan_bad
+	sed -e 's/^\(export SPARE_REACH *= *\)14\.5$$/\115/' -e 's/\(NAND2x1_ASAP7_75t_R *1 \)low/\1high/' \
+	  flow/config.mk > $(CHECK_WORK)/spare_plan_bad/config.mk
+	test "$$(diff flow/config.mk $(CHECK_WORK)/spare_plan_bad/config.mk | grep -c '^>')" = 2
+	$(PYTHON) scripts/spare_plan.py $(SPARE_PLAN_ARGS) --config $(CHECK_WORK)/spare_plan_bad/config.mk \
+	  > $(CHECK_WORK)/spare_plan_bad/run.log 2>&1; test $$? = 1
+	grep '^MISS' $(CHECK_WORK)/spare_plan_bad/run.log
+	grep -q '^MISS  NAND2x1_ASAP7_75t_R is tied high, but leaks least at' $(CHECK_WORK)/spare_plan_bad/run.log
+	grep -qx 'MISS  SPARE_REACH is 15 um, not the derived 14.5 um' $(CHECK_WORK)/spare_plan_bad/run.log
+	tail -n 1 $(CHECK_WORK)/spare_plan_bad/run.log | grep -qx '2 misses'
 
 # Worst paths of the sign-off's timing reports, for the run records
 worst-paths:

@@ -630,11 +630,15 @@ def check_scan(layout, masters, settings, report):
                  if component["master"] in scan_masters and name not in chained]
     report.check(not unchained, f"every scan flop on a chain ({len(unchained)} off"
                  + (f", such as {unchained[0]})" if unchained else ")"))
+    # Spare flops stay off the chains; an ECO that takes one leaves it unscanned.
+    spare_prefix = settings.get("SPARE_PREFIX")
     plain = [name for name, component in layout.components.items()
              if component["master"].startswith("DFFHQN")]
-    stray = [name for name in plain if not any(fnmatch_case(name, p) for p in plain_patterns)]
-    report.check(not stray, f"plain flops are synchroniser stages only ({len(plain)} plain, {len(stray)} others"
-                 + (f", such as {stray[0]})" if stray else ")"))
+    spares = [name for name in plain if spare_prefix and name.startswith(spare_prefix)]
+    stray = [name for name in plain if name not in spares
+             and not any(fnmatch_case(name, p) for p in plain_patterns)]
+    report.check(not stray, f"plain flops are synchroniser stages and spares only ({len(plain)} plain, "
+                 f"{len(spares)} spares, {len(stray)} others" + (f", such as {stray[0]})" if stray else ")"))
     ends = [members[-1] for members in chains.values() if members]
     report.check(all(layout.components[e]["master"] in scan_masters for e in ends),
                  "no chain ends on a synchroniser stage")
