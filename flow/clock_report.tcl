@@ -122,15 +122,29 @@ proc region_row {mode clock region flops srams} {
   return [list $earliest $latest]
 }
 
-# Flops and SRAMs of the block, to hold the walks to
+# Flops and SRAMs of the block, to hold the walks to. A spare flop whose
+# clock pin is still on its tie cell is no sink of any tree and stays out of
+# the count; once an ECO clocks it, it counts like any other flop.
+set spare_prefix [expr {[info exists ::env(SPARE_PREFIX)] ? $::env(SPARE_PREFIX) : ""}]
 set block_flops 0
+set tied_spares 0
 set block_srams {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match fakeram* $master]} {
     lappend block_srams [$inst getName]
   } elseif {[is_clock_sink $master] && ![string match ICG* $master]} {
-    incr block_flops
+    set driver NULL
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} {
+      set driver [[$clock_pin getNet] getFirstOutput]
+    }
+    if {$spare_prefix ne "" && [string match ${spare_prefix}* [$inst getName]] && $driver ne "NULL"
+        && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+      incr tied_spares
+    } else {
+      incr block_flops
+    }
   }
 }
 
@@ -242,7 +256,7 @@ check_annotation func $clock_nets
 # ------------------------------------------------------------------------------
 set reached [expr {[llength $lclk_flops] + [llength $hclk_flops]}]
 verdict [expr {$reached == $block_flops}] \
-  "lclk and hclk reach $reached flop clock pins of the $block_flops flops placed"
+  "lclk and hclk reach $reached flop clock pins of the $block_flops flops placed ($tied_spares spare flops with tied clocks aside)"
 verdict [expr {[llength $lclk_srams] == [llength $block_srams] && [llength $block_srams] > 0}] \
   "lclk reaches [llength $lclk_srams] SRAM clock pins of the [llength $block_srams] SRAMs placed"
 verdict [expr {[dict size $gate_arrival] == 6}] \
