@@ -87,6 +87,55 @@ mirrored about the vertical axis reverses the south order, so its
 neighbours must take their buses in descending order from west to east.
 The exact pin shapes are in the LEF abstract.
 
+2.4 Spare cells
+---------------
+
+From release 2.0 on, the block carries 82 groups of spare cells for
+metal-only ECOs: 69 in the band below the SRAM row, 10 in the strip west of
+it and 3 in the pocket below the Dat next-pointer SRAM. The channels
+between the SRAMs hold no rows and no spares. Every standard cell lies
+within 14.5 um (Manhattan) of a group. The plan derives the contents, count
+and pitch (``doc/plan.rst``, section 12.7), and the figures below come from
+run r15 (``runs/r15_spare_cells.rst``).
+
+The groups are described in the following table.
+
+==============  ================================================================
+Item            Value
+==============  ================================================================
+Cell names      ``spare_<region>_<nn>_<cell>``, with region ``band``, ``west`` or
+                ``pocket``, e.g. ``spare_band_17_nor2_2``
+Tie nets        ``spare_<region>_<nn>_high`` and ``spare_<region>_<nn>_low``
+Group           3 INVx1, NAND2x1, 2 NOR2x1, OR3x1, AOI21x1, OAI21x1, AO32x1,
+                XOR2x1 and DFFHQNx1 (RVT), TIEHIx1 and TIELOx1 (LVT)
+Placement       fixed, abutted in one row, 5.13 um long
+Inputs          on the group's own tie net, at the level of least leakage
+Outputs         open
+Size            1,148 cells, 113.6 um2, not counted in the placed instances
+==============  ================================================================
+
+A metal-only ECO takes a spare of the function it needs from a group next
+to the logic it changes. The inputs that the change uses are taken off the
+tie net and connected to their nets, and the output is connected to its
+loads. An input that the change does not use stays tied, and may be moved
+to the group's other tie net where the function asks for it (an OR3 used
+as an OR2 takes its third input from the low net). The combinational
+spares and the ties are dont_touch in the database, so the flow's repairs
+leave them alone; an ECO that wants a spare sized must clear that first.
+
+The spare flops are not clocked. Their clock and D pins are tied high, so
+they are no sinks of the lclk tree and stay out of its figures. An ECO that
+takes one connects its D pin to its logic and its clock pin to a leaf net
+of the clock region whose registers it joins, then checks that region's
+skew again. The spare flops are on no scan chain, so a register added this
+way is not scanned.
+
+The spares keep their cells and places through such an ECO, so its
+frozen check in the sign-off can hold ``base_layers`` and ``placement``
+against the release. Where it holds the netlist as well, the spares that
+the ECO rewires are listed under ``except`` by their prefix
+(``spare_*``).
+
 3 Clocks
 ========
 
@@ -307,7 +356,8 @@ Chains   Clock  Flops per chain  Scan in      Scan out
 =======  =====  ===============  ===========  =================================
 
 Each lclk chain is stitched one clock region after the other. The 42 flops
-on no chain are the synchronizer stages and the reset synchronizers.
+on no chain are the synchronizer stages and the reset synchronizers. From
+release 2.0 on, the 82 spare flops of section 2.4 are on no chain either.
 
 Shift is run as follows:
 

@@ -898,6 +898,142 @@ The budgets give the following placement rules:
 * The AHB-Lite ports have 1.733 ns, enough for the address decode and the
   read multiplexer of rxl_regs.
 
+12.7 Spare cells
+----------------
+
+From release 2.0 on, the block carries groups of spare cells, so that a
+functional change like the ECO of release 1.2 (an OR3, a NOR2 and two
+inverters) can be made in the metal layers alone. ``flow/spare_cells.tcl``
+places them once the power grid, taps and pins exist, before the first
+global placement, and locks them. Every spare is named
+``spare_<region>_<group>_<cell>``, and the two tie nets of a group
+``spare_<region>_<group>_high`` and ``_low``. The figures of this section
+come from run r15 (``runs/r15_spare_cells.rst``) and ``make spare-plan``
+on its placed DEF.
+
+The contents of a group follow the placed netlist's cells by function,
+which the following table gives (taps and ties aside).
+
+================  ======  =====  =====================
+Function          Cells   Share  Main flavour
+================  ======  =====  =====================
+AO, OA            29,609  36.5%  RVT (88%)
+Inverter          20,158  24.8%  RVT (92%)
+Flip-flop         15,597  19.2%  RVT (99%)
+AND, OR            7,518   9.3%  RVT (71%)
+Buffer             3,661   4.5%  RVT (76%)
+AOI, OAI           1,553   1.9%  RVT (94%)
+NOR                1,404   1.7%  RVT (87%)
+NAND                 894   1.1%  RVT (61%)
+XOR, XNOR            613   0.8%  RVT (54%)
+Adder, majority      140   0.2%  RVT (61%)
+================  ======  =====  =====================
+
+Every function is mostly RVT, so every spare is an RVT cell of the
+smallest drive that the flow may use. The ties are the kit's LVT tie cells
+that the rest of the netlist uses. A group holds the cells in the table
+below, abutted in one row with the ties in the middle. Each input is tied
+to the level at which its cell leaks least in the TT library, the power
+corner of the sign-off, and each output is left open.
+
+=================  =====  ==========  =====  ==============================================
+Cell               Count  Area (um2)  Tie    Reason
+=================  =====  ==========  =====  ==============================================
+INVx1              3      0.131       high   a quarter of the cells; two in the 1.2 ECO
+NAND2x1            1      0.087       low    inverting AND
+NOR2x1             2      0.175       high   one in the 1.2 ECO; NOR outnumbers NAND 3:2
+OR3x1              1      0.087       high   one in the 1.2 ECO; AND and OR are 9%
+AOI21x1            1      0.117       high   inverting AND-OR
+OAI21x1            1      0.117       low    inverting OR-AND
+AO32x1             1      0.117       high   enable and reset gate of a register bit
+XOR2x1             1      0.175       high   the kit has no mux cell; parity and compare
+DFFHQNx1           1      0.292       high   a fifth of the cells are flip-flops
+TIEHIx1, TIELOx1   2      0.087       -      one tie net of each level per group
+Group              14     1.385       -      5.13 um of one row
+=================  =====  ==========  =====  ==============================================
+
+AO and OA gates are the largest class because each register with a
+synchronous reset and an enable takes an AO32 per bit (section 12.4), so
+the group's AO32 serves its flip-flop in the same way. A 2:1 mux is the
+AO32 with one input tied high and an inverter on the select.
+
+The spares take about 1% of the standard-cell area. Release 1.2 has
+12,210 um2 of cells, hold buffers included, so 122.1 um2 allows at most 88
+groups.
+
+Groups stand on a staggered lattice in each region of rows. Rows of groups
+lie R apart, groups in a row 2R apart, and every other row is shifted by R,
+so that each group serves a diamond of Manhattan radius R, which covers the
+plane with half the groups of a square grid. The first and last rows lie
+on the region's bottom and top edges, and every other row starts and ends
+on its side edges, so the pitch in a region is its size divided evenly and
+is at most 2R by R. A region no wider than R takes one column, with groups
+up to 2R less its width apart. The following table gives the
+group count of each region for a range of R.
+
+========  ====  ====  ======  ======  ==========  =====
+R (um)    Band  West  Pocket  Groups  Area (um2)  Share
+========  ====  ====  ======  ======  ==========  =====
+12.0      101   22    4       127     175.9       1.44%
+13.5      87    12    4       103     142.7       1.17%
+14.0      87    12    4       103     142.7       1.17%
+14.5      69    10    3       82      113.6       0.93%
+16.0      63    10    3       76      105.3       0.86%
+========  ====  ====  ======  ======  ==========  =====
+
+R = 14.5 um is the smallest reach within 88 groups. The regions, their
+pitches and their groups are given in the following table.
+
+==============================================  ==============  ============  ======
+Region                                          Size (um)       Pitch (um)    Groups
+==============================================  ==============  ============  ======
+Band below the SRAM row                         312.66 x 71.28  28.42, 14.20  69
+Strip west of the row, with the register port   26.73 x 85.05   26.73, 14.13  10
+Pocket below the Dat next-pointer SRAM          8.32 x 40.77    one, 20.25    3
+==============================================  ==============  ============  ======
+
+The channels between the SRAMs hold no rows (section 9.1) and take no
+group. The band's top row of groups stands at the foot of the SRAM row,
+several of them in the channel mouths, beside the logic at the SRAM pins.
+The mouths' soft blockage keeps only the global placer out, and a group
+adds only its two tie nets there. Every standard cell of r15 lies within
+14.5 um of a group's outline (12.82 um at most, placed and routed), which
+the cell report holds.
+
+The wire delay of the reach is estimated at SS with the flow's signal wire
+values (32.3 ohm/um, 0.173 fF/um, ``flow/wire_rc.tcl``) and the SS library.
+The load at the end is the median input pin of the placed netlist, 0.490
+fF, and the driver an INVx1, whose delay at SS grows by 5.62 ps per fF of
+load (5.62 kohm). The Elmore delay of the wire is R_w (C_w / 2 + C_pin),
+and the driver adds R_drv C_w, as the following table gives.
+
+===========  ==========  ============  ===============  ==========
+Length (um)  Wire (fF)   Wire RC (ps)  x1 driver (ps)   Added (ps)
+===========  ==========  ============  ===============  ==========
+7.25         1.26        0.26          7.06             7.32
+14.5         2.51        0.82          14.11            14.93
+29.0         5.03        2.81          28.23            31.04
+===========  ==========  ============  ===============  ==========
+
+A spare at the reach adds about 15 ps on its own output wire, and a path
+that it joins takes up to twice the reach of new wire, about 30 ps in all.
+Setup at SS must keep +30 ps for the release, so an ECO on a path with
+less slack than that must take a nearer group or drive the spare's load
+with a stronger cell.
+
+The spare flip-flops are not on the lclk tree. Their clock pins are tied
+high with their D pins, so that they are no sinks of the tree and leave the
+insertion, skew and gating figures of section 6.3 as they are. On an
+ungated branch the 82 flops would draw about 0.06 mW at 900 MHz from their
+clock pins alone (0.59 fJ a cycle and 0.47 fF each in the TT library),
+nearly all that the power goal of release 1.1 leaves, and every region's
+leaves would reach out to registers that hold nothing. An ECO that
+takes a spare flop connects its clock pin to the leaf net of the clock
+region that its logic belongs to and rechecks that region's skew. The
+spare flops are plain flops on no scan chain: ``flow/scan_swap.tcl`` runs
+before they exist and ``flow/scan_stitch.tcl`` stitches scan flops only.
+A register added by an ECO is therefore not scanned.
+
 
 13 Verification
 ===============
