@@ -47,6 +47,8 @@ r13    GDS, release sign-off   74,786    +37.6    0         +6.9    0         0 
 r14a   ECO, whole sign-off     74,219    +37.6    0         +6.9    0         0     27,308    ``r14_eco.rst``
 r14b   ECO, release sign-off   74,219    +37.6    0         +6.9    0         0     27,308    ``r14_eco.rst``
 r14    ECO, release sign-off   74,219    +37.6    0         +6.9    0         0     27,308    ``r14_eco.rst``
+r15a   GDS, sign-off slack     74,236    +16.7    0         +6.3    0         0     27,316    ``r15_spare_cells.rst``
+r15    GDS, sign-off slack     74,236    +49.5    0         +6.7    0         0     27,382    ``r15_spare_cells.rst``
 =====  ======================  ========  =======  ========  ======  ========  ====  ========  ==========================
 
 Synthesis slack (r01, r02) is the synthesis tool's own estimate before any
@@ -84,6 +86,10 @@ fresh-clone ``make signoff`` runs that rebuilt and signed off release 1.1
 (with r13's figures) before the ECO; r14b failed the project's patch check
 at the ECO's level, which read the wrong netlist there. ``signoff.csv`` holds the ECO's figures under
 rxl_top_eco, written by ``make record-eco``, and r14 is release 1.2.
+The r15 runs take the release 2.0 RTL of commit ``ba44ba9`` to GDS, r15a
+without spare cells and r15 with them, and run the sign-off's placement,
+slack and power checks on both; their DRC count is the router's markers.
+r15a holds 83,302 placed instances and r15 82,560 and 1,148 spare cells.
 
 2 RTL freeze
 ============
