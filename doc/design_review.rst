@@ -208,7 +208,7 @@ reviewed again.
    "14","The bound at the ports ignored the head's place in its queue and the refill read of its successor, which can wait about 200 cycles behind link writes.","Major","The bound counts from the latest of the capture, the transfer of the message before it in its queue and the transfer of the message it waits on. Heads waiting for their refill take the record too, so the hold also ends link writes.","Stated in the specification, section 2.5."
    "15","The interface row said that only older heads are recorded, at once. Young heads take the record too, and only when it is free. Whether a head is offered cannot be seen at the ports.","Minor","The row states the outcome at the ports, the credit hold and the bound.","Text."
    "16","After the record releases the older head in case 7, the stream's two queues hold backlogs with no young heads, and the class runs at about 0.6 headers per cycle for as long as the stream lasts: 1,670 headers in 2,000 cycles against 2,000 before.","Serious","The third kind of offer of case 13. A ring of four entries per bank was weighed and rejected, because its 1,300 or so flops would break the cell area bar.","2,000 headers in 2,000 cycles in the case-7 stream. Pair latency stays 7 cycles in the contention run."
-   "17","The hand-on is a second round-robin search after the grant's pick, about twice the depth of the gnt_above update, into the record's flops.","Major, timing risk","None needed at the measured slack. At placement the record's flops kept 119.5 ps and the grant path's queue registers 144.3 ps, against a worst lclk path of +10.5 ps elsewhere (run r15c).","Measured, section 4.3."
+   "17","The hand-on is a second round-robin search after the grant's pick, about twice the depth of the gnt_above update, into the record's flops.","Major, timing risk","None needed at the measured slack. At placement the record's flops kept 119.5 ps and the grant path's queue registers 144.3 ps, against a worst lclk path of +10.5 ps elsewhere (run r16c).","Measured, section 4.3."
    "18","The specification said the hold does not occur in ordinary traffic. It does, for a few cycles, in random traffic and when egress ready is low.","Minor","The text gives the measured figures. The age counts grants and arrivals, not cycles, so egress ready low no longer ages it.","Up to 18 cycles of hold in 4,000 at 0.9 headers per cycle, no slot waiting for a credit."
    "19","With the age counted by grants alone, a pair burst that meets no grant leaves the age below 8, and owed credits keep returning: a holder waited 208 cycles with the age at 4.","Major","The age also counts cycles with a header of the class at I2.","Pairs in every flit half: worst wait 259 cycles in the project's simulation of one class buffer."
    "20","The bound allowed 3 cycles for the holder's refill read, which is chosen in round robin among up to QUEUES queues of its next-pointer macro.","Minor","The bound allows QUEUES + 2 cycles for it.","Stated in the specification, section 2.5."
@@ -240,12 +240,12 @@ The release of one class closes the credit decrement, the eligibility of
 the heads and the grant in one cycle, the block's known timing risk. Each
 version of the change was placed before its RTL was committed, and the
 grant path's endpoints were timed at SS with placement parasitics, as the
-following table shows (ps). r15a is the first version (record only), r15b
-the version with the hold, r15c the committed RTL with the third kind of
+following table shows (ps). r16a is the first version (record only), r16b
+the version with the hold, r16c the committed RTL with the third kind of
 offer, and the base is release 1.2's RTL placed on the same day.
 
 ======================================  ======  ======  ======  ======
-Endpoint group (Req class)              Base    r15a    r15b    r15c
+Endpoint group (Req class)              Base    r16a    r16b    r16c
 ======================================  ======  ======  ======  ======
 Late record flops                       -       231.0   142.3   119.5
 Queue heads (q_head)                    274.3   209.6   142.6   144.3
