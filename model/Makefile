@@ -7,14 +7,14 @@
 # (Debian package rumur). CI does not run these models.
 
 BUILD    := ../build/model
-MODELS   := order pipeline
+MODELS   := order pipeline release
 THREADS  := 4
 LIMIT    := 300
 RUMUR    ?= rumur
 CC       ?= cc
 
 # failing variants, model:variant
-VARIANTS := order:1 order:2 order:3 order:4 pipeline:1 pipeline:2 pipeline:3 pipeline:4
+VARIANTS := order:1 order:2 order:3 order:4 pipeline:1 pipeline:2 pipeline:3 pipeline:4 pipeline:5 pipeline:6
 
 .PHONY: model model-variants tool clean
 .SECONDARY:
@@ -25,6 +25,14 @@ tool:
 	@command -v $(RUMUR) >/dev/null || { echo "rumur not found (Debian package rumur)"; exit 1; }
 
 $(BUILD)/%.c: %.m | $(BUILD)
+	$(RUMUR) --threads $(THREADS) --output $@ $<
+
+# The release run is the pipeline model with the wait counts and without marks.
+$(BUILD)/release.m: pipeline.m | $(BUILD)
+	sed "s/^  WAITS         : .*/  WAITS         : 1;/" $< > $@
+	@grep -q "^  WAITS         : 1;" $@ || { echo "$@: no WAITS line"; exit 1; }
+
+$(BUILD)/release.c: $(BUILD)/release.m
 	$(RUMUR) --threads $(THREADS) --output $@ $<
 
 $(BUILD)/%: $(BUILD)/%.c

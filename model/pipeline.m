@@ -10,23 +10,33 @@
 const
   -- 0 default, 1 link decided without the same edge's grant, 2 mark placed
   -- without it, 3 credit rule on the total of free entries, 4 reads take the
-  -- bank port even when a write meets a full write buffer
+  -- bank port even when a write meets a full write buffer, 5 no late record,
+  -- 6 wait bound one cycle short
   VARIANT       : 0;
 
+  -- 1 counts the waits of eligible heads and leaves the marks out. A mark
+  -- takes a slot and changes nothing else that the arbiter sees.
+  WAITS         : (VARIANT = 5 | VARIANT = 6) ? 1 : 0;
+
   -- A read meets a full write buffer and a write only with RING + 2 entries
-  -- held in one bank, so variant 4 runs with 3 rows.
-  QUEUES        : 2;
+  -- held in one bank, so variant 4 runs with 3 rows. With two queues the
+  -- round robin alone grants a passed head at its next offer, so variant 5
+  -- runs with three.
+  QUEUES        : (VARIANT = 5) ? 3 : 2;
   BANKS         : 2;
   ROWS          : (VARIANT = 4) ? 3 : 2;
   ENTRIES       : BANKS * ROWS;
   LINK_CREDITS  : ENTRIES;
-  LINK_DEPTH    : 3;    -- QUEUES + 1
+  LINK_DEPTH    : QUEUES + 1;
   RING          : 1;    -- write buffer per bank, 2 in the block
   EGRESS_DEPTH  : 2;    -- egress buffer room, reads in flight included
   MARK_LIMIT    : 1;    -- outstanding marks per queue, 2 runs past five minutes
-  MARKS         : 1;    -- 0 leaves the marks out
+  MARKS         : (WAITS = 1) ? 0 : 1;
   IN_BLOCK      : ENTRIES + 1 + EGRESS_DEPTH;
   DRAIN_CYCLES  : 40;
+
+  -- cycles of ready and a fabric credit, the tightest that holds
+  BOUND         : ((QUEUES = 3) ? 10 : 8) - ((VARIANT = 6) ? 1 : 0);
 
 type
   queue_t  : 0..QUEUES-1;
@@ -34,7 +44,8 @@ type
   bank_t   : 0..BANKS-1;
   credit_t : 0..LINK_CREDITS;
   seq_t    : 0..IN_BLOCK;
-  input_t  : 0..4;      -- none, header q0, header q1, mark q0, mark q1
+  input_t  : 0..2*QUEUES;   -- none, header of queue k-1, mark for queue k-QUEUES-1
+  wait_t   : 0..BOUND;
   kind_t   : enum { NONE, HEADER, MARK };
 
   slot_t : record
@@ -99,6 +110,9 @@ type
     ring     : array[bank_t] of ring_t;           -- payload write buffers
     open     : array[bank_t] of boolean;          -- a read granted now cannot wait
     young    : array[queue_t] of boolean;         -- head written at the last edge
+    gnt_above : queue_t;                          -- last grant, round robin searches above it
+    late     : array[queue_t] of boolean;         -- late record, at most one set
+    wait     : array[queue_t] of wait_t;          -- cycles an eligible head has waited
     mark     : array[entry_t] of boolean;
     next     : array[entry_t] of entry_t;         -- next-pointer macros
     link     : array[bank_t] of link_queue_t;
@@ -149,17 +163,17 @@ end;
 
 function is_header(k : input_t) : boolean;
 begin
-  return k = 1 | k = 2;
+  return k >= 1 & k <= QUEUES;
 end;
 
 function is_mark(k : input_t) : boolean;
 begin
-  return k = 3 | k = 4;
+  return k > QUEUES;
 end;
 
 function input_queue(k : input_t) : queue_t;
 begin
-  return (k - 1) % 2;
+  return (k - 1) % QUEUES;
 end;
 
 function headers_in(a : input_t; b : input_t) : 0..2;
@@ -283,13 +297,48 @@ begin
   if !st.list[q].hv then
     return false;
   endif;
-  if !st.list[q].sv & st.list[q].h != st.list[q].t then
-    return false;
+  return st.list[q].sv | st.list[q].h = st.list[q].t;
+end;
+
+-- offered when its read cannot wait
+function offered(q : queue_t) : boolean;
+begin
+  return eligible(q) & (st.young[q] | st.open[bank(st.list[q].h)]);
+end;
+
+-- A cycle without a fabric credit stands for every reason outside the model
+-- that the class does not grant.
+function can_grant(credit : boolean) : boolean;
+begin
+  return credit & room() & !read_waits();
+end;
+
+-- Grant, the recorded head first, then round robin above the last grant
+function pick(credit : boolean) : 0..QUEUES;
+var q : queue_t;
+begin
+  if !can_grant(credit) then
+    return 0;
   endif;
-  if !st.young[q] & !st.open[bank(st.list[q].h)] then
-    return false;
+  if VARIANT != 5 then
+    for r : queue_t do
+      if st.late[r] & offered(r) then
+        return r + 1;
+      endif;
+    endfor;
   endif;
-  return room() & !read_waits();
+  for i := 1 to QUEUES do
+    q := (st.gnt_above + i) % QUEUES;
+    if offered(q) then
+      return q + 1;
+    endif;
+  endfor;
+  return 0;
+end;
+
+function recorded() : boolean;
+begin
+  return exists r : queue_t do st.late[r] endexists;
 end;
 
 function in_block(var s : state_t; q : queue_t) : seq_t;
@@ -413,8 +462,12 @@ end;
 -- One lclk cycle
 -- ----------------------------------------------------------------------------
 
-procedure cycle(k0 : input_t; k1 : input_t; ready : boolean; g : 0..QUEUES);
-var o : state_t;
+procedure cycle(k0 : input_t; k1 : input_t; ready : boolean; credit : boolean);
+var g : 0..QUEUES;
+    taken : boolean;
+    mark_meets_grant : boolean;
+    mark_held : boolean;
+    o : state_t;
     n : state_t;
     m : flight_t;
     e : entry_t;
@@ -437,6 +490,36 @@ begin
   o := st;
   n := st;
   freed := 0;
+  g := pick(credit);
+  mark_meets_grant := false;
+  mark_held := false;
+
+  -- wait counts of eligible heads while ready and a fabric credit last
+  for r : queue_t do
+    if WAITS = 0 | g = r + 1 | !o.list[r].hv | !ready | !credit then
+      n.wait[r] := 0;
+    elsif eligible(r) then
+      if o.wait[r] = BOUND then
+        error "eligible head waits past the release bound";
+      endif;
+      n.wait[r] := o.wait[r] + 1;
+    endif;
+  endfor;
+
+  -- late record, taken by the lowest head passed over when free or released
+  if g != 0 then
+    n.gnt_above := g - 1;
+    if VARIANT != 5 & (!recorded() | o.late[g-1]) then
+      taken := false;
+      for r : queue_t do
+        n.late[r] := false;
+        if !taken & r + 1 != g & offered(r) then
+          n.late[r] := true;
+          taken := true;
+        endif;
+      endfor;
+    endif;
+  endif;
 
   -- egress, fabric accepts the head
   if o.egress_n > 0 & ready then
@@ -585,7 +668,9 @@ begin
         target := n.list[q].t;
       endif;
 
-      cover "mark meets the grant of its queue's lone entry" o.list[q].hv & g = q + 1 & !o.list[q].sv & !linked[q];
+      if o.list[q].hv & g = q + 1 & !o.list[q].sv & !linked[q] then
+        mark_meets_grant := true;
+      endif;
       if target != ENTRIES then
         assert !n.mark[target] "second mark on one entry";
         n.mark[target] := true;
@@ -594,13 +679,19 @@ begin
       elsif n.r1.v then
         n.r1.marks[q] := true;
       elsif n.egress_n > 0 then
-        cover "mark attached to a message held at egress" !ready;
+        if !ready then
+          mark_held := true;
+        endif;
         n.egress[n.egress_n - 1].marks[q] := true;
       else
         complete(n, q);
       endif;
     endif;
   endfor;
+
+  -- Without marks the release run would miss these two.
+  cover "mark meets the grant of its queue's lone entry" MARKS = 0 | mark_meets_grant;
+  cover "mark attached to a message held at egress" MARKS = 0 | mark_held;
 
   -- I2, entry choice against the read of the next cycle
   headers := slot_headers();
@@ -802,8 +893,11 @@ begin
     endfor;
     st.open[b] := true;
   endfor;
+  st.gnt_above := QUEUES - 1;
   for q : queue_t do
     st.young[q] := false;
+    st.late[q] := false;
+    st.wait[q] := 0;
     st.list[q].hv := false;
     st.list[q].sv := false;
     st.next_seq[q] := 0;
@@ -822,12 +916,14 @@ end;
 -- Clock edge with every choice of inputs
 -- ----------------------------------------------------------------------------
 
-ruleset k0 : input_t; k1 : input_t; ready : boolean; g : 0..QUEUES do
+-- A cycle without a fabric credit is tried only where a head could be granted.
+ruleset k0 : input_t; k1 : input_t; ready : boolean; credit : boolean do
   rule "edge"
-    (ready | st.egress_n > 0) & inputs_ok(k0, k1) & (g = 0 | eligible(g - 1))
+    (ready | st.egress_n > 0) & inputs_ok(k0, k1) &
+    (credit | can_grant(true) & exists r : queue_t do eligible(r) endexists)
   ==>
   begin
-    cycle(k0, k1, ready, g);
+    cycle(k0, k1, ready, credit);
   end;
 endruleset;
 
@@ -835,9 +931,9 @@ endruleset;
 -- Drain check
 -- ----------------------------------------------------------------------------
 
--- From the current state the partner stops sending, the fabric holds ready
--- and grants whatever is eligible, lowest queue first. Every message must
--- leave, every mark complete and every credit return within DRAIN_CYCLES.
+-- From the current state the partner stops sending, and the fabric holds
+-- ready and a credit. Every message must leave, every mark complete and every
+-- credit return within DRAIN_CYCLES.
 -- This stands in for a liveness property, which the checker proves far too
 -- slowly at this state count.
 function drained() : boolean;
@@ -851,20 +947,13 @@ end;
 
 function drains() : boolean;
 var saved : state_t;
-    g : 0..QUEUES;
     c : 0..DRAIN_CYCLES;
     ok : boolean;
 begin
   saved := st;
   c := 0;
   while c < DRAIN_CYCLES & !drained() do
-    g := 0;
-    for q : queue_t do
-      if g = 0 & eligible(q) then
-        g := q + 1;
-      endif;
-    endfor;
-    cycle(0, 0, true, g);
+    cycle(0, 0, true, true);
     c := c + 1;
   endwhile;
   ok := drained();
@@ -878,6 +967,11 @@ end;
 
 invariant "block counts the partner's credits exactly"
   st.view = st.held + (st.lcr ? 1 : 0) + slot_headers();
+
+invariant "late record on at most one head"
+  forall q : queue_t do
+    st.late[q] -> st.list[q].hv & forall r : queue_t do r = q | !st.late[r] endforall
+  endforall;
 
 invariant "link queues within QUEUES + 1"
   forall b : bank_t do st.link[b].n <= LINK_DEPTH endforall;
