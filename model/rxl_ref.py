@@ -126,6 +126,7 @@ class ReceiveBuffer:
     saturation: list = field(default_factory=lambda: [False] * 4)
     in_count: list = field(default_factory=lambda: [0] * 4)
     out_count: list = field(default_factory=lambda: [0] * 4)
+    late: list = field(default_factory=lambda: [None] * 4)
 
     def __post_init__(self):
         self.lists = [[[] for _ in range(self.cfg.queues)] for _ in range(4)]
@@ -168,6 +169,14 @@ class ReceiveBuffer:
                 heads.append(q)
         return heads
 
+    # late record, one queue per class
+    def pick(self, c, heads, choose):
+        q = self.late[c] if self.late[c] in heads else choose(heads)
+        if self.late[c] in (None, q):
+            passed = [h for h in heads if h != q]
+            self.late[c] = passed[0] if passed else None
+        return q
+
     def grant(self, c, q):
         m = self.lists[c][q].pop(0)
         self.fabric[c] -= 1
@@ -202,6 +211,9 @@ def simulate(messages, cfg, seed, fabric_pool=8, ready_pct=70, limit=200000):
     class grants one eligible head a cycle, chosen at random, and the fabric
     accepts a granted message with probability ready_pct. Returns the accept
     and grant cycles of every id.
+
+    Every eligible head counts as offered, because the write buffers are below
+    this model's level. The random choice stands in for the round robin.
     """
     rng = random.Random(seed)
     dependencies(messages, cfg)
@@ -232,7 +244,7 @@ def simulate(messages, cfg, seed, fabric_pool=8, ready_pct=70, limit=200000):
                 block.fabric_credit(c)
             heads = block.eligible(c)
             if heads:
-                m = block.grant(c, rng.choice(heads))
+                m = block.grant(c, block.pick(c, heads, rng.choice))
                 granted[m.ident] = cycle
             if block.in_flight[c] and rng.randrange(100) < ready_pct:
                 m = block.accept(c)
@@ -292,6 +304,15 @@ def self_test(seeds):
             print(f"trace check rejects the {what}")
             continue
         print(f"trace check accepts the {what}")
+        failures += 1
+
+    # a head passed over goes ahead of the choice at its next offer
+    block = ReceiveBuffer(Config(queues=8))
+    order = [block.pick(REQ, heads, max) for heads in ([1, 4, 6], [1, 4, 6], [4, 6])]
+    if order == [6, 1, 4]:
+        print("late record grants queues 6, 1, 4")
+    else:
+        print(f"late record grants queues {order}, not 6, 1, 4")
         failures += 1
     return failures
 
