@@ -984,8 +984,11 @@ The budgets give the following placement rules:
 Two Murphi models check the rules of sections 3 to 5. The order model treats each unit as a process, so that every
 interleaving of arrivals, fence marks, grants, egress beats and done count
 updates is tried. The pipeline model runs one header class edge by edge,
-with every input choice at every edge. Their checks, sizes and results
-(``make model``, four threads) are given in the following table.
+with every input choice at every edge, and grants with the arbiter and late
+record of section 2.4. Its release run leaves the marks out and counts the
+cycles that each eligible head waits while ready is high and the class
+holds a fabric credit. The checks, sizes and results (``make model`` at
+commit ccb3258, four threads) are given in the following table.
 
 =========  ==========================================  ===================================  =========  ======================
 Model      Checks                                      Size                                 States     Result
@@ -995,19 +998,25 @@ order      order within a queue, cross-class wait      Req, Snp and Dat, 2 queue
            done count, count range, no loss,           between I1 and I3, egress of 2,
            liveness, deadlock                          4 messages in the block, 3-bit
                                                        counts
-pipeline   order, payload, no credited slot dropped,   one header class, 2 queues, 2        1,797,887  no error, every cover
+pipeline   order, payload, no credited slot dropped,   one header class, 2 queues, 2        2,360,999  no error, every cover
            credit count, link queue bound, refill,     banks of 2 rows, 4 link credits,                line reached
-           marks, drain, deadlock                      link queue of 3, write buffer of 1
+           marks, late record, drain, deadlock         link queue of 3, write buffer of 1
                                                        per bank, egress room 2, one
                                                        outstanding mark per queue
+release    as pipeline without marks, and the wait     as pipeline, no marks                113,945    no error, every wait
+           of every eligible head within 8 cycles                                                      within 8 cycles
 =========  ==========================================  ===================================  =========  ======================
 
 Rsp is left out of the order model, because its rules are those of Dat with
-one beat. Seven variants restore a failing case of the design review (R2,
-R3, R4, R5), complete a mark on an empty queue at once, advance done at the
-grant, or shrink the counts to 2 bits, and each gave an error trace
-(``make model-variants``) before the write buffer was modelled. An eighth lets a bank read go ahead of a full
-write buffer and, at three rows per bank, gives a write buffer overflow.
+one beat. Ten variants each gave an error trace in ``make model-variants`` at
+the same commit. Seven restore a failing case of the design review (R2, R3,
+R4, R5), complete a mark on an empty queue at once, advance done at the
+grant, or shrink the counts to 2 bits. An eighth lets a bank read go ahead
+of a full write buffer and, at three rows per bank, gives a write buffer
+overflow. A ninth removes the late record at three queues and gives a wait
+of more than 10 cycles, the longest with the record at that size. A tenth
+holds the release run to 7 cycles and fails, so 8 is the tightest bound at
+the model's size, against 13 from section 2.5.
 
 The models leave the following out:
 
@@ -1023,6 +1032,19 @@ The models leave the following out:
   of the testbench.
 * One outstanding mark per queue is modelled, because two did not finish in
   five minutes.
+* The release run has no marks, and the pipeline run no wait counts,
+  because the two together took 307 s, past the five-minute limit (run by
+  hand, 3,577,063 states, no error). A mark takes only a slot that could
+  carry a header and changes nothing that the arbiter sees.
+* The wait bound is checked with 4 link credits and 2 queues, and by hand
+  with 3 queues (10 cycles with the record, 12 without). The unbounded
+  wait of design review case 7 does not arise at these sizes, so the
+  record's gain is shown only as the shorter bound. The rule that the
+  lowest queue takes the record is not checked with four queues or more.
+  By the rules of section 2.4, three lower queues with backlogs can then
+  take the record in turn while every bank is open, and a higher queue's
+  head waits until their backlogs drain. The argument of section 2.5 does
+  not cover this case.
 * The pipeline model has no liveness property, which the checker could not
   prove at this state count. A drain check stands in for it: from every
   state with empty ingress stages, the block must empty, close every mark
@@ -1030,7 +1052,8 @@ The models leave the following out:
 * I0, the data buffer with its four banks and queued writes, the fabric
   credit count, resets, configuration loads and scan are not modelled.
   Marks are one flop per entry, not carried through the tail flops and the
-  next-pointer word.
+  next-pointer word. A cycle without a fabric credit stands for every
+  reason outside the model that the class does not grant.
 
 The models had to fix the following points, which this specification
 leaves open:
