@@ -70,8 +70,6 @@ module rxl_tb;
   wire          hresp;
   wire  [31:0]  hrdata;
 
-  assign hready = hreadyout;
-
   // A block without fcr_ready shows it high during lrst_n, and the fabric then
   // keeps the four-edge hold that the interface specification asks for.
   bit has_fcr_ready = 1'b0;
@@ -264,7 +262,29 @@ module rxl_tb;
   string fail_reason;
   int    fail_cycle;
 
+  // +keep_going prints every distinct failure and runs on to the end of the
+  // test, to look past the first. The run still ends with BENCH FAIL and the
+  // first reason, and a watchdog or the 500th failure ends it at once.
+  localparam int FAIL_LIMIT = 500;
+  bit    keep_going = 1'b0;
+  bit    fail_stop  = 1'b0;
+  int    fail_count = 0;
+  string fail_seen [$];
+
   function automatic void fail(input string reason);
+    if (keep_going) begin
+      foreach (fail_seen[i]) begin
+        if (fail_seen[i] == reason) begin
+          return;
+        end
+      end
+      fail_seen.push_back(reason);
+      fail_count++;
+      $display("tb: error at lclk edge %0d: %s", cyc, reason);
+      if (fail_count >= FAIL_LIMIT || reason.substr(0, 7) == "watchdog") begin
+        fail_stop = 1'b1;
+      end
+    end
     if (!failing) begin
       failing     = 1'b1;
       fail_reason = reason;
@@ -273,8 +293,12 @@ module rxl_tb;
   endfunction
 
   initial begin : fail_report
-    wait (failing);
-    $display("tb: error at lclk edge %0d: %s", fail_cycle, fail_reason);
+    wait (failing && (!keep_going || fail_stop));
+    if (keep_going) begin
+      $display("tb: %0d distinct failures", fail_count);
+    end else begin
+      $display("tb: error at lclk edge %0d: %s", fail_cycle, fail_reason);
+    end
     dump_state();
     $display("BENCH FAIL %s: %s", test_name, fail_reason);
     $error("bench failed: %s", fail_reason);
@@ -858,6 +882,45 @@ module rxl_tb;
   end
 
   // ===========================================================================
+  // AHB-Lite bus
+  // ===========================================================================
+  // The bus's HREADY is the block's hreadyout in a data phase that the block
+  // owns, and the default slave's ready of 1 otherwise. The bus is reset by
+  // hresetn, so an address phase at an edge with hresetn low is not taken.
+  bit bus_owned = 1'b0;
+  int hreset_falls = 0;
+
+  always @(posedge hclk or negedge hresetn) begin : bus_phase
+    if (!hresetn) begin
+      bus_owned <= 1'b0;
+    end else if (hready === 1'b1) begin
+      bus_owned <= hsel && htrans[1];
+    end
+  end
+
+  assign hready = bus_owned ? hreadyout : 1'b1;
+
+  always @(negedge hresetn) begin : hreset_count
+    hreset_falls++;
+  end
+
+  // A slave keeps hreadyout high in reset and whenever it owns no data phase,
+  // and answers OKAY outside its data phases.
+  always @(posedge hclk) begin : bus_monitor
+    if (running) begin
+      if (!hresetn && hreadyout !== 1'b1) begin
+        fail("hreadyout low while hresetn is low");
+      end
+      if (hresetn && !bus_owned && hreadyout !== 1'b1) begin
+        fail("hreadyout low while the block owns no data phase");
+      end
+      if (hresetn && !bus_owned && hresp !== 1'b0) begin
+        fail("hresp high while the block owns no data phase");
+      end
+    end
+  end
+
+  // ===========================================================================
   // AHB-Lite master
   // ===========================================================================
   logic [11:0] ahb_addr;
@@ -871,25 +934,31 @@ module rxl_tb;
   // one master process; callers queue behind it
   always begin : ahb_master
     int waits;
+    int falls;
     bit err_first;
     bit cut;
     wait (ahb_req);
-    cut = 1'b0;
+    falls = hreset_falls;
     @(negedge hclk);
-    hsel   = 1'b1;
-    haddr  = ahb_addr;
-    htrans = 2'b10;
-    hwrite = ahb_write;
-    hsize  = ahb_size;
+
+    // a master in reset drives no transfer
+    cut = !hresetn || hreset_falls != falls;
+    if (!cut) begin
+      hsel   = 1'b1;
+      haddr  = ahb_addr;
+      htrans = 2'b10;
+      hwrite = ahb_write;
+      hsize  = ahb_size;
+    end
     waits  = 0;
     do begin
       @(posedge hclk);
-      cut = cut || !hresetn;
+      cut = cut || !hresetn || hreset_falls != falls;
       waits++;
       if (waits > AHB_WAIT_LIMIT) begin
         fail($sformatf("address phase at %h never taken", ahb_addr));
       end
-    end while (hreadyout !== 1'b1);
+    end while (hready !== 1'b1 || !hresetn);
     @(negedge hclk);
     hsel      = 1'b0;
     htrans    = 2'b00;
@@ -899,11 +968,11 @@ module rxl_tb;
     waits     = 0;
     forever begin
       @(posedge hclk);
-      cut = cut || !hresetn;
-      if (hreadyout === 1'b1) begin
+      cut = cut || !hresetn || hreset_falls != falls;
+      if (hready === 1'b1) begin
         break;
       end
-      if (!cut && hreadyout !== 1'b0) begin
+      if (!cut && hready !== 1'b0) begin
         fail("hreadyout unknown");
       end
       if (hresp === 1'b1) begin
@@ -978,7 +1047,7 @@ module rxl_tb;
     err_first = 1'b0;
     while (data < pp_count) begin
       @(posedge hclk);
-      if (hreadyout !== 1'b1) begin
+      if (hready !== 1'b1) begin
         if (hresp === 1'b1) begin
           err_first = 1'b1;
         end
@@ -4193,6 +4262,7 @@ module rxl_tb;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
+    keep_going = $test$plusargs("keep_going");
     rng_state = seed * 32'h9E37_79B1 + 32'h2545_F491;
     if (rng_state == 0) begin
       rng_state = 1;
@@ -4229,6 +4299,7 @@ module rxl_tb;
       $display("BENCH PASS");
       $finish;
     end
+    fail_stop = 1'b1;
   end
 
 endmodule
