@@ -196,7 +196,10 @@ module rxl_tb;
     end
   end
 
-  // hclk starts at a phase of its own in every seed
+  // hclk starts at a phase of its own in every seed. A stretch lengthens one
+  // low phase, which moves hclk against lclk without a short cycle.
+  real hclk_stretch = 0.0;
+
   initial begin
     int unsigned start_seed;
     if (!$value$plusargs("seed=%d", start_seed)) begin
@@ -206,6 +209,10 @@ module rxl_tb;
     forever begin
       #(hclk_period / 2.0);
       hclk = ~hclk;
+      if (!hclk && hclk_stretch > 0.0) begin
+        #(hclk_stretch);
+        hclk_stretch = 0.0;
+      end
     end
   end
 
@@ -2920,6 +2927,10 @@ module rxl_tb;
     credits_after_reset(30, 2);
     credits_after_reset(1, 5);
     credits_after_reset(8, 1);
+
+    // The sign-off allows twelve runs, so these cases extend this one.
+    test_cmd_pairs_lreset_phases();
+    test_reset_width_phases();
   endtask
 
   // ===========================================================================
@@ -3799,8 +3810,10 @@ module rxl_tb;
 
   // A cut of -1 runs the pair alone. Otherwise lrst_n falls alone, hresetn
   // high, after that many hclk edges of the pair, and stays low 13 lclk
-  // periods, above the minimum width of the next section.
-  task automatic cmd_pair(input int kind, input bit running, input int cut);
+  // periods, above the minimum width of the next section. A phase of -1
+  // leaves hclk where the run has brought it, and otherwise hclk is moved so
+  // that its edges fall that many ps after lclk edges during the pair.
+  task automatic cmd_pair(input int kind, input bit running, input int cut, input int phase = -1);
     bit          loads;
     bit          first_load;
     bit          second_read;
@@ -3825,6 +3838,9 @@ module rxl_tb;
     end
     if (cut >= 0) begin
       what = $sformatf("%s, lrst_n %0d hclk edges in", what, cut);
+    end
+    if (phase >= 0) begin
+      what = $sformatf("%s, hclk %0d ps after lclk", what, phase);
     end
     pair_base(running);
     err_before  = exp_err;
@@ -3859,7 +3875,11 @@ module rxl_tb;
         adv_started = 1'b1;
       end
     end
-    @(posedge hclk);
+    if (phase >= 0) begin
+      hclk_align(phase);
+    end else begin
+      @(posedge hclk);
+    end
     if (cut < 0) begin
       pipe_run();
     end else begin
@@ -3968,17 +3988,33 @@ module rxl_tb;
     check_counters();
   endtask
 
+  // Phases of hclk against lclk, a third of lclk apart. The pairs run first
+  // where the run has brought hclk, and again at a set phase, which turns
+  // from pair to pair.
+  int pair_phases [3] = '{150, 520, 890};
+
   task automatic test_load_clear();
     find_probe_channels();
     cmd_pair(PAIR_LOAD_CLEAR, 1'b0, -1);
     cmd_pair(PAIR_LOAD_CLEAR, 1'b1, -1);
+    foreach (pair_phases[p]) begin
+      cmd_pair(PAIR_LOAD_CLEAR, 1'b0, -1, pair_phases[p]);
+      cmd_pair(PAIR_LOAD_CLEAR, 1'b1, -1, pair_phases[p]);
+    end
   endtask
 
   task automatic test_cmd_pairs();
+    int turn;
     find_probe_channels();
     for (int kind = PAIR_LOAD_LOAD; kind <= PAIR_LOAD_ZERO; kind++) begin
       cmd_pair(kind, 1'b0, -1);
       cmd_pair(kind, 1'b1, -1);
+    end
+    turn = 0;
+    for (int kind = PAIR_LOAD_LOAD; kind <= PAIR_LOAD_ZERO; kind++) begin
+      cmd_pair(kind, 1'b0, -1, pair_phases[turn % 3]);
+      cmd_pair(kind, 1'b1, -1, pair_phases[(turn + 1) % 3]);
+      turn++;
     end
   endtask
 
@@ -3989,6 +4025,20 @@ module rxl_tb;
     for (int kind = PAIR_LOAD_CLEAR; kind <= PAIR_LOAD_READ; kind++) begin
       for (int i = 0; i < 5; i++) begin
         cmd_pair(kind, 1'b1, cuts[i]);
+      end
+    end
+  endtask
+
+  task automatic test_cmd_pairs_lreset_phases();
+    int cuts [5];
+    int turn;
+    cuts = '{1, 2, 4, 7, 10};
+    find_probe_channels();
+    turn = 0;
+    for (int kind = PAIR_LOAD_CLEAR; kind <= PAIR_LOAD_READ; kind++) begin
+      for (int i = 0; i < 5; i++) begin
+        cmd_pair(kind, 1'b1, cuts[i], pair_phases[turn % 3]);
+        turn++;
       end
     end
   endtask
@@ -4070,9 +4120,37 @@ module rxl_tb;
     expect_reload();
   endtask
 
-  task automatic test_reset_width();
-    real width;
-    int  chan;
+  // Moves hclk so that its next rising edges fall target ps after rising
+  // lclk edges, and returns at the first of them.
+  task automatic hclk_align(input int target);
+    longint phase;
+    longint shift;
+    if (lclk_ps == 0) begin
+      measure_clocks();
+    end
+    @(posedge hclk);
+    phase = (now_ps() + hclk_ps - lclk_rise_ps) % lclk_ps;
+    shift = (longint'(target) - phase + 2 * lclk_ps) % lclk_ps;
+    hclk_stretch = real'(shift) / 1000.0;
+    @(posedge hclk);
+    phase = (now_ps() - lclk_rise_ps + lclk_ps) % lclk_ps;
+    if (phase != longint'(target) % lclk_ps) begin
+      fail($sformatf("bench: hclk moved to %0d ps after lclk, not %0d", phase, target));
+    end
+  endtask
+
+  // A gap of -1 waits for the worst case as the drift brings it round, and
+  // any other moves hclk so that an lclk edge comes that many ps before the
+  // third hclk edge after the cut.
+  task automatic cut_phase(input int edges, input int gap);
+    if (gap < 0) begin
+      wait_cut_phase(edges);
+    end else begin
+      hclk_align(int'(((longint'(gap) - (edges + 3) * hclk_ps) % lclk_ps + lclk_ps) % lclk_ps));
+    end
+  endtask
+
+  task automatic reset_width_start(output real width);
     measure_clocks();
     if (!$value$plusargs("lrst_pulse_ns=%f", width)) begin
       width = 3.0 * real'(hclk_ps) / 1000.0;
@@ -4082,6 +4160,29 @@ module rxl_tb;
     r_credits = '{64, 48, 40, 24};
     configure();
     fabric(16, 100);
+  endtask
+
+  task automatic test_reset_width();
+    real width;
+    reset_width_start(width);
+    reset_width_round(width, -1);
+  endtask
+
+  // lclk edges a third and two thirds of lclk ahead of the worst case
+  task automatic test_reset_width_phases();
+    real width;
+    reset_width_start(width);
+    reset_width_round(width, 372);
+    reset_width_round(width, 742);
+  endtask
+
+  task automatic reset_width_round(input real width, input int gap);
+    int    chan;
+    string where;
+    where = "";
+    if (gap >= 0) begin
+      where = $sformatf(", lclk %0d ps ahead of the third hclk edge", gap);
+    end
 
     // counter reads cut from the address phase to past the end
     for (int edges = 1; edges <= 7; edges++) begin
@@ -4092,7 +4193,7 @@ module rxl_tb;
       wait_sent(8000, "traffic before a cut counter read");
       wait_quiet(8000, "traffic before a cut counter read");
       stored = in_cnt[REQ];
-      wait_cut_phase(edges);
+      cut_phase(edges, gap);
       fork
         ahb_xfer(A_IN, 1'b0, '0, 3'd2, v, err);
         begin
@@ -4102,14 +4203,14 @@ module rxl_tb;
         end
       join
       if (err) begin
-        $display("tb: counter read cut by a %0.3f ns lrst_n pulse %0d hclk edges in ends ERROR", width, edges);
+        $display("tb: counter read cut by a %0.3f ns lrst_n pulse %0d hclk edges in%s ends ERROR", width, edges, where);
       end else begin
-        $display("tb: counter read cut by a %0.3f ns lrst_n pulse %0d hclk edges in ends OKAY with %0d, %0d stored before",
-                 width, edges, v, stored);
+        $display("tb: counter read cut by a %0.3f ns lrst_n pulse %0d hclk edges in%s ends OKAY with %0d, %0d stored before",
+                 width, edges, where, v, stored);
       end
       if (!err && v != stored) begin
-        fail($sformatf("counter read cut by a %0.3f ns lrst_n pulse %0d hclk edges in ends OKAY with %0d, %0d were stored before the reset",
-                       width, edges, v, stored));
+        fail($sformatf("counter read cut by a %0.3f ns lrst_n pulse %0d hclk edges in%s ends OKAY with %0d, %0d were stored before the reset",
+                       width, edges, where, v, stored));
       end
       wait_load_done();
       credits_home(1500);
@@ -4131,7 +4232,7 @@ module rxl_tb;
       pipe_op(A_LOAD, 1'b1, 32'd1);
       pipe_op(A_MASK_REQ, 1'b1, 32'hFFFF_FDFF);
       r_mask[0] = 32'hFFFF_FDFF;
-      wait_cut_phase(edges);
+      cut_phase(edges, gap);
       fork
         pipe_run();
         begin
@@ -4147,12 +4248,63 @@ module rxl_tb;
       credits_home(1500);
       observe_wait(chan, chan, 9, waited);
       if (!waited) begin
-        $display("tb: LOAD cut by a %0.3f ns lrst_n pulse %0d hclk edges in: the mask written behind it is in force",
-                 width, edges);
+        $display("tb: LOAD cut by a %0.3f ns lrst_n pulse %0d hclk edges in%s: the mask written behind it is in force",
+                 width, edges, where);
       end else begin
-        fail($sformatf("LOAD cut by a %0.3f ns lrst_n pulse %0d hclk edges in: lclk keeps the mask the LOAD carried, not the register value at the automatic load",
-                       width, edges));
+        fail($sformatf("LOAD cut by a %0.3f ns lrst_n pulse %0d hclk edges in%s: lclk keeps the mask the LOAD carried, not the register value at the automatic load",
+                       width, edges, where));
       end
+    end
+
+    // Counter reads back to back from just after the cut, through the ERROR
+    // responses while STATUS.lclk_reset is 1 and on into the automatic load,
+    // where they complete normally. The counters restart from 0 and nothing
+    // is sent meanwhile, so a read that ends OKAY must give 0.
+    for (int start = 1; start <= 6; start++) begin
+      int    okay;
+      string outcome;
+      random_traffic(40, 30, 10);
+      wait_sent(8000, "traffic before reads behind a cut");
+      wait_quiet(8000, "traffic before reads behind a cut");
+      pp_count = 0;
+      for (int i = 0; i < PIPE_MAX; i++) begin
+        pipe_op(A_IN, 1'b0, '0);
+      end
+      cut_phase(1, gap);
+      fork
+        begin
+          @(posedge hclk);
+          #0.001;
+          lclk_pulse(width);
+        end
+        begin
+          repeat (start) @(posedge hclk);
+          pipe_run();
+        end
+      join
+      okay    = 0;
+      outcome = "";
+      for (int i = 0; i < PIPE_MAX; i++) begin
+        if (pp_err[i]) begin
+          outcome = {outcome, " ERROR"};
+        end else begin
+          outcome = {outcome, $sformatf(" %0d", pp_rdata[i])};
+          okay++;
+          if (pp_rdata[i] != 0) begin
+            fail($sformatf("IN0 read %0d of the reads %0d hclk edges behind a %0.3f ns lrst_n pulse%s ends OKAY with %0d, the count restarts from 0",
+                           i + 1, start, width, where, pp_rdata[i]));
+          end
+        end
+      end
+      if (okay == 0) begin
+        fail($sformatf("no IN0 read %0d hclk edges behind a %0.3f ns lrst_n pulse%s completes once STATUS.lclk_reset returns to 0",
+                       start, width, where));
+      end
+      $display("tb: IN0 reads %0d hclk edges behind a %0.3f ns lrst_n pulse%s:%s", start, width, where, outcome);
+      wait_load_done();
+      credits_home(1500);
+      check_counters();
+      check_error_reg();
     end
   endtask
 
@@ -4253,6 +4405,18 @@ module rxl_tb;
     test_done = 1'b1;
   end
 
+  initial begin
+    wait (test_id == 19);
+    test_cmd_pairs_lreset_phases();
+    test_done = 1'b1;
+  end
+
+  initial begin
+    wait (test_id == 20);
+    test_reset_width_phases();
+    test_done = 1'b1;
+  end
+
 
   // ===========================================================================
   initial begin
@@ -4289,6 +4453,8 @@ module rxl_tb;
       "cmd_pairs":   test_id = 13;
       "cmd_pairs_lreset": test_id = 14;
       "reset_width": test_id = 15;
+      "cmd_pairs_lreset_phases": test_id = 19;
+      "reset_width_phases": test_id = 20;
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
     wait (test_done);
