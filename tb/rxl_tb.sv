@@ -3169,6 +3169,8 @@ module rxl_tb;
     wait_sent(5000, "traffic after hresetn");
 
     // The sign-off allows twelve runs, so these cases extend this one.
+    test_reset_access();
+    test_credit_clamp();
     test_load_clear();
     test_cmd_pairs();
   endtask
@@ -4309,6 +4311,567 @@ module rxl_tb;
   endtask
 
   // ===========================================================================
+  // Accesses at the edges of hresetn
+  // ===========================================================================
+  // The bus takes an address phase at an hclk edge with hsel, htrans[1],
+  // HREADY and hresetn high. The block's synchronized reset releases two hclk
+  // edges after hresetn rises, so an address phase at the first or second
+  // edge meets the block still in reset. It must be held by wait states and
+  // then complete normally. At an edge with hresetn low the bus is in reset,
+  // and the address phase is not taken and has no effect.
+  localparam int EDGE_CTRL    = 0;
+  localparam int EDGE_READ    = 1;
+  localparam int EDGE_WRITE   = 2;
+  localparam int EDGE_ILLEGAL = 3;
+  localparam int EDGE_COUNTER = 4;
+  localparam int EDGE_CLEAR   = 5;
+  localparam int EDGE_LOAD    = 6;
+
+  // slot 0 is the first edge after hresetn falls, slot n the nth after it rises
+  localparam int SLOT_FALL  = 0;
+  localparam int SLOT_THIRD = 3;
+
+  localparam logic [31:0] EDGE_MASK = 32'h5A5A_A5A5;
+
+  int edge_chan;
+  int edge_normal [7];
+
+  function automatic string edge_kind_name(input int kind);
+    case (kind)
+      EDGE_CTRL:    return "write of 1 to CTRL";
+      EDGE_READ:    return "read of LINK_CREDITS3";
+      EDGE_WRITE:   return "write to ORDER_MASK_SNP";
+      EDGE_ILLEGAL: return "halfword write to CTRL";
+      EDGE_COUNTER: return "read of IN0";
+      EDGE_CLEAR:   return "ERROR clear";
+      default:      return "LOAD";
+    endcase
+  endfunction
+
+  function automatic string edge_slot_name(input int slot);
+    case (slot)
+      SLOT_FALL: return "at the edge after hresetn falls";
+      1:         return "in the first hclk cycle after hresetn rises";
+      2:         return "in the second hclk cycle after hresetn rises";
+      default:   return "in the third hclk cycle after hresetn rises";
+    endcase
+  endfunction
+
+  function automatic bit edge_needs_lclk(input int kind);
+    return kind == EDGE_COUNTER || kind == EDGE_CLEAR || kind == EDGE_LOAD;
+  endfunction
+
+  function automatic logic [31:0] edge_data(input int kind);
+    case (kind)
+      EDGE_WRITE: return EDGE_MASK;
+      EDGE_CLEAR: return 32'h0000_0080;
+      EDGE_READ:  return '0;
+      default:    return 32'd1;
+    endcase
+  endfunction
+
+  // address phase of an access, held until the next hclk edge
+  function automatic void edge_address(input int kind);
+    hsel   = 1'b1;
+    htrans = 2'b10;
+    hsize  = 3'd2;
+    hwrite = 1'b1;
+    case (kind)
+      EDGE_CTRL:    haddr = A_CTRL;
+      EDGE_READ:    haddr = A_CREDITS + 12'd12;
+      EDGE_WRITE:   haddr = A_MASK_SNP;
+      EDGE_ILLEGAL: haddr = A_CTRL;
+      EDGE_COUNTER: haddr = A_IN;
+      EDGE_CLEAR:   haddr = A_ERROR;
+      default:      haddr = A_LOAD;
+    endcase
+    if (kind == EDGE_READ || kind == EDGE_COUNTER) begin
+      hwrite = 1'b0;
+    end
+    if (kind == EDGE_ILLEGAL) begin
+      hsize = 3'd1;
+    end
+  endfunction
+
+  // Follows a data phase from the edge that took its address phase, counts
+  // its wait states and checks the two cycles of an ERROR response.
+  task automatic follow_data_phase(input logic [31:0] wdata, input string what, output int waits,
+                                   output bit err, output logic [31:0] rdata);
+    bit err_first;
+    @(negedge hclk);
+    hsel      = 1'b0;
+    htrans    = 2'b00;
+    hwrite    = 1'b0;
+    hsize     = 3'd2;
+    hwdata    = wdata;
+    waits     = 0;
+    err_first = 1'b0;
+    forever begin
+      @(posedge hclk);
+      if (hready === 1'b1) begin
+        break;
+      end
+      if (hready !== 1'b0) begin
+        fail($sformatf("%s: hreadyout unknown", what));
+      end
+      if (hresp === 1'b1) begin
+        err_first = 1'b1;
+      end else if (err_first) begin
+        fail($sformatf("%s: ERROR response not held for its second cycle", what));
+      end
+      waits++;
+      if (waits > AHB_WAIT_LIMIT) begin
+        fail($sformatf("%s stalls the bus", what));
+        break;
+      end
+    end
+    if ($isunknown(hresp)) begin
+      fail($sformatf("%s: hresp unknown", what));
+    end
+    err   = (hresp === 1'b1);
+    rdata = hrdata;
+    if (err && !err_first) begin
+      fail($sformatf("%s: one-cycle ERROR response", what));
+    end
+  endtask
+
+  // every hclk register at its reset value
+  task automatic check_defaults(input string what);
+    logic [31:0] v;
+    reg_read(A_ID, v);
+    if (v != ID_VALUE) begin
+      fail($sformatf("%s: ID reads %h", what, v));
+    end
+    reg_read(A_CTRL, v);
+    if (v != 32'd0) begin
+      fail($sformatf("%s: CTRL reads %h, default 0", what, v));
+    end
+    for (int c = 0; c < 4; c++) begin
+      reg_read(A_CREDITS + 12'(4 * c), v);
+      if (v != CAPACITY[c]) begin
+        fail($sformatf("%s: LINK_CREDITS%0d reads %0d, default %0d", what, c, v, CAPACITY[c]));
+      end
+    end
+    reg_read(A_MASK_REQ, v);
+    if (v != 32'hFFFF_FFFF) begin
+      fail($sformatf("%s: ORDER_MASK_REQ reads %h, default FFFFFFFF", what, v));
+    end
+    reg_read(A_MASK_SNP, v);
+    if (v != 32'hFFFF_FFFF) begin
+      fail($sformatf("%s: ORDER_MASK_SNP reads %h, default FFFFFFFF", what, v));
+    end
+    reg_read(A_LOAD, v);
+    if (v != 32'd0) begin
+      fail($sformatf("%s: LOAD reads %h", what, v));
+    end
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      reg_read(A_QMAP + 12'(4 * ch), v);
+      if (v != 32'(ch % queues)) begin
+        fail($sformatf("%s: QMAP%0d reads %0d, default %0d", what, ch, v, ch % queues));
+      end
+    end
+  endtask
+
+  // lclk holds CTRL.enable 1, the default QMAP and opcode 9 masked in
+  // ORDER_MASK_REQ, so that a LOAD of the reset defaults shows at the ports
+  task automatic edge_config();
+    default_regs();
+    r_ctrl    = 32'd1;
+    r_mask[0] = 32'hFFFF_FDFF;
+    write_config();
+    do_load();
+    credits_home(1500);
+  endtask
+
+  // Access `kind` with its address phase in `slot`. hresetn changes `at` of
+  // an hclk period after an edge, and hclk edges fall `phase` ps after lclk
+  // edges. With lclk_held, lrst_n is low throughout.
+  task automatic edge_round(input int kind, input int slot, input real at, input int phase, input bit lclk_held);
+    int          waits;
+    int          bound;
+    bit          err;
+    bit          want_err;
+    bit          waited;
+    logic [31:0] rdata;
+    logic [31:0] v;
+    string       what;
+    string       wrong;
+
+    what = $sformatf("%s %s (hresetn %0.2f into hclk, hclk %0d ps after lclk", edge_kind_name(kind),
+                     edge_slot_name(slot), at, phase);
+    if (lclk_held) begin
+      what = {what, ", lrst_n low"};
+    end
+    what = {what, ")"};
+
+    // set-up, ending with an access to ID so that the block's last address
+    // phase is not the one under test
+    wait_quiet(4000, what);
+    credits_home(1500);
+    if (kind == EDGE_READ) begin
+      r_credits[DAT] = 100;
+      reg_write(A_CREDITS + 12'd12, 32'd100);
+    end
+    if (kind == EDGE_CLEAR && !lclk_held) begin
+      int stray;
+      stray = new_msg(DAT, 9, 0, 0);
+      m_state[stray] = ST_DROPPED;
+      push_raw(stray, 1, 1'b0);
+      wait_sent(200, what);
+      exp_err[4 + DAT] = 1'b1;
+      idle(20);
+      check_error_reg();
+    end
+    if (lclk_held) begin
+      lclk_reset_assert(1'b0);
+      for (int i = 0; i < 20; i++) begin
+        reg_read(A_STATUS, v);
+        if (v[0]) begin
+          break;
+        end
+      end
+      if (!v[0]) begin
+        fail($sformatf("%s: STATUS.lclk_reset stays low with lrst_n low", what));
+      end
+    end
+    reg_read(A_ID, v);
+    hclk_align(phase);
+
+    // hresetn
+    #(at * hclk_period);
+    hresetn = 1'b0;
+    if (slot == SLOT_FALL) begin
+      if (at < 0.5) begin
+        @(negedge hclk);
+      end else begin
+        #0.001;
+      end
+      edge_address(kind);
+      wrong = "";
+      for (int e = 0; e < 3; e++) begin
+        @(posedge hclk);
+        if ((hreadyout !== 1'b1 || hresp !== 1'b0) && wrong == "") begin
+          wrong = $sformatf("hreadyout %b, hresp %b at edge %0d after hresetn falls", hreadyout, hresp, e + 1);
+        end
+        if (e == 0) begin
+          @(negedge hclk);
+          hsel   = 1'b0;
+          htrans = 2'b00;
+          hwrite = 1'b0;
+          hsize  = 3'd2;
+          hwdata = edge_data(kind);
+        end
+      end
+      #(at * hclk_period);
+      hresetn = 1'b1;
+      default_regs();
+      for (int e = 0; e < 3; e++) begin
+        @(posedge hclk);
+        if ((hreadyout !== 1'b1 || hresp !== 1'b0) && wrong == "") begin
+          wrong = $sformatf("hreadyout %b, hresp %b at edge %0d after hresetn rises", hreadyout, hresp, e + 1);
+        end
+      end
+      if (wrong != "") begin
+        fail($sformatf("%s: %s", what, wrong));
+      end
+      $display("tb: %s: not taken", what);
+
+      // no effect: every register at its default, nothing started in lclk
+      check_defaults(what);
+      wait_load_done();
+      if (kind == EDGE_CLEAR) begin
+        reg_read(A_ERROR, v);
+        if (v[12:0] != exp_err) begin
+          fail($sformatf("%s: ERROR reads %h afterwards, expected %h", what, v, exp_err));
+        end
+        reg_write(A_ERROR, 32'h0000_0080);
+        exp_err[4 + DAT] = 1'b0;
+        check_error_reg();
+      end
+      if (kind == EDGE_LOAD) begin
+        observe_wait(edge_chan, edge_chan, 9, waited);
+        if (waited) begin
+          fail($sformatf("%s: lclk holds the reset defaults, so the LOAD was taken", what));
+        end
+      end
+      if (lclk_held) begin
+        lclk_reset_release();
+        wait_load_done();
+        edge_config();
+      end
+      return;
+    end
+
+    repeat (2) @(posedge hclk);
+    #(at * hclk_period);
+    hresetn = 1'b1;
+    default_regs();
+    repeat (slot - 1) @(posedge hclk);
+    if (slot > 1 || at < 0.5) begin
+      @(negedge hclk);
+    end else begin
+      #0.001;
+    end
+    edge_address(kind);
+    @(posedge hclk);
+    follow_data_phase(edge_data(kind), what, waits, err, rdata);
+
+    // Response. The block leaves reset two edges after hresetn rises, so an
+    // access may wait until it could have been taken at the third edge, one
+    // cycle more, and what the same access takes out of reset.
+    want_err = (kind == EDGE_ILLEGAL) || (lclk_held && edge_needs_lclk(kind));
+    bound    = want_err ? 1 : edge_normal[kind];
+    if (slot != SLOT_THIRD) begin
+      bound = bound + SLOT_THIRD - slot + 1;
+    end
+    if (edge_needs_lclk(kind) && !want_err) begin
+      bound = bound + 1;
+    end
+    $display("tb: %s: %s after %0d wait states", what, response_name(err), waits);
+    if (err != want_err) begin
+      fail($sformatf("%s ends %s", what, response_name(err)));
+    end
+    if (waits > bound) begin
+      fail($sformatf("%s takes %0d wait states, more than %0d", what, waits, bound));
+    end
+    if (kind == EDGE_READ && !err && rdata != 32'd256) begin
+      fail($sformatf("%s reads %0d, LINK_CREDITS3 resets to 256", what, rdata));
+    end
+    if (kind == EDGE_COUNTER && !err && rdata != in_cnt[REQ]) begin
+      fail($sformatf("%s reads %0d, %0d Req messages were stored", what, rdata, in_cnt[REQ]));
+    end
+
+    // registers afterwards
+    case (kind)
+      EDGE_CTRL: begin
+        r_ctrl = 32'd1;
+        reg_check(A_CTRL, r_ctrl, {what, ": CTRL afterwards"});
+      end
+      EDGE_WRITE: begin
+        r_mask[1] = EDGE_MASK;
+        reg_check(A_MASK_SNP, r_mask[1], {what, ": ORDER_MASK_SNP afterwards"});
+      end
+      EDGE_ILLEGAL: begin
+        reg_check(A_CTRL, 32'd0, {what, ": CTRL afterwards"});
+      end
+      EDGE_CLEAR: begin
+        if (!lclk_held) begin
+          exp_err[4 + DAT] = 1'b0;
+          reg_read(A_ERROR, v);
+          if (v[12:0] != exp_err) begin
+            fail($sformatf("%s: ERROR reads %h afterwards, expected %h", what, v, exp_err));
+          end
+        end
+      end
+      EDGE_LOAD: begin
+        if (!lclk_held) begin
+          wait_load_done();
+          l_enable       = 1'b0;
+          l_mask         = r_mask;
+          l_qmap         = r_qmap;
+          credit_allowed = 1'b0;
+          observe_wait(edge_chan, edge_chan, 9, waited);
+          if (!waited) begin
+            fail($sformatf("%s: lclk keeps the masked opcode 9, so the LOAD of the reset defaults was lost", what));
+          end
+        end
+      end
+      default: begin
+      end
+    endcase
+    if (lclk_held) begin
+      lclk_reset_release();
+      wait_load_done();
+    end
+    if (lclk_held || kind == EDGE_LOAD) begin
+      edge_config();
+    end
+  endtask
+
+  // the same accesses with hresetn untouched, for the wait-state bounds
+  task automatic edge_reference();
+    int          waits;
+    bit          err;
+    logic [31:0] rdata;
+    for (int kind = EDGE_CTRL; kind <= EDGE_LOAD; kind++) begin
+      if (kind == EDGE_CLEAR) begin
+        int stray;
+        stray = new_msg(DAT, 9, 0, 0);
+        m_state[stray] = ST_DROPPED;
+        push_raw(stray, 1, 1'b0);
+        wait_sent(200, "reference ERROR clear");
+        exp_err[4 + DAT] = 1'b1;
+        idle(20);
+      end
+      @(negedge hclk);
+      edge_address(kind);
+      @(posedge hclk);
+      follow_data_phase(edge_data(kind), $sformatf("reference %s", edge_kind_name(kind)), waits, err, rdata);
+      edge_normal[kind] = waits;
+      if (err != (kind == EDGE_ILLEGAL)) begin
+        fail($sformatf("%s with hresetn untouched ends %s", edge_kind_name(kind), response_name(err)));
+      end
+      case (kind)
+        EDGE_WRITE: begin
+          r_mask[1] = EDGE_MASK;
+        end
+        EDGE_CLEAR: begin
+          exp_err[4 + DAT] = 1'b0;
+        end
+        EDGE_LOAD: begin
+          wait_load_done();
+          l_enable = r_ctrl[0];
+          l_mask   = r_mask;
+          l_qmap   = r_qmap;
+        end
+        default: begin
+        end
+      endcase
+      $display("tb: %s with hresetn untouched: %s after %0d wait states", edge_kind_name(kind), response_name(err),
+               waits);
+    end
+    edge_config();
+  endtask
+
+  task automatic test_reset_access();
+    real ats [4];
+    int  phases [4];
+    ats    = '{0.1, 0.35, 0.6, 0.85};
+    phases = '{100, 380, 660, 940};
+    fabric(16, 100);
+    wait_quiet(8000, "before accesses at hresetn");
+    credits_home(1500);
+    edge_config();
+    edge_chan = chan_of_queue(2, 0);
+    edge_reference();
+    for (int p = 0; p < 4; p++) begin
+      for (int slot = SLOT_THIRD; slot >= SLOT_FALL; slot--) begin
+        for (int kind = EDGE_CTRL; kind <= EDGE_LOAD; kind++) begin
+          edge_round(kind, slot, ats[p], phases[p], 1'b0);
+        end
+      end
+    end
+
+    // accesses that need lclk while lrst_n is low end with ERROR
+    for (int p = 0; p < 4; p += 2) begin
+      for (int slot = 1; slot <= 2; slot++) begin
+        for (int kind = EDGE_COUNTER; kind <= EDGE_LOAD; kind++) begin
+          edge_round(kind, slot, ats[p], phases[p], 1'b1);
+        end
+      end
+    end
+  endtask
+
+  // ===========================================================================
+  // LINK_CREDITS above the field and at zero
+  // ===========================================================================
+  // A LINK_CREDITS write above the class capacity stores the capacity, for
+  // any value of bits 31:10, and a write of 0 stores 0. A class whose
+  // LINK_CREDITS is 0 when the advertisement starts advertises nothing, and
+  // its partner sends nothing of the class until the register is written
+  // non-zero and an lclk reset follows.
+  function automatic int clamp_credits(input int c, input logic [31:0] value);
+    if (value > 32'(CAPACITY[c])) begin
+      return CAPACITY[c];
+    end
+    return int'(value);
+  endfunction
+
+  task automatic check_advertised(input string what);
+    bit home;
+    credits_settle(1500, home);
+    idle(200);
+    for (int c = 0; c < 4; c++) begin
+      if (held[c] != adv[c]) begin
+        fail($sformatf("%s: the partner holds %0d %s credits, LINK_CREDITS%0d stores %0d", what, held[c],
+                       class_name(c), c, adv[c]));
+      end
+    end
+    $display("tb: %s: %0d %0d %0d %0d credits advertised", what, held[REQ], held[SNP], held[RSP], held[DAT]);
+  endtask
+
+  task automatic write_raw_credits(input logic [31:0] raw [4]);
+    for (int c = 0; c < 4; c++) begin
+      reg_write(A_CREDITS + 12'(4 * c), raw[c]);
+      r_credits[c] = clamp_credits(c, raw[c]);
+    end
+  endtask
+
+  task automatic test_credit_clamp();
+    logic [31:0] values [11];
+    logic [31:0] raw [4];
+    int          id;
+
+    // readback
+    values = '{32'h0000_0400, 32'hFFFF_FFFF, 32'h8000_0005, 32'h0001_0000, 32'h0000_07FF, 32'h0000_0201,
+               32'h0000_0200, 32'h0000_0101, 32'h0000_0100, 32'h0000_0005, 32'h0000_0000};
+    for (int c = 0; c < 4; c++) begin
+      foreach (values[i]) begin
+        reg_write(A_CREDITS + 12'(4 * c), values[i]);
+        reg_check(A_CREDITS + 12'(4 * c), 32'(clamp_credits(c, values[i])),
+                  $sformatf("LINK_CREDITS%0d after a write of %h", c, values[i]));
+      end
+    end
+
+    // the automatic load after an lclk reset
+    fabric(16, 100);
+    wait_quiet(8000, "before LINK_CREDITS at 0");
+    credits_home(1500);
+    r_ctrl = 32'd1;
+    reg_write(A_CTRL, r_ctrl);
+    raw = '{32'h0000_0400, 32'h0000_0000, 32'h8000_0005, 32'hFFFF_FFFF};
+    write_raw_credits(raw);
+    lclk_reset(6, 1'b0);
+    wait_load_done();
+    check_advertised("automatic load of LINK_CREDITS 400, 0, 80000005, FFFFFFFF");
+
+    // nothing of the class leaves the partner, even after a LOAD of a
+    // non-zero value, until an lclk reset
+    id = send(SNP, 3, 0, 0);
+    idle(300);
+    if (m_state[id] != ST_PENDING) begin
+      fail("a Snp is sent with LINK_CREDITS1 at 0");
+    end
+    r_credits[SNP] = 8;
+    reg_write(A_CREDITS + 12'd4, 32'd8);
+    do_load();
+    idle(300);
+    if (m_state[id] != ST_PENDING) begin
+      fail("a Snp is sent after LINK_CREDITS1 is loaded non-zero without an lclk reset");
+    end
+    lclk_reset(6, 1'b0);
+    wait_load_done();
+    wait_accepted(id, 2000, "Snp after LINK_CREDITS1 is set to 8 and lclk is reset");
+    check_advertised("automatic load with LINK_CREDITS1 set to 8");
+
+    // the first LOAD with CTRL.enable 1 after an lclk reset
+    wait_quiet(8000, "before LINK_CREDITS at 0");
+    r_ctrl = 32'd0;
+    reg_write(A_CTRL, r_ctrl);
+    lclk_reset(6, 1'b0);
+    wait_load_done();
+    raw = '{32'h0000_0000, 32'h8000_0005, 32'h0001_0000, 32'h0000_0400};
+    write_raw_credits(raw);
+    r_ctrl = 32'd1;
+    reg_write(A_CTRL, r_ctrl);
+    do_load();
+    check_advertised("LOAD of LINK_CREDITS 0, 80000005, 10000, 400 with CTRL.enable 1");
+    id = send(REQ, 4, 0, 0);
+    idle(300);
+    if (m_state[id] != ST_PENDING) begin
+      fail("a Req is sent with LINK_CREDITS0 at 0");
+    end
+
+    // capacity again
+    r_credits = CAPACITY;
+    write_config();
+    lclk_reset(6, 1'b0);
+    wait_load_done();
+    wait_accepted(id, 2000, "Req after LINK_CREDITS0 is set to 512 and lclk is reset");
+    credits_home(1500);
+  endtask
+
+  // ===========================================================================
   // Run
   // ===========================================================================
   // Each test runs in a process of its own, which keeps the simulator build small.
@@ -4406,6 +4969,18 @@ module rxl_tb;
   end
 
   initial begin
+    wait (test_id == 16);
+    test_reset_access();
+    test_done = 1'b1;
+  end
+
+  initial begin
+    wait (test_id == 18);
+    test_credit_clamp();
+    test_done = 1'b1;
+  end
+
+  initial begin
     wait (test_id == 19);
     test_cmd_pairs_lreset_phases();
     test_done = 1'b1;
@@ -4453,6 +5028,8 @@ module rxl_tb;
       "cmd_pairs":   test_id = 13;
       "cmd_pairs_lreset": test_id = 14;
       "reset_width": test_id = 15;
+      "reset_access": test_id = 16;
+      "credit_clamp": test_id = 18;
       "cmd_pairs_lreset_phases": test_id = 19;
       "reset_width_phases": test_id = 20;
       default:       fail($sformatf("unknown test %s", test_name));
