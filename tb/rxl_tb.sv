@@ -2708,6 +2708,9 @@ module rxl_tb;
       fail($sformatf("hresetn during a LOAD leaves neither the whole old nor the whole new configuration at hclk offsets%s",
                      bad));
     end
+
+    // The sign-off allows twelve runs, so these cases extend this one.
+    test_hreset_width();
   endtask
 
   // ===========================================================================
@@ -4763,6 +4766,166 @@ module rxl_tb;
   endtask
 
   // ===========================================================================
+  // Minimum hresetn width
+  // ===========================================================================
+  // hresetn low for one hclk period (3.333 ns) must clear both flops of its
+  // synchronizer at any phase. The pulse is placed at six points of an idle
+  // bus, a register write, a LOAD, a counter read and an error clear. Every
+  // hclk register must then read its default, STATUS must return to idle, a
+  // new LOAD must apply and the counters must read exactly.
+  localparam int PULSE_IDLE    = 0;
+  localparam int PULSE_WRITE   = 1;
+  localparam int PULSE_LOAD    = 2;
+  localparam int PULSE_COUNTER = 3;
+  localparam int PULSE_CLEAR   = 4;
+
+  function automatic string pulse_kind_name(input int kind);
+    case (kind)
+      PULSE_IDLE:    return "an idle bus";
+      PULSE_WRITE:   return "a write to LINK_CREDITS0";
+      PULSE_LOAD:    return "a LOAD";
+      PULSE_COUNTER: return "a read of IN1";
+      default:       return "an ERROR clear";
+    endcase
+  endfunction
+
+  // hresetn low for a given time, which abandons the master's transfer
+  task automatic hreset_pulse(input real width);
+    hresetn = 1'b0;
+    hsel    = 1'b0;
+    htrans  = 2'b00;
+    #(width);
+    hresetn = 1'b1;
+    default_regs();
+  endtask
+
+  task automatic hreset_width_round(input int kind, input real offset, input real width);
+    logic [31:0] v;
+    bit          err;
+    bit          cut;
+    bit          waited;
+    int          falls;
+    string       what;
+    string       ending;
+
+    what = $sformatf("a %0.3f ns hresetn pulse %0.3f ns into %s", width, offset, pulse_kind_name(kind));
+
+    // lclk holds opcode 9 unmasked, and a LOAD would mask it
+    wait_quiet(4000, what);
+    credits_home(1500);
+    custom_config();
+    r_ctrl    = 32'd1;
+    r_credits = '{300, 200, 150, 90};
+    write_config();
+    do_load();
+    if (kind == PULSE_LOAD) begin
+      r_mask[0] = 32'hFFFF_FDF0;
+      reg_write(A_MASK_REQ, r_mask[0]);
+    end
+    if (kind == PULSE_CLEAR) begin
+      int stray;
+      stray = new_msg(DAT, 9, 0, 0);
+      m_state[stray] = ST_DROPPED;
+      push_raw(stray, 1, 1'b0);
+      wait_sent(200, what);
+      exp_err[4 + DAT] = 1'b1;
+      idle(20);
+      check_error_reg();
+    end
+
+    // the pulse, timed from the edge that takes the address phase
+    falls = hreset_falls;
+    cut   = 1'b0;
+    fork
+      begin
+        case (kind)
+          PULSE_WRITE:   ahb_xfer(A_CREDITS, 1'b1, 32'd7, 3'd2, v, err);
+          PULSE_LOAD:    ahb_xfer(A_LOAD, 1'b1, 32'd1, 3'd2, v, err);
+          PULSE_COUNTER: ahb_xfer(A_IN + 12'd4, 1'b0, '0, 3'd2, v, err);
+          PULSE_CLEAR:   ahb_xfer(A_ERROR, 1'b1, 32'h0000_0080, 3'd2, v, err);
+          default:       err = 1'b0;
+        endcase
+        cut = (hreset_falls != falls);
+      end
+      begin
+        do begin
+          @(posedge hclk);
+        end while (kind != PULSE_IDLE && !(hsel && htrans[1] && hready));
+        #(offset);
+        hreset_pulse(width);
+      end
+    join
+    if (kind == PULSE_IDLE) begin
+      cut = 1'b1;
+    end
+    ending = "ends OKAY";
+    if (cut) begin
+      ending = "is cut";
+    end
+    repeat (3) @(posedge hclk);
+
+    // registers at their defaults and STATUS idle
+    check_defaults(what);
+    wait_load_done();
+
+    // A load or clear that ended OKAY before the pulse must take effect, and
+    // one cut by it may or may not.
+    if (kind == PULSE_LOAD) begin
+      observe_wait(5, 5, 9, waited);
+      if (waited) begin
+        $display("tb: %s: the LOAD %s, lclk holds the old mask", what, ending);
+      end else begin
+        $display("tb: %s: the LOAD %s, lclk holds the new mask", what, ending);
+      end
+      if (!cut && waited) begin
+        fail($sformatf("%s: the LOAD ends OKAY but lclk keeps the old ORDER_MASK_REQ", what));
+      end
+      l_mask[0] = waited ? 32'hFFFF_FFF0 : 32'hFFFF_FDF0;
+    end
+    if (kind == PULSE_CLEAR) begin
+      reg_read(A_ERROR, v);
+      $display("tb: %s: the clear %s, ERROR reads %h", what, ending, v);
+      if (!cut && v[4 + DAT]) begin
+        fail($sformatf("%s: the clear ends OKAY but ERROR still reads %h", what, v));
+      end
+      exp_err[4 + DAT] = v[4 + DAT];
+      check_error_reg();
+    end
+
+    // both handshakes run again
+    r_ctrl    = 32'd1;
+    r_mask[0] = l_mask[0] ^ 32'h0000_0200;
+    reg_write(A_CTRL, r_ctrl);
+    reg_write(A_MASK_REQ, r_mask[0]);
+    do_load();
+    observe_wait(5, 5, 9, waited);
+    if (waited != r_mask[0][9]) begin
+      fail($sformatf("%s: a LOAD afterwards leaves opcode 9 waiting %0d, its mask bit %0d", what, waited,
+                     r_mask[0][9]));
+    end
+    check_counters();
+    check_error_reg();
+  endtask
+
+  // The pulse lasts one hclk period of the bench and starts away from an
+  // edge, so that neither of its edges meets an hclk edge.
+  task automatic test_hreset_width();
+    real width;
+    real offsets [6];
+    measure_clocks();
+    if (!$value$plusargs("hrst_pulse_ns=%f", width)) begin
+      width = real'(hclk_ps) / 1000.0;
+    end
+    offsets = '{0.005, 0.8, 1.6, 2.4, 3.2, 4.0};
+    fabric(16, 100);
+    for (int kind = PULSE_IDLE; kind <= PULSE_CLEAR; kind++) begin
+      foreach (offsets[i]) begin
+        hreset_width_round(kind, offsets[i], width);
+      end
+    end
+  endtask
+
+  // ===========================================================================
   // LINK_CREDITS above the field and at zero
   // ===========================================================================
   // A LINK_CREDITS write above the class capacity stores the capacity, for
@@ -4975,6 +5138,12 @@ module rxl_tb;
   end
 
   initial begin
+    wait (test_id == 17);
+    test_hreset_width();
+    test_done = 1'b1;
+  end
+
+  initial begin
     wait (test_id == 18);
     test_credit_clamp();
     test_done = 1'b1;
@@ -5029,6 +5198,7 @@ module rxl_tb;
       "cmd_pairs_lreset": test_id = 14;
       "reset_width": test_id = 15;
       "reset_access": test_id = 16;
+      "hreset_width": test_id = 17;
       "credit_clamp": test_id = 18;
       "cmd_pairs_lreset_phases": test_id = 19;
       "reset_width_phases": test_id = 20;
