@@ -3172,10 +3172,11 @@ module rxl_tb;
     wait_sent(5000, "traffic after hresetn");
 
     // The sign-off allows twelve runs, so these cases extend this one.
-    test_reset_access();
-    test_credit_clamp();
     test_load_clear();
     test_cmd_pairs();
+    test_cmd_pairs_phases();
+    test_reset_access();
+    test_credit_clamp();
   endtask
 
   // ===========================================================================
@@ -4002,18 +4003,23 @@ module rxl_tb;
     find_probe_channels();
     cmd_pair(PAIR_LOAD_CLEAR, 1'b0, -1);
     cmd_pair(PAIR_LOAD_CLEAR, 1'b1, -1);
-    foreach (pair_phases[p]) begin
-      cmd_pair(PAIR_LOAD_CLEAR, 1'b0, -1, pair_phases[p]);
-      cmd_pair(PAIR_LOAD_CLEAR, 1'b1, -1, pair_phases[p]);
-    end
   endtask
 
   task automatic test_cmd_pairs();
-    int turn;
     find_probe_channels();
     for (int kind = PAIR_LOAD_LOAD; kind <= PAIR_LOAD_ZERO; kind++) begin
       cmd_pair(kind, 1'b0, -1);
       cmd_pair(kind, 1'b1, -1);
+    end
+  endtask
+
+  // LOAD then clear at every set phase, the other pairs at one each
+  task automatic test_cmd_pairs_phases();
+    int turn;
+    find_probe_channels();
+    foreach (pair_phases[p]) begin
+      cmd_pair(PAIR_LOAD_CLEAR, 1'b0, -1, pair_phases[p]);
+      cmd_pair(PAIR_LOAD_CLEAR, 1'b1, -1, pair_phases[p]);
     end
     turn = 0;
     for (int kind = PAIR_LOAD_LOAD; kind <= PAIR_LOAD_ZERO; kind++) begin
@@ -5161,6 +5167,12 @@ module rxl_tb;
     test_done = 1'b1;
   end
 
+  initial begin
+    wait (test_id == 21);
+    test_cmd_pairs_phases();
+    test_done = 1'b1;
+  end
+
 
   // ===========================================================================
   initial begin
@@ -5202,6 +5214,7 @@ module rxl_tb;
       "credit_clamp": test_id = 18;
       "cmd_pairs_lreset_phases": test_id = 19;
       "reset_width_phases": test_id = 20;
+      "cmd_pairs_phases": test_id = 21;
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
     wait (test_done);
