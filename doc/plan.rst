@@ -127,6 +127,112 @@ to ``QUEUES`` heads and the round-robin grant in one cycle. Eligibility is
 formed from registered state only, so this loop is a single
 register-to-register path of 1.111 ns less 35 ps uncertainty.
 
+2.4 Release arbiter
+-------------------
+
+Each header class grants at most one head per cycle among the heads that it
+offers. A head is offered when it is eligible (order rule met, successor
+known) and its payload read cannot wait (section 3.2): it was written at
+the last edge (a young head), or its bank's write buffer is open. The
+round robin starts its search above the last grant (``gnt_above``).
+
+The round robin alone does not bound the wait of an older head. A young
+head is offered in every cycle, but an older head only in the cycles in
+which its bank is open. A stream of one header a cycle into other queues
+can leave the bank open one cycle in four, and in each of those cycles a
+young head can lie above ``gnt_above``. The older head is then passed over
+for as long as the stream lasts (design review, case 7). Same-class pairs,
+or pairs mixed with single headers, can also keep both banks closed for
+as long as the partner holds credits, and then no older head is offered
+at all (design review, cases 9 and 12).
+
+Each header class therefore keeps one late record (``late``, one flop per
+queue, at most one set) and an age count of the record (``late_age``). A
+head counts as passed in a cycle in which the class grants another head,
+when its order rule is met (``q_ok``), whether or not its successor is
+known or its bank is open. The rules are these:
+
+* When the record is free, or is released at the same edge, it goes to the
+  first passed head above the granted queue in round-robin order. Handing
+  it on in this order keeps the record from circling among the lowest
+  queues of a backlog (design review, case 11).
+* A recorded head that is offered is granted ahead of the round robin.
+  The record is released at that grant, and ``gnt_above`` moves as for any
+  grant.
+* ``late_age`` counts the cycles with a grant of another head or a header
+  of the class at I2 while the record is held, from 0 at each take, and
+  stops at ``LATE_HOLD`` = 8. These are the only cycles that can keep an
+  eligible holder from its grant. While the age stands at 8 the class
+  returns no link credit. The owed credits are returned once the recorded
+  head has been granted.
+* lrst_n clears the record and its age. A recorded head keeps its order
+  rule met until it is granted, because done counts only rise.
+
+The record adds one 2:1 selection after the round-robin pick and an OR of
+``QUEUES`` terms beside it. Its update is a round-robin search over the
+passed heads, which ends at the record's flops, and the hold adds one term
+to the credit send, which is registered.
+
+2.5 Release bound
+-----------------
+
+The bound below holds for a head of a header class while the class's
+ready is high and the class holds a fabric credit. It is counted in lclk
+cycles from the edge at which the head's order rule is met and it is its
+queue's head.
+
+The head is passed in every cycle in which the class grants another head,
+so it takes the record after at most ``QUEUES`` - 1 other heads have held
+it, because each hand-on goes to the first passed head above the last
+holder. A holder is offered once its successor is known and its bank is
+open (section 3.2). A bank with a held head takes no port read. Its ring
+then drops or writes one entry in every cycle, so with no young head
+offered the bank is open in every cycle in which its ring holds at most
+one entry, and a young head is offered only in the cycle after its own
+arrival. Keeping the holder waiting therefore takes a header of the class
+at I2 in nearly every cycle, and each of those headers takes a link credit.
+
+* A holder ages in every cycle that keeps it waiting, apart from its
+  refill read and the cycle in which its ring drains, so its age reaches 8
+  within 8 such cycles, and credit return then stops. The partner holds
+  at most LINK_CREDITS[c] credits, so at most that many headers arrive
+  before the banks open. The link queues then drain within ``QUEUES`` + 1
+  cycles. The holder's refill read is chosen in round robin among at most
+  ``QUEUES`` queues of its next-pointer macro, so the holder is offered
+  within ``QUEUES`` + 2 more cycles.
+* Each later holder finds the partner with only the credits returned since
+  the last hold ended. Its age reaches 8 within 16 cycles of waiting, by
+  which time the partner has received at most 16 + 2 credits, and the
+  banks open, the link queues drain and the refill is read within
+  18 + 2 x ``QUEUES`` + 4 more cycles.
+
+The head is therefore granted within
+
+   16 + LINK_CREDITS[c] + 2 x ``QUEUES`` + 3 + (``QUEUES`` - 1) x (2 x ``QUEUES`` + 38)
+
+cycles, and within LINK_CREDITS[c] + ``QUEUES`` x (2 x ``QUEUES`` + 40)
+cycles (960 at the default of 512 credits and ``QUEUES`` = 8). Req, Snp
+and Rsp all default to 512 credits. At the ports the testbench counts from
+the latest of the capture of the header at the pins, the transfer of the
+message before it in its queue, and the transfer of the last message that
+it waits on, and allows 8 cycles more for the done count and the release
+pipeline, which gives LINK_CREDITS[c] + ``QUEUES`` x (2 x ``QUEUES`` + 40)
++ 8 cycles (968 at the defaults). The argument is not a proof, and no
+traffic built to reach the bound has been tried. In a simulation of one
+class buffer, pairs in every flit half gave a worst wait of 259 cycles,
+and random Req slots at up to one header per cycle 37 cycles.
+
+Release 1.2 of this specification gave LINK_CREDITS[c]/2 cycles in section
+3.2. That counted two credits per pair and none returned. The class
+returns one credit per released header, which halves the rate at which a
+burst of pairs uses up the partner's credits (design review, case 9), and
+pairs mixed with single headers use them up more slowly still. The hold
+on credit return bounds the wait whatever the pattern. It is taken only
+after a recorded head has waited through 8 grants or arrivals, which is
+rare while the class drains a backlog with its banks open. In the same
+simulation, random Req slots at 0.9 headers per cycle held credits for up
+to 18 cycles in 4,000, and no slot waited for a credit.
+
 
 3 Memories
 ==========
@@ -196,6 +302,11 @@ two kinds:
   entries holds at most ``WB`` - 2, or ``WB`` - 1 with no header of the
   class at I2, so that the ring can take one more write in the cycle of
   the read.
+* When no head written at the last edge is offered, also a head whose
+  bank's ring holds ``WB`` - 1 entries while no read of that bank is in
+  the class read register. The ring then writes or drops its oldest entry
+  in this cycle, so it holds at most ``WB`` - 1 after a write at this
+  edge and takes the next one with the read.
 
 A granted read therefore never waits. At I2 the allocator knows from the
 registered grant which bank its class reads at the I3 edge, and a single
@@ -203,9 +314,12 @@ header goes to the other bank. Two headers of one class in one flit half
 go to different banks. While both slots of consecutive flit halves carry
 headers of one class, both rings stay occupied and only heads written at
 the last edge are released, which keeps the latency into an empty queue
-at 7 edges. Older heads wait until the partner's credits end such a
-burst, within LINK_CREDITS[c]/2 cycles, which is 256 cycles at the
-default of 512.
+at 7 edges, because the third kind of offer is made only while no young
+head is offered. Older heads wait until the partner's credits end such a
+burst, and the release bound of section 2.5 holds for them. Without the
+third kind, a class whose queues hold only older heads released about one
+message in two cycles while its own single headers kept arriving (design
+review, case 13).
 
 **Header next-pointer macros.** Next-pointer writes also come first. Two
 links written in one cycle can fall on one macro, because the macro is
@@ -539,8 +653,9 @@ lrst_n alone    buffers and queues emptied, slots dropped,          registers ke
 hresetn alone   traffic continues with the loaded configuration     registers to defaults, pending
                                                                     access abandoned, pending load or
                                                                     snapshot handshake run to its end,
-                                                                    hreadyout low until the slave
-                                                                    leaves reset
+                                                                    hreadyout high, an access taken
+                                                                    before the slave leaves reset
+                                                                    held until it does
 ==============  ==================================================  ===================================
 
 Configuration crosses from hclk to lclk by a four-phase request and
@@ -555,11 +670,42 @@ therefore never starts a false load, and a load is applied whole or not at
 all. Counters cross the other way by the same kind of snapshot handshake,
 and single status bits cross through rxl_sync.
 
-hreadyout is low from hresetn until the first hclk edge after the
-synchronized hclk reset releases. An access in the first cycle after
-hresetn rises is therefore held by wait states and then completes. This
-relies on the bus presenting this slave's hreadyout as HREADY to the
-master.
+The register port takes an address phase on hsel, htrans[1] and hready,
+the bus's HREADY, and drives hreadyout high in reset and whenever it owns
+no data phase, as AHB-Lite requires. The bus may therefore complete an
+address phase at the first hclk edge after hresetn rises, two edges before
+the synchronized reset releases the register logic. Such a phase is kept
+in early_phase, a flop that the synchronized reset does not clear, while
+the phase registers hold its write bit, word address and alignment. At the
+first edge out of reset the slave decides the kept phase as it decides one
+from the bus, with the load and lclk status of that edge, and hreadyout is
+low until then. No transfer is thus accepted while the logic behind the
+port is in reset, and none is lost.
+
+early_phase must still let go of a phase presented at an edge at which
+hresetn was low, and hreadyout must be 1 while hresetn is low yet fall as
+soon as it rises, or the bus would end a phase taken at the first edge
+after the release before the slave has it. No synchronized copy of hresetn
+is early enough for that. hreadyout is therefore 1 while hresetn itself is
+low, through gates, and 0 while early_phase holds a phase after the
+release. early_phase keeps its phase only while the bus holds it with
+HREADY low, so a phase taken while hresetn is low ends at the next edge
+with OKAY, unless hresetn rose before that edge and hreadyout held it.
+
+This path from hresetn to hreadyout reaches no flop, so the reset scheme
+of the sign-off's crossings check, which allows the raw reset into its
+synchronizer only, still holds, and it passed on a placed netlist. The
+path is timed from the port under the existing maximum delay on hresetn.
+Two other structures were tried first. Reading the synchronizer's first
+stage failed that crossings rule. A second chain whose first stage takes
+the falling edge passed it but took the first access only after a release
+in the first half of an hclk cycle.
+
+early_phase takes no reset, but while hresetn is low hreadyout is 1, so
+the bus ends every phase at the next edge and early_phase then follows the
+bus alone. It is known from the first edge at which the bus is known.
+early_phase, slave_ready (the registered part of hreadyout) and the phase
+registers are ordinary flops and are swapped to scan flops.
 
 
 8 Modes

@@ -534,6 +534,7 @@ module rxl_top
   ) u_regs (
     .hclk          (hclk_root),
     .rst_n         (hrst_sync_n),
+    .hresetn       (hresetn),
     .hsel          (hsel),
     .haddr         (haddr),
     .htrans        (htrans),
