@@ -3177,6 +3177,7 @@ module rxl_tb;
     test_cmd_pairs_phases();
     test_reset_access();
     test_credit_clamp();
+    test_reset_short();
   endtask
 
   // ===========================================================================
@@ -4336,9 +4337,11 @@ module rxl_tb;
   localparam int EDGE_CLEAR   = 5;
   localparam int EDGE_LOAD    = 6;
 
-  // slot 0 is the first edge after hresetn falls, slot n the nth after it rises
+  // Slot 0 is the first edge after hresetn falls, slot n the nth after it
+  // rises. In slot 4 hresetn is low for 1.1 hclk periods, at one edge only.
   localparam int SLOT_FALL  = 0;
   localparam int SLOT_THIRD = 3;
+  localparam int SLOT_SHORT = 4;
 
   localparam logic [31:0] EDGE_MASK = 32'h5A5A_A5A5;
 
@@ -4359,10 +4362,11 @@ module rxl_tb;
 
   function automatic string edge_slot_name(input int slot);
     case (slot)
-      SLOT_FALL: return "at the edge after hresetn falls";
-      1:         return "in the first hclk cycle after hresetn rises";
-      2:         return "in the second hclk cycle after hresetn rises";
-      default:   return "in the third hclk cycle after hresetn rises";
+      SLOT_FALL:  return "at the edge after hresetn falls";
+      1:          return "in the first hclk cycle after hresetn rises";
+      2:          return "in the second hclk cycle after hresetn rises";
+      SLOT_THIRD: return "in the third hclk cycle after hresetn rises";
+      default:    return "at the one edge of a short hresetn pulse";
     endcase
   endfunction
 
@@ -4377,6 +4381,14 @@ module rxl_tb;
       EDGE_READ:  return '0;
       default:    return 32'd1;
     endcase
+  endfunction
+
+  function automatic void bus_idle(input logic [31:0] wdata);
+    hsel   = 1'b0;
+    htrans = 2'b00;
+    hwrite = 1'b0;
+    hsize  = 3'd2;
+    hwdata = wdata;
   endfunction
 
   // address phase of an access, held until the next hclk edge
@@ -4408,11 +4420,7 @@ module rxl_tb;
                                    output bit err, output logic [31:0] rdata);
     bit err_first;
     @(negedge hclk);
-    hsel      = 1'b0;
-    htrans    = 2'b00;
-    hwrite    = 1'b0;
-    hsize     = 3'd2;
-    hwdata    = wdata;
+    bus_idle(wdata);
     waits     = 0;
     err_first = 1'b0;
     forever begin
@@ -4549,7 +4557,7 @@ module rxl_tb;
     // hresetn
     #(at * hclk_period);
     hresetn = 1'b0;
-    if (slot == SLOT_FALL) begin
+    if (slot == SLOT_FALL || slot == SLOT_SHORT) begin
       if (at < 0.5) begin
         @(negedge hclk);
       end else begin
@@ -4557,23 +4565,35 @@ module rxl_tb;
       end
       edge_address(kind);
       wrong = "";
-      for (int e = 0; e < 3; e++) begin
-        @(posedge hclk);
-        if ((hreadyout !== 1'b1 || hresp !== 1'b0) && wrong == "") begin
-          wrong = $sformatf("hreadyout %b, hresp %b at edge %0d after hresetn falls", hreadyout, hresp, e + 1);
-        end
-        if (e == 0) begin
-          @(negedge hclk);
-          hsel   = 1'b0;
-          htrans = 2'b00;
-          hwrite = 1'b0;
-          hsize  = 3'd2;
-          hwdata = edge_data(kind);
-        end
+      @(posedge hclk);
+      if (hreadyout !== 1'b1 || hresp !== 1'b0) begin
+        wrong = $sformatf("hreadyout %b, hresp %b at the edge after hresetn falls", hreadyout, hresp);
       end
-      #(at * hclk_period);
-      hresetn = 1'b1;
-      default_regs();
+      if (slot == SLOT_SHORT) begin
+        fork
+          begin
+            #((at + 0.1) * hclk_period);
+            hresetn = 1'b1;
+            default_regs();
+          end
+          begin
+            @(negedge hclk);
+            bus_idle(edge_data(kind));
+          end
+        join
+      end else begin
+        @(negedge hclk);
+        bus_idle(edge_data(kind));
+        for (int e = 1; e < 3; e++) begin
+          @(posedge hclk);
+          if ((hreadyout !== 1'b1 || hresp !== 1'b0) && wrong == "") begin
+            wrong = $sformatf("hreadyout %b, hresp %b at edge %0d after hresetn falls", hreadyout, hresp, e + 1);
+          end
+        end
+        #(at * hclk_period);
+        hresetn = 1'b1;
+        default_regs();
+      end
       for (int e = 0; e < 3; e++) begin
         @(posedge hclk);
         if ((hreadyout !== 1'b1 || hresp !== 1'b0) && wrong == "") begin
@@ -4767,6 +4787,25 @@ module rxl_tb;
         for (int kind = EDGE_COUNTER; kind <= EDGE_LOAD; kind++) begin
           edge_round(kind, slot, ats[p], phases[p], 1'b1);
         end
+      end
+    end
+  endtask
+
+  // The address phase at the one edge of a short hresetn pulse is not taken
+  // either, so hreadyout must stay 1 after hresetn rises.
+  task automatic test_reset_short();
+    real ats [2];
+    int  phases [2];
+    ats    = '{0.35, 0.85};
+    phases = '{380, 940};
+    fabric(16, 100);
+    wait_quiet(8000, "before accesses at a short hresetn pulse");
+    credits_home(1500);
+    edge_config();
+    edge_chan = chan_of_queue(2, 0);
+    for (int p = 0; p < 2; p++) begin
+      for (int kind = EDGE_CTRL; kind <= EDGE_LOAD; kind++) begin
+        edge_round(kind, SLOT_SHORT, ats[p], phases[p], 1'b0);
       end
     end
   endtask
@@ -5173,6 +5212,12 @@ module rxl_tb;
     test_done = 1'b1;
   end
 
+  initial begin
+    wait (test_id == 22);
+    test_reset_short();
+    test_done = 1'b1;
+  end
+
 
   // ===========================================================================
   initial begin
@@ -5215,6 +5260,7 @@ module rxl_tb;
       "cmd_pairs_lreset_phases": test_id = 19;
       "reset_width_phases": test_id = 20;
       "cmd_pairs_phases": test_id = 21;
+      "reset_short": test_id = 22;
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
     wait (test_done);
