@@ -2711,6 +2711,7 @@ module rxl_tb;
 
     // The sign-off allows twelve runs, so these cases extend this one.
     test_hreset_width();
+    test_reset_short();
   endtask
 
   // ===========================================================================
@@ -3177,7 +3178,6 @@ module rxl_tb;
     test_cmd_pairs_phases();
     test_reset_access();
     test_credit_clamp();
-    test_reset_short();
   endtask
 
   // ===========================================================================
