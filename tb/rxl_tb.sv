@@ -70,8 +70,6 @@ module rxl_tb;
   wire          hresp;
   wire  [31:0]  hrdata;
 
-  assign hready = hreadyout;
-
   // A block without fcr_ready shows it high during lrst_n, and the fabric then
   // keeps the four-edge hold that the interface specification asks for.
   bit has_fcr_ready = 1'b0;
@@ -198,7 +196,10 @@ module rxl_tb;
     end
   end
 
-  // hclk starts at a phase of its own in every seed
+  // hclk starts at a phase of its own in every seed. A stretch lengthens one
+  // low phase, which moves hclk against lclk without a short cycle.
+  real hclk_stretch = 0.0;
+
   initial begin
     int unsigned start_seed;
     if (!$value$plusargs("seed=%d", start_seed)) begin
@@ -208,6 +209,10 @@ module rxl_tb;
     forever begin
       #(hclk_period / 2.0);
       hclk = ~hclk;
+      if (!hclk && hclk_stretch > 0.0) begin
+        #(hclk_stretch);
+        hclk_stretch = 0.0;
+      end
     end
   end
 
@@ -264,7 +269,29 @@ module rxl_tb;
   string fail_reason;
   int    fail_cycle;
 
+  // +keep_going prints every distinct failure and runs on to the end of the
+  // test, to look past the first. The run still ends with BENCH FAIL and the
+  // first reason, and a watchdog or the 500th failure ends it at once.
+  localparam int FAIL_LIMIT = 500;
+  bit    keep_going = 1'b0;
+  bit    fail_stop  = 1'b0;
+  int    fail_count = 0;
+  string fail_seen [$];
+
   function automatic void fail(input string reason);
+    if (keep_going) begin
+      foreach (fail_seen[i]) begin
+        if (fail_seen[i] == reason) begin
+          return;
+        end
+      end
+      fail_seen.push_back(reason);
+      fail_count++;
+      $display("tb: error at lclk edge %0d: %s", cyc, reason);
+      if (fail_count >= FAIL_LIMIT || reason.substr(0, 7) == "watchdog") begin
+        fail_stop = 1'b1;
+      end
+    end
     if (!failing) begin
       failing     = 1'b1;
       fail_reason = reason;
@@ -273,8 +300,12 @@ module rxl_tb;
   endfunction
 
   initial begin : fail_report
-    wait (failing);
-    $display("tb: error at lclk edge %0d: %s", fail_cycle, fail_reason);
+    wait (failing && (!keep_going || fail_stop));
+    if (keep_going) begin
+      $display("tb: %0d distinct failures", fail_count);
+    end else begin
+      $display("tb: error at lclk edge %0d: %s", fail_cycle, fail_reason);
+    end
     dump_state();
     $display("BENCH FAIL %s: %s", test_name, fail_reason);
     $error("bench failed: %s", fail_reason);
@@ -858,6 +889,45 @@ module rxl_tb;
   end
 
   // ===========================================================================
+  // AHB-Lite bus
+  // ===========================================================================
+  // The bus's HREADY is the block's hreadyout in a data phase that the block
+  // owns, and the default slave's ready of 1 otherwise. The bus is reset by
+  // hresetn, so an address phase at an edge with hresetn low is not taken.
+  bit bus_owned = 1'b0;
+  int hreset_falls = 0;
+
+  always @(posedge hclk or negedge hresetn) begin : bus_phase
+    if (!hresetn) begin
+      bus_owned <= 1'b0;
+    end else if (hready === 1'b1) begin
+      bus_owned <= hsel && htrans[1];
+    end
+  end
+
+  assign hready = bus_owned ? hreadyout : 1'b1;
+
+  always @(negedge hresetn) begin : hreset_count
+    hreset_falls++;
+  end
+
+  // A slave keeps hreadyout high in reset and whenever it owns no data phase,
+  // and answers OKAY outside its data phases.
+  always @(posedge hclk) begin : bus_monitor
+    if (running) begin
+      if (!hresetn && hreadyout !== 1'b1) begin
+        fail("hreadyout low while hresetn is low");
+      end
+      if (hresetn && !bus_owned && hreadyout !== 1'b1) begin
+        fail("hreadyout low while the block owns no data phase");
+      end
+      if (hresetn && !bus_owned && hresp !== 1'b0) begin
+        fail("hresp high while the block owns no data phase");
+      end
+    end
+  end
+
+  // ===========================================================================
   // AHB-Lite master
   // ===========================================================================
   logic [11:0] ahb_addr;
@@ -871,25 +941,31 @@ module rxl_tb;
   // one master process; callers queue behind it
   always begin : ahb_master
     int waits;
+    int falls;
     bit err_first;
     bit cut;
     wait (ahb_req);
-    cut = 1'b0;
+    falls = hreset_falls;
     @(negedge hclk);
-    hsel   = 1'b1;
-    haddr  = ahb_addr;
-    htrans = 2'b10;
-    hwrite = ahb_write;
-    hsize  = ahb_size;
+
+    // a master in reset drives no transfer
+    cut = !hresetn || hreset_falls != falls;
+    if (!cut) begin
+      hsel   = 1'b1;
+      haddr  = ahb_addr;
+      htrans = 2'b10;
+      hwrite = ahb_write;
+      hsize  = ahb_size;
+    end
     waits  = 0;
     do begin
       @(posedge hclk);
-      cut = cut || !hresetn;
+      cut = cut || !hresetn || hreset_falls != falls;
       waits++;
       if (waits > AHB_WAIT_LIMIT) begin
         fail($sformatf("address phase at %h never taken", ahb_addr));
       end
-    end while (hreadyout !== 1'b1);
+    end while (hready !== 1'b1 || !hresetn);
     @(negedge hclk);
     hsel      = 1'b0;
     htrans    = 2'b00;
@@ -899,11 +975,11 @@ module rxl_tb;
     waits     = 0;
     forever begin
       @(posedge hclk);
-      cut = cut || !hresetn;
-      if (hreadyout === 1'b1) begin
+      cut = cut || !hresetn || hreset_falls != falls;
+      if (hready === 1'b1) begin
         break;
       end
-      if (!cut && hreadyout !== 1'b0) begin
+      if (!cut && hready !== 1'b0) begin
         fail("hreadyout unknown");
       end
       if (hresp === 1'b1) begin
@@ -978,7 +1054,7 @@ module rxl_tb;
     err_first = 1'b0;
     while (data < pp_count) begin
       @(posedge hclk);
-      if (hreadyout !== 1'b1) begin
+      if (hready !== 1'b1) begin
         if (hresp === 1'b1) begin
           err_first = 1'b1;
         end
@@ -2634,6 +2710,10 @@ module rxl_tb;
       fail($sformatf("hresetn during a LOAD leaves neither the whole old nor the whole new configuration at hclk offsets%s",
                      bad));
     end
+
+    // The sign-off allows twelve runs, so these cases extend this one.
+    test_hreset_width();
+    test_reset_short();
   endtask
 
   // ===========================================================================
@@ -2853,6 +2933,10 @@ module rxl_tb;
     credits_after_reset(30, 2);
     credits_after_reset(1, 5);
     credits_after_reset(8, 1);
+
+    // The sign-off allows twelve runs, so these cases extend this one.
+    test_cmd_pairs_lreset_phases();
+    test_reset_width_phases();
   endtask
 
   // ===========================================================================
@@ -3093,6 +3177,9 @@ module rxl_tb;
     // The sign-off allows twelve runs, so these cases extend this one.
     test_load_clear();
     test_cmd_pairs();
+    test_cmd_pairs_phases();
+    test_reset_access();
+    test_credit_clamp();
   endtask
 
   // ===========================================================================
@@ -3734,8 +3821,10 @@ module rxl_tb;
 
   // A cut of -1 runs the pair alone. Otherwise lrst_n falls alone, hresetn
   // high, after that many hclk edges of the pair, and stays low 13 lclk
-  // periods, above the minimum width of the next section.
-  task automatic cmd_pair(input int kind, input bit running, input int cut);
+  // periods, above the minimum width of the next section. A phase of -1
+  // leaves hclk where the run has brought it, and otherwise hclk is moved so
+  // that its edges fall that many ps after lclk edges during the pair.
+  task automatic cmd_pair(input int kind, input bit running, input int cut, input int phase = -1);
     bit          loads;
     bit          first_load;
     bit          second_read;
@@ -3760,6 +3849,9 @@ module rxl_tb;
     end
     if (cut >= 0) begin
       what = $sformatf("%s, lrst_n %0d hclk edges in", what, cut);
+    end
+    if (phase >= 0) begin
+      what = $sformatf("%s, hclk %0d ps after lclk", what, phase);
     end
     pair_base(running);
     err_before  = exp_err;
@@ -3794,7 +3886,11 @@ module rxl_tb;
         adv_started = 1'b1;
       end
     end
-    @(posedge hclk);
+    if (phase >= 0) begin
+      hclk_align(phase);
+    end else begin
+      @(posedge hclk);
+    end
     if (cut < 0) begin
       pipe_run();
     end else begin
@@ -3903,6 +3999,11 @@ module rxl_tb;
     check_counters();
   endtask
 
+  // Phases of hclk against lclk, a third of lclk apart. The pairs run first
+  // where the run has brought hclk, and again at a set phase, which turns
+  // from pair to pair.
+  int pair_phases [3] = '{150, 520, 890};
+
   task automatic test_load_clear();
     find_probe_channels();
     cmd_pair(PAIR_LOAD_CLEAR, 1'b0, -1);
@@ -3917,6 +4018,22 @@ module rxl_tb;
     end
   endtask
 
+  // LOAD then clear at every set phase, the other pairs at one each
+  task automatic test_cmd_pairs_phases();
+    int turn;
+    find_probe_channels();
+    foreach (pair_phases[p]) begin
+      cmd_pair(PAIR_LOAD_CLEAR, 1'b0, -1, pair_phases[p]);
+      cmd_pair(PAIR_LOAD_CLEAR, 1'b1, -1, pair_phases[p]);
+    end
+    turn = 0;
+    for (int kind = PAIR_LOAD_LOAD; kind <= PAIR_LOAD_ZERO; kind++) begin
+      cmd_pair(kind, 1'b0, -1, pair_phases[turn % 3]);
+      cmd_pair(kind, 1'b1, -1, pair_phases[(turn + 1) % 3]);
+      turn++;
+    end
+  endtask
+
   task automatic test_cmd_pairs_lreset();
     int cuts [5];
     cuts = '{1, 2, 4, 7, 10};
@@ -3924,6 +4041,20 @@ module rxl_tb;
     for (int kind = PAIR_LOAD_CLEAR; kind <= PAIR_LOAD_READ; kind++) begin
       for (int i = 0; i < 5; i++) begin
         cmd_pair(kind, 1'b1, cuts[i]);
+      end
+    end
+  endtask
+
+  task automatic test_cmd_pairs_lreset_phases();
+    int cuts [5];
+    int turn;
+    cuts = '{1, 2, 4, 7, 10};
+    find_probe_channels();
+    turn = 0;
+    for (int kind = PAIR_LOAD_CLEAR; kind <= PAIR_LOAD_READ; kind++) begin
+      for (int i = 0; i < 5; i++) begin
+        cmd_pair(kind, 1'b1, cuts[i], pair_phases[turn % 3]);
+        turn++;
       end
     end
   endtask
@@ -4005,9 +4136,37 @@ module rxl_tb;
     expect_reload();
   endtask
 
-  task automatic test_reset_width();
-    real width;
-    int  chan;
+  // Moves hclk so that its next rising edges fall target ps after rising
+  // lclk edges, and returns at the first of them.
+  task automatic hclk_align(input int target);
+    longint phase;
+    longint shift;
+    if (lclk_ps == 0) begin
+      measure_clocks();
+    end
+    @(posedge hclk);
+    phase = (now_ps() + hclk_ps - lclk_rise_ps) % lclk_ps;
+    shift = (longint'(target) - phase + 2 * lclk_ps) % lclk_ps;
+    hclk_stretch = real'(shift) / 1000.0;
+    @(posedge hclk);
+    phase = (now_ps() - lclk_rise_ps + lclk_ps) % lclk_ps;
+    if (phase != longint'(target) % lclk_ps) begin
+      fail($sformatf("bench: hclk moved to %0d ps after lclk, not %0d", phase, target));
+    end
+  endtask
+
+  // A gap of -1 waits for the worst case as the drift brings it round, and
+  // any other moves hclk so that an lclk edge comes that many ps before the
+  // third hclk edge after the cut.
+  task automatic cut_phase(input int edges, input int gap);
+    if (gap < 0) begin
+      wait_cut_phase(edges);
+    end else begin
+      hclk_align(int'(((longint'(gap) - (edges + 3) * hclk_ps) % lclk_ps + lclk_ps) % lclk_ps));
+    end
+  endtask
+
+  task automatic reset_width_start(output real width);
     measure_clocks();
     if (!$value$plusargs("lrst_pulse_ns=%f", width)) begin
       width = 3.0 * real'(hclk_ps) / 1000.0;
@@ -4017,6 +4176,29 @@ module rxl_tb;
     r_credits = '{64, 48, 40, 24};
     configure();
     fabric(16, 100);
+  endtask
+
+  task automatic test_reset_width();
+    real width;
+    reset_width_start(width);
+    reset_width_round(width, -1);
+  endtask
+
+  // lclk edges a third and two thirds of lclk ahead of the worst case
+  task automatic test_reset_width_phases();
+    real width;
+    reset_width_start(width);
+    reset_width_round(width, 372);
+    reset_width_round(width, 742);
+  endtask
+
+  task automatic reset_width_round(input real width, input int gap);
+    int    chan;
+    string where;
+    where = "";
+    if (gap >= 0) begin
+      where = $sformatf(", lclk %0d ps ahead of the third hclk edge", gap);
+    end
 
     // counter reads cut from the address phase to past the end
     for (int edges = 1; edges <= 7; edges++) begin
@@ -4027,7 +4209,7 @@ module rxl_tb;
       wait_sent(8000, "traffic before a cut counter read");
       wait_quiet(8000, "traffic before a cut counter read");
       stored = in_cnt[REQ];
-      wait_cut_phase(edges);
+      cut_phase(edges, gap);
       fork
         ahb_xfer(A_IN, 1'b0, '0, 3'd2, v, err);
         begin
@@ -4037,14 +4219,14 @@ module rxl_tb;
         end
       join
       if (err) begin
-        $display("tb: counter read cut by a %0.3f ns lrst_n pulse %0d hclk edges in ends ERROR", width, edges);
+        $display("tb: counter read cut by a %0.3f ns lrst_n pulse %0d hclk edges in%s ends ERROR", width, edges, where);
       end else begin
-        $display("tb: counter read cut by a %0.3f ns lrst_n pulse %0d hclk edges in ends OKAY with %0d, %0d stored before",
-                 width, edges, v, stored);
+        $display("tb: counter read cut by a %0.3f ns lrst_n pulse %0d hclk edges in%s ends OKAY with %0d, %0d stored before",
+                 width, edges, where, v, stored);
       end
       if (!err && v != stored) begin
-        fail($sformatf("counter read cut by a %0.3f ns lrst_n pulse %0d hclk edges in ends OKAY with %0d, %0d were stored before the reset",
-                       width, edges, v, stored));
+        fail($sformatf("counter read cut by a %0.3f ns lrst_n pulse %0d hclk edges in%s ends OKAY with %0d, %0d were stored before the reset",
+                       width, edges, where, v, stored));
       end
       wait_load_done();
       credits_home(1500);
@@ -4066,7 +4248,7 @@ module rxl_tb;
       pipe_op(A_LOAD, 1'b1, 32'd1);
       pipe_op(A_MASK_REQ, 1'b1, 32'hFFFF_FDFF);
       r_mask[0] = 32'hFFFF_FDFF;
-      wait_cut_phase(edges);
+      cut_phase(edges, gap);
       fork
         pipe_run();
         begin
@@ -4082,13 +4264,823 @@ module rxl_tb;
       credits_home(1500);
       observe_wait(chan, chan, 9, waited);
       if (!waited) begin
-        $display("tb: LOAD cut by a %0.3f ns lrst_n pulse %0d hclk edges in: the mask written behind it is in force",
-                 width, edges);
+        $display("tb: LOAD cut by a %0.3f ns lrst_n pulse %0d hclk edges in%s: the mask written behind it is in force",
+                 width, edges, where);
       end else begin
-        fail($sformatf("LOAD cut by a %0.3f ns lrst_n pulse %0d hclk edges in: lclk keeps the mask the LOAD carried, not the register value at the automatic load",
-                       width, edges));
+        fail($sformatf("LOAD cut by a %0.3f ns lrst_n pulse %0d hclk edges in%s: lclk keeps the mask the LOAD carried, not the register value at the automatic load",
+                       width, edges, where));
       end
     end
+
+    // Counter reads back to back from just after the cut, through the ERROR
+    // responses while STATUS.lclk_reset is 1 and on into the automatic load,
+    // where they complete normally. The counters restart from 0 and nothing
+    // is sent meanwhile, so a read that ends OKAY must give 0.
+    for (int start = 1; start <= 6; start++) begin
+      int    okay;
+      string outcome;
+      random_traffic(40, 30, 10);
+      wait_sent(8000, "traffic before reads behind a cut");
+      wait_quiet(8000, "traffic before reads behind a cut");
+      pp_count = 0;
+      for (int i = 0; i < PIPE_MAX; i++) begin
+        pipe_op(A_IN, 1'b0, '0);
+      end
+      cut_phase(1, gap);
+      fork
+        begin
+          @(posedge hclk);
+          #0.001;
+          lclk_pulse(width);
+        end
+        begin
+          repeat (start) @(posedge hclk);
+          pipe_run();
+        end
+      join
+      okay    = 0;
+      outcome = "";
+      for (int i = 0; i < PIPE_MAX; i++) begin
+        if (pp_err[i]) begin
+          outcome = {outcome, " ERROR"};
+        end else begin
+          outcome = {outcome, $sformatf(" %0d", pp_rdata[i])};
+          okay++;
+          if (pp_rdata[i] != 0) begin
+            fail($sformatf("IN0 read %0d of the reads %0d hclk edges behind a %0.3f ns lrst_n pulse%s ends OKAY with %0d, the count restarts from 0",
+                           i + 1, start, width, where, pp_rdata[i]));
+          end
+        end
+      end
+      if (okay == 0) begin
+        fail($sformatf("no IN0 read %0d hclk edges behind a %0.3f ns lrst_n pulse%s completes once STATUS.lclk_reset returns to 0",
+                       start, width, where));
+      end
+      $display("tb: IN0 reads %0d hclk edges behind a %0.3f ns lrst_n pulse%s:%s", start, width, where, outcome);
+      wait_load_done();
+      credits_home(1500);
+      check_counters();
+      check_error_reg();
+    end
+  endtask
+
+  // ===========================================================================
+  // Accesses at the edges of hresetn
+  // ===========================================================================
+  // The bus takes an address phase at an hclk edge with hsel, htrans[1],
+  // HREADY and hresetn high. The block's synchronized reset releases two hclk
+  // edges after hresetn rises, so an address phase at the first or second
+  // edge meets the block still in reset. It must be held by wait states and
+  // then complete normally. At an edge with hresetn low the bus is in reset,
+  // and the address phase is not taken and has no effect.
+  localparam int EDGE_CTRL    = 0;
+  localparam int EDGE_READ    = 1;
+  localparam int EDGE_WRITE   = 2;
+  localparam int EDGE_ILLEGAL = 3;
+  localparam int EDGE_COUNTER = 4;
+  localparam int EDGE_CLEAR   = 5;
+  localparam int EDGE_LOAD    = 6;
+
+  // Slot 0 is the first edge after hresetn falls, slot n the nth after it
+  // rises. In slot 4 hresetn is low for 1.1 hclk periods, at one edge only.
+  localparam int SLOT_FALL  = 0;
+  localparam int SLOT_THIRD = 3;
+  localparam int SLOT_SHORT = 4;
+
+  localparam logic [31:0] EDGE_MASK = 32'h5A5A_A5A5;
+
+  int edge_chan;
+  int edge_normal [7];
+
+  function automatic string edge_kind_name(input int kind);
+    case (kind)
+      EDGE_CTRL:    return "write of 1 to CTRL";
+      EDGE_READ:    return "read of LINK_CREDITS3";
+      EDGE_WRITE:   return "write to ORDER_MASK_SNP";
+      EDGE_ILLEGAL: return "halfword write to CTRL";
+      EDGE_COUNTER: return "read of IN0";
+      EDGE_CLEAR:   return "ERROR clear";
+      default:      return "LOAD";
+    endcase
+  endfunction
+
+  function automatic string edge_slot_name(input int slot);
+    case (slot)
+      SLOT_FALL:  return "at the edge after hresetn falls";
+      1:          return "in the first hclk cycle after hresetn rises";
+      2:          return "in the second hclk cycle after hresetn rises";
+      SLOT_THIRD: return "in the third hclk cycle after hresetn rises";
+      default:    return "at the one edge of a short hresetn pulse";
+    endcase
+  endfunction
+
+  function automatic bit edge_needs_lclk(input int kind);
+    return kind == EDGE_COUNTER || kind == EDGE_CLEAR || kind == EDGE_LOAD;
+  endfunction
+
+  function automatic logic [31:0] edge_data(input int kind);
+    case (kind)
+      EDGE_WRITE: return EDGE_MASK;
+      EDGE_CLEAR: return 32'h0000_0080;
+      EDGE_READ:  return '0;
+      default:    return 32'd1;
+    endcase
+  endfunction
+
+  function automatic void bus_idle(input logic [31:0] wdata);
+    hsel   = 1'b0;
+    htrans = 2'b00;
+    hwrite = 1'b0;
+    hsize  = 3'd2;
+    hwdata = wdata;
+  endfunction
+
+  // address phase of an access, held until the next hclk edge
+  function automatic void edge_address(input int kind);
+    hsel   = 1'b1;
+    htrans = 2'b10;
+    hsize  = 3'd2;
+    hwrite = 1'b1;
+    case (kind)
+      EDGE_CTRL:    haddr = A_CTRL;
+      EDGE_READ:    haddr = A_CREDITS + 12'd12;
+      EDGE_WRITE:   haddr = A_MASK_SNP;
+      EDGE_ILLEGAL: haddr = A_CTRL;
+      EDGE_COUNTER: haddr = A_IN;
+      EDGE_CLEAR:   haddr = A_ERROR;
+      default:      haddr = A_LOAD;
+    endcase
+    if (kind == EDGE_READ || kind == EDGE_COUNTER) begin
+      hwrite = 1'b0;
+    end
+    if (kind == EDGE_ILLEGAL) begin
+      hsize = 3'd1;
+    end
+  endfunction
+
+  // Follows a data phase from the edge that took its address phase, counts
+  // its wait states and checks the two cycles of an ERROR response.
+  task automatic follow_data_phase(input logic [31:0] wdata, input string what, output int waits,
+                                   output bit err, output logic [31:0] rdata);
+    bit err_first;
+    @(negedge hclk);
+    bus_idle(wdata);
+    waits     = 0;
+    err_first = 1'b0;
+    forever begin
+      @(posedge hclk);
+      if (hready === 1'b1) begin
+        break;
+      end
+      if (hready !== 1'b0) begin
+        fail($sformatf("%s: hreadyout unknown", what));
+      end
+      if (hresp === 1'b1) begin
+        err_first = 1'b1;
+      end else if (err_first) begin
+        fail($sformatf("%s: ERROR response not held for its second cycle", what));
+      end
+      waits++;
+      if (waits > AHB_WAIT_LIMIT) begin
+        fail($sformatf("%s stalls the bus", what));
+        break;
+      end
+    end
+    if ($isunknown(hresp)) begin
+      fail($sformatf("%s: hresp unknown", what));
+    end
+    err   = (hresp === 1'b1);
+    rdata = hrdata;
+    if (err && !err_first) begin
+      fail($sformatf("%s: one-cycle ERROR response", what));
+    end
+  endtask
+
+  // every hclk register at its reset value
+  task automatic check_defaults(input string what);
+    logic [31:0] v;
+    reg_read(A_ID, v);
+    if (v != ID_VALUE) begin
+      fail($sformatf("%s: ID reads %h", what, v));
+    end
+    reg_read(A_CTRL, v);
+    if (v != 32'd0) begin
+      fail($sformatf("%s: CTRL reads %h, default 0", what, v));
+    end
+    for (int c = 0; c < 4; c++) begin
+      reg_read(A_CREDITS + 12'(4 * c), v);
+      if (v != CAPACITY[c]) begin
+        fail($sformatf("%s: LINK_CREDITS%0d reads %0d, default %0d", what, c, v, CAPACITY[c]));
+      end
+    end
+    reg_read(A_MASK_REQ, v);
+    if (v != 32'hFFFF_FFFF) begin
+      fail($sformatf("%s: ORDER_MASK_REQ reads %h, default FFFFFFFF", what, v));
+    end
+    reg_read(A_MASK_SNP, v);
+    if (v != 32'hFFFF_FFFF) begin
+      fail($sformatf("%s: ORDER_MASK_SNP reads %h, default FFFFFFFF", what, v));
+    end
+    reg_read(A_LOAD, v);
+    if (v != 32'd0) begin
+      fail($sformatf("%s: LOAD reads %h", what, v));
+    end
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      reg_read(A_QMAP + 12'(4 * ch), v);
+      if (v != 32'(ch % queues)) begin
+        fail($sformatf("%s: QMAP%0d reads %0d, default %0d", what, ch, v, ch % queues));
+      end
+    end
+  endtask
+
+  // lclk holds CTRL.enable 1, the default QMAP and opcode 9 masked in
+  // ORDER_MASK_REQ, so that a LOAD of the reset defaults shows at the ports
+  task automatic edge_config();
+    default_regs();
+    r_ctrl    = 32'd1;
+    r_mask[0] = 32'hFFFF_FDFF;
+    write_config();
+    do_load();
+    credits_home(1500);
+  endtask
+
+  // Access `kind` with its address phase in `slot`. hresetn changes `at` of
+  // an hclk period after an edge, and hclk edges fall `phase` ps after lclk
+  // edges. With lclk_held, lrst_n is low throughout.
+  task automatic edge_round(input int kind, input int slot, input real at, input int phase, input bit lclk_held);
+    int          waits;
+    int          bound;
+    bit          err;
+    bit          want_err;
+    bit          waited;
+    logic [31:0] rdata;
+    logic [31:0] v;
+    string       what;
+    string       wrong;
+
+    what = $sformatf("%s %s (hresetn %0.2f into hclk, hclk %0d ps after lclk", edge_kind_name(kind),
+                     edge_slot_name(slot), at, phase);
+    if (lclk_held) begin
+      what = {what, ", lrst_n low"};
+    end
+    what = {what, ")"};
+
+    // set-up, ending with an access to ID so that the block's last address
+    // phase is not the one under test
+    wait_quiet(4000, what);
+    credits_home(1500);
+    if (kind == EDGE_READ) begin
+      r_credits[DAT] = 100;
+      reg_write(A_CREDITS + 12'd12, 32'd100);
+    end
+    if (kind == EDGE_CLEAR && !lclk_held) begin
+      int stray;
+      stray = new_msg(DAT, 9, 0, 0);
+      m_state[stray] = ST_DROPPED;
+      push_raw(stray, 1, 1'b0);
+      wait_sent(200, what);
+      exp_err[4 + DAT] = 1'b1;
+      idle(20);
+      check_error_reg();
+    end
+    if (lclk_held) begin
+      lclk_reset_assert(1'b0);
+      for (int i = 0; i < 20; i++) begin
+        reg_read(A_STATUS, v);
+        if (v[0]) begin
+          break;
+        end
+      end
+      if (!v[0]) begin
+        fail($sformatf("%s: STATUS.lclk_reset stays low with lrst_n low", what));
+      end
+    end
+    reg_read(A_ID, v);
+    hclk_align(phase);
+
+    // hresetn
+    #(at * hclk_period);
+    hresetn = 1'b0;
+    if (slot == SLOT_FALL || slot == SLOT_SHORT) begin
+      if (at < 0.5) begin
+        @(negedge hclk);
+      end else begin
+        #0.001;
+      end
+      edge_address(kind);
+      wrong = "";
+      @(posedge hclk);
+      if (hreadyout !== 1'b1 || hresp !== 1'b0) begin
+        wrong = $sformatf("hreadyout %b, hresp %b at the edge after hresetn falls", hreadyout, hresp);
+      end
+      if (slot == SLOT_SHORT) begin
+        fork
+          begin
+            #((at + 0.1) * hclk_period);
+            hresetn = 1'b1;
+            default_regs();
+          end
+          begin
+            @(negedge hclk);
+            bus_idle(edge_data(kind));
+          end
+        join
+      end else begin
+        @(negedge hclk);
+        bus_idle(edge_data(kind));
+        for (int e = 1; e < 3; e++) begin
+          @(posedge hclk);
+          if ((hreadyout !== 1'b1 || hresp !== 1'b0) && wrong == "") begin
+            wrong = $sformatf("hreadyout %b, hresp %b at edge %0d after hresetn falls", hreadyout, hresp, e + 1);
+          end
+        end
+        #(at * hclk_period);
+        hresetn = 1'b1;
+        default_regs();
+      end
+      for (int e = 0; e < 3; e++) begin
+        @(posedge hclk);
+        if ((hreadyout !== 1'b1 || hresp !== 1'b0) && wrong == "") begin
+          wrong = $sformatf("hreadyout %b, hresp %b at edge %0d after hresetn rises", hreadyout, hresp, e + 1);
+        end
+      end
+      if (wrong != "") begin
+        fail($sformatf("%s: %s", what, wrong));
+      end
+      $display("tb: %s: not taken", what);
+
+      // no effect: every register at its default, nothing started in lclk
+      check_defaults(what);
+      wait_load_done();
+      if (kind == EDGE_CLEAR) begin
+        reg_read(A_ERROR, v);
+        if (v[12:0] != exp_err) begin
+          fail($sformatf("%s: ERROR reads %h afterwards, expected %h", what, v, exp_err));
+        end
+        reg_write(A_ERROR, 32'h0000_0080);
+        exp_err[4 + DAT] = 1'b0;
+        check_error_reg();
+      end
+      if (kind == EDGE_LOAD) begin
+        observe_wait(edge_chan, edge_chan, 9, waited);
+        if (waited) begin
+          fail($sformatf("%s: lclk holds the reset defaults, so the LOAD was taken", what));
+        end
+      end
+      if (lclk_held) begin
+        lclk_reset_release();
+        wait_load_done();
+        edge_config();
+      end
+      return;
+    end
+
+    repeat (2) @(posedge hclk);
+    #(at * hclk_period);
+    hresetn = 1'b1;
+    default_regs();
+    repeat (slot - 1) @(posedge hclk);
+    if (slot > 1 || at < 0.5) begin
+      @(negedge hclk);
+    end else begin
+      #0.001;
+    end
+    edge_address(kind);
+    @(posedge hclk);
+    follow_data_phase(edge_data(kind), what, waits, err, rdata);
+
+    // Response. The block leaves reset two edges after hresetn rises, so an
+    // access may wait until it could have been taken at the third edge, one
+    // cycle more, and what the same access takes out of reset.
+    want_err = (kind == EDGE_ILLEGAL) || (lclk_held && edge_needs_lclk(kind));
+    bound    = want_err ? 1 : edge_normal[kind];
+    if (slot != SLOT_THIRD) begin
+      bound = bound + SLOT_THIRD - slot + 1;
+    end
+    if (edge_needs_lclk(kind) && !want_err) begin
+      bound = bound + 1;
+    end
+    $display("tb: %s: %s after %0d wait states", what, response_name(err), waits);
+    if (err != want_err) begin
+      fail($sformatf("%s ends %s", what, response_name(err)));
+    end
+    if (waits > bound) begin
+      fail($sformatf("%s takes %0d wait states, more than %0d", what, waits, bound));
+    end
+    if (kind == EDGE_READ && !err && rdata != 32'd256) begin
+      fail($sformatf("%s reads %0d, LINK_CREDITS3 resets to 256", what, rdata));
+    end
+    if (kind == EDGE_COUNTER && !err && rdata != in_cnt[REQ]) begin
+      fail($sformatf("%s reads %0d, %0d Req messages were stored", what, rdata, in_cnt[REQ]));
+    end
+
+    // registers afterwards
+    case (kind)
+      EDGE_CTRL: begin
+        r_ctrl = 32'd1;
+        reg_check(A_CTRL, r_ctrl, {what, ": CTRL afterwards"});
+      end
+      EDGE_WRITE: begin
+        r_mask[1] = EDGE_MASK;
+        reg_check(A_MASK_SNP, r_mask[1], {what, ": ORDER_MASK_SNP afterwards"});
+      end
+      EDGE_ILLEGAL: begin
+        reg_check(A_CTRL, 32'd0, {what, ": CTRL afterwards"});
+      end
+      EDGE_CLEAR: begin
+        if (!lclk_held) begin
+          exp_err[4 + DAT] = 1'b0;
+          reg_read(A_ERROR, v);
+          if (v[12:0] != exp_err) begin
+            fail($sformatf("%s: ERROR reads %h afterwards, expected %h", what, v, exp_err));
+          end
+        end
+      end
+      EDGE_LOAD: begin
+        if (!lclk_held) begin
+          wait_load_done();
+          l_enable       = 1'b0;
+          l_mask         = r_mask;
+          l_qmap         = r_qmap;
+          credit_allowed = 1'b0;
+          observe_wait(edge_chan, edge_chan, 9, waited);
+          if (!waited) begin
+            fail($sformatf("%s: lclk keeps the masked opcode 9, so the LOAD of the reset defaults was lost", what));
+          end
+        end
+      end
+      default: begin
+      end
+    endcase
+    if (lclk_held) begin
+      lclk_reset_release();
+      wait_load_done();
+    end
+    if (lclk_held || kind == EDGE_LOAD) begin
+      edge_config();
+    end
+  endtask
+
+  // the same accesses with hresetn untouched, for the wait-state bounds
+  task automatic edge_reference();
+    int          waits;
+    bit          err;
+    logic [31:0] rdata;
+    for (int kind = EDGE_CTRL; kind <= EDGE_LOAD; kind++) begin
+      if (kind == EDGE_CLEAR) begin
+        int stray;
+        stray = new_msg(DAT, 9, 0, 0);
+        m_state[stray] = ST_DROPPED;
+        push_raw(stray, 1, 1'b0);
+        wait_sent(200, "reference ERROR clear");
+        exp_err[4 + DAT] = 1'b1;
+        idle(20);
+      end
+      @(negedge hclk);
+      edge_address(kind);
+      @(posedge hclk);
+      follow_data_phase(edge_data(kind), $sformatf("reference %s", edge_kind_name(kind)), waits, err, rdata);
+      edge_normal[kind] = waits;
+      if (err != (kind == EDGE_ILLEGAL)) begin
+        fail($sformatf("%s with hresetn untouched ends %s", edge_kind_name(kind), response_name(err)));
+      end
+      case (kind)
+        EDGE_WRITE: begin
+          r_mask[1] = EDGE_MASK;
+        end
+        EDGE_CLEAR: begin
+          exp_err[4 + DAT] = 1'b0;
+        end
+        EDGE_LOAD: begin
+          wait_load_done();
+          l_enable = r_ctrl[0];
+          l_mask   = r_mask;
+          l_qmap   = r_qmap;
+        end
+        default: begin
+        end
+      endcase
+      $display("tb: %s with hresetn untouched: %s after %0d wait states", edge_kind_name(kind), response_name(err),
+               waits);
+    end
+    edge_config();
+  endtask
+
+  task automatic test_reset_access();
+    real ats [4];
+    int  phases [4];
+    ats    = '{0.1, 0.35, 0.6, 0.85};
+    phases = '{100, 380, 660, 940};
+    fabric(16, 100);
+    wait_quiet(8000, "before accesses at hresetn");
+    credits_home(1500);
+    edge_config();
+    edge_chan = chan_of_queue(2, 0);
+    edge_reference();
+    for (int p = 0; p < 4; p++) begin
+      for (int slot = SLOT_THIRD; slot >= SLOT_FALL; slot--) begin
+        for (int kind = EDGE_CTRL; kind <= EDGE_LOAD; kind++) begin
+          edge_round(kind, slot, ats[p], phases[p], 1'b0);
+        end
+      end
+    end
+
+    // accesses that need lclk while lrst_n is low end with ERROR
+    for (int p = 0; p < 4; p += 2) begin
+      for (int slot = 1; slot <= 2; slot++) begin
+        for (int kind = EDGE_COUNTER; kind <= EDGE_LOAD; kind++) begin
+          edge_round(kind, slot, ats[p], phases[p], 1'b1);
+        end
+      end
+    end
+  endtask
+
+  // The address phase at the one edge of a short hresetn pulse is not taken
+  // either, so hreadyout must stay 1 after hresetn rises.
+  task automatic test_reset_short();
+    real ats [2];
+    int  phases [2];
+    ats    = '{0.35, 0.85};
+    phases = '{380, 940};
+    fabric(16, 100);
+    wait_quiet(8000, "before accesses at a short hresetn pulse");
+    credits_home(1500);
+    edge_config();
+    edge_chan = chan_of_queue(2, 0);
+    for (int p = 0; p < 2; p++) begin
+      for (int kind = EDGE_CTRL; kind <= EDGE_LOAD; kind++) begin
+        edge_round(kind, SLOT_SHORT, ats[p], phases[p], 1'b0);
+      end
+    end
+  endtask
+
+  // ===========================================================================
+  // Minimum hresetn width
+  // ===========================================================================
+  // hresetn low for one hclk period (3.333 ns) must clear both flops of its
+  // synchronizer at any phase. The pulse is placed at six points of an idle
+  // bus, a register write, a LOAD, a counter read and an error clear. Every
+  // hclk register must then read its default, STATUS must return to idle, a
+  // new LOAD must apply and the counters must read exactly.
+  localparam int PULSE_IDLE    = 0;
+  localparam int PULSE_WRITE   = 1;
+  localparam int PULSE_LOAD    = 2;
+  localparam int PULSE_COUNTER = 3;
+  localparam int PULSE_CLEAR   = 4;
+
+  function automatic string pulse_kind_name(input int kind);
+    case (kind)
+      PULSE_IDLE:    return "an idle bus";
+      PULSE_WRITE:   return "a write to LINK_CREDITS0";
+      PULSE_LOAD:    return "a LOAD";
+      PULSE_COUNTER: return "a read of IN1";
+      default:       return "an ERROR clear";
+    endcase
+  endfunction
+
+  // hresetn low for a given time, which abandons the master's transfer
+  task automatic hreset_pulse(input real width);
+    hresetn = 1'b0;
+    hsel    = 1'b0;
+    htrans  = 2'b00;
+    #(width);
+    hresetn = 1'b1;
+    default_regs();
+  endtask
+
+  task automatic hreset_width_round(input int kind, input real offset, input real width);
+    logic [31:0] v;
+    bit          err;
+    bit          cut;
+    bit          waited;
+    int          falls;
+    string       what;
+    string       ending;
+
+    what = $sformatf("a %0.3f ns hresetn pulse %0.3f ns into %s", width, offset, pulse_kind_name(kind));
+
+    // lclk holds opcode 9 unmasked, and a LOAD would mask it
+    wait_quiet(4000, what);
+    credits_home(1500);
+    custom_config();
+    r_ctrl    = 32'd1;
+    r_credits = '{300, 200, 150, 90};
+    write_config();
+    do_load();
+    if (kind == PULSE_LOAD) begin
+      r_mask[0] = 32'hFFFF_FDF0;
+      reg_write(A_MASK_REQ, r_mask[0]);
+    end
+    if (kind == PULSE_CLEAR) begin
+      int stray;
+      stray = new_msg(DAT, 9, 0, 0);
+      m_state[stray] = ST_DROPPED;
+      push_raw(stray, 1, 1'b0);
+      wait_sent(200, what);
+      exp_err[4 + DAT] = 1'b1;
+      idle(20);
+      check_error_reg();
+    end
+
+    // the pulse, timed from the edge that takes the address phase
+    falls = hreset_falls;
+    cut   = 1'b0;
+    fork
+      begin
+        case (kind)
+          PULSE_WRITE:   ahb_xfer(A_CREDITS, 1'b1, 32'd7, 3'd2, v, err);
+          PULSE_LOAD:    ahb_xfer(A_LOAD, 1'b1, 32'd1, 3'd2, v, err);
+          PULSE_COUNTER: ahb_xfer(A_IN + 12'd4, 1'b0, '0, 3'd2, v, err);
+          PULSE_CLEAR:   ahb_xfer(A_ERROR, 1'b1, 32'h0000_0080, 3'd2, v, err);
+          default:       err = 1'b0;
+        endcase
+        cut = (hreset_falls != falls);
+      end
+      begin
+        do begin
+          @(posedge hclk);
+        end while (kind != PULSE_IDLE && !(hsel && htrans[1] && hready));
+        #(offset);
+        hreset_pulse(width);
+      end
+    join
+    if (kind == PULSE_IDLE) begin
+      cut = 1'b1;
+    end
+    ending = "ends OKAY";
+    if (cut) begin
+      ending = "is cut";
+    end
+    repeat (3) @(posedge hclk);
+
+    // registers at their defaults and STATUS idle
+    check_defaults(what);
+    wait_load_done();
+
+    // A load or clear that ended OKAY before the pulse must take effect, and
+    // one cut by it may or may not.
+    if (kind == PULSE_LOAD) begin
+      observe_wait(5, 5, 9, waited);
+      if (waited) begin
+        $display("tb: %s: the LOAD %s, lclk holds the old mask", what, ending);
+      end else begin
+        $display("tb: %s: the LOAD %s, lclk holds the new mask", what, ending);
+      end
+      if (!cut && waited) begin
+        fail($sformatf("%s: the LOAD ends OKAY but lclk keeps the old ORDER_MASK_REQ", what));
+      end
+      l_mask[0] = waited ? 32'hFFFF_FFF0 : 32'hFFFF_FDF0;
+    end
+    if (kind == PULSE_CLEAR) begin
+      reg_read(A_ERROR, v);
+      $display("tb: %s: the clear %s, ERROR reads %h", what, ending, v);
+      if (!cut && v[4 + DAT]) begin
+        fail($sformatf("%s: the clear ends OKAY but ERROR still reads %h", what, v));
+      end
+      exp_err[4 + DAT] = v[4 + DAT];
+      check_error_reg();
+    end
+
+    // both handshakes run again
+    r_ctrl    = 32'd1;
+    r_mask[0] = l_mask[0] ^ 32'h0000_0200;
+    reg_write(A_CTRL, r_ctrl);
+    reg_write(A_MASK_REQ, r_mask[0]);
+    do_load();
+    observe_wait(5, 5, 9, waited);
+    if (waited != r_mask[0][9]) begin
+      fail($sformatf("%s: a LOAD afterwards leaves opcode 9 waiting %0d, its mask bit %0d", what, waited,
+                     r_mask[0][9]));
+    end
+    check_counters();
+    check_error_reg();
+  endtask
+
+  // The pulse lasts one hclk period of the bench and starts away from an
+  // edge, so that neither of its edges meets an hclk edge.
+  task automatic test_hreset_width();
+    real width;
+    real offsets [6];
+    measure_clocks();
+    if (!$value$plusargs("hrst_pulse_ns=%f", width)) begin
+      width = real'(hclk_ps) / 1000.0;
+    end
+    offsets = '{0.005, 0.8, 1.6, 2.4, 3.2, 4.0};
+    fabric(16, 100);
+    for (int kind = PULSE_IDLE; kind <= PULSE_CLEAR; kind++) begin
+      foreach (offsets[i]) begin
+        hreset_width_round(kind, offsets[i], width);
+      end
+    end
+  endtask
+
+  // ===========================================================================
+  // LINK_CREDITS above the field and at zero
+  // ===========================================================================
+  // A LINK_CREDITS write above the class capacity stores the capacity, for
+  // any value of bits 31:10, and a write of 0 stores 0. A class whose
+  // LINK_CREDITS is 0 when the advertisement starts advertises nothing, and
+  // its partner sends nothing of the class until the register is written
+  // non-zero and an lclk reset follows.
+  function automatic int clamp_credits(input int c, input logic [31:0] value);
+    if (value > 32'(CAPACITY[c])) begin
+      return CAPACITY[c];
+    end
+    return int'(value);
+  endfunction
+
+  task automatic check_advertised(input string what);
+    bit home;
+    credits_settle(1500, home);
+    idle(200);
+    for (int c = 0; c < 4; c++) begin
+      if (held[c] != adv[c]) begin
+        fail($sformatf("%s: the partner holds %0d %s credits, LINK_CREDITS%0d stores %0d", what, held[c],
+                       class_name(c), c, adv[c]));
+      end
+    end
+    $display("tb: %s: %0d %0d %0d %0d credits advertised", what, held[REQ], held[SNP], held[RSP], held[DAT]);
+  endtask
+
+  task automatic write_raw_credits(input logic [31:0] raw [4]);
+    for (int c = 0; c < 4; c++) begin
+      reg_write(A_CREDITS + 12'(4 * c), raw[c]);
+      r_credits[c] = clamp_credits(c, raw[c]);
+    end
+  endtask
+
+  task automatic test_credit_clamp();
+    logic [31:0] values [11];
+    logic [31:0] raw [4];
+    int          id;
+
+    // readback
+    values = '{32'h0000_0400, 32'hFFFF_FFFF, 32'h8000_0005, 32'h0001_0000, 32'h0000_07FF, 32'h0000_0201,
+               32'h0000_0200, 32'h0000_0101, 32'h0000_0100, 32'h0000_0005, 32'h0000_0000};
+    for (int c = 0; c < 4; c++) begin
+      foreach (values[i]) begin
+        reg_write(A_CREDITS + 12'(4 * c), values[i]);
+        reg_check(A_CREDITS + 12'(4 * c), 32'(clamp_credits(c, values[i])),
+                  $sformatf("LINK_CREDITS%0d after a write of %h", c, values[i]));
+      end
+    end
+
+    // the automatic load after an lclk reset
+    fabric(16, 100);
+    wait_quiet(8000, "before LINK_CREDITS at 0");
+    credits_home(1500);
+    r_ctrl = 32'd1;
+    reg_write(A_CTRL, r_ctrl);
+    raw = '{32'h0000_0400, 32'h0000_0000, 32'h8000_0005, 32'hFFFF_FFFF};
+    write_raw_credits(raw);
+    lclk_reset(6, 1'b0);
+    wait_load_done();
+    check_advertised("automatic load of LINK_CREDITS 400, 0, 80000005, FFFFFFFF");
+
+    // nothing of the class leaves the partner, even after a LOAD of a
+    // non-zero value, until an lclk reset
+    id = send(SNP, 3, 0, 0);
+    idle(300);
+    if (m_state[id] != ST_PENDING) begin
+      fail("a Snp is sent with LINK_CREDITS1 at 0");
+    end
+    r_credits[SNP] = 8;
+    reg_write(A_CREDITS + 12'd4, 32'd8);
+    do_load();
+    idle(300);
+    if (m_state[id] != ST_PENDING) begin
+      fail("a Snp is sent after LINK_CREDITS1 is loaded non-zero without an lclk reset");
+    end
+    lclk_reset(6, 1'b0);
+    wait_load_done();
+    wait_accepted(id, 2000, "Snp after LINK_CREDITS1 is set to 8 and lclk is reset");
+    check_advertised("automatic load with LINK_CREDITS1 set to 8");
+
+    // the first LOAD with CTRL.enable 1 after an lclk reset
+    wait_quiet(8000, "before LINK_CREDITS at 0");
+    r_ctrl = 32'd0;
+    reg_write(A_CTRL, r_ctrl);
+    lclk_reset(6, 1'b0);
+    wait_load_done();
+    raw = '{32'h0000_0000, 32'h8000_0005, 32'h0001_0000, 32'h0000_0400};
+    write_raw_credits(raw);
+    r_ctrl = 32'd1;
+    reg_write(A_CTRL, r_ctrl);
+    do_load();
+    check_advertised("LOAD of LINK_CREDITS 0, 80000005, 10000, 400 with CTRL.enable 1");
+    id = send(REQ, 4, 0, 0);
+    idle(300);
+    if (m_state[id] != ST_PENDING) begin
+      fail("a Req is sent with LINK_CREDITS0 at 0");
+    end
+
+    // capacity again
+    r_credits = CAPACITY;
+    write_config();
+    lclk_reset(6, 1'b0);
+    wait_load_done();
+    wait_accepted(id, 2000, "Req after LINK_CREDITS0 is set to 512 and lclk is reset");
+    credits_home(1500);
   endtask
 
   `include "rxl_tb_release.svh"
@@ -4190,6 +5182,48 @@ module rxl_tb;
     test_done = 1'b1;
   end
 
+  initial begin
+    wait (test_id == 16);
+    test_reset_access();
+    test_done = 1'b1;
+  end
+
+  initial begin
+    wait (test_id == 17);
+    test_hreset_width();
+    test_done = 1'b1;
+  end
+
+  initial begin
+    wait (test_id == 18);
+    test_credit_clamp();
+    test_done = 1'b1;
+  end
+
+  initial begin
+    wait (test_id == 19);
+    test_cmd_pairs_lreset_phases();
+    test_done = 1'b1;
+  end
+
+  initial begin
+    wait (test_id == 20);
+    test_reset_width_phases();
+    test_done = 1'b1;
+  end
+
+  initial begin
+    wait (test_id == 21);
+    test_cmd_pairs_phases();
+    test_done = 1'b1;
+  end
+
+  initial begin
+    wait (test_id == 22);
+    test_reset_short();
+    test_done = 1'b1;
+  end
+
 
   // ===========================================================================
   initial begin
@@ -4199,6 +5233,7 @@ module rxl_tb;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
+    keep_going = $test$plusargs("keep_going");
     rng_state = seed * 32'h9E37_79B1 + 32'h2545_F491;
     if (rng_state == 0) begin
       rng_state = 1;
@@ -4225,6 +5260,13 @@ module rxl_tb;
       "cmd_pairs":   test_id = 13;
       "cmd_pairs_lreset": test_id = 14;
       "reset_width": test_id = 15;
+      "reset_access": test_id = 16;
+      "hreset_width": test_id = 17;
+      "credit_clamp": test_id = 18;
+      "cmd_pairs_lreset_phases": test_id = 19;
+      "reset_width_phases": test_id = 20;
+      "cmd_pairs_phases": test_id = 21;
+      "reset_short": test_id = 22;
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
     wait (test_done);
@@ -4235,6 +5277,7 @@ module rxl_tb;
       $display("BENCH PASS");
       $finish;
     end
+    fail_stop = 1'b1;
   end
 
 endmodule
