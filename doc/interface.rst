@@ -250,7 +250,9 @@ specifies. A write to a read-only register is ignored with OKAY. An address
 phase is taken when hsel, htrans[1] and hready are high at an hclk edge.
 Accesses to hclk registers complete without wait states, and hreadyout is
 1 whenever the slave owns no data phase, in reset as well. An access taken
-just after hresetn rises has wait states, as section 7.2 gives.
+just after hresetn rises has wait states, as section 7.2 gives. So does a
+phase presented at the last edge before hresetn rises, which section 7.2
+also covers.
 
 Three kinds of access need the lclk domain: a LOAD write, a write to
 ERROR, and a read of an IN or OUT counter. They end with an
@@ -415,8 +417,15 @@ This holds at any phase of the release against hclk.
 
 An address phase at an hclk edge at which hresetn is low is not taken. Its
 data phase ends at the next edge with OKAY and nothing is written, because
-hreadyout is 1. If hresetn rises before that next edge, hreadyout falls at
-once and the phase is held and completed like one taken after the release.
+hreadyout is 1. The slave cannot tell that edge from the first one after
+the release, so if hresetn rises before the next edge, hreadyout falls at
+once and the slave holds the phase as one taken after the release. A bus
+that kept the transfer through its own reset then sees it held and
+completed. A bus that dropped it with its own reset owns no data phase of
+this slave, ignores hreadyout, and presents HREADY high at the next edge,
+at which the slave lets the phase go with nothing written. In that case
+hreadyout is low for the rest of that one cycle while the slave owns no
+data phase on the bus.
 
 7.3 Start-up
 ------------
