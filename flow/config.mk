@@ -174,6 +174,10 @@ export POST_CTS_TCL        = $(FLOW_ROOT)/flow/cts.tcl
 # region's earliest register, through a buffer of its own.
 export SRAM_CLOCK_EARLY    = 20
 export SRAM_CLOCK_BUFFER   = BUFx16f_ASAP7_75t_SL
+# Weaker buffers for an SRAM whose best tap still brings its pin more than
+# 5 ps ahead of the aim; an Rsp payload SRAM came 14.5 ps early at the tree
+# and 33 ps ahead of its region at sign-off, which broke the skew limit.
+export SRAM_CLOCK_SLOW_BUFFERS = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
 
 # Input capture registers hang on buffers of their own, this many ps ahead of
 # their clock's mean register arrival at SS. The sign-off allows port registers

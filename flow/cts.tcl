@@ -108,11 +108,29 @@ foreach entry $::sram_clock_gates {
     }
   }
   lassign $best score tap buffer_x buffer_y arrival
-  puts [format "%s on %s, %.1f ps against an aim of %.1f ps" $sram_name [$tap getName] $arrival $aim]
   $input disconnect
   $input connect $tap
   $buffer setLocation $buffer_x $buffer_y
   estimate_parasitics -placement
+
+  # A pin still well ahead of the aim loses skew for nothing, so weaker
+  # buffers are tried at the chosen place and the nearest to the aim is kept.
+  set master_name $sram_buf
+  if {$arrival < $aim - 5} {
+    foreach slower $::env(SRAM_CLOCK_SLOW_BUFFERS) {
+      $buffer swapMaster [[ord::get_db] findMaster $slower]
+      estimate_parasitics -placement
+      set slower_arrival [late_arrival [pin_of $sram clk]]
+      if {abs($slower_arrival - $aim) < abs($arrival - $aim)} {
+        set arrival     $slower_arrival
+        set master_name $slower
+      }
+    }
+    $buffer swapMaster [[ord::get_db] findMaster $master_name]
+    estimate_parasitics -placement
+  }
+  puts [format "%s on %s with %s, %.1f ps against an aim of %.1f ps" $sram_name [$tap getName] \
+          $master_name $arrival $aim]
 }
 detailed_placement
 
