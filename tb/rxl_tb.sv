@@ -912,19 +912,30 @@ module rxl_tb;
   end
 
   // A slave keeps hreadyout high in reset and whenever it owns no data phase,
-  // and answers OKAY outside its data phases.
+  // and answers OKAY outside its data phases. One exception is stated by the
+  // interface specification (sections 6.1 and 7.2): an address phase
+  // presented at an hclk edge at which hresetn is low is not taken by the bus,
+  // but when hresetn rises before the next edge the slave holds it, and
+  // hreadyout is low from the rise until that next edge. reset_phase_seen
+  // marks the edge after such an address phase, the only edge at which
+  // hreadyout may read 0 while the block owns no data phase. From that edge
+  // on the check is whole again, so hreadyout low in the cycle after it still
+  // fails.
+  bit reset_phase_seen = 1'b0;
+
   always @(posedge hclk) begin : bus_monitor
     if (running) begin
       if (!hresetn && hreadyout !== 1'b1) begin
         fail("hreadyout low while hresetn is low");
       end
-      if (hresetn && !bus_owned && hreadyout !== 1'b1) begin
+      if (hresetn && !bus_owned && hreadyout !== 1'b1 && !(reset_phase_seen && hreadyout === 1'b0)) begin
         fail("hreadyout low while the block owns no data phase");
       end
       if (hresetn && !bus_owned && hresp !== 1'b0) begin
         fail("hresp high while the block owns no data phase");
       end
     end
+    reset_phase_seen = !hresetn && hsel === 1'b1 && htrans[1] === 1'b1 && hready === 1'b1;
   end
 
   // ===========================================================================
@@ -4517,6 +4528,7 @@ module rxl_tb;
     logic [31:0] v;
     string       what;
     string       wrong;
+    bit          low_after_rise;
 
     what = $sformatf("%s %s (hresetn %0.2f into hclk, hclk %0d ps after lclk", edge_kind_name(kind),
                      edge_slot_name(slot), at, phase);
@@ -4598,7 +4610,30 @@ module rxl_tb;
         hresetn = 1'b1;
         default_regs();
       end
-      for (int e = 0; e < 3; e++) begin
+      if (slot == SLOT_SHORT) begin
+        // The block may hold the phase from the rise of hresetn, with
+        // hreadyout low, until the next edge (interface specification,
+        // section 7.2). The bus, reset at the edge that presented the phase,
+        // owns no data phase, so HREADY is high at that edge and the block
+        // lets the phase go. hreadyout must be 1 again from that edge on.
+        @(posedge hclk);
+        low_after_rise = (hreadyout === 1'b0);
+        if ((hready !== 1'b1 || hresp !== 1'b0 || hreadyout === 1'bx || hreadyout === 1'bz) && wrong == "") begin
+          wrong = $sformatf("HREADY %b, hreadyout %b, hresp %b at edge 1 after hresetn rises", hready, hreadyout,
+                            hresp);
+        end
+        #0.001;
+        if ((hreadyout !== 1'b1 || hresp !== 1'b0) && wrong == "") begin
+          wrong = $sformatf("hreadyout %b, hresp %b just after edge 1 after hresetn rises, where the block lets the phase go",
+                            hreadyout, hresp);
+        end
+      end else begin
+        @(posedge hclk);
+        if ((hreadyout !== 1'b1 || hresp !== 1'b0) && wrong == "") begin
+          wrong = $sformatf("hreadyout %b, hresp %b at edge 1 after hresetn rises", hreadyout, hresp);
+        end
+      end
+      for (int e = 1; e < 3; e++) begin
         @(posedge hclk);
         if ((hreadyout !== 1'b1 || hresp !== 1'b0) && wrong == "") begin
           wrong = $sformatf("hreadyout %b, hresp %b at edge %0d after hresetn rises", hreadyout, hresp, e + 1);
@@ -4607,7 +4642,12 @@ module rxl_tb;
       if (wrong != "") begin
         fail($sformatf("%s: %s", what, wrong));
       end
-      $display("tb: %s: not taken", what);
+      if (slot == SLOT_SHORT) begin
+        $display("tb: %s: not taken, hreadyout %0s from the rise of hresetn to the next edge", what,
+                 low_after_rise ? "low" : "high");
+      end else begin
+        $display("tb: %s: not taken", what);
+      end
 
       // no effect: every register at its default, nothing started in lclk
       check_defaults(what);
@@ -4796,7 +4836,11 @@ module rxl_tb;
   endtask
 
   // The address phase at the one edge of a short hresetn pulse is not taken
-  // either, so hreadyout must stay 1 after hresetn rises.
+  // by the bus, which is in reset at that edge. hresetn rises before the next
+  // edge, and the block may then hold the phase with hreadyout low until that
+  // edge, where HREADY is high and the block lets it go: hreadyout is 1 from
+  // there on, and nothing is written or started (interface specification,
+  // sections 6.1 and 7.2).
   task automatic test_reset_short();
     real ats [2];
     int  phases [2];
