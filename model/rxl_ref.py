@@ -169,11 +169,12 @@ class ReceiveBuffer:
                 heads.append(q)
         return heads
 
-    # late record, one queue per class
+    # late record, one queue per class, handed on to the first passed head
+    # above the granted queue in round-robin order
     def pick(self, c, heads, choose):
         q = self.late[c] if self.late[c] in heads else choose(heads)
         if self.late[c] in (None, q):
-            passed = [h for h in heads if h != q]
+            passed = sorted((h for h in heads if h != q), key=lambda h: (h - q) % self.cfg.queues)
             self.late[c] = passed[0] if passed else None
         return q
 
@@ -306,13 +307,15 @@ def self_test(seeds):
         print(f"trace check accepts the {what}")
         failures += 1
 
-    # a head passed over goes ahead of the choice at its next offer
+    # a head passed over goes ahead of the choice at its next offer, and the
+    # record goes on above the granted queue, not to the lowest passed head
     block = ReceiveBuffer(Config(queues=8))
-    order = [block.pick(REQ, heads, max) for heads in ([1, 4, 6], [1, 4, 6], [4, 6])]
-    if order == [6, 1, 4]:
-        print("late record grants queues 6, 1, 4")
+    middle = lambda heads: heads[len(heads) // 2]
+    order = [block.pick(REQ, heads, middle) for heads in ([2, 5, 6], [2, 5, 6], [2, 5])]
+    if order == [5, 6, 2]:
+        print("late record grants queues 5, 6, 2")
     else:
-        print(f"late record grants queues {order}, not 6, 1, 4")
+        print(f"late record grants queues {order}, not 5, 6, 2")
         failures += 1
     return failures
 
