@@ -11,18 +11,21 @@ const
   -- 0 default, 1 link decided without the same edge's grant, 2 mark placed
   -- without it, 3 credit rule on the total of free entries, 4 reads take the
   -- bank port even when a write meets a full write buffer, 5 no late record,
-  -- 6 wait bound one cycle short
+  -- 6 wait bound one cycle short, 7 record handed to the lowest passed head,
+  -- 8 record age cleared only when a head takes the record. Variants 5 and 7
+  -- give no trace at the sizes run (README section 3.4) and are not listed
+  -- in the Makefile.
   VARIANT       : 0;
 
   -- 1 counts the waits of eligible heads and leaves the marks out. A mark
   -- takes a slot and changes nothing else that the arbiter sees.
-  WAITS         : (VARIANT = 5 | VARIANT = 6) ? 1 : 0;
+  WAITS         : (VARIANT = 5 | VARIANT = 6 | VARIANT = 7) ? 1 : 0;
 
   -- A read meets a full write buffer and a write only with RING + 2 entries
   -- held in one bank, so variant 4 runs with 3 rows. With two queues the
-  -- round robin alone grants a passed head at its next offer, so variant 5
-  -- runs with three.
-  QUEUES        : (VARIANT = 5) ? 3 : 2;
+  -- round robin alone grants a passed head at its next offer, so variants 5
+  -- and 7 run with three.
+  QUEUES        : (VARIANT = 5 | VARIANT = 7) ? 3 : 2;
   BANKS         : 2;
   ROWS          : (VARIANT = 4) ? 3 : 2;
   ENTRIES       : BANKS * ROWS;
@@ -34,9 +37,10 @@ const
   MARKS         : (WAITS = 1) ? 0 : 1;
   IN_BLOCK      : ENTRIES + 1 + EGRESS_DEPTH;
   DRAIN_CYCLES  : 40;
+  LATE_HOLD     : 8;    -- record age at which link credit return stops
 
   -- cycles of ready and a fabric credit, the tightest that holds
-  BOUND         : ((QUEUES = 3) ? 10 : 8) - ((VARIANT = 6) ? 1 : 0);
+  BOUND         : ((QUEUES = 3) ? 10 : 6) - ((VARIANT = 6) ? 1 : 0);
 
 type
   queue_t  : 0..QUEUES-1;
@@ -112,6 +116,7 @@ type
     young    : array[queue_t] of boolean;         -- head written at the last edge
     gnt_above : queue_t;                          -- last grant, round robin searches above it
     late     : array[queue_t] of boolean;         -- late record, at most one set
+    late_age : 0..LATE_HOLD;                      -- cycles the record has been held
     wait     : array[queue_t] of wait_t;          -- cycles an eligible head has waited
     mark     : array[entry_t] of boolean;
     next     : array[entry_t] of entry_t;         -- next-pointer macros
@@ -300,10 +305,31 @@ begin
   return st.list[q].sv | st.list[q].h = st.list[q].t;
 end;
 
+function any_young() : boolean;
+begin
+  return exists r : queue_t do eligible(r) & st.young[r] endexists;
+end;
+
+-- Bank open, or with no young head offered, a ring of RING - 1 entries whose
+-- bank no read holds (section 3.2, third kind of offer)
+function open_now(b : bank_t) : boolean;
+begin
+  if st.open[b] then
+    return true;
+  endif;
+  if any_young() | st.ring[b].n != RING - 1 then
+    return false;
+  endif;
+  if st.rd.v then
+    return bank(st.rd.e) != b;
+  endif;
+  return true;
+end;
+
 -- offered when its read cannot wait
 function offered(q : queue_t) : boolean;
 begin
-  return eligible(q) & (st.young[q] | st.open[bank(st.list[q].h)]);
+  return eligible(q) & (st.young[q] | open_now(bank(st.list[q].h)));
 end;
 
 -- A cycle without a fabric credit stands for every reason outside the model
@@ -339,6 +365,12 @@ end;
 function recorded() : boolean;
 begin
   return exists r : queue_t do st.late[r] endexists;
+end;
+
+-- a header of the class at I2, written at this edge
+function arriving() : boolean;
+begin
+  return st.i2[0].kind = HEADER | st.i2[1].kind = HEADER;
 end;
 
 function in_block(var s : state_t; q : queue_t) : seq_t;
@@ -465,6 +497,8 @@ end;
 procedure cycle(k0 : input_t; k1 : input_t; ready : boolean; credit : boolean);
 var g : 0..QUEUES;
     taken : boolean;
+    released : boolean;
+    r : queue_t;
     mark_meets_grant : boolean;
     mark_held : boolean;
     o : state_t;
@@ -506,20 +540,44 @@ begin
     endif;
   endfor;
 
-  -- late record, taken by the lowest head passed over when free or released
+  -- late record, released at the recorded head's grant. When free or
+  -- released it goes to the first passed head above the granted queue. A
+  -- head is passed when another is granted and it is its queue's head.
+  released := g != 0 & o.late[(g + QUEUES - 1) % QUEUES];
+  taken := false;
   if g != 0 then
     n.gnt_above := g - 1;
-    if VARIANT != 5 & (!recorded() | o.late[g-1]) then
-      taken := false;
+    if VARIANT != 5 & (!recorded() | released) then
       for r : queue_t do
         n.late[r] := false;
-        if !taken & r + 1 != g & offered(r) then
+      endfor;
+      for i := 1 to QUEUES - 1 do
+        if VARIANT = 7 then
+          r := (i < g) ? i - 1 : i;
+        else
+          r := (g - 1 + i) % QUEUES;
+        endif;
+        if !taken & o.list[r].hv then
           n.late[r] := true;
           taken := true;
         endif;
       endfor;
     endif;
   endif;
+
+  -- record age, cycles with another grant or a header at I2, from 0 at each take
+  if VARIANT = 8 then
+    if taken then
+      n.late_age := 0;
+    elsif recorded() & !released & (g != 0 | arriving()) & o.late_age != LATE_HOLD then
+      n.late_age := o.late_age + 1;
+    endif;
+  elsif !recorded() | released then
+    n.late_age := 0;
+  elsif (g != 0 | arriving()) & o.late_age != LATE_HOLD then
+    n.late_age := o.late_age + 1;
+  endif;
+  cover "link credit return held by the record" VARIANT = 5 | o.late_age = LATE_HOLD;
 
   -- egress, fabric accepts the head
   if o.egress_n > 0 & ready then
@@ -799,7 +857,8 @@ begin
   n.owed := o.owed + freed;
   n.view := o.view - headers;
   n.lcr := false;
-  if o.owed > 0 then
+  -- no credit returned while the record's age stands at LATE_HOLD
+  if o.owed > 0 & o.late_age != LATE_HOLD then
     if (VARIANT = 3 & o.view + 1 <= free_in(0) + free_in(1)) |
        (VARIANT != 3 & o.view + 1 <= 2 * free_in(0) & o.view + 1 <= 2 * free_in(1)) then
       n.lcr := true;
@@ -894,6 +953,7 @@ begin
     st.open[b] := true;
   endfor;
   st.gnt_above := QUEUES - 1;
+  st.late_age := 0;
   for q : queue_t do
     st.young[q] := false;
     st.late[q] := false;
@@ -942,7 +1002,8 @@ begin
          st.egress_n = 0 & !st.rd.v & !st.r1.v &
          (forall b : bank_t do st.ring[b].n = 0 endforall) &
          (forall e : entry_t do st.free[e] endforall) &
-         (forall q : queue_t do st.pending[q].n = 0 endforall);
+         (forall q : queue_t do st.pending[q].n = 0 endforall) &
+         st.late_age = 0;
 end;
 
 function drains() : boolean;
