@@ -1205,11 +1205,13 @@ A register added by an ECO is therefore not scanned.
 Two Murphi models check the rules of sections 3 to 5. The order model treats each unit as a process, so that every
 interleaving of arrivals, fence marks, grants, egress beats and done count
 updates is tried. The pipeline model runs one header class edge by edge,
-with every input choice at every edge, and grants with the arbiter and late
-record of section 2.4. Its release run leaves the marks out and counts the
-cycles that each eligible head waits while ready is high and the class
-holds a fabric credit. The checks, sizes and results (``make model`` at
-commit ccb3258, four threads) are given in the following table.
+with every input choice at every edge, and grants with the arbiter, late
+record, record age, credit hold and three kinds of offer of sections 2.4
+and 3.2. Its release run leaves the marks out and counts the cycles that
+each eligible head waits while ready is high and the class holds a fabric
+credit. The checks, sizes and results (four threads; order model at commit
+ccb3258, pipeline model at commit e7b5761) are given in the following
+table.
 
 =========  ==========================================  ===================================  =========  ======================
 Model      Checks                                      Size                                 States     Result
@@ -1219,25 +1221,34 @@ order      order within a queue, cross-class wait      Req, Snp and Dat, 2 queue
            done count, count range, no loss,           between I1 and I3, egress of 2,
            liveness, deadlock                          4 messages in the block, 3-bit
                                                        counts
-pipeline   order, payload, no credited slot dropped,   one header class, 2 queues, 2        2,360,999  no error, every cover
-           credit count, link queue bound, refill,     banks of 2 rows, 4 link credits,                line reached
-           marks, late record, drain, deadlock         link queue of 3, write buffer of 1
-                                                       per bank, egress room 2, one
+pipeline   order, payload, no credited slot dropped,   one header class, 2 queues, 2        3,660,000  stopped at 300 s, no
+           credit count, link queue bound, refill,     banks of 2 rows, 4 link credits,     or more    error up to there
+           marks, late record, drain with the credit   link queue of 3, write buffer of 1
+           hold ended, deadlock                        per bank, egress room 2, one
                                                        outstanding mark per queue
-release    as pipeline without marks, and the wait     as pipeline, no marks                113,945    no error, every wait
-           of every eligible head within 8 cycles                                                      within 8 cycles
+release    as pipeline without marks, and the wait     as pipeline, no marks                196,422    no error, every wait
+           of every eligible head within 6 cycles                                                      within 6 cycles
 =========  ==========================================  ===================================  =========  ======================
 
 Rsp is left out of the order model, because its rules are those of Dat with
-one beat. Ten variants each gave an error trace in ``make model-variants`` at
-the same commit. Seven restore a failing case of the design review (R2, R3,
-R4, R5), complete a mark on an empty queue at once, advance done at the
-grant, or shrink the counts to 2 bits. An eighth lets a bank read go ahead
-of a full write buffer and, at three rows per bank, gives a write buffer
-overflow. A ninth removes the late record at three queues and gives a wait
-of more than 10 cycles, the longest with the record at that size. A tenth
-holds the release run to 7 cycles and fails, so 8 is the tightest bound at
-the model's size, against 13 from section 2.5.
+one beat. The pipeline run no longer finishes within the five-minute limit
+since the record's age and the third kind of offer were added, so ``make
+model`` fails at it. Ten variants each gave an error trace in ``make
+model-variants`` at commit e7b5761. Seven restore a failing case of the
+design review (R2, R3, R4, R5), complete a mark on an empty queue at once,
+advance done at the grant, or shrink the counts to 2 bits. An eighth lets a
+bank read go ahead of a full write buffer and, at three rows per bank,
+gives a write buffer overflow. A ninth holds the release run to 5 cycles
+and fails, so 6 is the tightest bound at the model's size. A tenth clears
+the record's age only when a head takes the record, so that the credit
+hold can stay after the record is released, and fails the drain check.
+
+With the final rules the record does not shorten the longest wait at the
+sizes run: at two queues the wait stays within 6 cycles without it too
+(81,000 states), and at three queues without it within 10 cycles (676,369
+states). No variant that removes the record, and none that hands it to the
+lowest passed head, gives a trace at these sizes, so neither is in the
+failing list.
 
 The models leave the following out:
 
@@ -1257,19 +1268,24 @@ The models leave the following out:
   because the two together took 307 s, past the five-minute limit (run by
   hand, 3,577,063 states, no error). A mark takes only a slot that could
   carry a header and changes nothing that the arbiter sees.
-* The wait bound is checked with 4 link credits and 2 queues, and by hand
-  with 3 queues (10 cycles with the record, 12 without). The unbounded
-  wait of design review case 7 does not arise at these sizes, so the
-  record's gain is shown only as the shorter bound. The rule that the
-  lowest queue takes the record is not checked with four queues or more.
-  By the rules of section 2.4, three lower queues with backlogs can then
-  take the record in turn while every bank is open, and a higher queue's
-  head waits until their backlogs drain. The argument of section 2.5 does
-  not cover this case.
+* The wait bound is checked with 4 link credits and 2 queues, and without
+  the record with 3 queues. The three-queue run with the record was not
+  made with the final rules. The unbounded wait of design review case 7
+  does not arise at these sizes, so the record's gain is not shown. The
+  case of three lower queues with backlogs taking the record in turn needs
+  four queues; the hand-on above the granted queue of section 2.4 answers
+  it (design review, case 11), but the model does not run four queues, so
+  the hand-on order is checked only by the reference model's self-test.
+* The model's write buffer holds one entry, so the third kind of offer of
+  section 3.2 applies to an empty buffer, which has no entry to drop in
+  the cycle of the offer. The model checks its effect on the grants and
+  the wait; that its read cannot wait holds in the model only because two
+  rows per bank never give a full buffer and a write.
 * The pipeline model has no liveness property, which the checker could not
   prove at this state count. A drain check stands in for it: from every
-  state with empty ingress stages, the block must empty, close every mark
-  and return every credit within 40 cycles of idle traffic.
+  state with empty ingress stages, the block must empty, close every mark,
+  clear the record's age and return every credit within 40 cycles of idle
+  traffic, so a credit hold that does not end fails it.
 * I0, the data buffer with its four banks and queued writes, the fabric
   credit count, resets, configuration loads and scan are not modelled.
   Marks are one flop per entry, not carried through the tail flops and the
