@@ -1187,8 +1187,8 @@ high with their D pins, so that they are no sinks of the tree and leave the
 insertion, skew and gating figures of section 6.3 as they are. On an
 ungated branch the 82 flops would draw about 0.06 mW at 900 MHz from their
 clock pins alone (0.59 fJ a cycle and 0.47 fF each in the TT library),
-nearly all that the power goal of release 1.1 leaves, and every region's
-leaves would reach out to registers that hold nothing. An ECO that
+power spent on registers that hold nothing, and every region's leaves
+would reach out to them and add to its skew. An ECO that
 takes a spare flop connects its clock pin to the leaf net of the clock
 region that its logic belongs to and rechecks that region's skew. The
 spare flops are plain flops on no scan chain: ``flow/scan_swap.tcl`` runs
