@@ -1209,34 +1209,41 @@ with every input choice at every edge, and grants with the arbiter, late
 record, record age, credit hold and three kinds of offer of sections 2.4
 and 3.2. Its release run leaves the marks out and counts the cycles that
 each eligible head waits while ready is high and the class holds a fabric
-credit. The checks, sizes and results (four threads; order model at commit
-ccb3258, pipeline model at commit e7b5761) are given in the following
-table.
+credit. Its pipeline run keeps the marks and leaves out the wait counts, the
+record's age and the credit hold. The checks, sizes and results (four
+threads; all three runs with ``make model`` at commit f51b825) are given in
+the following table.
 
 =========  ==========================================  ===================================  =========  ======================
 Model      Checks                                      Size                                 States     Result
 =========  ==========================================  ===================================  =========  ======================
 order      order within a queue, cross-class wait      Req, Snp and Dat, 2 queues and 2     832,835    no error, liveness
-           with the named message held at egress,      entries per class, 2 messages                   proved
+           with the named message held at egress,      entries per class, 2 messages                   proved, 47 s
            done count, count range, no loss,           between I1 and I3, egress of 2,
            liveness, deadlock                          4 messages in the block, 3-bit
                                                        counts
-pipeline   order, payload, no credited slot dropped,   one header class, 2 queues, 2        3,660,000  stopped at 300 s, no
-           credit count, link queue bound, refill,     banks of 2 rows, 4 link credits,     or more    error up to there
-           marks, late record, drain with the credit   link queue of 3, write buffer of 1
-           hold ended, deadlock                        per bank, egress room 2, one
-                                                       outstanding mark per queue
-release    as pipeline without marks, and the wait     as pipeline, no marks                196,422    no error, every wait
-           of every eligible head within 6 cycles                                                      within 6 cycles
+pipeline   order, payload, no credited slot dropped,   one header class, 2 queues, 2        2,500,815  no error, every cover
+           credit count, link queue bound, refill,     banks of 2 rows, 4 link credits,                hit, 201 s
+           marks, late record, drain, deadlock         link queue of 3, write buffer of 1
+                                                       per bank, egress room 2, one
+                                                       outstanding mark per queue, no
+                                                       record age or credit hold
+release    as pipeline without marks, with the         as pipeline, no marks, with the      196,422    no error, every wait
+           record's age, drain with the credit hold    record's age and the credit hold                within 6 cycles, 18 s
+           ended, and the wait of every eligible
+           head within 6 cycles
 =========  ==========================================  ===================================  =========  ======================
 
 Rsp is left out of the order model, because its rules are those of Dat with
-one beat. The pipeline run no longer finishes within the five-minute limit
-since the record's age and the third kind of offer were added, so ``make
-model`` fails at it. Ten variants each gave an error trace in ``make
-model-variants`` at commit e7b5761. Seven restore a failing case of the
-design review (R2, R3, R4, R5), complete a mark on an empty queue at once,
-advance done at the grant, or shrink the counts to 2 bits. An eighth lets a
+one beat. With the record's age and the credit hold, the pipeline run did
+not finish within the five-minute limit (3.66 million states at 300 s at
+commit e7b5761, no error up to there), so they are left out of it and
+checked by the release run and the tenth variant below. Ten variants each
+gave an error trace in ``make model-variants`` at commit f51b825 (7 min
+48 s for the ten). Seven
+restore a failing case of the design review (R2, R3, R4, R5), complete a
+mark on an empty queue at once, advance done at the grant, or shrink the
+counts to 2 bits. An eighth lets a
 bank read go ahead of a full write buffer and, at three rows per bank,
 gives a write buffer overflow. A ninth holds the release run to 5 cycles
 and fails, so 6 is the tightest bound at the model's size. A tenth clears
@@ -1266,8 +1273,16 @@ The models leave the following out:
   five minutes.
 * The release run has no marks, and the pipeline run no wait counts,
   because the two together took 307 s, past the five-minute limit (run by
-  hand, 3,577,063 states, no error). A mark takes only a slot that could
-  carry a header and changes nothing that the arbiter sees.
+  hand at commit ccb3258, before the record's age was added, 3,577,063
+  states, no error). A mark takes only a slot that could carry a header and
+  changes nothing that the arbiter sees.
+* The pipeline run has no record age and no credit hold, so the marks are
+  not checked with the hold. The hold only delays credit returns; the
+  partner may delay its headers in any cycle anyway, but the low count of
+  the partner's credits during the hold, which steers the bank of a single
+  header, is not tried with marks. The age, the hold and the drain check
+  that requires the hold to end are checked by the release run and by the
+  variant that keeps the age after a release.
 * The wait bound is checked with 4 link credits and 2 queues, and without
   the record with 3 queues. The three-queue run with the record was not
   made with the final rules. The unbounded wait of design review case 7
