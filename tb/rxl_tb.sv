@@ -3504,9 +3504,14 @@ module rxl_tb;
   // message of its flit half, a queue above it in the round robin. One more
   // header of the class follows alone into the probe's bank, then the link
   // carries none of the class, so the probe's bank holds one buffered write
-  // when the probe is weighed again.
-  task automatic ring_probe(input int c, output int lat);
+  // when the probe is weighed again. The follower is linked behind the probe
+  // in queue 0, or with young_follower set it goes alone into queue 1, which
+  // is empty. It is then a young head in the cycle in which the probe is
+  // weighed again, so that the probe is offered there only because its bank
+  // is open, and the recorded probe is granted ahead of the follower.
+  task automatic ring_probe(input int c, input bit young_follower, output int lat);
     int id;
+    int follower;
     wait_quiet(8000, "before a ring probe");
     credits_home(1500);
     idle(20);
@@ -3521,11 +3526,21 @@ module rxl_tb;
     m_probe[id] = 1'b1;
     push_msg(id, 0, POS_FIRST);
     void'(send(c, chan_of_queue(queues - 1, 0), 1, 0));
-    void'(send(c, chan_of_queue(0, 2), 1, 0, 0, POS_ALONE));
+    if (young_follower) begin
+      follower = send(c, chan_of_queue(1, 0), 1, 0, 0, POS_ALONE);
+    end else begin
+      follower = send(c, chan_of_queue(0, 2), 1, 0, 0, POS_ALONE);
+    end
     wait_accepted(id, 100, "ring probe");
     lat = cyc - m_arrive[id];
-    $display("tb: %s id %0d into an empty queue behind one rival and one follower: captured at lclk edge %0d, accepted at %0d, latency %0d cycles",
-             class_name(c), id, m_arrive[id], cyc, lat);
+    if (young_follower) begin
+      wait_accepted(follower, 100, "ring probe follower");
+      $display("tb: %s id %0d into an empty queue behind one rival, with a follower into another empty queue: captured at lclk edge %0d, accepted at %0d, latency %0d cycles, follower captured at %0d, accepted at %0d",
+               class_name(c), id, m_arrive[id], m_accept[id], lat, m_arrive[follower], m_accept[follower]);
+    end else begin
+      $display("tb: %s id %0d into an empty queue behind one rival and one follower: captured at lclk edge %0d, accepted at %0d, latency %0d cycles",
+               class_name(c), id, m_arrive[id], cyc, lat);
+    end
     wait_quiet(400, "ring probe");
   endtask
 
@@ -3604,9 +3619,17 @@ module rxl_tb;
     pair_probe(SNP, REQ, 200, 40, lat[2]);
     for (int c = 0; c < 3; c++) begin
       int ring_lat;
-      ring_probe(c, ring_lat);
+      ring_probe(c, 1'b0, ring_lat);
       if (ring_lat > LATENCY_LIMIT) begin
         fail($sformatf("%s latency %0d cycles into an empty queue behind one rival, above %0d",
+                       class_name(c), ring_lat, LATENCY_LIMIT));
+      end
+    end
+    for (int c = 0; c < 3; c++) begin
+      int ring_lat;
+      ring_probe(c, 1'b1, ring_lat);
+      if (ring_lat > LATENCY_LIMIT) begin
+        fail($sformatf("%s latency %0d cycles into an empty queue behind one rival, with a young follower in another queue, above %0d",
                        class_name(c), ring_lat, LATENCY_LIMIT));
       end
     end
