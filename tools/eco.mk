@@ -1,10 +1,10 @@
 # ==============================================================================
-# eco.mk    release 1.2 ECO: synthesis of the patched RTL and the layout stage
+# eco.mk    functional ECO: patched RTL synthesis and layout stage
 # ==============================================================================
 # Include from the top Makefile after tools.mk, whose LATE_LAYOUT, RESULTS and
 # SYNTH_TOOL it uses. The ECO's sources come from make eco-src.
 
-ECO_VARIANT := eco12
+ECO_VARIANT := eco
 ECO_RESULTS := $(BUILD)/results/asap7/rxl_top/$(ECO_VARIANT)
 ECO_NETLIST := $(ROOT)/build/eco/synth/rxl_top.v
 ECO_PATCH   := $(ROOT)/build/eco/patch.tcl
