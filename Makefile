@@ -81,7 +81,7 @@ early: layout-defs
 	signoff run $(CONFIG) --early $(BUILD)/def/3_5_place_dp.def --out build/signoff/early
 
 ci:
-	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
 	$(MAKE) place
 	$(MAKE) check-floorplan
 	$(MAKE) cell-report-spares-bad SPARE_REPORT_DEF=$(BUILD)/def/3_5_place_dp.def
