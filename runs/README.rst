@@ -49,6 +49,12 @@ r14b   ECO, release sign-off   74,219    +37.6    0         +6.9    0         0 
 r14    ECO, release sign-off   74,219    +37.6    0         +6.9    0         0     27,308    ``r14_eco.rst``
 r15a   GDS, sign-off slack     74,236    +16.7    0         +6.3    0         0     27,316    ``r15_spare_cells.rst``
 r15    GDS, sign-off slack     74,236    +49.5    0         +6.7    0         0     27,382    ``r15_spare_cells.rst``
+r16a   detailed placement      -         +13.6    -         -       -         -     -         ``r16_release_arbiter.rst``
+r16b   detailed placement      -         -0.4     -         -       -         -     -         ``r16_release_arbiter.rst``
+r16c   detailed placement      -         +10.5    -         -       -         -     -         ``r16_release_arbiter.rst``
+r17a   GDS, sign-off stopped   74,760    +23.6    0         +7.2    0         0     -         ``r17_base_layout.rst``
+r17    GDS, whole sign-off     74,760    +39.5    0         +6.1    0         0     27,487    ``r17_base_layout.rst``
+r18    GDS, release sign-off   74,760    +39.5    0         +6.1    0         0     27,487    ``r18_release.rst``
 =====  ======================  ========  =======  ========  ======  ========  ====  ========  ==========================
 
 Synthesis slack (r01, r02) is the synthesis tool's own estimate before any
@@ -86,10 +92,17 @@ fresh-clone ``make signoff`` runs that rebuilt and signed off release 1.1
 (with r13's figures) before the ECO; r14b failed the project's patch check
 at the ECO's level, which read the wrong netlist there. ``signoff.csv`` holds the ECO's figures under
 rxl_top_eco, written by ``make record-eco``, and r14 is release 1.2.
-The r15 runs take the release 2.0 RTL of commit ``ba44ba9`` to GDS, r15a
+The r15 runs take release 1.2's RTL, folded into ``rtl/`` at commit ``ba44ba9``, to GDS, r15a
 without spare cells and r15 with them, and run the sign-off's placement,
 slack and power checks on both; their DRC count is the router's markers.
 r15a holds 83,302 placed instances and r15 82,560 and 1,148 spare cells.
+The r16 runs place the versions of the release arbiter's late record
+(``doc/design_review.rst``, section 4.3); their slack is the block's worst
+lclk path with placement parasitics. r17a's slack and hold are the flow's
+own final figures, since its sign-off stopped at a bench failure; r17 and
+r18 give the sign-off's. r17 and r18 hold 84,038 placed instances and 1,148
+spare cells, and their area adds the SRAMs' 15,098 um2 to the routed cell
+area with spares.
 
 2 RTL freeze
 ============
