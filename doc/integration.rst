@@ -13,14 +13,13 @@ rxl_top is the receive buffer and ordered-release block of one coherent
 accelerator link. The chip takes it four times, once per link, as a hard
 block with its own clock tree, power grid and scan chains. A copy can be
 placed as drawn or mirrored about the vertical axis, which reverses its
-south pin order (section 2.3). Release 1.2 is release
-1.1's routed database with four gates added by a functional ECO
-(``eco/README.rst``); its outline, pins, placement and clock tree are
-release 1.1's. The figures in these notes come from run r14
-(``runs/r14_eco.rst``), release 1.2, built from commit ``32b3ead``, unless
-a figure names another run. Where r14 gave the same figure as r13, release
-1.1's run, the text names r13. The port and register
-behaviour is specified in the interface specification (``doc/interface.rst``).
+south pin order (section 2.3). Release 2.0 is a new base on release 1.1's
+outline, pins, floorplan, power grid and clock structure, with the fixes of
+the design review in its RTL and 82 groups of spare cells for metal-only
+changes (section 2.4). The figures in these notes come from run r18
+(``runs/r18_release.rst``), release 2.0, built from commit ``bfb88f6``,
+unless a figure names another run. The port and register behaviour is
+specified in the interface specification (``doc/interface.rst``).
 
 2 Outline, pins and layers
 ==========================
@@ -55,7 +54,8 @@ the south edge in the neighbours' order, from west to east, and the
 register, reset and test ports on the west edge, from south to north, as
 the following table gives. The spans are die coordinates along the edge,
 read from the final DEF of r11 for the west edge. The floorplan and pin
-placement are unchanged in r13 and in r14, whose frozen check holds them.
+placement are unchanged in every release since, and release 2.0's floorplan check
+holds them.
 
 ==================  ========  ====  ==============  ======
 Group               Edge      Pins  Span (um)       Layers
@@ -214,9 +214,9 @@ egress output comes from a register under its pin. Input capture registers
 whose hold at a minimum input delay of 0 would otherwise need delay cells,
 and whose setup keeps the early edge and 200 ps in hand, are clocked early
 by the tree, aimed at 35 ps ahead of the mean arrival at SS and kept inside
-the sign-off's window (plan, section 6.4). In r13 that took 299 registers
-in 25 groups (277 on lclk in 21 groups, 22 on hclk in 4), and the
-sign-off's clocks check, which holds port registers to the window, passed.
+the sign-off's window (plan, section 6.4). In r18 that took 256 registers
+in 40 groups, and the sign-off's clocks check, which holds port registers
+to the window, passed.
 
 In shift, the sclk budget of 2000 ps applies to what shift uses. The scan
 inputs are timed into the scan input of the first flop of their chain, and
@@ -318,17 +318,17 @@ and static IR drop are given in the following table.
 ==================================  ====================  ======================================
 Figure                              Value                 Basis
 ==================================  ====================  ======================================
-Power at the sustained workload     102.8 mW              TT, activity of the workload run,
+Power at the sustained workload     103.2 mW              TT, activity of the workload run,
                                                           SRAMs at the powers below
 Static IR drop, VDD                 0.87% of 0.7 V        supply fed at the bumps below
 Static IR drop, VSS                 1.55% of 0.7 V        supply fed at the bumps below
 Drop left to the rest of the chip   1.13% VDD, 0.45% VSS  the 2% per rail of the requirements
 ==================================  ====================  ======================================
 
-Of the 102.8 mW, the clock network takes 6.1 mW, the registers 12.7 mW,
-the other logic 4.6 mW and the SRAMs 79.4 mW, of which 47.5 mW are the
+Of the 103.2 mW, the clock network takes 6.3 mW, the registers 12.7 mW,
+the other logic 4.7 mW and the SRAMs 79.5 mW, of which 47.5 mW are the
 SRAM powers below, which the sign-off adds to each SRAM's Liberty power
-(``make power-breakdown``, ``runs/r13_release.rst``, section 7).
+(``make power-breakdown``, ``runs/r18_release.rst``).
 
 The requirements give 2% per rail, shared out between the levels of the
 chip because their drops add. The block's own grid takes the figures above
@@ -351,15 +351,15 @@ The block has 16 scan chains of mux-D scan flops that shift on sclk. Chains
 has only an inverted output, so a chain of an odd number of flops inverts
 the pattern shifted through it.
 
-The chains of run r13 are listed below, as the project's scan shift
+The chains of run r18 are listed below, as the project's scan shift
 simulation of the routed netlist traced them.
 
 =======  =====  ===============  ===========  =================================
 Chains   Clock  Flops per chain  Scan in      Scan out
 =======  =====  ===============  ===========  =================================
-0 to 14  lclk   1,005 or 1,006   scan_in[n]   scan_out[n], inverted on the
-                                              chains of 1,005 flops
-15       hclk   472              scan_in[15]  scan_out[15], not inverted
+0 to 14  lclk   1,009 or 1,010   scan_in[n]   scan_out[n], inverted on the
+                                              chains of 1,009 flops
+15       hclk   474              scan_in[15]  scan_out[15], not inverted
 =======  =====  ===============  ===========  =================================
 
 Each lclk chain is stitched one clock region after the other. The 42 flops
@@ -382,10 +382,8 @@ supported by the constraints or checked.
 =======
 
 ``make views`` writes the hand-off views from the routed database into
-``build/views`` and checks them. Release 1.2's views come from the ECO's
-database: ``make signoff`` writes them to ``build/eco/views`` with the same
-checks. The views are listed in the following
-table.
+``build/views`` and checks them, and ``make signoff`` does the same. The
+views are listed in the following table.
 
 ================================  =============================================================
 File                              Content and how it is made
