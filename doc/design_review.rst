@@ -180,9 +180,9 @@ of the fixes of cases 6, 7 and 8 out of the RTL and sees the bench fail.
    :header: "No.", "Case", "Severity", "Fix", "Covered by", "Result"
    :widths: 4, 30, 10, 26, 14, 16
 
-   "7","An older head of a header class can wait without bound. A Req waits on queue 0 behind a Snp that egress holds for ten cycles, and then one Req header arrives every cycle on queues 1 and 2 in turn, slots in turn. Each new header is granted as a young head in the cycle after it is written. The older head is offered only while its bank's write ring is open, one cycle in four here, and then the round robin takes a young head above the last grant. The Req leaves only when the stream stops.","Critical","A late record per header class: a head passed over by another grant is recorded and granted ahead of the round robin when it is offered, the record goes on in round-robin order, and link credit return stops once the record has waited through 8 grants or arrivals. An older head is also offered when its ring is one short of full and holds no read while no young head is offered. Specification, sections 2.4, 2.5 and 3.2, and section 4.1 below.","Release bound tests of the contention run: 15 stream cases over Req, Snp and Rsp","Fails on release 1.2's RTL (1,998 cycles against a bound of 968). Passes on release 2.0's."
-   "8","hreadyout is low in reset, so the first transfer after hresetn is lost and ends OKAY. On a bus whose HREADY comes from a default slave outside this slave's data phases, a write of 1 to CTRL in the first hclk cycle after hresetn rises completes its address phase, but the slave takes it only with its own hreadyout high, which is still 0. The data phase ends OKAY and CTRL reads 0.","Serious","hreadyout is 1 while hresetn is low and whenever the slave owns no data phase. Address phases are taken on hsel, htrans[1] and hready. A phase taken before the slave leaves reset is kept, held by wait states and completed at the first edge out of reset, at any phase of the release. Section 4.2.","The testbench's bus with a default slave, the hreset and regs runs, the four-state run","Fails on release 1.2's RTL in every run (hreadyout low while hresetn is low). Passes on release 2.0's."
-   "9","Under same-class pairs in every flit half, older heads wait about twice the stated bound: 499 to 500 cycles against LINK_CREDITS[c]/2 = 256. Each ring takes a write and a drain every cycle, so only young heads are offered, and their freed entries return link credits about one a cycle.","Major, text","The hold on credit return of case 7 ends a pair burst within LINK_CREDITS[c]/2 cycles of the hold. The specification states LINK_CREDITS[c]/2 + 2 x QUEUES + 24 cycles at the ports for pair bursts and LINK_CREDITS[c] + QUEUES x (2 x QUEUES + 40) + 8 cycles in general (section 2.5).","Release bound tests of the pairs run: three pair bursts followed by streams","Fails on release 1.2's RTL (504 to 516 cycles against 296). Passes on release 2.0's."
+   "7","An older head of a header class can wait without bound. A Req waits on queue 0 behind a Snp that egress holds for ten cycles, and then one Req header arrives every cycle on queues 1 and 2 in turn, slots in turn. Each new header is granted as a young head in the cycle after it is written. The older head is offered only while its bank's write ring is open, one cycle in four here, and then the round robin takes a young head above the last grant. The Req leaves only when the stream stops.","Critical","A late record per header class: a head passed over by another grant is recorded and granted ahead of the round robin when it is offered, the record goes on in round-robin order, and link credit return stops once the record has waited through 8 grants or arrivals. An older head is also offered when its ring is one short of full and holds no read while no young head is offered. Specification, sections 2.4, 2.5 and 3.2, and section 4.1 below.","Release bound tests of the contention run: 15 stream cases over Req, Snp and Rsp","Fails on release 1.2's RTL (1,998 cycles against a bound of 968). Passes on release 2.0's, where the older heads wait at most 12 cycles. The sign-off's fault check takes the record out and sees the contention run fail."
+   "8","hreadyout is low in reset, so the first transfer after hresetn is lost and ends OKAY. On a bus whose HREADY comes from a default slave outside this slave's data phases, a write of 1 to CTRL in the first hclk cycle after hresetn rises completes its address phase, but the slave takes it only with its own hreadyout high, which is still 0. The data phase ends OKAY and CTRL reads 0.","Serious","hreadyout is 1 while hresetn is low and whenever the slave owns no data phase. Address phases are taken on hsel, htrans[1] and hready. A phase taken before the slave leaves reset is kept, held by wait states and completed at the first edge out of reset, at any phase of the release. Section 4.2.","The testbench's bus with a default slave, the hreset and regs runs, the four-state run","Fails on release 1.2's RTL in every run (hreadyout low while hresetn is low), and the first-cycle write reads back 0. Passes on release 2.0's. The sign-off's fault check takes the held phase out and sees the regs run fail."
+   "9","Under same-class pairs in every flit half, older heads wait about twice the stated bound: 499 to 500 cycles against LINK_CREDITS[c]/2 = 256. Each ring takes a write and a drain every cycle, so only young heads are offered, and their freed entries return link credits about one a cycle.","Major, text","The hold on credit return of case 7 ends a pair burst within LINK_CREDITS[c]/2 cycles of the hold. The specification states LINK_CREDITS[c]/2 + 2 x QUEUES + 24 cycles at the ports for pair bursts and LINK_CREDITS[c] + QUEUES x (2 x QUEUES + 40) + 8 cycles in general (section 2.5).","Release bound tests of the pairs run: three pair bursts followed by streams","Fails on release 1.2's RTL (waiter 508 cycles against 296). Passes on release 2.0's: bursts end after 258 halves, the waiter waits 257 cycles and no older head more than 266."
    "10","A write of 0x400 to LINK_CREDITS0 stores 0, because the clamp compares hwdata[9:0] only. The class then never advertises a credit until the next lrst_n.","Minor","The clamp compares the whole word. A write of 0 stores 0, and the interface specification states that such a class advertises no credit.","LINK_CREDITS writes above the field and of 0 in the regs run","Fails on release 1.2's RTL. Passes on release 2.0's."
 
 4.1 Review of the release arbiter change
