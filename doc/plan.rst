@@ -982,6 +982,13 @@ Release 1.1 (r13) keeps that RTL and cuts the hold buffers at their causes
 860 of them hold buffers, at 56.1% utilization and 3.2% SLVT, with +37.6 ps
 of setup at SS and +6.9 ps of hold at FF (``runs/r13_release.rst``).
 
+Release 2.0 (r18) adds the fixes of the review after release 1.2 and the
+spare cells of section 12.7. Synthesis gives 74,760 cells, and the final
+layout holds 84,038 placed instances, 1,398 of them hold buffers, and 1,148
+spare cells that the count leaves out, at 56.4% utilization and 4.2% SLVT,
+with +39.5 ps of setup at SS and +6.1 ps of hold at FF
+(``runs/r18_release.rst``).
+
 12.5 Clock insertion budget
 ---------------------------
 

@@ -55,7 +55,7 @@ stage moves no start cell and keeps the base's clock tree, pins and outline.
    variant and copies the views for the sign-off into ``build/rxl_top_eco``.
 
 Release 2.0 has spare cells (``spare_*``, Lumpsucker-RXL specification,
-section 12). A change that the spare gates can make is then made in the
+section 12.7). A change that the spare gates can make is then made in the
 metal layers alone: the ECO stage reconnects spare inputs in place of
 adding gates, and the frozen check's base layers can include every cell
 layer.
