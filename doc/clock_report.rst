@@ -64,9 +64,11 @@ only when the report at SS fails on that pin.
 3 Results
 =========
 
-The figures below come from ``make clock-report`` on the routed database of
-r09 (frozen RTL, commit ``acedd61``) with its ``6_final.spef``. Every check
-passed at both corners.
+The figures below come from ``make clock-report`` in run r18, the release
+run of release 2.0 (commit ``bfb88f6``), on its routed database with its
+``6_final.spef``. r17 gave the same figures on the same layout. Every check
+passed at both corners. The 82 spare flip-flops have their clock pins tied
+and are no sinks of any tree, so the report counts them apart.
 
 3.1 Regions
 -----------
@@ -76,21 +78,24 @@ The table gives the clock pins and the late insertion of each region, in ps.
 =======================  ======  =====  ===============  ========  ===============  ========
 Region                   Flops   SRAMs  SS                SS skew  FF                FF skew
 =======================  ======  =====  ===============  ========  ===============  ========
-lclk ungated             863     0      297.2 to 311.9   14.7      193.1 to 201.5   8.4
-ingress                  799     0      300.0 to 315.1   15.1      185.8 to 197.1   11.3
-Req                      3,014   4      263.0 to 322.8   59.8      165.1 to 206.7   41.5
-Snp                      3,167   4      273.5 to 315.0   41.5      173.3 to 198.4   25.1
-Rsp                      2,853   4      277.3 to 325.9   48.5      175.3 to 203.9   28.5
-Dat                      1,769   5      270.7 to 319.9   49.2      167.0 to 198.9   31.9
-egress                   2,624   0      298.5 to 311.9   13.4      185.3 to 196.2   10.8
-lclk, all pins           15,089  17     263.0 to 325.9   62.8      165.1 to 206.7   41.5
-hclk                     508     0      144.3 to 149.4   5.1       89.2 to 94.0     4.9
-sclk, all pins (shift)   15,597  17     344.5 to 462.3   117.8     226.7 to 268.3   41.5
+lclk ungated             863     0      280.0 to 332.9   52.8      179.2 to 215.5   36.3
+ingress                  799     0      298.5 to 316.0   17.6      187.8 to 199.6   11.8
+Req                      3,034   4      280.6 to 326.5   46.0      177.6 to 207.2   29.6
+Snp                      3,187   4      278.1 to 316.1   38.0      178.7 to 201.9   23.3
+Rsp                      2,873   4      255.5 to 323.8   68.2      162.3 to 203.5   41.1
+Dat                      1,769   5      280.4 to 331.2   50.8      175.6 to 211.9   36.3
+egress                   2,624   0      293.5 to 311.4   17.9      184.2 to 196.7   12.5
+lclk, all pins           15,149  17     255.5 to 332.9   77.3      162.3 to 215.5   53.2
+hclk                     510     0      148.7 to 207.5   58.8      87.5 to 129.1    41.6
+sclk, all pins (shift)   15,659  17     343.2 to 492.1   148.9     229.7 to 282.9   53.2
 =======================  ======  =====  ===============  ========  ===============  ========
 
-14,226 of the 15,089 lclk flops (94.3%) are behind the six gates. The
-earliest pin of each region with SRAMs is an SRAM clock pin, which is
-clocked early on purpose.
+14,286 of the 15,149 lclk flops (94.3%) are behind the six gates. The
+earliest lclk pin is the clock pin of the Rsp class's bank 1 payload SRAM,
+which is clocked early on purpose and, at 77.3 ps, leaves 2.7 ps of the
+skew limit (``runs/r17_base_layout.rst``). The ungated part's late end is
+the configuration registers of rxl_cdc and the input capture registers on
+the west side of the band.
 
 3.2 Gates
 ---------
@@ -101,31 +106,31 @@ slack of its enable, in ps.
 ==========  =============  ===============  =============  ===============
 Gate        SS CLK         SS ENA slack     FF CLK         FF ENA slack
 ==========  =============  ===============  =============  ===============
-u_gate_ing  173.4          599.3            109.8          831.2
-u_gate_req  156.3          395.2            103.0          744.6
-u_gate_snp  148.7          645.4            96.5           849.0
-u_gate_rsp  152.2          680.8            96.7           866.3
-u_gate_dat  124.2          636.0            79.2           838.3
-u_gate_eg   143.8          661.4            91.6           855.8
-Spread      49.2                            30.6
+u_gate_ing  179.6          719.0            117.7          888.5
+u_gate_req  157.2          606.0            104.3          834.5
+u_gate_snp  149.8          668.2            97.1           858.1
+u_gate_rsp  122.5          624.8            79.6           833.6
+u_gate_dat  121.8          597.5            78.9           820.7
+u_gate_eg   123.7          578.7            81.0           809.0
+Spread      57.8                            38.8
 ==========  =============  ===============  =============  ===============
 
 3.3 Cells
 ---------
 
-The final DEF holds 92,173 placed instances (92,156 standard cells and 17
-SRAMs). 2,257 standard cells are SLVT (2.4%), 5,200 LVT and 84,699 RVT. The
-cells, taps and SRAMs cover 57.3% of the core.
+The final DEF holds 84,038 placed instances (84,021 standard cells and 17
+SRAMs), and 1,148 spare cells that the count leaves out. 3,524 standard
+cells are SLVT (4.2%), 5,176 LVT and 75,321 RVT. The cells, taps and SRAMs
+cover 56.4% of the core.
 
-An earlier run of the report, on the routed database of the RTL before the
-header write buffers (commit ``5bd891b``), gave lclk 260.6 to 311.1 ps with
-50.6 ps of skew at SS, 93.5% of lclk flops gated, a gate spread of 32.8 ps
-and enable slacks of 497.9 ps or more.
+Earlier runs of the report gave lclk 263.0 to 325.9 ps with 62.8 ps of skew
+at SS on the frozen RTL (r09, commit ``acedd61``), and 272.8 to 331.5 ps
+with 58.8 ps in release 1.1 (r13).
 
 4 Open points
 =============
 
-The gate clock pins spread over 49.2 ps at SS and 30.6 ps at FF, against the
+The gate clock pins spread over 57.8 ps at SS and 38.8 ps at FF, against the
 earlier plan's 20 ps, which was dropped (``doc/plan.rst``, section 6.3).
 
 The judged skew compares late arrivals only. With early derates on the
