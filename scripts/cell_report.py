@@ -8,7 +8,8 @@ SLVT share of the standard cells and the utilisation of the core, and holds
 them to the given bounds. Spare cells are counted apart. With the flow
 settings given, every spare group must be whole, fixed, abutted in one row
 and tied as the settings say, and every standard cell must lie within the
-spare reach of a group. Every COMPONENTS line must parse and every master
+spare reach of a group. Spares that an ECO has taken, listed by name, must
+drive a net instead; they are counted as used, by region. Every COMPONENTS line must parse and every master
 must have a LEF size, or the report fails."""
 
 import argparse
@@ -152,10 +153,14 @@ def spare_design(config):
     return settings["SPARE_PREFIX"], members, float(settings["SPARE_REACH"])
 
 
-def check_spares(spares, members, reach, cells, macros, nets, shapes, pins, units, prefix):
-    """Misses of the spare groups, their table by type and region, and the
-    farthest standard cell from a group."""
+def check_spares(spares, members, reach, cells, macros, nets, shapes, pins, units, prefix, used=()):
+    """Misses of the spare groups, their table by type and region, the table
+    of used spares, and the farthest standard cell from a group."""
     misses = []
+    used = set(used)
+    for name in sorted(used - {entry[0] for entry in spares}):
+        misses.append(f"used spare {name} is not in the layout")
+    used_table = {}
     name_form = re.compile(rf"^{re.escape(prefix)}([a-z]+[0-9]*)_([0-9]+)_([a-z0-9]+_[0-9]+|tiehi|tielo)$")
     groups = {}
     for name, master, place in spares:
@@ -216,9 +221,12 @@ def check_spares(spares, members, reach, cells, macros, nets, shapes, pins, unit
         where = region_at((left + right) / 2, (bottom + top) / 2)
         if where != region:
             misses.append(f"{group} lies in the {where} region")
-        for _name, master, _place in placed.values():
+        for name, master, _place in placed.values():
             table.setdefault(master, {}).setdefault(where, 0)
             table[master][where] += 1
+            if name in used:
+                used_table.setdefault(master, {}).setdefault(where, 0)
+                used_table[master][where] += 1
 
         # Inputs on the group's own tie net of their level, outputs open
         tie_nets = {}
@@ -240,6 +248,12 @@ def check_spares(spares, members, reach, cells, macros, nets, shapes, pins, unit
             if suffix not in members or members[suffix][1] is None:
                 continue
             level = members[suffix][1]
+            if name in used:
+                outputs = [pin_net.get((name, pin)) for pin, direction in pins[master].items()
+                           if direction == "OUTPUT"]
+                if not outputs or any(net is None or len(nets[net]) < 2 for net in outputs):
+                    misses.append(f"used spare {name} drives no load")
+                continue
             for pin, direction in pins[master].items():
                 if pin in ("VDD", "VSS"):
                     continue
@@ -273,7 +287,7 @@ def check_spares(spares, members, reach, cells, macros, nets, shapes, pins, unit
     if outside:
         misses.append(f"{outside} standard cells lie beyond {reach:g} um of a spare group, "
                       f"farthest {farthest[1]} at {farthest[0] / units:.2f} um")
-    return misses, table, len(boxes), farthest[0] / units, farthest[1]
+    return misses, table, used_table, len(boxes), farthest[0] / units, farthest[1]
 
 
 def main():
@@ -285,7 +299,18 @@ def main():
     parser.add_argument("--max-slvt-pct", type=float, default=25.0)
     parser.add_argument("--max-util-pct", type=float, default=None)
     parser.add_argument("--max-instances", type=int, default=None)
+    parser.add_argument("--used-spares", help="file of the spares an ECO has taken, one name a line")
     args = parser.parse_args()
+
+    used = []
+    if args.used_spares:
+        try:
+            with open(args.used_spares) as handle:
+                used = [line.split()[0] for line in handle if line.strip()]
+        except OSError as error:
+            fail(f"cannot read the used spares: {error}")
+        if not used:
+            fail(f"{args.used_spares} lists no spare")
 
     lefs = glob.glob(os.path.join(args.lef_dir, "*.lef"))
     if not lefs:
@@ -369,8 +394,8 @@ def main():
     if prefix:
         if not macro_boxes:
             fail("no placed SRAM: spare regions need the macro row")
-        found, table, groups, farthest, farthest_name = check_spares(
-            spares, members, reach, centres, macro_boxes, nets, shapes, pins, units, prefix)
+        found, table, used_table, groups, farthest, farthest_name = check_spares(
+            spares, members, reach, centres, macro_boxes, nets, shapes, pins, units, prefix, used)
         regions = sorted({region for counts in table.values() for region in counts},
                          key=lambda region: (["band", "west"] + [region]).index(region))
         print(f"spare_cells {len(spares)} in {groups} groups, {spare_area:.1f} um2, "
@@ -380,6 +405,21 @@ def main():
             counts = table[master]
             print(f"  {master:<24}" + "".join(f"{counts.get(region, 0):>8}" for region in regions)
                   + f"{sum(counts.values()):>8}")
+        if args.used_spares:
+            print(f"spare_cells_used {sum(sum(counts.values()) for counts in used_table.values())}, "
+                  f"left {len(spares) - sum(sum(counts.values()) for counts in used_table.values())}")
+            print(f"  {'used':<24}" + "".join(f"{region:>8}" for region in regions) + f"{'all':>8}")
+            for master in sorted(used_table):
+                counts = used_table[master]
+                print(f"  {master:<24}" + "".join(f"{counts.get(region, 0):>8}" for region in regions)
+                      + f"{sum(counts.values()):>8}")
+            print(f"  {'left':<24}" + "".join(f"{'':>8}" for region in regions) + f"{'':>8}")
+            for master in sorted(table):
+                counts = table[master]
+                taken = used_table.get(master, {})
+                print(f"  {master:<24}" + "".join(f"{counts.get(region, 0) - taken.get(region, 0):>8}"
+                                                   for region in regions)
+                      + f"{sum(counts.values()) - sum(taken.values()):>8}")
         print(f"spare_reach {farthest:.2f} um  (farthest standard cell from a group, {farthest_name}; "
               f"at most {reach:g})")
         if not spares:

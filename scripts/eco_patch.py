@@ -10,11 +10,20 @@ netlist's net of the new one are found by exhaustive simulation over the
 point's sources. The new net's fan-in cone is copied down to values that the
 routed netlist already has, and the old net's loads move to the copy.
 
+A point given at an output port keeps the routed net that drives the port,
+hold buffers and all, as an input of the copy, which then drives the port.
+With --spares, each copied gate is made from a spare cell of the routed
+netlist: the spare master and the connections of its inputs (a net of the
+gate, or the group's high or low tie) that give the gate's function with the
+fewest inputs taken off their ties. The layout stage picks the instance.
+
 The patched routed netlist is then simulated against the new one, every
 register's next state and every output, on random words and on all patterns
-of the sources. Exits 1 when a point is not found or the netlists differ,
-and 2 on text that cannot be read.
+of the sources. Exits 1 when a point is not found, a gate has no spare, or the
+netlists differ, and 2 on text that cannot be read.
 """
+
+import itertools
 
 import argparse
 import gzip
@@ -287,8 +296,9 @@ class Simulation:
         self.values = {"1'b0": 0, "1'b1": mask}
         self.seed = seed
         self.compiled = {}
+        # Words are cut to the mask, so that values agree above it too
         for port in netlist.inputs:
-            self.values[port] = ties[port] if port in ties else source_word(f"port:{port}", seed)
+            self.values[port] = ties[port] if port in ties else source_word(f"port:{port}", seed) & mask
         for instance in netlist.instances.values():
             cell = instance.cell
             if not cell.sequential and all(cell.outputs.get(pin) for pin in cell.outputs):
@@ -298,10 +308,10 @@ class Simulation:
                 if base in cell.inputs:
                     continue
                 if is_register(instance):
-                    state = source_word(f"reg:{instance.name}", seed)
-                    self.values[net] = state if base == "Q" else MASK ^ state
+                    state = source_word(f"reg:{instance.name}", seed) & mask
+                    self.values[net] = state if base == "Q" else mask ^ state
                 else:
-                    self.values[net] = source_word(f"out:{instance.name}/{pin}", seed)
+                    self.values[net] = source_word(f"out:{instance.name}/{pin}", seed) & mask
 
     def value(self, net):
         stack = [net]
@@ -389,11 +399,13 @@ class Point:
         self.name = name
         self.old = None
         self.new = None
+        self.at = None
 
 
 def read_points(path):
     """source NAME OBJECT (OBJECT may be a bus as base[msb:lsb]suffix), then
-    point NAME with its old and new functions over the sources."""
+    point NAME with its old and new functions over the sources, and at PORT
+    for a point at an output port."""
     sources = []
     points = []
     with open(path) as handle:
@@ -414,7 +426,7 @@ def read_points(path):
                     sources.append((name, [target]))
             elif word == "point":
                 points.append(Point(rest))
-            elif word in ("old", "new") and points:
+            elif word in ("old", "new", "at") and points:
                 setattr(points[-1], word, rest)
             else:
                 raise Unreadable(f"{path}:{number}: cannot read '{line}'")
@@ -607,7 +619,17 @@ class Patch:
         self.prefix = prefix
         self.cells = []
         self.moves = []
+        self.drivers = []
+        self.spares = {}
         self.count = 0
+
+    def rename_output(self, old, new):
+        for index, (name, cell, pin, output, inputs, origin) in enumerate(self.cells):
+            if output == old:
+                self.cells[index] = (name, cell, pin, new, inputs, origin)
+            for input_pin, net in inputs.items():
+                if net == old:
+                    inputs[input_pin] = new
 
     def copy_cone(self, new, simulation, available, net):
         """The new netlist's cone of net, down to values the routed one has."""
@@ -629,11 +651,96 @@ class Patch:
         return output
 
 
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+def spare_masters(netlist, prefix):
+    """Combinational spares whose every input is still on a tie net, by
+    master, with the tie level of each input and the count left."""
+    masters = {}
+    for name, instance in netlist.instances.items():
+        cell = instance.cell
+        if not name.startswith(prefix) or cell.sequential or not cell.inputs:
+            continue
+        if len(cell.outputs) != 1:
+            continue
+        levels = {}
+        for pin in cell.inputs:
+            net = instance.pins.get(pin, "")
+            if net.endswith("_high"):
+                levels[pin] = "high"
+            elif net.endswith("_low"):
+                levels[pin] = "low"
+            else:
+                levels = None
+                break
+        if levels is None:
+            continue
+        if cell.name in masters:
+            masters[cell.name][2] += 1
+        else:
+            masters[cell.name] = [cell, levels, 1]
+    return masters
+
+
+COMPILED = {}
+
+
+def truth(cell, pin, values, mask):
+    key = (cell.name, pin)
+    if key not in COMPILED:
+        COMPILED[key] = compile_function(cell.outputs[pin], cell.inputs)
+    return eval(COMPILED[key], {"MASK": mask, "v": values})
+
+
+def spare_for(cell, pin, inputs, masters):
+    """Cheapest spare master and input connections that give the gate's
+    function: fewest inputs off their tie level, then the master's name."""
+    gate_pins = [name for name in cell.inputs if name in inputs]
+    width = len(gate_pins)
+    mask = (1 << (1 << width)) - 1
+    words = {name: counting_word(index, width) for index, name in enumerate(gate_pins)}
+    target = truth(cell, pin, words, mask)
+    best = None
+    for master_name in sorted(masters):
+        spare, levels, count = masters[master_name]
+        if count == 0:
+            continue
+        spare_pin = next(iter(spare.outputs))
+        for assignment in itertools.product(gate_pins + ["low", "high"], repeat=len(spare.inputs)):
+            values = {}
+            for spare_input, choice in zip(spare.inputs, assignment):
+                if choice == "low":
+                    values[spare_input] = 0
+                elif choice == "high":
+                    values[spare_input] = mask
+                else:
+                    values[spare_input] = words[choice]
+            if truth(spare, spare_pin, values, mask) != target:
+                continue
+            cost = sum(1 for spare_input, choice in zip(spare.inputs, assignment)
+                       if choice != levels[spare_input])
+            if best is None or (cost, master_name) < best[0]:
+                connections = {spare_input: inputs.get(choice, choice)
+                               for spare_input, choice in zip(spare.inputs, assignment)}
+                best = ((cost, master_name), master_name, spare_pin, connections)
+    return best
+
+
 def write_tcl(path, patch, points_path):
     with open(path, "w") as handle:
         handle.write("# Generated by scripts/eco_patch.py from " + points_path + "; do not edit.\n")
         handle.write("# New gates of the resynthesised netlist and the nets whose loads they take.\n\n")
+        for port, held, point in patch.drivers:
+            handle.write(f"# {point}: the port's routed driver feeds the copy\n")
+            handle.write(f"eco_move_driver {{{port}}} {{{held}}}\n\n")
         for name, cell, pin, output, inputs, origin in patch.cells:
+            if name in patch.spares:
+                master, spare_pin, connections = patch.spares[name]
+                handle.write(f"# {origin} of the resynthesised netlist ({cell}) on a spare {master}\n")
+                words = " ".join(f"{key} {{{value}}}" for key, value in connections.items())
+                handle.write(f"eco_use_spare {name} {master} {spare_pin} {{{output}}} {{{words}}}\n\n")
+                continue
             handle.write(f"# {origin} of the resynthesised netlist\n")
             handle.write(f"make_instance {name} {cell}\n")
             handle.write(f"make_net {output}\n")
@@ -648,7 +755,22 @@ def write_tcl(path, patch, points_path):
 
 def apply_patch(netlist, patch, cells):
     """The patch on the routed netlist's model, for the check."""
+    for port, held, _ in patch.drivers:
+        instance, pin = netlist.driver.pop(port)
+        instance.pins[pin] = held
+        netlist.driver[held] = (instance, pin)
     for name, cell, pin, output, inputs, _ in patch.cells:
+        if name in patch.spares:
+            master, spare_pin, connections = patch.spares[name]
+            instance = Instance(name, cells[master])
+            instance.pins[spare_pin] = output
+            netlist.instances[name] = instance
+            netlist.driver[output] = (instance, spare_pin)
+            for input_pin, value in connections.items():
+                net = {"high": "1'b1", "low": "1'b0"}.get(value, value)
+                instance.pins[input_pin] = net
+                netlist.loads[net].append((instance, input_pin))
+            continue
         instance = Instance(name, cells[cell])
         instance.pins[pin] = output
         instance.pins.update(inputs)
@@ -700,7 +822,8 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--tie", nargs="*", default=[], help="PORT=0|1 held in both netlists")
     parser.add_argument("--tcl", required=True, help="netlist edits to write")
-    parser.add_argument("--prefix", default="eco12_")
+    parser.add_argument("--prefix", default="eco_")
+    parser.add_argument("--spares", help="name prefix of the routed netlist's spare cells, which make the gates")
     args = parser.parse_args()
 
     try:
@@ -731,9 +854,20 @@ def main():
         for point in points:
             old = evaluate_point(point.old, words)
             target = evaluate_point(point.new, words)
-            old_same, old_complement = matching_nets(routed, routed_sim, routed_supports, old, mask)
-            old_same = roots(routed, old_same)
-            old_complement = roots(routed, old_complement)
+            if point.at:
+                if point.at not in routed.outputs or point.at not in routed.driver:
+                    print(f"FAIL  {point.at} is not a driven output port of the routed netlist")
+                    failed = True
+                    continue
+                if routed_sim.value(point.at) != old:
+                    print(f"FAIL  output {point.at} does not compute the old function of {point.name}")
+                    failed = True
+                    continue
+                old_same, old_complement = [point.at], []
+            else:
+                old_same, old_complement = matching_nets(routed, routed_sim, routed_supports, old, mask)
+                old_same = roots(routed, old_same)
+                old_complement = roots(routed, old_complement)
             print(f"point {point.name}: routed nets of the old function {old_same}, "
                   f"of its complement {old_complement}")
             if not old_same and not old_complement:
@@ -750,16 +884,25 @@ def main():
 
             # Routed values that the copy may reuse: none behind the point,
             # which would close a loop once its loads move.
+            # A source is taken from its own net, a port or a register's
+            # output, ahead of any buffered copy of it.
             behind = fanout(routed, old_same + old_complement)
             available = {}
+            for bit in bits:
+                for net in sorted(source_bits(routed, bit)):
+                    if net not in behind:
+                        available.setdefault(routed_sim.value(net), net)
             for net, (instance, pin) in routed.driver.items():
                 if net in behind or instance.cell.sequential or not routed_supports.inside(net):
                     continue
                 available.setdefault(routed_sim.value(net), net)
-            for bit in bits:
-                for net in source_bits(routed, bit):
-                    if net not in behind:
-                        available.setdefault(routed_sim.value(net), net)
+
+            # At a port, the copy takes the old function from the port's
+            # own driver, after any hold buffers, and drives the port.
+            if point.at:
+                held = f"{patch.prefix}{point.at}_held"
+                available[old] = held
+                patch.drivers.append((point.at, held, point.name))
 
             for polarity, olds in (("same", old_same), ("complement", old_complement)):
                 if not olds:
@@ -777,6 +920,13 @@ def main():
                     patch.cells.append((name, "INVx1_ASAP7_75t_R", "Y", root, {"A": inner}, "complement"))
                     available[mask ^ new_sim.value(other[0])] = root
                 print(f"point {point.name} ({polarity}): {len(patch.cells) - start} new cells")
+                if point.at:
+                    if len(patch.cells) == start:
+                        print(f"FAIL  point {point.name} needs no new gate at {point.at}")
+                        failed = True
+                        continue
+                    patch.rename_output(root, point.at)
+                    continue
                 for net in olds:
                     patch.moves.append((net, root, point.name))
     except Unreadable as error:
@@ -788,6 +938,23 @@ def main():
     print(f"new cells {len(patch.cells)}")
     for name, cell, _, output, inputs, origin in patch.cells:
         print(f"  {name} {cell} -> {output} from {' '.join(inputs.values())}")
+    for port, held, point in patch.drivers:
+        print(f"  driver of {port} moves to {held} ({point})")
+
+    # Spares in place of new gates
+    if args.spares:
+        masters = spare_masters(routed, args.spares)
+        print("free spares: " + ", ".join(f"{name} {entry[2]}" for name, entry in sorted(masters.items())))
+        for name, cell, pin, output, inputs, origin in patch.cells:
+            found = spare_for(cells[cell], pin, inputs, masters)
+            if found is None:
+                print(f"FAIL  no free spare gives {cell} ({name})")
+                return 1
+            (cost, _), master, spare_pin, connections = found
+            masters[master][2] -= 1
+            patch.spares[name] = (master, spare_pin, connections)
+            print(f"  {name} {cell} on a spare {master}, {cost} inputs off their ties: "
+                  + " ".join(f"{key}={value}" for key, value in connections.items()))
     print(f"nets whose loads move {len(patch.moves)}")
     for old, new_net, point in patch.moves:
         print(f"  {old} -> {new_net} ({point})")
