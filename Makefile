@@ -28,9 +28,9 @@ help:
 	@echo "make route       clock tree, routing, GDS and the views for sign-off"
 	@echo "make clock-report  clock tree, gate enables, SLVT share and utilisation of the routed design, SS and FF"
 	@echo "make scan-shift  scan shift through every chain of the final netlist"
-	@echo "make signoff     the layout, the whole sign-off and every check of the project's own"
-	@echo "make eco         the layout, then a functional ECO from the patches in eco/ (none in this release)"
-	@echo "make record      sign-off figures of the routed layout into runs/signoff.csv"
+	@echo "make signoff     release 2.0's layout and the release 2.1 ECO on it, each with the whole sign-off and every check of the project's own"
+	@echo "make eco         the layout, then the metal-only ECO of release 2.1 from the patches in eco/"
+	@echo "make record      sign-off figures of release 2.0 into runs/signoff.csv (make record-eco for the ECO's)"
 	@echo "make four-state  four-state reset simulation of the RTL"
 	@echo "make four-state-netlist  the same on the routed netlist (XCHECK_NETLIST=FILE for another)"
 	@echo "make four-state-bad      the same on two RTL copies with a reset removed, which must fail"
@@ -91,6 +91,14 @@ ci:
 	$(MAKE) early
 	$(MAKE) four-state
 	$(MAKE) four-state-bad
+	$(MAKE) ci-eco
+
+# The ECO's patches must apply to a copy, and its testbench runs on the
+# patched RTL.
+.PHONY: ci-eco
+ci-eco:
+	$(MAKE) --no-print-directory eco-src
+	signoff run signoff/rxl_top_eco.toml --only lock,design,bench -j 8 --out build/signoff/ci_eco
 
 # ------------------------------------------------------------------------------
 # Sign-off
@@ -107,6 +115,7 @@ MAX_INSTANCES   := 84500
 SIGNOFF_OUT     := build/signoff/full
 SIGNOFF_REPORTS := build/reports/signoff
 LEVEL_VIEWS     := build/rxl_top
+CELL_REPORT_ARGS = --config flow/config.mk
 CHECK_REPORTS   := build/reports
 CHECK_WORK      := build
 PROJECT_CHECKS  := check-floorplan clock-report clock-report-fault scan-shift scan-shift-bad \
@@ -114,13 +123,44 @@ PROJECT_CHECKS  := check-floorplan clock-report clock-report-fault scan-shift sc
                    hold-buffers hold-buffer-bound-bad cell-report-bad cell-report-spares-bad views views-bad \
                    views-model-check-bad
 
-# The layout is built, then the sign-off command and the project's checks run
-# on it. The summary is printed, and a FAIL fails the target.
-signoff: route
+# The ECO keeps the base's floorplan and placement, which its frozen check
+# holds, so the floorplan check runs on the base alone. Every other check runs
+# on the ECO's database, its netlist, the patched RTL and the ECO's
+# constraints, in folders of their own, and the patch check runs again with
+# its bad input.
+ECO_PROJECT_CHECKS := $(filter-out check-floorplan,$(PROJECT_CHECKS)) eco-patch eco-patch-bad
+ECO_LEVEL := CONFIG=signoff/rxl_top_eco.toml FLOW_VARIANT=$(ECO_VARIANT) LEVEL_VIEWS=build/rxl_top_eco \
+             CELL_REPORT_ARGS='--config flow/config.mk --used-spares build/rxl_top_eco/spares_used.txt' \
+             SIGNOFF_OUT=build/signoff/eco SIGNOFF_REPORTS=build/reports/signoff_eco \
+             CHECK_REPORTS=build/reports/eco CHECK_WORK=build/eco/checks PROJECT_CHECKS='$(ECO_PROJECT_CHECKS)' \
+             CLOCK_REPORTS=$(ROOT)/build/reports/eco CLOCK_FAULT=$(ROOT)/build/eco/checks/clock_fault \
+             SCAN_NETLIST=$(ECO_RESULTS)/6_final.v SCAN_DIR=$(ROOT)/build/eco/checks/scan \
+             SCAN_REPORT=$(ROOT)/build/reports/eco/scan_shift.txt \
+             XCHECK_DESIGN=eco/design.json XCHECK_RESULTS=$(ECO_RESULTS) XCHECK_DIR=$(ROOT)/build/eco/checks/xcheck \
+             XCHECK_REPORTS=$(ROOT)/build/reports/eco \
+             EQUIV_DESIGN=eco/design.json EQUIV_RESULTS=$(ECO_RESULTS) EQUIV_SYNTH=$(ECO_NETLIST) \
+             EQUIV_SDC=$(ECO_SDC) EQUIV_FINAL_DIR=$(ROOT)/build/eco/checks/equiv_final \
+             HOLD_REPORT=$(ROOT)/build/reports/eco/hold_buffers.txt ECO_PATCH=$(ROOT)/build/eco/checks/patch.tcl \
+             VIEWS_DIR=$(ROOT)/build/eco/views VIEWS_SIGNOFF=$(ROOT)/build/signoff/eco
+
+# The base is signed off first, then the ECO on it. Each level's summary is
+# printed, and a FAIL in either fails the target.
+signoff: eco
 	$(MAKE) --no-print-directory signoff-level
-	@echo "=== sign-off summary"
+	$(MAKE) --no-print-directory signoff-level $(ECO_LEVEL)
+	@echo "=== sign-off summary, release 2.0"
 	@cat $(SIGNOFF_REPORTS)/summary.txt
-	@! grep -q '^FAIL' $(SIGNOFF_REPORTS)/summary.txt
+	@echo "=== sign-off summary, release 2.1 ECO"
+	@cat build/reports/signoff_eco/summary.txt
+	@! grep -q '^FAIL' $(SIGNOFF_REPORTS)/summary.txt build/reports/signoff_eco/summary.txt
+
+# The project's checks of the ECO alone, while working
+.PHONY: eco-project-checks
+eco-project-checks:
+	rm -rf build/reports/signoff_eco
+	mkdir -p build/reports/signoff_eco
+	$(MAKE) --no-print-directory project-checks $(ECO_LEVEL)
+	cat build/reports/signoff_eco/summary.txt
 
 # One level: the sign-off command and the project's checks
 signoff-level:
@@ -133,7 +173,7 @@ signoff-level:
 	$(MAKE) --no-print-directory signoff-check CHECK=power-breakdown
 	$(MAKE) --no-print-directory signoff-check CHECK=power-breakdown-bad
 
-.PHONY: signoff-level signoff-command project-checks signoff-check worst-paths worst-paths-bad record
+.PHONY: signoff-level signoff-command project-checks signoff-check worst-paths worst-paths-bad record record-eco
 
 # The sign-off's figures of the routed layout written to runs/signoff.csv, after
 # a change meant to move them; the file is committed with a run record. The
@@ -146,8 +186,14 @@ RECORD_CHECKS ?= size,placement,routing,power,slack,constrained,exceptions
 record:
 	signoff run $(CONFIG) --only $(RECORD_CHECKS) -j $(SIGNOFF_JOBS) --record --out build/signoff/record
 
+# The ECO's figures, with its frozen check and the bench of the patched RTL,
+# whose tests differ from the base's
+record-eco:
+	signoff run signoff/rxl_top_eco.toml --only $(RECORD_CHECKS),frozen,bench -j $(SIGNOFF_JOBS) --record \
+	  --out build/signoff/record_eco
+
 signoff-command:
-	$(PYTHON) scripts/cell_report.py --def $(LEVEL_VIEWS)/final.def --config flow/config.mk --max-slvt-pct 25 \
+	$(PYTHON) scripts/cell_report.py --def $(LEVEL_VIEWS)/final.def $(CELL_REPORT_ARGS) --max-slvt-pct 25 \
 	  --max-instances $(MAX_INSTANCES) > $(SIGNOFF_REPORTS)/cells.txt 2>&1; \
 	  echo "$$( test $$? = 0 && echo PASS || echo FAIL)  cell-report" >> $(SIGNOFF_REPORTS)/summary.txt
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > $(SIGNOFF_REPORTS)/signoff.log 2>&1; \
@@ -177,15 +223,15 @@ CELL_REPORT_BAD := $(CHECK_WORK)/cell_report_bad
 cell-report-bad:
 	rm -rf $(CELL_REPORT_BAD)
 	mkdir -p $(CELL_REPORT_BAD)
-	$(PYTHON) scripts/cell_report.py --def $(LEVEL_VIEWS)/final.def --config flow/config.mk --max-slvt-pct 100 > $(CELL_REPORT_BAD)/measured.txt
+	$(PYTHON) scripts/cell_report.py --def $(LEVEL_VIEWS)/final.def $(CELL_REPORT_ARGS) --max-slvt-pct 100 > $(CELL_REPORT_BAD)/measured.txt
 	count=$$(sed -n 's/^placed_instances \([0-9][0-9]*\) .*/\1/p' $(CELL_REPORT_BAD)/measured.txt); \
 	  slvt=$$(sed -n 's/^flavours .* slvt_pct \([0-9.][0-9.]*\)$$/\1/p' $(CELL_REPORT_BAD)/measured.txt); \
 	  test -n "$$count" && test -n "$$slvt" || { echo "FAIL  no count or SLVT share in the cell report"; exit 1; }; \
 	  below=$$(awk -v s=$$slvt 'BEGIN { printf "%.1f", s - 0.1 }'); \
-	  ! $(PYTHON) scripts/cell_report.py --def $(LEVEL_VIEWS)/final.def --config flow/config.mk --max-slvt-pct 100 \
+	  ! $(PYTHON) scripts/cell_report.py --def $(LEVEL_VIEWS)/final.def $(CELL_REPORT_ARGS) --max-slvt-pct 100 \
 	    --max-instances $$((count - 1)) > $(CELL_REPORT_BAD)/instances.txt && \
 	  grep -x "MISS  $$count placed instances over $$((count - 1))" $(CELL_REPORT_BAD)/instances.txt && \
-	  ! $(PYTHON) scripts/cell_report.py --def $(LEVEL_VIEWS)/final.def --config flow/config.mk --max-slvt-pct $$below \
+	  ! $(PYTHON) scripts/cell_report.py --def $(LEVEL_VIEWS)/final.def $(CELL_REPORT_ARGS) --max-slvt-pct $$below \
 	    > $(CELL_REPORT_BAD)/slvt.txt && \
 	  grep -x "MISS  SLVT share $$slvt% over $$below%" $(CELL_REPORT_BAD)/slvt.txt
 
@@ -200,12 +246,12 @@ SPARE_REPORT_BAD := $(CHECK_WORK)/cell_report_spares_bad
 cell-report-spares-bad:
 	rm -rf $(SPARE_REPORT_BAD)
 	mkdir -p $(SPARE_REPORT_BAD)
-	$(PYTHON) scripts/cell_report.py --def $(SPARE_REPORT_DEF) --config flow/config.mk --max-slvt-pct 100 \
+	$(PYTHON) scripts/cell_report.py --def $(SPARE_REPORT_DEF) $(CELL_REPORT_ARGS) --max-slvt-pct 100 \
 	  > $(SPARE_REPORT_BAD)/good.txt
 	for fault in remove move retie; do \
 	  awk -f tests/cases/spare_$$fault.awk $(SPARE_REPORT_DEF) > $(SPARE_REPORT_BAD)/$$fault.def; \
 	  test "$$(diff $(SPARE_REPORT_DEF) $(SPARE_REPORT_BAD)/$$fault.def | grep -c '^>')" -ge 1 || exit 1; \
-	  $(PYTHON) scripts/cell_report.py --def $(SPARE_REPORT_BAD)/$$fault.def --config flow/config.mk \
+	  $(PYTHON) scripts/cell_report.py --def $(SPARE_REPORT_BAD)/$$fault.def $(CELL_REPORT_ARGS) \
 	    --max-slvt-pct 100 > $(SPARE_REPORT_BAD)/$$fault.txt; status=$$?; \
 	  grep '^MISS' $(SPARE_REPORT_BAD)/$$fault.txt; \
 	  test $$status -eq 1 && test "$$(grep -c '^MISS' $(SPARE_REPORT_BAD)/$$fault.txt)" -eq 1 || exit 1; \
@@ -229,7 +275,7 @@ SPARE_PLAN_ARGS  = --def $(SPARE_PLAN_DEF) --cell-area $(SPARE_BASE_AREA) --plat
 
 spare-plan:
 	mkdir -p $(BUILD)/reports
-	$(PYTHON) scripts/spare_plan.py $(SPARE_PLAN_ARGS) --config flow/config.mk | tee $(BUILD)/reports/spare_plan.txt
+	$(PYTHON) scripts/spare_plan.py $(SPARE_PLAN_ARGS) $(CELL_REPORT_ARGS) | tee $(BUILD)/reports/spare_plan.txt
 
 # A copy of the flow settings with the NAND spare tied high and a reach of
 # 15 um must give exactly those two misses and exit 1.
@@ -331,9 +377,9 @@ clean:
 # ------------------------------------------------------------------------------
 # Functional ECO: sources
 # ------------------------------------------------------------------------------
-# A functional ECO on the frozen base keeps rtl/ and tb/ as the base built
-# them. Its RTL and testbench changes are patches in eco/, applied to a copy;
-# a patch that does not apply whole stops the build. This release has none.
+# A functional ECO on the frozen base keeps rtl/, tb/ and constraints/ as the
+# base built them. Its RTL, testbench and constraint changes are patches in
+# eco/, applied to a copy; a patch that does not apply whole stops the build.
 ECO_SRC     := build/eco/src
 ECO_PATCHES := $(wildcard eco/*.patch)
 
@@ -342,7 +388,7 @@ ECO_PATCHES := $(wildcard eco/*.patch)
 eco-src:
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
-	cp -r rtl tb $(ECO_SRC)/
+	cp -r rtl tb constraints $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do \
 	  patch -p1 --batch --forward --no-backup-if-mismatch -r - -d $(ECO_SRC) < $$patch || \
 	    { echo "FAIL  $$patch does not apply"; exit 1; }; \
@@ -356,6 +402,7 @@ eco-src:
 # The routed netlist is the base's in every variant, since the ECO's own
 # checks run this again.
 ECO_ROUTED_NETLIST := $(BASE_RESULTS)/6_final.v
+ECO_PATCH_ARGS     := --tie scan_en=0 test_mode=0 --spares spare_ --prefix eco21_
 ECO_LIB_DIR        := $(PLATFORM_DIR)/lib/NLDM
 ECO_LIBERTY        := $(foreach vt,LVT RVT SLVT,$(ECO_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
                         $(ECO_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
@@ -367,11 +414,11 @@ ECO_LIBERTY        := $(foreach vt,LVT RVT SLVT,$(ECO_LIB_DIR)/asap7sc7p5t_SEQ_$
 eco-patch:
 	mkdir -p build/eco $(CHECK_REPORTS)
 	$(PYTHON) scripts/eco_patch.py $(ECO_ROUTED_NETLIST) $(ECO_NETLIST) --points eco/points.txt \
-	  --liberty $(ECO_LIBERTY) --tie scan_en=0 test_mode=0 --tcl $(ECO_PATCH) \
+	  --liberty $(ECO_LIBERTY) $(ECO_PATCH_ARGS) --tcl $(ECO_PATCH) \
 	  | tee $(CHECK_REPORTS)/eco_patch.txt
 	tail -n 1 $(CHECK_REPORTS)/eco_patch.txt | grep -qx 'PATCH PASS'
 
-# The patch check must fail on a copy of the resynthesised netlist whose last
+# The patch check must fail on a copy of the resynthesised netlist whose first
 # AND2 gate became an OR2, away from the point: registers then differ.
 ECO_PATCH_BAD := $(CHECK_WORK)/eco_patch_bad
 
@@ -379,13 +426,13 @@ ECO_PATCH_BAD := $(CHECK_WORK)/eco_patch_bad
 eco-patch-bad:
 	rm -rf $(ECO_PATCH_BAD)
 	mkdir -p $(ECO_PATCH_BAD)
-	last=$$(grep -n '^  AND2x2_ASAP7_75t_R ' $(ECO_NETLIST) | tail -n 1 | cut -d: -f1); \
-	  test -n "$$last" && \
-	  awk -v line=$$last 'NR == line { sub(/AND2x2_ASAP7_75t_R/, "OR2x2_ASAP7_75t_R") } { print }' \
+	first=$$(grep -n '^  AND2x2_ASAP7_75t_R ' $(ECO_NETLIST) | head -n 1 | cut -d: -f1); \
+	  test -n "$$first" && \
+	  awk -v line=$$first 'NR == line { sub(/AND2x2_ASAP7_75t_R/, "OR2x2_ASAP7_75t_R") } { print }' \
 	    $(ECO_NETLIST) > $(ECO_PATCH_BAD)/new.v
 	test "$$(diff $(ECO_NETLIST) $(ECO_PATCH_BAD)/new.v | grep -c '^>')" = 1
 	$(PYTHON) scripts/eco_patch.py $(ECO_ROUTED_NETLIST) $(ECO_PATCH_BAD)/new.v --points eco/points.txt \
-	  --liberty $(ECO_LIBERTY) --tie scan_en=0 test_mode=0 --tcl $(ECO_PATCH_BAD)/patch.tcl \
+	  --liberty $(ECO_LIBERTY) $(ECO_PATCH_ARGS) --tcl $(ECO_PATCH_BAD)/patch.tcl \
 	  > $(ECO_PATCH_BAD)/run.log 2>&1; test $$? = 1
 	grep -m 3 'differs: register' $(ECO_PATCH_BAD)/run.log
 	tail -n 1 $(ECO_PATCH_BAD)/run.log | grep -qx 'PATCH FAIL'

@@ -100,7 +100,7 @@ scheme = "reset"
 from   = ["hresetn"]
 to     = ["u_hrst_sync.held", "u_hrst_sync.meta"]
 modes  = ["func"]
-reason = "the bus reset asserts asynchronously and is released through its two-flop synchroniser, and through a second two-flop chain whose first stage takes the falling edge, for the register port's front end"
+reason = "the bus reset asserts asynchronously and is released through its two-flop synchroniser"
 
 [[crossing]]
 scheme = "synchroniser"
