@@ -17,7 +17,8 @@ ECO_RTL      = $(addprefix $(ROOT)/,$(shell python3 -c "import json; print(' '.j
 ECO_NET_LAYERS     := M2-M4
 ECO_ROUTING_LAYERS := M2-M4
 
-ECO_LAYOUT   = $(MAKE) --no-print-directory FLOW_VARIANT=$(ECO_VARIANT) eco-flow-step
+ECO_LAYOUT   = ECO_HOOKS=$(ROOT)/tools/eco_hooks.tcl $(MAKE) --no-print-directory FLOW_VARIANT=$(ECO_VARIANT) \
+               eco-flow-step
 
 .PHONY: eco-synth eco-layout eco-final eco-flow-step
 
