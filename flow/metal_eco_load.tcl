@@ -42,8 +42,9 @@ foreach name $names {
   puts "ECO load: $name [llength [$net getITerms]] pins, [format %.2f [expr {[[$net getWire] getLength] / 1000.0}]] um, shapes $used"
 }
 
-set faults [check_wiring -verbose]
-puts "ECO load: check_wiring finds $faults faults"
+source $::env(ECO_HOOKS)
+set faults [eco_wiring_faults]
+puts "ECO load: $faults wiring faults"
 if {$faults != 0} {
   error "the spliced wiring has $faults faults"
 }

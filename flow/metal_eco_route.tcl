@@ -67,18 +67,13 @@ puts "ECO route: $held nets held as special wires, $held_shapes shapes"
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
-# Only the changed nets are regular nets now, so only they are routed. Nets
-# routed anew keep to ECO_NET_LAYERS, which holds the change off the upper
-# layers. A net that gains a branch keeps its wires up to the top of
-# ECO_ROUTING_LAYERS, above which the router would route it anew.
+# Only the changed nets are regular nets now, so only they are routed. They
+# keep to ECO_NET_LAYERS, which holds the change off the upper layers. A net
+# that gains a branch keeps its wires up to the top of ECO_ROUTING_LAYERS,
+# above which the router would route it anew.
 set_routing_layers -signal $::env(ECO_ROUTING_LAYERS)
-set anew {}
-dict for {name how} $changed {
-  if {$how eq "anew"} {
-    lappend anew $name
-  }
-}
-set_net_routing -layers $::env(ECO_NET_LAYERS) [get_nets [dict keys $changed]]
+source $::env(ECO_HOOKS)
+eco_hold_layers [dict keys $changed] $::env(ECO_NET_LAYERS)
 global_route -verbose
 lassign [split $::env(ECO_ROUTING_LAYERS) -] bottom top
 detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
