@@ -75,6 +75,29 @@ proc eco_move_driver {port_name held_name} {
   puts "ECO: [[$driver getInst] getName]/[[$driver getMTerm] getName] moves from $port_name to $held_name"
 }
 
+# One load moves to another net, made here if it is new
+proc eco_move_pin {instance_name pin_name net_name} {
+  set inst [$::block findInst $instance_name]
+  if {$inst eq "NULL"} {
+    error "no cell $instance_name"
+  }
+  set iterm [$inst findITerm $pin_name]
+  if {$iterm eq "NULL" || ![$iterm isInputSignal]} {
+    error "$instance_name has no input $pin_name"
+  }
+  set net [$::block findNet $net_name]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block $net_name]
+    $net setSigType SIGNAL
+  }
+  set old [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  mark_changed [$old getName] 0
+  mark_changed $net_name 0
+  puts "ECO: $instance_name/$pin_name moves from [$old getName] to $net_name"
+}
+
 proc spare_group {name} {
   if {![regexp {^(.*)_[a-z0-9]+_[0-9]+$} $name -> group]} {
     error "spare $name has no group in its name"
@@ -115,7 +138,10 @@ proc spare_aims {output_name connections} {
       }
     }
   }
-  set net [signal_net $output_name]
+  set net [$::block findNet $output_name]
+  if {$net eq "NULL"} {
+    return $aims
+  }
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
       lappend aims [pin_point $iterm]
@@ -186,6 +212,10 @@ proc eco_use_spare {label master_name output_pin output_name connections} {
     mark_changed [$target getName] [expr {[$target getWire] ne "NULL"}]
     puts "ECO: $name/$pin moves from [$now getName] to [$target getName]"
   }
+  # A net between two spares is made here
+  if {[$::block findNet $output_name] eq "NULL"} {
+    [odb::dbNet_create $::block $output_name] setSigType SIGNAL
+  }
   set output [$inst findITerm $output_pin]
   $output connect [signal_net $output_name]
   mark_changed $output_name 0
@@ -231,14 +261,23 @@ puts "ECO: [llength $used_spares] spares used"
 # ------------------------------------------------------------------------------
 # Nets routed anew lose their wires here. The list goes to the routing step,
 # which holds every other wire.
+# A net left with its driver alone loses its wires and stays open.
 set list_file [open $::env(RESULTS_DIR)/5_5_eco_nets.txt w]
 dict for {name keep} $changed {
   set net [$block findNet $name]
-  if {!$keep && [$net getWire] ne "NULL"} {
+  set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+  if {$pins < 2} {
+    set how open
+  } elseif {$keep} {
+    set how branch
+  } else {
+    set how anew
+  }
+  if {$how ne "branch" && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  puts $list_file "$name [expr {$keep ? "branch" : "anew"}]"
-  puts "ECO: net $name [expr {$keep ? "keeps its wires and gets a branch" : "is routed anew"}]"
+  puts $list_file "$name $how"
+  puts "ECO: net $name: [dict get {open "left open without wires" branch "keeps its wires and gets a branch" anew "is routed anew"} $how]"
 }
 close $list_file
 

@@ -16,7 +16,7 @@ set block [ord::get_db_block]
 set list_file [open $::env(RESULTS_DIR)/5_5_eco_nets.txt]
 set names {}
 foreach line [split [read $list_file] "\n"] {
-  if {[llength $line] == 2} {
+  if {[llength $line] == 2 && [lindex $line 1] ne "open"} {
     lappend names [lindex $line 0]
   }
 }

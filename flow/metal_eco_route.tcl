@@ -81,7 +81,7 @@ detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
 
 dict for {name how} $changed {
   set net [$block findNet $name]
-  if {[$net getWire] eq "NULL"} {
+  if {$how ne "open" && [$net getWire] eq "NULL"} {
     error "changed net $name has no wire after routing"
   }
 }

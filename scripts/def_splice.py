@@ -48,7 +48,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("base", help="DEF that takes the nets")
     parser.add_argument("routed", help="DEF in which the nets were routed")
-    parser.add_argument("nets", help="file whose lines start with a net name")
+    parser.add_argument("nets", help="file of net names, each with how it changed; open nets are left out")
     parser.add_argument("output")
     args = parser.parse_args()
 
@@ -58,7 +58,8 @@ def main():
         with open(args.routed) as handle:
             routed = handle.readlines()
         with open(args.nets) as handle:
-            names = [line.split()[0] for line in handle if line.strip()]
+            listed = [line.split() for line in handle if line.strip()]
+        names = [words[0] for words in listed if words[1:] != ["open"]]
         base_entries = net_entries(base, args.base)
         routed_entries = net_entries(routed, args.routed)
     except (OSError, ValueError) as error:

@@ -12,6 +12,17 @@ routed netlist already has, and the old net's loads move to the copy.
 
 A point given at an output port keeps the routed net that drives the port,
 hold buffers and all, as an input of the copy, which then drives the port.
+Its new function may name that net as held: the point then keeps the
+function and changes the structure, for timing, and its gates are mapped
+onto spares straight from the expression, over held and the sources' own
+nets, with an inverter spare where one input must be inverted. A held line
+gives the function that held carries once earlier points are made.
+
+A point given at a cell's input pin (net INSTANCE/PIN) moves that load
+alone to a new function of the sources, mapped onto spares in the same way
+over nets of the old net's fan-in cone that carry a source or its
+complement. Such a point changes the function at that pin; a later point
+must restore it where it is seen.
 With --spares, each copied gate is made from a spare cell of the routed
 netlist: the spare master and the connections of its inputs (a net of the
 gate, or the group's high or low tie) that give the gate's function with the
@@ -400,6 +411,8 @@ class Point:
         self.old = None
         self.new = None
         self.at = None
+        self.net = None
+        self.held = None
 
 
 def read_points(path):
@@ -426,7 +439,7 @@ def read_points(path):
                     sources.append((name, [target]))
             elif word == "point":
                 points.append(Point(rest))
-            elif word in ("old", "new", "at") and points:
+            elif word in ("old", "new", "at", "net", "held") and points:
                 setattr(points[-1], word, rest)
             else:
                 raise Unreadable(f"{path}:{number}: cannot read '{line}'")
@@ -620,6 +633,7 @@ class Patch:
         self.cells = []
         self.moves = []
         self.drivers = []
+        self.pins = []
         self.spares = {}
         self.count = 0
 
@@ -727,6 +741,68 @@ def spare_for(cell, pin, inputs, masters):
     return best
 
 
+def spare_literals(masters, literals, target, mask, words):
+    """One spare over the literals and the ties, as spare_for, for a truth
+    table given by words over the literal names."""
+    best = None
+    names = sorted(literals)
+    for master_name in sorted(masters):
+        spare, levels, count = masters[master_name]
+        if count == 0:
+            continue
+        spare_pin = next(iter(spare.outputs))
+        if len(spare.inputs) > 5:
+            continue
+        for assignment in itertools.product(names + ["low", "high"], repeat=len(spare.inputs)):
+            values = {}
+            for spare_input, choice in zip(spare.inputs, assignment):
+                if choice == "low":
+                    values[spare_input] = 0
+                elif choice == "high":
+                    values[spare_input] = mask
+                else:
+                    values[spare_input] = words[choice]
+            if truth(spare, spare_pin, values, mask) != target:
+                continue
+            cost = sum(1 for spare_input, choice in zip(spare.inputs, assignment)
+                       if choice != levels[spare_input])
+            if best is None or (cost, master_name) < best[0]:
+                connections = {spare_input: literals.get(choice, choice)
+                               for spare_input, choice in zip(spare.inputs, assignment)}
+                best = ((cost, master_name), master_name, spare_pin, connections)
+    return best
+
+
+def map_expression(target, variables, nets, masters, mask, inverted_net):
+    """Spare gates for a truth table over variables whose nets are given
+    (a variable's complement as ~NAME where a net carries it): one spare if
+    it serves, else an inverter spare on one variable and one spare over the
+    rest. The inverter goes on held before any source, so that a source's
+    path keeps to one gate."""
+    width = len(variables)
+    words = {name: counting_word(index, width) for index, name in enumerate(variables)}
+    for name in variables:
+        words[f"~{name}"] = mask ^ words[name]
+    literals = dict(nets)
+    found = spare_literals(masters, literals, target, mask, words)
+    if found is not None:
+        return [(found[1], found[2], found[3], None)]
+    inverter = "INVx1_ASAP7_75t_R"
+    if inverter not in masters or masters[inverter][2] == 0:
+        return None
+    for name in sorted(variables, key=lambda variable: (variable != "held", variable)):
+        if name not in nets or f"~{name}" in nets:
+            continue
+        literals_with = dict(nets)
+        literals_with[f"~{name}"] = inverted_net(name)
+        found = spare_literals(masters, literals_with, target, mask, words)
+        if found is not None:
+            spare_pin = next(iter(masters[inverter][0].outputs))
+            return [(inverter, spare_pin, {"A": nets[name]}, inverted_net(name)),
+                    (found[1], found[2], found[3], None)]
+    return None
+
+
 def write_tcl(path, patch, points_path):
     with open(path, "w") as handle:
         handle.write("# Generated by scripts/eco_patch.py from " + points_path + "; do not edit.\n")
@@ -734,10 +810,16 @@ def write_tcl(path, patch, points_path):
         for port, held, point in patch.drivers:
             handle.write(f"# {point}: the port's routed driver feeds the copy\n")
             handle.write(f"eco_move_driver {{{port}}} {{{held}}}\n\n")
+        for instance, pin, net, point in patch.pins:
+            handle.write(f"# {point}: the load moves to the new function\n")
+            handle.write(f"eco_move_pin {{{instance}}} {pin} {{{net}}}\n\n")
         for name, cell, pin, output, inputs, origin in patch.cells:
             if name in patch.spares:
                 master, spare_pin, connections = patch.spares[name]
-                handle.write(f"# {origin} of the resynthesised netlist ({cell}) on a spare {master}\n")
+                if origin.startswith("point "):
+                    handle.write(f"# {origin}, for timing, on a spare {master}\n")
+                else:
+                    handle.write(f"# {origin} of the resynthesised netlist ({cell}) on a spare {master}\n")
                 words = " ".join(f"{key} {{{value}}}" for key, value in connections.items())
                 handle.write(f"eco_use_spare {name} {master} {spare_pin} {{{output}}} {{{words}}}\n\n")
                 continue
@@ -759,6 +841,12 @@ def apply_patch(netlist, patch, cells):
         instance, pin = netlist.driver.pop(port)
         instance.pins[pin] = held
         netlist.driver[held] = (instance, pin)
+    for name, pin, net, _ in patch.pins:
+        instance = netlist.instances[name]
+        old = instance.pins[pin]
+        netlist.loads[old] = [entry for entry in netlist.loads[old] if entry != (instance, pin)]
+        instance.pins[pin] = net
+        netlist.loads[net].append((instance, pin))
     for name, cell, pin, output, inputs, _ in patch.cells:
         if name in patch.spares:
             master, spare_pin, connections = patch.spares[name]
@@ -842,6 +930,8 @@ def main():
 
     patch = Patch(args.prefix)
     failed = False
+    timing_points = []
+    net_points = []
     try:
         routed_sim, words, bits, mask = exhaustive(routed, sources, {})
         new_sim, _, _, _ = exhaustive(new, sources, {})
@@ -853,7 +943,51 @@ def main():
         new_supports = Supports(new, bits, ties)
         for point in points:
             old = evaluate_point(point.old, words)
-            target = evaluate_point(point.new, words)
+            target = evaluate_point(point.new, dict(words, held=Word(old, mask)))
+            if point.net:
+                instance_name, _, pin = point.net.rpartition("/")
+                instance = routed.instances.get(instance_name)
+                if instance is None or pin not in instance.pins or pin not in instance.cell.inputs:
+                    print(f"FAIL  {point.net} is not a cell input of the routed netlist")
+                    failed = True
+                    continue
+                net = instance.pins[pin]
+                if routed_sim.value(net) != old:
+                    print(f"FAIL  the net at {point.net} does not compute the old function of {point.name}")
+                    failed = True
+                    continue
+                variables = [name for name, group in sources
+                             if len(group) == 1 and re.search(rf"\b{name}\b", point.new)]
+                cone = set()
+                stack = [net]
+                while stack and len(cone) < 64:
+                    current = stack.pop()
+                    if current in cone:
+                        continue
+                    cone.add(current)
+                    driver = routed.driver.get(current)
+                    if driver and not driver[0].cell.sequential:
+                        stack.extend(driver[0].pins[i] for i in driver[0].cell.inputs if i in driver[0].pins)
+                literals = {}
+                for name in variables:
+                    value = words[name].value
+                    for net_name in sorted(cone):
+                        if net_name == net:
+                            continue
+                        if routed_sim.value(net_name) == value:
+                            literals.setdefault(name, net_name)
+                        elif routed_sim.value(net_name) == mask ^ value:
+                            literals.setdefault(f"~{name}", net_name)
+                width = len(variables)
+                small_mask = (1 << (1 << width)) - 1
+                local = {name: Word(counting_word(index, width), small_mask)
+                         for index, name in enumerate(variables)}
+                target = evaluate_point(point.new, local)
+                output = f"{patch.prefix}{point.name}"
+                net_points.append((point, target, variables, literals, instance_name, pin, output))
+                print(f"point {point.name}: load {point.net} on {net}, literals "
+                      + " ".join(f"{key}={value}" for key, value in sorted(literals.items())))
+                continue
             if point.at:
                 if point.at not in routed.outputs or point.at not in routed.driver:
                     print(f"FAIL  {point.at} is not a driven output port of the routed netlist")
@@ -874,13 +1008,15 @@ def main():
                 print(f"FAIL  no routed net computes the old function of {point.name}")
                 failed = True
                 continue
-            new_same, new_complement = matching_nets(new, new_sim, new_supports, target, mask)
-            print(f"point {point.name}: new nets of the new function {new_same}, "
-                  f"of its complement {new_complement}")
-            if not new_same and not new_complement:
-                print(f"FAIL  no net of the new netlist computes the new function of {point.name}")
-                failed = True
-                continue
+            timing = point.at and re.search(r"\bheld\b", point.new)
+            if not timing:
+                new_same, new_complement = matching_nets(new, new_sim, new_supports, target, mask)
+                print(f"point {point.name}: new nets of the new function {new_same}, "
+                      f"of its complement {new_complement}")
+                if not new_same and not new_complement:
+                    print(f"FAIL  no net of the new netlist computes the new function of {point.name}")
+                    failed = True
+                    continue
 
             # Routed values that the copy may reuse: none behind the point,
             # which would close a loop once its loads move.
@@ -903,6 +1039,36 @@ def main():
                 held = f"{patch.prefix}{point.at}_held"
                 available[old] = held
                 patch.drivers.append((point.at, held, point.name))
+
+            # A point that names held keeps the function: its gates come from
+            # the expression, over held and the sources' own nets.
+            if timing:
+                timing_words = dict(words)
+                timing_words["held"] = Word(evaluate_point(point.held, words) if point.held else old, mask)
+                if evaluate_point(point.new, timing_words) != old:
+                    print(f"FAIL  point {point.name} names held but changes the function")
+                    failed = True
+                    continue
+                variables = ["held"] + [name for name, group in sources
+                                        if len(group) == 1 and re.search(rf"\b{name}\b", point.new)]
+                own = {"held": held}
+                for name, group in sources:
+                    if name in variables:
+                        polarity = {routed_sim.value(net): net for net in sorted(source_bits(routed, group[0]))}
+                        value = words[name].value
+                        if value not in polarity:
+                            print(f"FAIL  source {name} has no net of its own polarity")
+                            failed = True
+                            break
+                        own[name] = polarity[value]
+                else:
+                    width = len(variables)
+                    small_mask = (1 << (1 << width)) - 1
+                    local = {name: Word(counting_word(index, width), small_mask)
+                             for index, name in enumerate(variables)}
+                    target = evaluate_point(point.new, local)
+                    timing_points.append((point, target, variables, own))
+                continue
 
             for polarity, olds in (("same", old_same), ("complement", old_complement)):
                 if not olds:
@@ -942,10 +1108,50 @@ def main():
         print(f"  driver of {port} moves to {held} ({point})")
 
     # Spares in place of new gates
+    if (timing_points or net_points) and not args.spares:
+        print("FAIL  a point that names held needs --spares")
+        return 1
     if args.spares:
         masters = spare_masters(routed, args.spares)
         print("free spares: " + ", ".join(f"{name} {entry[2]}" for name, entry in sorted(masters.items())))
+        for point, target, variables, literals, instance_name, pin, output in net_points:
+            width = len(variables)
+            small_mask = (1 << (1 << width)) - 1
+            gates = map_expression(target, variables, literals, masters, small_mask,
+                                   lambda name: f"{patch.prefix}{point.name}_{name}_n")
+            if gates is None:
+                print(f"FAIL  no free spares give point {point.name}")
+                return 1
+            for master, spare_pin, connections, gate_output in gates:
+                patch.count += 1
+                name = f"{patch.prefix}{patch.count}"
+                gate_output = gate_output or output
+                patch.cells.append((name, master, spare_pin, gate_output, {}, f"point {point.name}"))
+                patch.spares[name] = (master, spare_pin, connections)
+                masters[master][2] -= 1
+                print(f"  {name} on a spare {master} for point {point.name}: "
+                      + " ".join(f"{key}={value}" for key, value in connections.items()) + f" -> {gate_output}")
+            patch.pins.append((instance_name, pin, output, point.name))
+        for point, target, variables, own in timing_points:
+            width = len(variables)
+            small_mask = (1 << (1 << width)) - 1
+            gates = map_expression(target, variables, own, masters, small_mask,
+                                   lambda name: f"{patch.prefix}{point.at}_{name}_n")
+            if gates is None:
+                print(f"FAIL  no free spares give point {point.name}")
+                return 1
+            for master, spare_pin, connections, output in gates:
+                patch.count += 1
+                name = f"{patch.prefix}{patch.count}"
+                output = output or point.at
+                patch.cells.append((name, master, spare_pin, output, {}, f"point {point.name}"))
+                patch.spares[name] = (master, spare_pin, connections)
+                masters[master][2] -= 1
+                print(f"  {name} on a spare {master} for point {point.name}: "
+                      + " ".join(f"{key}={value}" for key, value in connections.items()) + f" -> {output}")
         for name, cell, pin, output, inputs, origin in patch.cells:
+            if name in patch.spares:
+                continue
             found = spare_for(cells[cell], pin, inputs, masters)
             if found is None:
                 print(f"FAIL  no free spare gives {cell} ({name})")
