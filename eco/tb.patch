@@ -1,3 +1,140 @@
+diff --git a/tb/README.rst b/tb/README.rst
+index 3b757ad..ee27000 100644
+--- a/tb/README.rst
++++ b/tb/README.rst
+@@ -45,8 +45,9 @@ Run                         Checks
+                             first cycle, the loaded QMAP and masks still in force, counter reads and error
+                             clears cut by it, hresetn at 12 hclk offsets across a LOAD with four probes that
+                             tell the old set, the new set, a mix and the reset defaults apart, then hresetn
+-                            pulses of the minimum width (section 4.5) and accesses at the one edge of a short
+-                            hresetn pulse (section 4.1)
++                            pulses of the minimum width (section 4.5), accesses at the one edge of a short
++                            hresetn pulse (section 4.1), and last accesses cut by hresetn on a bus that keeps
++                            them (section 4.9)
+ ``+test=lreset``            lclk reset alone in mid-traffic with noise on every input, accesses during and
+                             right after it, counter reads and error clears cut at several points, a load cut
+                             by it, credits neither lost nor doubled at the partner or the fabric, then command
+@@ -134,16 +135,24 @@ block owns the data phase that follows when hsel and htrans[1] were high in
+ it. HREADY, the block's hready input, is the block's hreadyout during a data
+ phase that the block owns and the default slave's ready of 1 otherwise.
+ hresetn resets the bus, so that no data phase is owned while it is low, and
+-a master in reset drives no transfer. The bus monitor checks the following
+-at every rising hclk edge of a run.
+-
+-====================================================  =======================================================
++a master in reset drives no transfer. A kept bus, used in section 4.9 only,
++has a reset of its own, as the interface specification allows (section
++7.2). It takes an address phase at every edge with HREADY high, whether
++hresetn is high or low, and its master keeps a transfer and samples HREADY
++and hresp through hresetn. The bus's HRESP is the block's hresp during a
++data phase that the block owns and the default slave's OKAY otherwise. The
++bus monitor checks the following at every rising hclk edge of a run, on
++either bus.
++
++====================================================  ===================================================================================================
+ Check                                                 Failure line
+-====================================================  =======================================================
++====================================================  ===================================================================================================
+ hreadyout is 1 while hresetn is low                   ``hreadyout low while hresetn is low``
+ hreadyout is 1 while the block owns no data phase     ``hreadyout low while the block owns no data phase``
+ hresp is 0 while the block owns no data phase         ``hresp high while the block owns no data phase``
+-====================================================  =======================================================
++HREADY 1 and hresp 0 at every edge with hresetn low   ``HREADY 1 and hresp 1 at 71538.386 ns with hresetn low, expected 1 and 0``
++An ERROR with HREADY 1 follows one with HREADY 0      ``one-cycle ERROR: HRESP 1 with HREADY 1 at 71538.386 ns, no earlier edge of HRESP 1 and HREADY 0``
++====================================================  ===================================================================================================
+ 
+ The second check has one exception, which the interface specification
+ states (sections 6.1 and 7.2). An address phase presented at an hclk edge
+@@ -451,6 +460,89 @@ passes, although section 7.2 of the interface specification has hreadyout
+ fall at the rise. Between the two edges of that cycle hreadyout is seen
+ only at the edges and just after the second.
+ 
++4.9 Accesses cut by hresetn
++~~~~~~~~~~~~~~~~~~~~~~~~~~~
++
++hreadyout is 1 and hresp is 0 from the moment hresetn falls, and a data
++phase in progress then ends at the next hclk edge with OKAY. This holds in
++both cycles of an ERROR response, in the wait states of an access held
++from reset, and while a counter read or an ERROR clear waits on lclk
++(Lumpsucker-RXL interface specification, sections 6.4, 6.5 and 7.2). A
++register port whose hresp returns to 0 only at the next edge shows a
++one-cycle ERROR to a bus that is not reset with hresetn, which is design
++review case 22. The hreset run ends with the cases below on the kept bus
++of section 4.1. Each is run with hresetn falling 0.3, 1.0, 1.7, 2.4 and
++3.0 ns after an hclk edge, so 30 accesses are cut in all.
++
++=====================================================  ======================================================
++Access                                                 Cut
++=====================================================  ======================================================
++Halfword write to CTRL                                 in the first cycle of its ERROR response
++Halfword write to CTRL                                 in the second cycle of its ERROR response
++Write of 1 to CTRL held from reset                     in its second and in its third wait state
++Read of IN0                                            in wait state 1 to 5, one for each fall time
++ERROR clear of bit 7                                   in wait state 1, 2, 4, 6 and 8, one for each fall time
++=====================================================  ======================================================
++
++hresetn stays low over two hclk edges and rises 0.2, 0.5, 0.8, 1.1 or
++1.4 ns after an edge, within the register port's input budget of 1.5 ns,
++turning from case to case. The held write has its address phase at the
++second edge with hresetn low, and hresetn rises after that edge at the
++same offsets. The read of IN0 normally takes 6 wait states and the clear
++9.
++
++Before hresetn falls, the test checks that hreadyout and hresp show the
++intended cycle (0 and 1 in the first ERROR cycle, 1 and 1 in the second,
++0 and 0 in a wait state), and fails as a bench fault otherwise. The cut
++access must end at the first edge after the fall with OKAY. The read
++data of a cut read are not checked. The next access is presented in the
++first cycle after hresetn rises, so that it is held by wait states, and
++must complete as specified. A halfword write to CTRL must end with the
++two-cycle ERROR, CTRL must read 0 after the cut write and 1 after a
++write of 1, IN0 must read the count of stored Req messages, and a clear
++of bit 7 must end OKAY and leave ERROR at 0. A clear cut by hresetn may
++or may not take effect, and the test prints which.
++
++On release 2.0's RTL the hreset run passes every earlier test and fails
++in the first case, on the master's check of section 4.1:
++
++``BENCH FAIL hreset: one-cycle ERROR response at 004``
++
++With ``+keep_going`` it reports 26 distinct failures, all in the ten
++ERROR cases. A cut in the first ERROR cycle fails both monitor checks
++above, and a cut in the second fails the hresetn check alone, because
++the edge before showed HRESP 1 with HREADY 0. Each of the ten also fails
++its own line, for example ``halfword write to CTRL cut in its first ERROR
++cycle, hresetn falling 0.3 ns after an edge and rising 0.2 ns after one
++ends with ERROR at the first edge after hresetn falls, expected OKAY``.
++The held write, the counter read and the clear pass there, because hresp
++is 0 in their wait states. With hresp held at 0 while hresetn is low, as
++the fix of case 22 does, all twelve runs pass.
++
++Copies of the fixed RTL, each with one change and built outside the
++project, show the other checks failing with ``+test=hreset_cut``, which
++runs these cases alone. With hreadyout no longer forced to 1 by hresetn,
++every cut access ends one edge late (``... the data phase ends at
++1170.586 ns, not at the first edge after hresetn falls (1167.252 ns)``)
++and the cut held write is applied (``... CTRL afterwards at 004 reads
++00000001, expected 00000000``). With the transfer state not reset by
++hresetn, a cut ERROR resumes after the release as a one-cycle ERROR, and
++a later counter read stalls the bus. A copy of the testbench that cuts
++the clears six edges later fails the check made before the fall
++(``bench: ERROR clear cut in wait state 10, ... hreadyout 1 and hresp 0
++as hresetn falls, expected 0 and 0``). The checks of IN0, of the next
++halfword write and of the clear after a cut were not seen to fail.
++
++The cases run at the hclk phase against lclk that the run has brought,
++and only the fall times above are tried. hresetn falls at least 330 ps
++before an edge, so the RTL simulation shows nothing of a fall close to
++an edge. The other tests that pull hresetn low use the bus reset with
++it, and several of them release hresetn later than 1.5 ns after an edge
++(2.5 ns at bring-up, up to about 3.2 ns in section 4.1 and in section
++4.5), which the RTL simulation accepts. The kept bus carries single
++transfers only, so no cut meets a pending address phase of a
++back-to-back transfer, and a LOAD or register write is not cut on it.
++
+ 5 Coverage, mutants and known weaknesses
+ ----------------------------------------
+ 
 diff --git a/tb/rxl_tb.sv b/tb/rxl_tb.sv
 index 081287f..3089082 100644
 --- a/tb/rxl_tb.sv
