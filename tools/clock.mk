@@ -10,6 +10,9 @@ CLOCK_CORNERS ?= SS FF
 FINAL_DEF     ?= $(RESULTS)/6_final.def
 MAX_SLVT_PCT  ?= 25
 
+# The cell report's settings, with the list of used spares after an ECO
+CELL_REPORT_ARGS ?= --config $(ROOT)/flow/config.mk
+
 # ------------------------------------------------------------------------------
 # Clock tree at each corner, then cells of the final DEF
 # ------------------------------------------------------------------------------
@@ -18,6 +21,7 @@ MAX_SLVT_PCT  ?= 25
 # Every report is written before the target fails, so that a miss at SS still
 # leaves the FF figures.
 .PHONY: clock-report
+
 clock-report:
 	mkdir -p $(CLOCK_REPORTS)
 	status=0; \
@@ -30,7 +34,7 @@ clock-report:
 	  tail -n 1 $(CLOCK_REPORTS)/clock_$$corner.txt 2>/dev/null | sed "s/^/$$corner  /" \
 	    || echo "$$corner  FAIL  no report, see clock_$$corner.log"; \
 	done; \
-	$(PYTHON) $(ROOT)/scripts/cell_report.py --def $(FINAL_DEF) --config $(ROOT)/flow/config.mk --max-slvt-pct $(MAX_SLVT_PCT) \
+	$(PYTHON) $(ROOT)/scripts/cell_report.py --def $(FINAL_DEF) $(CELL_REPORT_ARGS) --max-slvt-pct $(MAX_SLVT_PCT) \
 	  | tee $(CLOCK_REPORTS)/cells_final.txt || status=1; \
 	exit $$status
 
