@@ -13,7 +13,7 @@ diff -ruN a/constraints/rxl_top_func.sdc b/constraints/rxl_top_func.sdc
  set_input_delay  {*}$hclk_edge -max 1500 $bus_in
  set_input_delay  {*}$hclk_edge -min 0    $bus_in
  
-@@ -112,11 +115,24 @@
+@@ -112,11 +115,28 @@
  # No hold check: the reset synchroniser absorbs any arrival of lrst_n.
  set_false_path -hold -from [get_ports lrst_n]
  
@@ -22,24 +22,28 @@ diff -ruN a/constraints/rxl_top_func.sdc b/constraints/rxl_top_func.sdc
 -set_max_delay 3333 -ignore_clock_latency -from [get_ports hresetn]
 -# No hold check: the reset synchroniser absorbs any arrival of hresetn.
 -set_false_path -hold -from [get_ports hresetn]
-+# Clear pins of the hclk reset synchroniser
-+set hresetn_clears {}
-+foreach pin [get_fanout -from [get_ports hresetn] -endpoints_only -flat] {
-+  if {[string match u_hrst_sync.* [get_full_name $pin]]} {
-+    lappend hresetn_clears $pin
++# Clear pins of the hclk reset synchroniser. The views' model check reads
++# this file against the block's timing model, which has no such pins and
++# sets block_model, so the exceptions are left out there.
++if {![info exists ::block_model]} {
++  set hresetn_clears {}
++  foreach pin [get_fanout -from [get_ports hresetn] -endpoints_only -flat] {
++    if {[string match u_hrst_sync.* [get_full_name $pin]]} {
++      lappend hresetn_clears $pin
++    }
 +  }
-+}
-+if {![llength $hresetn_clears]} {
-+  error "hresetn reaches no pin of u_hrst_sync, so its reset exceptions would match nothing"
-+}
-+puts "func: hresetn reaches [llength $hresetn_clears] pins of u_hrst_sync"
++  if {![llength $hresetn_clears]} {
++    error "hresetn reaches no pin of u_hrst_sync, so its reset exceptions would match nothing"
++  }
++  puts "func: hresetn reaches [llength $hresetn_clears] pins of u_hrst_sync"
 +
-+# hresetn clears the two synchroniser flops asynchronously and is released
-+# through them, so its paths into them are bounded at one hclk period instead
-+# of timed. Its other paths stay timed with the register port's budgets.
-+set_max_delay 3333 -ignore_clock_latency -from [get_ports hresetn] -to $hresetn_clears
-+# No hold check into the synchroniser: it absorbs any arrival of hresetn.
-+set_false_path -hold -from [get_ports hresetn] -to $hresetn_clears
++  # hresetn clears the two synchroniser flops asynchronously and is released
++  # through them, so its paths into them are bounded at one hclk period instead
++  # of timed. Its other paths stay timed with the register port's budgets.
++  set_max_delay 3333 -ignore_clock_latency -from [get_ports hresetn] -to $hresetn_clears
++  # No hold check into the synchroniser: it absorbs any arrival of hresetn.
++  set_false_path -hold -from [get_ports hresetn] -to $hresetn_clears
++}
  
  # ------------------------------------------------------------------------------
  # Crossings between hclk and lclk
@@ -57,7 +61,7 @@ diff -ruN a/constraints/rxl_top_shift.sdc b/constraints/rxl_top_shift.sdc
    set shift_in [delete_from_list $shift_in [get_ports $name]]
  }
  set_input_delay  {*}$sclk_edge -max 2000 $shift_in
-@@ -87,7 +88,21 @@
+@@ -87,7 +88,25 @@
  # No hold check: the reset synchroniser absorbs any arrival of lrst_n.
  set_false_path -hold -from [get_ports lrst_n]
  
@@ -65,21 +69,25 @@ diff -ruN a/constraints/rxl_top_shift.sdc b/constraints/rxl_top_shift.sdc
 -set_max_delay 10000 -ignore_clock_latency -from [get_ports hresetn]
 -# No hold check: the reset synchroniser absorbs any arrival of hresetn.
 -set_false_path -hold -from [get_ports hresetn]
-+# Clear pins of the hclk reset synchroniser
-+set hresetn_clears {}
-+foreach pin [get_fanout -from [get_ports hresetn] -endpoints_only -flat] {
-+  if {[string match u_hrst_sync.* [get_full_name $pin]]} {
-+    lappend hresetn_clears $pin
++# Clear pins of the hclk reset synchroniser. The views' model check reads
++# this file against the block's timing model, which has no such pins and
++# sets block_model, so the exceptions are left out there.
++if {![info exists ::block_model]} {
++  set hresetn_clears {}
++  foreach pin [get_fanout -from [get_ports hresetn] -endpoints_only -flat] {
++    if {[string match u_hrst_sync.* [get_full_name $pin]]} {
++      lappend hresetn_clears $pin
++    }
 +  }
-+}
-+if {![llength $hresetn_clears]} {
-+  error "hresetn reaches no pin of u_hrst_sync, so its reset exceptions would match nothing"
-+}
-+puts "shift: hresetn reaches [llength $hresetn_clears] pins of u_hrst_sync"
++  if {![llength $hresetn_clears]} {
++    error "hresetn reaches no pin of u_hrst_sync, so its reset exceptions would match nothing"
++  }
++  puts "shift: hresetn reaches [llength $hresetn_clears] pins of u_hrst_sync"
 +
-+# In shift, sclk clocks the reset synchroniser and hresetn is asynchronous to
-+# it, so the paths into its clear pins are bounded at one sclk period instead
-+# of timed. Its paths to the bus outputs are timed as shift inputs.
-+set_max_delay 10000 -ignore_clock_latency -from [get_ports hresetn] -to $hresetn_clears
-+# No hold check into the synchroniser: it absorbs any arrival of hresetn.
-+set_false_path -hold -from [get_ports hresetn] -to $hresetn_clears
++  # In shift, sclk clocks the reset synchroniser and hresetn is asynchronous to
++  # it, so the paths into its clear pins are bounded at one sclk period instead
++  # of timed. Its paths to the bus outputs are timed as shift inputs.
++  set_max_delay 10000 -ignore_clock_latency -from [get_ports hresetn] -to $hresetn_clears
++  # No hold check into the synchroniser: it absorbs any arrival of hresetn.
++  set_false_path -hold -from [get_ports hresetn] -to $hresetn_clears
++}

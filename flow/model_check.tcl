@@ -148,8 +148,10 @@ proc set_output_delay {args} {
 
 # The SDC's derates are kept. The model's setup and hold arcs carry them
 # already, and its clock-to-output arcs do not, so the cell delay derates
-# must reach those arcs here as they will at the top.
+# must reach those arcs here as they will at the top. block_model tells the
+# SDC that no cell of the block is there to find.
 set ::clock_tree_built 0
+set ::block_model 1
 read_sdc $sdc
 foreach clock [all_clocks] {
   set_propagated_clock $clock
