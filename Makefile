@@ -140,6 +140,7 @@ ECO_LEVEL := CONFIG=signoff/rxl_top_eco.toml FLOW_VARIANT=$(ECO_VARIANT) LEVEL_V
              XCHECK_REPORTS=$(ROOT)/build/reports/eco \
              EQUIV_DESIGN=eco/design.json EQUIV_RESULTS=$(ECO_RESULTS) EQUIV_SYNTH=$(ECO_NETLIST) \
              EQUIV_SDC=$(ECO_SDC) EQUIV_FINAL_DIR=$(ROOT)/build/eco/checks/equiv_final \
+             FUNC_SDC=$(ECO_SDC) SHIFT_SDC=$(ROOT)/build/eco/src/constraints/rxl_top_shift.sdc \
              HOLD_REPORT=$(ROOT)/build/reports/eco/hold_buffers.txt ECO_PATCH=$(ROOT)/build/eco/checks/patch.tcl \
              VIEWS_DIR=$(ROOT)/build/eco/views VIEWS_SIGNOFF=$(ROOT)/build/signoff/eco
 
@@ -153,6 +154,13 @@ signoff: eco
 	@echo "=== sign-off summary, release 2.1 ECO"
 	@cat build/reports/signoff_eco/summary.txt
 	@! grep -q '^FAIL' $(SIGNOFF_REPORTS)/summary.txt build/reports/signoff_eco/summary.txt
+
+# The ECO's level alone, sign-off command and project checks, while working
+.PHONY: signoff-eco
+signoff-eco:
+	$(MAKE) --no-print-directory signoff-level $(ECO_LEVEL)
+	@cat build/reports/signoff_eco/summary.txt
+	@! grep -q '^FAIL' build/reports/signoff_eco/summary.txt
 
 # The project's checks of the ECO alone, while working
 .PHONY: eco-project-checks

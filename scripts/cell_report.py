@@ -413,7 +413,7 @@ def main():
                 counts = used_table[master]
                 print(f"  {master:<24}" + "".join(f"{counts.get(region, 0):>8}" for region in regions)
                       + f"{sum(counts.values()):>8}")
-            print(f"  {'left':<24}" + "".join(f"{'':>8}" for region in regions) + f"{'':>8}")
+            print(f"  {'left':<24}" + "".join(f"{region:>8}" for region in regions) + f"{'all':>8}")
             for master in sorted(table):
                 counts = table[master]
                 taken = used_table.get(master, {})
