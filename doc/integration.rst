@@ -136,6 +136,27 @@ against the release. Where it holds the netlist as well, the spares that
 the ECO rewires are listed under ``except`` by their prefix
 (``spare_*``).
 
+Release 2.1, the first metal-only ECO, used three spares, all in the band
+next to the register port: the AO32 and the NAND2 of group
+``spare_band_34`` by the hreadyout and hresp pins, and the AO32 of group
+``spare_band_23`` by the hreadyout logic (``runs/r19_eco.rst``). The spares
+left are counted by region in the following table, from the cell report of
+the ECO's layout.
+
+====================  ======  ======  ======  ======
+Spare                 Band    West    Pocket  All
+====================  ======  ======  ======  ======
+INVx1                 207     30      9       246
+NAND2x1               68      10      3       81
+NOR2x1                138     20      6       164
+OR3x1                 69      10      3       82
+AOI21x1               69      10      3       82
+OAI21x1               69      10      3       82
+AO32x1                67      10      3       80
+XOR2x1                69      10      3       82
+DFFHQNx1              69      10      3       82
+====================  ======  ======  ======  ======
+
 3 Clocks
 ========
 
@@ -206,6 +227,8 @@ Egress valid, data        eg_* out       lclk   1111 ps     560 ps        516 ps
 Egress ready              eg_*_ready in  lclk   1111 ps     560 ps        516 ps
 Register port inputs      h* in          hclk   3333 ps     1500 ps       1733 ps
 Register port outputs     hrdata etc.    hclk   3333 ps     1500 ps       1733 ps
+hresetn to bus outputs    hreadyout,     hclk   3333 ps     3000 ps       233 ps
+                          hresp
 Scan ports (shift)        scan_*         sclk   10000 ps    2000 ps       7900 ps
 ========================  =============  =====  ==========  ============  ============
 
@@ -224,11 +247,19 @@ every output is timed from the flop or logic behind it. The D pins of the
 chain flops are false paths in shift (plan, section 11), so the other
 inputs have no timed path there. scan_en and test_mode are held at 1 by the
 shift constraints and must be settled before the first sclk edge. lrst_n
-and hresetn keep their bound of one sclk period into the reset
-synchronizers. lrst_n and hresetn are
-asynchronous inputs, bounded inside the block at one period of their own
-clock in func (1111 ps and 3333 ps) and of sclk in shift, without a hold
-check.
+is an asynchronous input, bounded inside the block at one lclk period in
+func and one sclk period in shift, without a hold check.
+
+From release 2.1, hresetn is a register port input like the others. It
+must be released synchronously to hclk and reach the block's pin within
+1.5 ns of the hclk edge that it follows, as AHB-Lite requires of HRESETn.
+hreadyout and hresp follow hresetn through one gate each, and those paths
+are timed with the input and output budgets, 233 ps inside the block. Only
+the paths into the clear pins of the hclk reset synchronizer keep a bound
+of one hclk period in func (one sclk period in shift) without a hold check.
+In shift, hresetn has the sclk port budget of 2000 ps. Release 2.0's
+constraints bounded every path from hresetn at one period, so its hand-off
+SDC does not hold the top to this budget.
 
 4 Resets and handshakes
 =======================
@@ -284,15 +315,22 @@ so the design sets no minimum width of its own. The cell library states no
 minimum pulse width for the asynchronous clear, so hresetn must be held low
 for at least one hclk period (3.333 ns).
 
-hreadyout is high while hresetn is low, from the moment it falls, and
-whenever the slave owns no data phase, as AHB-Lite requires. It follows
-hresetn through gates, not flops, so it changes as hresetn does. The
-slave takes an address phase on hsel, htrans[1] and hready, so any bus
-that drives HREADY from a default slave outside this slave's data phases
-works with it. An access taken in the first cycles after hresetn rises is
-held by wait states until the slave leaves reset and then completes
-normally, at any phase of the release (interface specification, section
-7.2).
+hreadyout is high and hresp low while hresetn is low, from the moment it
+falls, and hreadyout is high whenever the slave owns no data phase, as
+AHB-Lite requires. Both follow hresetn through gates, not flops, so they
+change as hresetn does, and a data phase cut by hresetn ends OKAY at the
+next edge, never as a one-cycle ERROR. The slave takes an address phase on
+hsel, htrans[1] and hready, so any bus that drives HREADY from a default
+slave outside this slave's data phases works with it.
+
+hresetn must be released synchronously to hclk, within the register port's
+input budget (section 3.3). The top must time it as a bus input, from the
+same hclk edge as haddr and the other inputs, and not as an asynchronous
+reset with a bound of a whole period. An access taken in the first cycles
+after such a release is held by wait states until the slave leaves reset
+and then completes normally (interface specification, section 7.2). A
+release later in the cycle can let the master and this slave sample
+different values of HREADY at the next edge.
 
 4.4 Handshakes after reset
 --------------------------

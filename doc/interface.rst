@@ -249,10 +249,12 @@ size, ends with an ERROR response, which takes two cycles as AHB-Lite
 specifies. A write to a read-only register is ignored with OKAY. An address
 phase is taken when hsel, htrans[1] and hready are high at an hclk edge.
 Accesses to hclk registers complete without wait states, and hreadyout is
-1 whenever the slave owns no data phase, in reset as well. An access taken
-just after hresetn rises has wait states, as section 7.2 gives. So does a
-phase presented at the last edge before hresetn rises, which section 7.2
-also covers.
+1 whenever the slave owns no data phase, in reset as well. While hresetn
+is low, hresp is 0 as well, so an access cut by hresetn ends with OKAY and
+never with a one-cycle ERROR (section 7.2). An access taken just after
+hresetn rises has wait states, as section 7.2 gives. So does a phase
+presented at the last edge before hresetn rises, which section 7.2 also
+covers.
 
 Three kinds of access need the lclk domain: a LOAD write, a write to
 ERROR, and a read of an IN or OUT counter. They end with an
@@ -387,6 +389,17 @@ hresetn returns every register to its reset value and abandons an access
 in progress. The lclk domain keeps its loaded configuration and its
 traffic, and no automatic load is started.
 
+hresetn may assert at any time. It must be released synchronously to hclk,
+as AHB-Lite requires of HRESETn: it rises after an hclk edge and reaches the
+block's pin within the register port's input budget, 1.5 ns after that edge
+(integration notes, section 3.3). hreadyout and hresp follow hresetn through
+gates, and the block's timing holds those paths to the register port's
+budgets, so that the bus and the slave's own phase registers see the same
+HREADY at the next edge. A release later in the cycle is not supported,
+because the master and the slave can then sample different values of
+HREADY at that edge, and the slave can apply a write that the master has
+already finished.
+
 A pending load or snapshot request is not withdrawn by hresetn. Its
 handshake runs to its end, and the request is cleared only while the lclk
 domain is seen in reset. A load in progress is therefore applied whole with
@@ -401,10 +414,16 @@ never sees hresetn. The cell library states no minimum pulse width for the
 asynchronous clear, so hresetn must be held low for at least one hclk
 period (3.333 ns).
 
-hreadyout is 1 while hresetn is low, from the moment it falls, as AHB-Lite
-requires of every slave. hresp returns to 0 at the first hclk edge with
-hresetn low. The hclk side leaves reset at the second or third hclk edge
-after hresetn rises, through its synchronizer.
+hreadyout is 1 and hresp is 0 while hresetn is low, from the moment it
+falls, as AHB-Lite requires of every slave. A data phase in progress when
+hresetn falls therefore ends at the next hclk edge with OKAY. This holds in
+either cycle of an ERROR response, in a wait state of a held first access,
+and while a counter read or an ERROR clear waits on lclk. A write held by
+wait states is not applied, the read data of a cut read are undefined, and
+whether a cut ERROR clear has cleared its bits is free. The registers then
+hold their defaults. A bus that is not reset with hresetn thus never sees
+an ERROR that lasts one cycle. The hclk side leaves reset at the second or
+third hclk edge after hresetn rises, through its synchronizer.
 
 An address phase taken from the first edge after hresetn rises until the
 slave has left reset is held by wait states with hresp at 0. It then
@@ -413,7 +432,7 @@ is applied, a read returns its data, an illegal access ends with the
 two-cycle ERROR response, and an access that needs the lclk domain follows
 section 6.1 and section 8 with the state of that edge. A register access
 taken at the first edge after hresetn rises has two or three wait states.
-This holds at any phase of the release against hclk.
+This holds for any release within the input budget.
 
 An address phase at an hclk edge at which hresetn is low is not taken. Its
 data phase ends at the next edge with OKAY and nothing is written, because
@@ -523,9 +542,16 @@ the testbench must accept both.
        edge, nothing changes, and the registers hold their defaults after
        the reset. When hresetn rises before that next edge, the phase is
        held and completed as in the next row.
+   * - hresetn falling during a data phase
+     - The data phase ends at the next hclk edge with OKAY, hreadyout and
+       hresp going to 1 and 0 as hresetn falls. This includes either cycle
+       of an ERROR response and every wait state. A held write is not
+       applied, read data are undefined, and whether a cut ERROR clear has
+       cleared its bits is free (section 7.2).
    * - An access in the first hclk cycle after hresetn rises
-     - Taken at the next edge and held by wait states until the slave
-       leaves reset. It then completes as if taken at the first edge out of
+     - With hresetn released within its input budget (section 7.2), the
+       access is taken at the next edge and held by wait states until the
+       slave leaves reset. It then completes as if taken at the first edge out of
        reset, with the registers at their defaults: a write is applied, a
        read returns data, an illegal access ends with the two-cycle ERROR,
        and an access that needs lclk follows section 6.1 (section 7.2).

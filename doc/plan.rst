@@ -668,9 +668,9 @@ lrst_n alone    buffers and queues emptied, slots dropped,          registers ke
 hresetn alone   traffic continues with the loaded configuration     registers to defaults, pending
                                                                     access abandoned, pending load or
                                                                     snapshot handshake run to its end,
-                                                                    hreadyout high, an access taken
-                                                                    before the slave leaves reset
-                                                                    held until it does
+                                                                    hreadyout high and hresp low, an
+                                                                    access taken before the slave
+                                                                    leaves reset held until it does
 ==============  ==================================================  ===================================
 
 Configuration crosses from hclk to lclk by a four-phase request and
@@ -707,14 +707,34 @@ release. early_phase keeps its phase only while the bus holds it with
 HREADY low, so a phase taken while hresetn is low ends at the next edge
 with OKAY, unless hresetn rose before that edge and hreadyout held it.
 
-This path from hresetn to hreadyout reaches no flop, so the reset scheme
-of the sign-off's crossings check, which allows the raw reset into its
-synchronizer only, still holds, and it passed on a placed netlist. The
-path is timed from the port under the existing maximum delay on hresetn.
-Two other structures were tried first. Reading the synchronizer's first
-stage failed that crossings rule. A second chain whose first stage takes
-the falling edge passed it but took the first access only after a release
-in the first half of an hclk cycle.
+The path from hresetn to hreadyout reaches the bus, and through its HREADY
+the master and early_phase, so it is an hclk path. hresetn must be released
+synchronously to hclk within the register port's input budget of 1.5 ns,
+and the functional constraints time hresetn as a bus input, with the input
+and output budgets of section 12.6, to hreadyout and hresp. Only its paths
+into the clear pins of its synchronizer keep the bound of one hclk period
+without a hold check. The bus and early_phase then sample the same HREADY
+at the edge after the release. In release 2.0 the constraints bounded every
+path from hresetn at one period, which let this path take about 1.8 ns
+inside the block against the 233 ps that the budgets leave (design review,
+case 21).
+
+In release 2.0 the path ran through the OAI gate of hreadyout, its output
+buffer and five hold buffers, about 300 ps at SS. The release 2.1 ECO takes
+hresetn in again at the port: the hold buffers now carry the registered
+part alone (slave_ready and not early_phase, as its complement, from a
+spare AO32), and a spare NAND2 joins it with hresetn one gate from the pin.
+hresp is gated by hresetn in the same way, through a spare AO32 used as an
+AND2 after the hold buffers of the registered response, so that an ERROR
+response cut by hresetn ends OKAY and never after one cycle (design review,
+case 22).
+
+The reset scheme of the sign-off's crossings check, which allows the raw
+reset into its synchronizer only, still holds, because these paths reach
+the outputs and no flop inside the block. Two other structures were tried
+first. Reading the synchronizer's first stage failed that crossings rule.
+A second chain whose first stage takes the falling edge passed it but took
+the first access only after a release in the first half of an hclk cycle.
 
 early_phase takes no reset, but while hresetn is low hreadyout is 1, so
 the bus ends every phase at the next edge and early_phase then follows the
@@ -1039,14 +1059,20 @@ Egress valid, data        eg_* out       lclk   1111    560          516
 Egress ready              eg_*_ready in  lclk   1111    560          516
 Register port inputs      h* in          hclk   3333    1500         1733
 Register port outputs     hrdata etc.    hclk   3333    1500         1733
+hresetn to the bus        hresetn to     hclk   3333    1500 + 1500  233
+outputs                   hreadyout,
+                          hresp
 Scan ports (shift)        scan_*         sclk   10000   2000         7900
 ========================  =============  =====  ======  ===========  ========
 
 Times are in ps. The internal figure includes the capture flop's setup or
 the launch flop's clock-to-output delay. Hold is checked with a minimum
-external delay of 0 and 8 ps uncertainty. lrst_n and hresetn enter only the
-reset synchronizers and are constrained as asynchronous inputs with a
-maximum delay.
+external delay of 0 and 8 ps uncertainty. lrst_n enters only its reset
+synchronizer and is constrained as an asynchronous input with a maximum
+delay. hresetn is a register port input with the input budget, released
+synchronously to hclk (section 7). Its paths into its synchronizer keep a
+maximum delay of one hclk period without a hold check, and its paths
+through gates to hreadyout and hresp have both budgets, 233 ps in all.
 
 The budgets give the following placement rules:
 

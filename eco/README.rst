@@ -1,66 +1,100 @@
 ==========================
-Functional ECO
+Metal-only ECO
 ==========================
 
-A functional ECO changes a frozen base's routed database without a new
-synthesis of the layout. ``rtl/`` and ``tb/`` then stay as the base built
-them, so that ``make route`` still rebuilds the base, and the change is held
-in this folder as patches that ``make eco-src`` applies to a copy in
-``build/eco/src``. Release 2.0 carries no ECO: every fix up to it is in
-``rtl/``, and this folder holds only this description. The steps and scripts
-below are the block's ECO tools for the next change.
+Release 2.1 is a metal-only ECO of release 2.0's routed database. It fixes
+the register port at hresetn (design review, section 5) on the spare cells
+that release 2.0 carries, and keeps every cell, fill included, in its place.
+``rtl/``, ``tb/`` and ``constraints/`` stay as release 2.0 built them, so
+that ``make route`` still rebuilds release 2.0, and the change is held in
+this folder as patches that ``make eco-src`` applies to a copy in
+``build/eco/src``. The next base takes the patches into those folders.
 
-1 Files of an ECO
-=================
+1 Files
+=======
 
-An ECO adds the files below to this folder, and its own sign-off
-configuration ``signoff/rxl_top_eco.toml``, which includes the same locked
-limits, takes the patched RTL and the resynthesised netlist, and holds a
-``[frozen]`` table against the base's routed DEF.
+The ECO's files are listed in the following table. Its sign-off
+configuration is ``signoff/rxl_top_eco.toml``, which includes the same
+locked limits, takes the patched RTL, the resynthesised netlist and the
+corrected constraints, and holds a ``[frozen]`` table against release 2.0's
+routed DEF.
 
-==================  ===========================================================
-File                Content
-==================  ===========================================================
-``rtl.patch``       The RTL change.
-``tb.patch``        The new tests, applied with the RTL change.
-``design.json``     The design file of the patched copy, for the sign-off and
-                    the project's checks.
-``points.txt``      The rectification points: the base's routed net that
-                    computes the old condition, and the new one.
-==================  ===========================================================
+=====================  ========================================================
+File                   Content
+=====================  ========================================================
+``rtl.patch``          hresp held low while hresetn is low (case 22).
+``tb.patch``           A bus kept through hresetn, the AHB-Lite response
+                       monitor and accesses cut by hresetn, in the hreset run.
+``constraints.patch``  hresetn timed as a register port input, with the bound
+                       and hold exception only into its synchronizer (case 21).
+``design.json``        The design file of the patched copy, for the sign-off
+                       and the project's checks.
+``points.txt``         The rectification points and the timing restructure of
+                       hreadyout.
+=====================  ========================================================
 
 2 Steps
 =======
 
-``make eco`` builds the base's layout and then runs the steps below. The ECO
-stage moves no start cell and keeps the base's clock tree, pins and outline.
+``make eco`` builds release 2.0's layout and then runs the steps below.
 
 #. ``eco-src`` applies the patches to a copy, and fails if one does not
    apply.
 #. ``eco-synth`` synthesises the patched RTL with the release's own
-   synthesis script. The result is the netlist against which the ECO is
-   proved.
-#. ``eco-patch`` (``scripts/eco_patch.py``) finds, by exhaustive simulation
-   over the registers and ports of ``points.txt``, the routed net that
-   computes the old condition and the resynthesised netlist's net of the new
-   one. It copies that net's fan-in cone down to nets that the routed netlist
-   already has, and checks the patched routed netlist against the
-   resynthesised one by simulation, register by register. ``eco-patch-bad``
-   must see that check fail on a changed gate.
-#. ``eco-layout`` (``flow/functional_eco.tcl``) adds the gates, moves the
-   loads of the old net to the new one, removes the gates left without
-   loads, places each new gate on fill sites next to the cells it connects
-   to, and routes the changed nets.
+   synthesis script and the corrected constraints. The result is the
+   netlist against which the ECO is proved.
+#. ``eco-patch`` (``scripts/eco_patch.py``) finds each point of
+   ``points.txt`` in release 2.0's routed netlist by exhaustive simulation
+   over the point's sources. At an output port it keeps the net that drives
+   the port, after the hold buffers, as ``held``. It copies the new
+   function's cone from the resynthesised netlist, or maps a given
+   structure, down to nets that the routed netlist has, and maps each gate
+   onto a spare master and its tie levels by truth table, with the fewest
+   inputs taken off their ties. It then simulates the patched routed
+   netlist against the resynthesised one, register by register and output
+   by output. ``eco-patch-bad`` must see that check fail on a changed gate.
+#. ``eco-layout`` runs three steps on release 2.0's routed database.
+   ``flow/metal_eco.tcl`` takes for each gate the free spare of its master
+   with the least Manhattan wire to the cells and ports it joins, moves its
+   inputs off the tie nets, connects it, moves the loads, and checks that no
+   cell was added, removed, moved or resized. ``flow/metal_eco_route.tcl``
+   reads the patched DEF in a session of its own, turns every other net
+   into a special net with its shapes as special wires, and routes the
+   changed nets on M2 to M4. ``scripts/def_splice.py`` puts their wires into
+   the patched DEF, and ``flow/metal_eco_load.tcl`` reads it back and checks
+   the wiring.
 #. ``eco-final`` runs the flow's final report and GDS merge on the ECO's
-   variant and copies the views for the sign-off into ``build/rxl_top_eco``.
+   variant and copies the views and the list of used spares into
+   ``build/rxl_top_eco``.
 
-Release 2.0 has spare cells (``spare_*``, Lumpsucker-RXL specification,
-section 12.7). A change that the spare gates can make is then made in the
-metal layers alone: the ECO stage reconnects spare inputs in place of
-adding gates, and the frozen check's base layers can include every cell
-layer.
+``make signoff`` signs off release 2.0 and then the ECO, each with the
+sign-off command and the project's checks. The ECO's hand-off views come
+from its own database and constraints.
 
-3 Earlier releases
+3 Release 2.1
+=============
+
+The ECO uses three spares of the band below the SRAM row, chosen by the
+layout step as the nearest free spare of each master.
+
+======================  ===========  =========================================
+Spare                   Function     Connections
+======================  ===========  =========================================
+spare_band_34_ao32_1    AND2         hresetn and the registered response
+                                     after its hold buffers, driving hresp.
+                                     A3 and B2 stay high, B1 moves to low.
+spare_band_23_ao32_1    OR2          early_phase and the complement of
+                                     slave_ready, driving the hold buffers of
+                                     hreadyout in place of its OAI gate
+spare_band_34_nand2_1   NAND2        hresetn and the hold buffers' output,
+                                     driving hreadyout
+======================  ===========  =========================================
+
+The OAI gate of hreadyout keeps its place with no load. The changed nets
+are routed on M1 to M4 with vias V1 to V3, and the layers from V4 up are
+unchanged.
+
+4 Earlier releases
 ==================
 
 Releases are named by commit. Each rebuilds from a clean clone of its
@@ -73,8 +107,9 @@ Release  Commit    What ``make signoff`` builds there
 1.1      5bb9b44   release 1.1's layout and its sign-off (run r13)
 1.2      32b3ead   release 1.1's layout, then the release 1.2 ECO on it from
                    that commit's ``eco/`` patches, and both sign-offs (run r14)
+2.0      bfb88f6   release 2.0's layout with spare cells and its sign-off
+                   (run r18)
 =======  ========  ===========================================================
 
-Release 1.2's ECO (the command channel fix of design review case 6) is
-recorded in ``runs/r14_eco.rst``. Its fix and tests are now in ``rtl/`` and
-``tb/``.
+Release 1.2's ECO added gates and was recorded in ``runs/r14_eco.rst``. Its
+fix and tests went into ``rtl/`` and ``tb/`` with release 2.0.
