@@ -162,6 +162,13 @@ signoff-eco:
 	@cat build/reports/signoff_eco/summary.txt
 	@! grep -q '^FAIL' build/reports/signoff_eco/summary.txt
 
+# Release 2.0's layout timed with the ECO's constraints, which time hresetn
+# with the register port's budgets: the slack that the ECO must mend
+.PHONY: eco-base-slack
+eco-base-slack:
+	signoff run signoff/rxl_top_eco.toml --only slack -D layout=build/rxl_top -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/eco_base_slack
+
 # The project's checks of the ECO alone, while working
 .PHONY: eco-project-checks
 eco-project-checks:

@@ -258,3 +258,48 @@ Worst lclk path of the block            10.5    13.6    -0.4    10.5
 The worst lclk path lies in the ingress capture and the link queue refill
 logic in every column, not in the grant path, which keeps over 100 ps at
 placement.
+
+5 Review after release 2.0
+==========================
+
+A review of release 2.0's register port, by reading and with a short
+zero-delay simulation of its own, found the two cases below, which the
+testbench and the constraints missed. Release 2.0 is a frozen base with
+spare cells, so release 2.1 fixes them in the metal layers alone, as an ECO
+on release 2.0's routed database (``eco/README.rst``). The RTL change, the
+new tests and the corrected constraints are patches in ``eco/``, and the
+sign-off's fault check takes the RTL fix out of its patch and sees the
+bench fail.
+
+.. csv-table::
+   :header: "No.", "Case", "Severity", "Fix", "Covered by", "Result"
+   :widths: 4, 30, 10, 26, 14, 16
+
+   "21","hreadyout depends on the hresetn pin through gates, so it reaches the bus, and through the bus's HREADY the master and the slave's own phase registers. The constraints bounded every path from hresetn at one hclk period for the sake of the reset synchronizer, so this path was never timed with the register port's budgets: about 1.8 ns allowed inside the block against 233 ps. A write to CTRL presented at an edge with hresetn low is kept; hresetn rises 40 ps before the next edge; hreadyout falls 40 ps before that edge, so the master and early_phase can sample HREADY differently and the slave can apply a write that the master has finished. The specification promised the held access at any phase of the release.","Serious, constraints and text","The specification requires hresetn to be released synchronously to hclk within the register port's input budget of 1.5 ns, and states the outcome for such a release (interface 7.2, plan 7). The corrected constraints time hresetn as a bus input, so its paths to hreadyout and hresp have both budgets, setup and hold, and keep the bound and the hold exception only into the synchronizer's clear pins, found by query. Release 2.0's path missed, and the ECO restructures hreadyout on spare cells so that hresetn is one gate from the pin (section 5.1).","eco-base-slack and the ECO's sign-off slack check, at SS and FF in both modes","Release 2.0 with the corrected constraints: -56.6 ps at SS in func (hresetn to hreadyout, 289.6 ps in the block). Release 2.1: see section 5.1."
+   "22","hresetn falling in the first cycle of an ERROR response gives a one-cycle ERROR. A halfword write to CTRL is taken, so hresp is 1 and hreadyout 0; hresetn falls 1 ns later; hreadyout rises at once but the registered hresp stays 1, so the next edge samples HREADY 1 and HRESP 1 with no earlier edge of HRESP 1 and HREADY 0. A bus that is not reset with hresetn sees an illegal response.","Minor","hresp is held at 0 while hresetn is low, gated as hreadyout is (eco/rtl.patch). A data phase cut by hresetn then ends OKAY at the next edge in every cycle of an access (interface 6.1, 7.2 and 8).","The hreset run of eco/tb.patch: a bus kept through hresetn, a response monitor at every edge and 30 cuts, at five hclk phases, of both ERROR cycles, held writes, counter reads and ERROR clears","Fails on release 2.0's RTL (one-cycle ERROR response at 004; 26 distinct failures with +keep_going, all in the ERROR cuts). Passes on the patched RTL. The sign-off's fault check takes the fix out of the patch and sees the bench fail."
+
+The same review simulated the late record and the credit hold of release
+2.0 outside the repository: random single headers, greedy pairs over 2 to
+8 queues with worst waits of 256 to 268 cycles, singles and pairs mixed,
+and 3,000 cycles of egress ready low and of no fabric credit in mid-traffic.
+It found no failing case. It built no traffic aimed at the general bound,
+which stays open.
+
+5.1 Timing of hresetn in the ECO
+--------------------------------
+
+In release 2.0 the path from hresetn to hreadyout ran through the input
+buffer, the OAI gate of hreadyout, its output buffer and five hold buffers,
+289.6 ps at SS against the 233 ps that the budgets leave. The hold buffers
+alone took 157 ps. A first restructure joined hresetn again after the hold
+buffers with a spare NAND2 and an inverter, and left the OAI gate as it
+was. It mended the falling edge only: on the release, hreadyout still
+followed the OAI gate's output through the buffers, and an ad hoc timing of
+that layout read -114.1 ps. The released structure takes the registered
+part alone through the hold buffers. A spare AO32 by the OAI gate gives
+the complement of slave_ready and not early_phase from the gate's own input
+nets, the output buffer takes its load from it, and a spare NAND2 by the pin
+joins the buffers' output with hresetn. hresp gets its AND with hresetn
+from a spare AO32 after its own hold buffers. The hold buffers then keep
+their delay on the register paths, where they were placed for hold, and
+hresetn is one gate from each pin.

@@ -10,6 +10,11 @@ include = "signoff/rxl_top.limits.toml"
 design  = "eco/design.json"
 patience = 3
 
+# The layout's views: the ECO's, or release 2.0's with -D layout=build/rxl_top
+# to time the base with the corrected constraints (make eco-base-slack)
+[vars]
+layout = "build/rxl_top_eco"
+
 # ------------------------------------------------------------------------------
 # Views
 # ------------------------------------------------------------------------------
@@ -17,8 +22,8 @@ patience = 3
 # netlist is proved.
 [files]
 synth = "build/rxl_top_eco/synth.v"
-def   = "build/rxl_top_eco/final.def"
-gds   = "build/rxl_top_eco/final.gds"
+def   = "$layout/final.def"
+gds   = "$layout/final.gds"
 
 # ------------------------------------------------------------------------------
 # Frozen release 2.0 layout
