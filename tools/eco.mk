@@ -15,7 +15,7 @@ ECO_RTL      = $(addprefix $(ROOT)/,$(shell python3 -c "import json; print(' '.j
 # Routing of the changed nets: the layers of new wires, and the top layer of
 # wires that a net keeps when it only gains a branch
 ECO_NET_LAYERS     := M2-M4
-ECO_ROUTING_LAYERS := M2-M4
+ECO_ROUTING_LAYERS := M2-M6
 
 ECO_LAYOUT   = ECO_HOOKS=$(ROOT)/tools/eco_hooks.tcl $(MAKE) --no-print-directory FLOW_VARIANT=$(ECO_VARIANT) \
                eco-flow-step
