@@ -1,11 +1,10 @@
 # ==============================================================================
 # points.txt    rectification points of the release 2.1 ECO
 # ==============================================================================
-# Sources are registers by instance name, or input ports. A point at an
-# output port keeps the routed net that drives the port as held. A new
-# function that names held keeps the old function and changes the structure;
-# held then carries the function of its held line. A point at a cell's input
-# pin moves that load alone.
+# Sources are registers by instance name, or input ports. Each point lies on
+# the buffers that drive an output port, so that the port keeps its buffer:
+# at the last buffer's input, or behind the port at the first buffer's input.
+# held is the point's own net, with the function of its held line.
 
 # ------------------------------------------------------------------------------
 # Sources
@@ -18,20 +17,21 @@ source  reset   hresetn
 # ------------------------------------------------------------------------------
 # Register port response, held OKAY while hresetn is low
 # ------------------------------------------------------------------------------
+# The AND joins the registered response after its hold buffers.
 point   response
 at      hresp
 old     error
-new     error & reset
+new     held & reset
 
 # ------------------------------------------------------------------------------
-# hreadyout, with hresetn one gate from the port
+# hreadyout, with hresetn one gate from its output buffer
 # ------------------------------------------------------------------------------
-# The routed path from hresetn runs through the OAI gate, the output buffer
-# and five hold buffers, about 300 ps at SS against the 233 ps that the
-# register port's budgets leave. The hold buffers now carry the registers'
-# part alone, as its complement, and hresetn joins after them.
+# In the base, hresetn reaches hreadyout through the OAI gate, the output
+# buffer and five hold buffers, about 290 ps at SS against the 233 ps that
+# the register port's budgets leave. The hold buffers now carry the
+# registers' part alone, as its complement, and hresetn joins after them.
 point   ready_core
-net     output1407/A
+behind  hreadyout
 old     ~reset | (ready & ~early)
 new     ~ready | early
 

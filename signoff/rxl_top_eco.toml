@@ -29,14 +29,15 @@ gds   = "$layout/final.gds"
 # Frozen release 2.0 layout
 # ------------------------------------------------------------------------------
 # A metal-only change: every cell, fill included, stays in its place, and the
-# spare cell takes new connections. The changed nets are routed on M2 to M4,
-# with pin access on M1, so the layers from V4 up keep every wire and via.
-# The spare that the ECO takes (spare_band_34_ao32_1) keeps its place and
-# master, so no kept item changes with it and it needs no except entry.
+# spare cells take new connections. The changed nets are routed on M2 to M4,
+# with pin access on M1, and the buffered hresetn net takes its branch from
+# its own M5 wire, so the layers from V5 up keep every wire and via.
+# The spares that the ECO takes keep their places and masters, so no kept
+# item changes with them and they need no except entry.
 [frozen]
 start  = "build/rxl_top/final.def"
 keep   = ["ports", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 
 # ------------------------------------------------------------------------------
 # Planted fault
