@@ -63,6 +63,17 @@ doc-pictures: layout-picture $(BUILD)/routed.png
 	convert $(BUILD)/placed.png -resize 900x doc/placed.png
 	convert $(BUILD)/routed.png -resize 900x doc/layout.png
 
+# The ECO's change by the register port: its wires and spares over the
+# placed cells, from 0 to 24 um east and 18 to 48 um north of the origin
+.PHONY: eco-picture
+eco-picture:
+	mkdir -p build/eco/picture
+	PICTURE_LEFS='$(PICTURE_LEFS)' PICTURE_DEF=build/rxl_top_eco/final.def \
+	  PICTURE_NETS=$(ECO_RESULTS)/5_5_eco_nets.txt PICTURE_SPARES=build/rxl_top_eco/spares_used.txt \
+	  PICTURE_AREA='0 18 24 48' PICTURE_OUT=build/eco/picture/eco.png QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_init -exit flow/eco_picture.tcl > build/eco/picture/picture.log 2>&1
+	convert build/eco/picture/eco.png -resize 600x -colors 64 doc/eco_change.png
+
 # ------------------------------------------------------------------------------
 # Checks held in CI
 # ------------------------------------------------------------------------------
