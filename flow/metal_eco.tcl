@@ -53,28 +53,6 @@ proc port_point {bterm} {
 # ------------------------------------------------------------------------------
 # Patch commands
 # ------------------------------------------------------------------------------
-# The port keeps its net; the cell that drove it drives a new net instead.
-proc eco_move_driver {port_name held_name} {
-  set net [signal_net $port_name]
-  set drivers {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lappend drivers $iterm
-    }
-  }
-  if {[llength $drivers] != 1 || [llength [$net getBTerms]] != 1} {
-    error "net $port_name needs one driving cell and its port"
-  }
-  set driver [lindex $drivers 0]
-  set held [odb::dbNet_create $::block $held_name]
-  $held setSigType SIGNAL
-  $driver disconnect
-  $driver connect $held
-  mark_changed $port_name 0
-  mark_changed $held_name 0
-  puts "ECO: [[$driver getInst] getName]/[[$driver getMTerm] getName] moves from $port_name to $held_name"
-}
-
 # One load moves to another net, made here if it is new
 proc eco_move_pin {instance_name pin_name net_name} {
   set inst [$::block findInst $instance_name]
