@@ -1117,6 +1117,9 @@ def main():
     print(f"nets whose loads move {len(patch.moves)}")
     for old, new_net, point in patch.moves:
         print(f"  {old} -> {new_net} ({point})")
+    print(f"single loads that move {len(patch.pins)}")
+    for instance_name, pin, new_net, point in patch.pins:
+        print(f"  {instance_name}/{pin} -> {new_net} ({point})")
 
     # Check: the patched routed netlist against the new one, on the
     # exhaustive patterns of the sources and on random words.
