@@ -299,7 +299,10 @@ that layout read -114.1 ps. The released structure takes the registered
 part alone through the hold buffers. A spare AO32 by the OAI gate gives
 the complement of slave_ready and not early_phase from the gate's own input
 nets, the output buffer takes its load from it, and a spare NAND2 by the pin
-joins the buffers' output with hresetn. hresp gets its AND with hresetn
-from a spare AO32 after its own hold buffers. The hold buffers then keep
-their delay on the register paths, where they were placed for hold, and
-hresetn is one gate from each pin.
+joins the fifth hold buffer's output with hresetn and drives the last one.
+hresp gets its AND with hresetn from a spare AO32 ahead of its own last
+buffer. The hold buffers keep their delay on the register paths, where
+they were placed for hold, each port keeps its buffer, and hresetn reaches
+each pin through its input buffer, one spare and the output buffer. A
+layout whose spares drove the pins straight failed the sign-off's check
+that every port meets a buffer.

@@ -253,8 +253,8 @@ func and one sclk period in shift, without a hold check.
 From release 2.1, hresetn is a register port input like the others. It
 must be released synchronously to hclk and reach the block's pin within
 1.5 ns of the hclk edge that it follows, as AHB-Lite requires of HRESETn.
-hreadyout and hresp follow hresetn through one gate each, and those paths
-are timed with the input and output budgets, 233 ps inside the block. Only
+hreadyout and hresp follow hresetn through its input buffer, one gate and
+their output buffers, and those paths are timed with the input and output budgets, 233 ps inside the block. Only
 the paths into the clear pins of the hclk reset synchronizer keep a bound
 of one hclk period in func (one sclk period in shift) without a hold check.
 In shift, hresetn has the sclk port budget of 2000 ps. Release 2.0's

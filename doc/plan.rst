@@ -720,14 +720,15 @@ inside the block against the 233 ps that the budgets leave (design review,
 case 21).
 
 In release 2.0 the path ran through the OAI gate of hreadyout, its output
-buffer and five hold buffers, about 300 ps at SS. The release 2.1 ECO takes
-hresetn in again at the port: the hold buffers now carry the registered
+buffer and five hold buffers, about 290 ps at SS. The release 2.1 ECO takes
+hresetn in again by the port: the hold buffers now carry the registered
 part alone (slave_ready and not early_phase, as its complement, from a
-spare AO32), and a spare NAND2 joins it with hresetn one gate from the pin.
-hresp is gated by hresetn in the same way, through a spare AO32 used as an
-AND2 after the hold buffers of the registered response, so that an ERROR
-response cut by hresetn ends OKAY and never after one cycle (design review,
-case 22).
+spare AO32), and a spare NAND2 joins it with hresetn ahead of the last
+buffer, which still drives the pin. hresp is gated by hresetn in the same
+way, through a spare AO32 used as an AND2 ahead of its last buffer, so that
+an ERROR response cut by hresetn ends OKAY and never after one cycle
+(design review, case 22). hresetn reaches both pins through its input
+buffer, one spare and the output buffer.
 
 The reset scheme of the sign-off's crossings check, which allows the raw
 reset into its synchronizer only, still holds, because these paths reach

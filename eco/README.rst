@@ -45,12 +45,13 @@ File                   Content
    netlist against which the ECO is proved.
 #. ``eco-patch`` (``scripts/eco_patch.py``) finds each point of
    ``points.txt`` in release 2.0's routed netlist by exhaustive simulation
-   over the point's sources. At an output port it keeps the net that drives
-   the port, after the hold buffers, as ``held``. It copies the new
-   function's cone from the resynthesised netlist, or maps a given
-   structure, down to nets that the routed netlist has, and maps each gate
-   onto a spare master and its tie levels by truth table, with the fewest
-   inputs taken off their ties. It then simulates the patched routed
+   over the point's sources. Each point of this ECO lies on the buffers of
+   an output port, found by query, and keeps the net it lies on as
+   ``held``. Its expression is mapped onto spare masters and their tie
+   levels by truth table, over held, nets of the old cone and hresetn's
+   buffered net, with the fewest inputs taken off their ties. A point given
+   by its old and new functions alone copies the new function's cone from
+   the resynthesised netlist instead. It then simulates the patched routed
    netlist against the resynthesised one, register by register and output
    by output. ``eco-patch-bad`` must see that check fail on a changed gate.
 #. ``eco-layout`` runs three steps on release 2.0's routed database.
@@ -80,19 +81,23 @@ layout step as the nearest free spare of each master.
 ======================  ===========  =========================================
 Spare                   Function     Connections
 ======================  ===========  =========================================
-spare_band_34_ao32_1    AND2         hresetn and the registered response
-                                     after its hold buffers, driving hresp.
-                                     A3 and B2 stay high, B1 moves to low.
+spare_band_34_ao32_1    AND2         hresetn after its input buffer and the
+                                     registered response after five of its
+                                     hold buffers, driving the last one. A3
+                                     and B2 stay high, B1 moves to low.
 spare_band_23_ao32_1    OR2          early_phase and the complement of
-                                     slave_ready, driving the hold buffers of
-                                     hreadyout in place of its OAI gate
-spare_band_34_nand2_1   NAND2        hresetn and the hold buffers' output,
-                                     driving hreadyout
+                                     slave_ready, driving the output buffer
+                                     of hreadyout in place of its OAI gate
+spare_band_34_nand2_1   NAND2        hresetn after its input buffer and the
+                                     fifth hold buffer of hreadyout, driving
+                                     the last one
 ======================  ===========  =========================================
 
-The OAI gate of hreadyout keeps its place with no load. The changed nets
-are routed on M1 to M4 with vias V1 to V3, and the layers from V4 up are
-unchanged.
+Each port keeps its buffer, and hresetn reaches each of them through one
+spare. The OAI gate of hreadyout keeps its place with no load. The changed
+nets are routed on M2 to M4 with pin access on M1, and the branch of the
+buffered hresetn net joins its own M5 wire, so M1 to M5 and V1 to V4 change
+and the layers from V5 up are unchanged (``runs/r19_eco.rst``).
 
 4 Earlier releases
 ==================
