@@ -47,32 +47,55 @@ patch pass on release 2.0. With ``eco/rtl.patch`` all twelve runs pass.
 -----------------------------------
 
 Release 2.0's routed layout was timed with the corrected constraints by the
-sign-off's slack check (``make eco-base-slack``, run r19a). The only
-failing item::
+sign-off's slack check (``make eco-base-slack``, run r19a, 7 minutes). It
+failed one item::
 
-  output_setup/func/SS: -0.056632 ns, hresetn to hreadyout
+  fail output_setup/func/SS: -0.056632 ns (at least 0), hresetn to hreadyout;
+    1 of 641 endpoints miss, by 0.05663 ns in all
 
 The path took 289.6 ps inside the block against 233 ps: the input buffer
 (44.6 ps), the OAI gate of hreadyout placed 28 um away (35.5 ps), its
 output buffer (46.1 ps) and five hold buffers (157 ps). A timing script of
 OpenROAD's, run one corner a session outside the repository on the same
-views, gave the same -56.6 ps and the rest of the table below. hresp had no
-path from hresetn before the change.
+views, gave the same -56.6 ps and cell delays. hresp had no path from
+hresetn before the change. The slacks of every path from hresetn, from the
+sign-off's own tables of r19a and of the ECO's sign-off (r19e; r19 gave
+the same), are given in the following table, in ps.
 
-===============================  ======  ==========  ==========  ==========  ==========
-Path (release 2.0, ps)           Mode    SS setup    SS hold     FF setup    FF hold
-===============================  ======  ==========  ==========  ==========  ==========
-hresetn to hreadyout             func    -56.6       +214.6      +98.7       +100.1
-hresetn to hreadyout             shift   +5610.4     +214.6      +5765.7     +100.1
-hresetn to u_hrst_sync (bound)   func    +1622.2     -           +1705.8     -
-hresetn to u_hrst_sync (bound)   shift   +7577.4     -           +7725.6     -
-===============================  ======  ==========  ==========  ==========  ==========
+=============  =====  ======  ============  ============  ============  ============
+Path           Mode   Corner  2.0 setup     2.0 hold      2.1 setup     2.1 hold
+=============  =====  ======  ============  ============  ============  ============
+to hreadyout   func   SS      -56.6         +214.6        +82.6         +112.5
+to hreadyout   func   TT      +43.5         +141.7        +132.1        +71.8
+to hreadyout   func   FF      +98.7         +100.1        +160.1        +49.0
+to hresp       func   SS      no path       no path       +52.1         +144.4
+to hresp       func   TT      no path       no path       +111.2        +93.1
+to hresp       func   FF      no path       no path       +144.6        +64.1
+to hreadyout   shift  SS      +5610.4       +214.6        +5749.6       +112.5
+to hreadyout   shift  FF      +5765.7       +100.1        +5827.1       +49.0
+to hresp       shift  SS      no path       no path       +5719.1       +144.4
+to hresp       shift  FF      no path       no path       +5811.6       +64.1
+to u_hrst_sync func   SS      +1622.2       excepted      +1603.2       excepted
+to u_hrst_sync shift  SS      +7577.4       excepted      +7558.3       excepted
+=============  =====  ======  ============  ============  ============  ============
 
-The query for the synchronizer's clear pins found u_hrst_sync.meta and
-u_hrst_sync.held (RESETN) in both modes. With a misspelled instance name it
-stopped the SDC: ``hresetn reaches no pin of u_hrst_sync, so its reset
-exceptions would match nothing``. lrst_n reaches only its own
-synchronizer's two clear pins.
+The paths into u_hrst_sync are recovery checks under the bound of one
+period, whose arrival includes the 1.5 ns input budget. The query for the
+synchronizer's clear pins found u_hrst_sync.meta and u_hrst_sync.held
+(RESETN) in both modes. With a misspelled instance name it stopped the SDC:
+``hresetn reaches no pin of u_hrst_sync, so its reset exceptions would match
+nothing``. lrst_n reaches only its own synchronizer's two clear pins.
+
+The worst path from hresetn in release 2.1, func SS (r19e)::
+
+  1.5000  1.6926 v input external delay
+  0.0015  1.6941 v hresetn (in)
+  0.0569  1.7509 v input472/Y (BUFx2_ASAP7_75t_R)
+  0.0739  1.8249 v spare_band_34_ao32_1/Y (AO32x1_ASAP7_75t_R)
+  0.0480  1.8729 v hold13865/Y (BUFx2_ASAP7_75t_R)
+  0.0006  1.8735 v hresp (out)
+          1.9256   data required time
+          0.0521   slack (MET)
 
 3 Patch
 =======
@@ -115,8 +138,9 @@ the least Manhattan wire to the cells it joins::
 Group spare_band_34 lies at the west edge 2 um above the register port's
 output buffers, and group spare_band_23 4 um from the OAI gate and the
 slave_ready and early_phase flops. Eleven nets changed: the three moved
-loads' old and new nets, hresetn's buffered net, two nets of the flops, the
-tie nets of the two groups, and the OAI gate's output, now open. In the
+loads' old and new nets, hresetn's buffered net, two nets of the flops and
+the tie nets of the two groups, and the OAI gate's output lost its wire and
+is open. The frozen check counts these 12 nets as rerouted. In the
 routing session every other net was a special net, and the router ended
 with 0 violations on the first iteration that met them. The read-back found
 no wiring fault.
@@ -131,7 +155,7 @@ west edge with the register port's pins is on the left.*
 5 Frozen check and layers
 =========================
 
-A run of the frozen check with every layer listed (r19c) showed changes on
+A run of the frozen check with every layer listed (r19d) showed changes on
 M1 to M5 and V1 to V4 only::
 
   layer/V3: 5 changes: eco21_ready_core (VIA34 new at 2.997 34.236), eco21_response
@@ -148,18 +172,30 @@ clock tree, pins, pin order and outline.
 
 r19b timed a first ECO whose spares drove hresp and hreadyout and joined
 hresetn after the hold buffers of hreadyout with an inverter and a NAND2.
-An ad hoc timing of its layout read -114.1 ps from hresetn to hreadyout at
-SS, because the release edge still ran through the OAI gate and the hold
-buffers. With the OAI gate's load moved to a spare AO32 that leaves hresetn
-out, the same timing read +164.2 ps. That layout's sign-off level (r19b,
-stopped after 30 minutes) failed three items: the electrical check's
-port buffers (hreadyout, hresetn and hresp met logic with no buffer), the
-views' model check, where the corrected SDC's query found no synchronizer in
-the block's timing model, and the clock report's cell report, which did not
-know the used spares. The points now lie on the port buffers, the model
-check tells the SDC that it reads a model, and the clock report takes the
-used-spare list.
+An ad hoc timing in a flow session with the corrected constraints read
+-114.1 ps from hresetn to hreadyout at SS, because the release edge still
+ran through the OAI gate and the hold buffers. With the OAI gate's load
+moved to a spare AO32 that leaves hresetn out, the same timing read +164.2
+ps.
 
-r19c ran the frozen check with every layer, the electrical check and the
+r19c was that layout's sign-off level, stopped after 30 minutes. It failed
+three items: the electrical check's port buffers (hreadyout, hresetn and
+hresp met logic with no buffer), the views' model check, where the
+corrected SDC's query found no synchronizer in the block's timing model,
+and the clock report's cell report, which did not know the used spares.
+The points now lie on the port buffers, the model check tells the SDC that
+it reads a model, and the clock report takes the used-spare list.
+
+r19d ran the frozen check with every layer, the electrical check and the
 slack check on the final structure: electrical passed, and the block's
 worst setup and hold stayed at release 2.0's +39.5 ps and +6.1 ps.
+
+r19e was the ECO's whole sign-off level in the working tree (``make
+signoff-eco`` after ``make eco`` at commit ``70b71eb``)::
+
+  SIGNOFF PASS rxl_top_eco: 31 passed; not applicable: antenna, rebuilt, levels
+
+with frozen, goals (cells added, removed, moved and resized 0, nets
+rerouted 12), faults and record applied, and every project check of the
+ECO's level passed. ``make record-eco`` then wrote the ECO's rows of
+``signoff.csv`` from the same layout.
