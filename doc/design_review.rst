@@ -275,7 +275,7 @@ bench fail.
    :header: "No.", "Case", "Severity", "Fix", "Covered by", "Result"
    :widths: 4, 30, 10, 26, 14, 16
 
-   "21","hreadyout depends on the hresetn pin through gates, so it reaches the bus, and through the bus's HREADY the master and the slave's own phase registers. The constraints bounded every path from hresetn at one hclk period for the sake of the reset synchronizer, so this path was never timed with the register port's budgets: about 1.8 ns allowed inside the block against 233 ps. A write to CTRL presented at an edge with hresetn low is kept; hresetn rises 40 ps before the next edge; hreadyout falls 40 ps before that edge, so the master and early_phase can sample HREADY differently and the slave can apply a write that the master has finished. The specification promised the held access at any phase of the release.","Serious, constraints and text","The specification requires hresetn to be released synchronously to hclk within the register port's input budget of 1.5 ns, and states the outcome for such a release (interface 7.2, plan 7). The corrected constraints time hresetn as a bus input, so its paths to hreadyout and hresp have both budgets, setup and hold, and keep the bound and the hold exception only into the synchronizer's clear pins, found by query. Release 2.0's path missed, and the ECO restructures hreadyout on spare cells so that hresetn is one gate from the pin (section 5.1).","eco-base-slack and the ECO's sign-off slack check, at SS and FF in both modes","Release 2.0 with the corrected constraints: -56.6 ps at SS in func (hresetn to hreadyout, 289.6 ps in the block). Release 2.1: see section 5.1."
+   "21","hreadyout depends on the hresetn pin through gates, so it reaches the bus, and through the bus's HREADY the master and the slave's own phase registers. The constraints bounded every path from hresetn at one hclk period for the sake of the reset synchronizer, so this path was never timed with the register port's budgets: about 1.8 ns allowed inside the block against 233 ps. A write to CTRL presented at an edge with hresetn low is kept; hresetn rises 40 ps before the next edge; hreadyout falls 40 ps before that edge, so the master and early_phase can sample HREADY differently and the slave can apply a write that the master has finished. The specification promised the held access at any phase of the release.","Serious, constraints and text","The specification requires hresetn to be released synchronously to hclk within the register port's input budget of 1.5 ns, and states the outcome for such a release (interface 7.2, plan 7). The corrected constraints time hresetn as a bus input, so its paths to hreadyout and hresp have both budgets, setup and hold, and keep the bound and the hold exception only into the synchronizer's clear pins, found by query. Release 2.0's path missed, and the ECO restructures hreadyout on spare cells so that hresetn is one gate from the pin (section 5.1).","eco-base-slack and the ECO's sign-off slack check, at SS, TT and FF in both modes","Release 2.0 with the corrected constraints: -56.6 ps at SS in func (hresetn to hreadyout, 289.6 ps in the block). Release 2.1: +52.1 ps (hresetn to hresp) and +82.6 ps (to hreadyout) at SS, hold +49.0 ps at FF (section 5.1)."
    "22","hresetn falling in the first cycle of an ERROR response gives a one-cycle ERROR. A halfword write to CTRL is taken, so hresp is 1 and hreadyout 0; hresetn falls 1 ns later; hreadyout rises at once but the registered hresp stays 1, so the next edge samples HREADY 1 and HRESP 1 with no earlier edge of HRESP 1 and HREADY 0. A bus that is not reset with hresetn sees an illegal response.","Minor","hresp is held at 0 while hresetn is low, gated as hreadyout is (eco/rtl.patch). A data phase cut by hresetn then ends OKAY at the next edge in every cycle of an access (interface 6.1, 7.2 and 8).","The hreset run of eco/tb.patch: a bus kept through hresetn, a response monitor at every edge and 30 cuts, at five hclk phases, of both ERROR cycles, held writes, counter reads and ERROR clears","Fails on release 2.0's RTL (one-cycle ERROR response at 004; 26 distinct failures with +keep_going, all in the ERROR cuts). Passes on the patched RTL. The sign-off's fault check takes the fix out of the patch and sees the bench fail."
 
 The same review simulated the late record and the credit hold of release
@@ -306,3 +306,17 @@ they were placed for hold, each port keeps its buffer, and hresetn reaches
 each pin through its input buffer, one spare and the output buffer. A
 layout whose spares drove the pins straight failed the sign-off's check
 that every port meets a buffer.
+
+The slacks of the paths from hresetn in func mode, from the sign-off's own
+tables, are given in the following table (ps). Release 2.0's come from its
+layout timed with the corrected constraints (run r19a), release 2.1's from
+the ECO's sign-off (run r19).
+
+===================  ======  =============  =============  =============  =============
+Path                 Corner  2.0 setup      2.0 hold       2.1 setup      2.1 hold
+===================  ======  =============  =============  =============  =============
+hresetn, hreadyout   SS      -56.6          +214.6         +82.6          +112.5
+hresetn, hreadyout   FF      +98.7          +100.1         +160.1         +49.0
+hresetn, hresp       SS      no path        no path        +52.1          +144.4
+hresetn, hresp       FF      no path        no path        +144.6         +64.1
+===================  ======  =============  =============  =============  =============

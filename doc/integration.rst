@@ -16,9 +16,15 @@ placed as drawn or mirrored about the vertical axis, which reverses its
 south pin order (section 2.3). Release 2.0 is a new base on release 1.1's
 outline, pins, floorplan, power grid and clock structure, with the fixes of
 the design review in its RTL and 82 groups of spare cells for metal-only
-changes (section 2.4). The figures in these notes come from run r18
-(``runs/r18_release.rst``), release 2.0, built from commit ``bfb88f6``,
-unless a figure names another run. The port and register behaviour is
+changes (section 2.4). Release 2.1 is a metal-only ECO of release 2.0 on
+three of those spares, which fixes the register port at hresetn and
+requires hresetn to be released synchronously to hclk (sections 3.3 and
+4.3). Its cells, pins, floorplan, grid and clock tree are release 2.0's, so
+the figures in these notes come from run r18 (``runs/r18_release.rst``),
+release 2.0, built from commit ``bfb88f6``, unless a figure names another
+run. Run r19 (``runs/r19_eco.rst``) gave the same power, clock and cell
+figures for release 2.1. The hand-off views of release 2.1 come from the
+ECO's database and its corrected constraints. The port and register behaviour is
 specified in the interface specification (``doc/interface.rst``).
 
 2 Outline, pins and layers
