@@ -55,6 +55,12 @@ r16c   detailed placement      -         +10.5    -         -       -         - 
 r17a   GDS, sign-off stopped   74,760    +23.6    0         +7.2    0         0     -         ``r17_base_layout.rst``
 r17    GDS, whole sign-off     74,760    +39.5    0         +6.1    0         0     27,487    ``r17_base_layout.rst``
 r18    GDS, release sign-off   74,760    +39.5    0         +6.1    0         0     27,487    ``r18_release.rst``
+r19a   GDS, sign-off slack     74,760    -56.6    -56.6     +6.1    0         0     -         ``r19_eco.rst``
+r19b   ECO, ad hoc timing      74,571    -114.1   -         -       -         0     -         ``r19_eco.rst``
+r19c   ECO, sign-off stopped   74,571    +39.5    0         +6.1    0         0     -         ``r19_eco.rst``
+r19d   ECO, sign-off slack     74,571    +39.5    0         +6.1    0         0     -         ``r19_eco.rst``
+r19e   ECO, whole sign-off     74,571    +39.5    0         +6.1    0         0     27,487    ``r19_eco.rst``
+r19    ECO, release sign-off   74,571    +39.5    0         +6.1    0         0     27,487    ``r19_eco.rst``
 =====  ======================  ========  =======  ========  ======  ========  ====  ========  ==========================
 
 Synthesis slack (r01, r02) is the synthesis tool's own estimate before any
@@ -103,6 +109,18 @@ own final figures, since its sign-off stopped at a bench failure; r17 and
 r18 give the sign-off's. r17 and r18 hold 84,038 placed instances and 1,148
 spare cells, and their area adds the SRAMs' 15,098 um2 to the routed cell
 area with spares.
+The r19 runs time and sign off the release 2.1 ECO on release 2.0's routed
+database, with the corrected constraints. r19a times release 2.0 itself
+(``make eco-base-slack``). The cell count of r19b to r19 is that of the
+patched RTL's synthesised netlist; the ECO holds release 2.0's 84,038 placed
+instances and 1,148 spare cells, 3 of them used. r19b is a timing in a flow
+session of a first structure, whose slack is that of the hresetn path alone.
+r19c was stopped after failing the electrical check, r19d ran the frozen,
+electrical and slack checks, and r19e the ECO's whole sign-off level in the
+working tree. r19 is the fresh-clone ``make signoff`` that rebuilt and
+signed off release 2.0 (with r18's figures) before the ECO, and is release
+2.1. ``signoff.csv`` holds the ECO's figures under rxl_top_eco, written by
+``make record-eco`` on r19e's layout.
 
 2 RTL freeze
 ============
