@@ -57,7 +57,7 @@ r17    GDS, whole sign-off     74,760    +39.5    0         +6.1    0         0 
 r18    GDS, release sign-off   74,760    +39.5    0         +6.1    0         0     27,487    ``r18_release.rst``
 r19a   GDS, sign-off slack     74,760    -56.6    -56.6     +6.1    0         0     -         ``r19_eco.rst``
 r19b   ECO, ad hoc timing      74,571    -114.1   -         -       -         0     -         ``r19_eco.rst``
-r19c   ECO, sign-off stopped   74,571    -        -         -       0         0     -         ``r19_eco.rst``
+r19c   ECO, sign-off stopped   74,571    -        -         -       0         -     -         ``r19_eco.rst``
 r19d   ECO, sign-off slack     74,571    +39.5    0         +6.1    0         0     -         ``r19_eco.rst``
 r19e   ECO, whole sign-off     74,571    +39.5    0         +6.1    0         0     27,487    ``r19_eco.rst``
 r19    ECO, release sign-off   74,571    +39.5    0         +6.1    0         0     27,487    ``r19_eco.rst``
