@@ -199,3 +199,22 @@ with frozen, goals (cells added, removed, moved and resized 0, nets
 rerouted 12), faults and record applied, and every project check of the
 ECO's level passed. ``make record-eco`` then wrote the ECO's rows of
 ``signoff.csv`` from the same layout.
+
+7 Checks seen failing
+=====================
+
+Each check that the ECO adds was run once on a bad input, outside the
+build, and failed as it must:
+
+* ``scripts/def_splice.py`` with a net that is in neither DEF (``FAIL  net
+  nosuchnet is not in both files``) and with a routed DEF whose net has no
+  wires (``FAIL  net net12927 has no wires in ...``), exit 1 each.
+* The read-back step on a spliced DEF with one M3 segment of
+  eco21_ready_core removed: ``the spliced wiring has 14 faults``.
+* The cell report with a used spare that the layout lacks: ``MISS  spare:
+  used spare spare_band_99_ao32_1 is not in the layout``, and without the
+  used-spare list the taken spares' inputs show as off their ties.
+* The corrected SDC's query with a misspelled synchronizer name, in both
+  modes (section 2.2), and ``eco-patch-bad`` (section 3).
+* The ECO's planted fault: with the fix taken out of ``eco/rtl.patch`` the
+  sign-off's faults check saw the bench fail (r19e and r19).
