@@ -218,3 +218,24 @@ build, and failed as it must:
   modes (section 2.2), and ``eco-patch-bad`` (section 3).
 * The ECO's planted fault: with the fix taken out of ``eco/rtl.patch`` the
   sign-off's faults check saw the bench fail (r19e and r19).
+
+8 Not checked
+=============
+
+* The new tests cut single transfers at one phase of hclk against lclk and
+  no closer than about 330 ps before an edge. No LOAD or plain write is cut
+  on the kept bus, and no back-to-back transfer. A cut in the second ERROR
+  cycle looks like a legal ERROR at the bus, and only the check of the edges
+  with hresetn low catches it there. The return-to-service checks of IN0,
+  of the next halfword write and of the clear were not seen to fail.
+* Several older tests of ``tb/`` release hresetn up to 3.2 ns after an
+  edge, beyond the new budget. They pass in zero-delay simulation and stay
+  as the locked testbench has them.
+* A release of hresetn late in the cycle is now outside the specification,
+  and no timing covers it; the interface specification says so.
+* The views' model check leaves hresetn out, so the timing model's arcs from
+  hresetn to hreadyout and hresp are not compared with the block.
+* The equivalence of the ECO's netlist to the patched RTL rests on the
+  sign-off's equiv and rtl checks and the project's ``equiv-final``; the
+  patch check is a simulation over 16 source patterns and random words.
+* The SRAM paths and the power remain estimates on typical-only views.
