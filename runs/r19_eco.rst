@@ -200,6 +200,34 @@ rerouted 12), faults and record applied, and every project check of the
 ECO's level passed. ``make record-eco`` then wrote the ECO's rows of
 ``signoff.csv`` from the same layout.
 
+6.1 Release run
+---------------
+
+r19 was ``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone of
+commit ``dd3c185`` placed beside the locked limits, with an empty build
+folder and a bare environment (``env -i PATH=... HOME= TERM=dumb
+TMPDIR=/tmp``), at 8 layout threads and a sign-off at -j 6. It took 77
+minutes, with a CI run beside it for the first 13. It rebuilt release 2.0,
+whose final DEF has the same MD5 as r18's (``5dad5acd...``), built the ECO,
+whose final DEF has the same MD5 as r19e's (``aae4970a...``), and signed
+off both::
+
+  PASS  signoff: SIGNOFF PASS rxl_top: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+  PASS  signoff: SIGNOFF PASS rxl_top_eco: 31 passed; not applicable: antenna, rebuilt, levels
+
+All 25 lines of release 2.0's summary and all 26 of the ECO's passed.
+The ECO's fault check planted ``tests/cases/eco_fix_removed.patch``::
+
+  faults eco_fix_removed caught by bench:run/test=hreset: BENCH FAIL hreset: one-cycle ERROR response at 004
+
+Its frozen figures were cells added, removed, resized and moved 0 and nets
+rerouted 12, with V5 and M6 to M9 unchanged. The ECO's figures equal
+release 2.0's: setup +39.5 ps at SS, hold +6.1 ps at FF, 103.247 mW,
+12,388.5 um2, IR drop 1.54%, DRC 0, lines 99.85% and branches 98.52%.
+Its mutant check drew from the patched copy and caught 30 of 30 over all
+modules and 16 of 20 in control logic. ``runs/r19_signoff.txt`` holds the
+summaries, the verdicts and the paths from hresetn.
+
 7 Checks seen failing
 =====================
 
