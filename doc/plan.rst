@@ -1229,8 +1229,8 @@ spare flops are plain flops on no scan chain: ``flow/scan_swap.tcl`` runs
 before they exist and ``flow/scan_stitch.tcl`` stitches scan flops only.
 A register added by an ECO is therefore not scanned.
 
-Release 2.1, the first metal-only ECO, used three spares of the band, all
-within 5 um of the cells they join: the AO32 and the NAND2 of group
+Release 2.1, the first metal-only ECO, used three spares of the band: the
+AO32 and the NAND2 of group
 spare_band_34 by the register port's output buffers, and the AO32 of group
 spare_band_23 by the OAI gate of hreadyout (section 7). The spares left,
 1,145, are counted by type and region in the integration notes, section
