@@ -1230,12 +1230,11 @@ before they exist and ``flow/scan_stitch.tcl`` stitches scan flops only.
 A register added by an ECO is therefore not scanned.
 
 Release 2.1, the first metal-only ECO, used three spares of the band: the
-AO32 and the NAND2 of group
-spare_band_34 by the register port's output buffers, and the AO32 of group
-spare_band_23 by the OAI gate of hreadyout (section 7). The spares left,
-1,145, are counted by type and region in the integration notes, section
-2.4: every region keeps its full set but the band, which has 67 AO32 and
-68 NAND2 of its 69 left.
+AO32 and the NAND2 of group spare_band_34 by the register port's output
+buffers, and the AO32 of group spare_band_23 by the OAI gate of hreadyout
+(section 7). The 1,145 spares left are counted by type and region in the
+integration notes (section 2.4). Every region keeps its full set but the
+band, which has 67 of its 69 AO32 and 68 of its 69 NAND2 left.
 
 
 13 Verification
