@@ -15,7 +15,6 @@ include tools/scan.mk
 include tools/clock.mk
 include tools/xcheck.mk
 include tools/views.mk
-include tools/eco.mk
 
 .PHONY: help bench model floorplan place route picture doc-pictures early check-floorplan ci signoff clean
 
@@ -28,9 +27,8 @@ help:
 	@echo "make route       clock tree, routing, GDS and the views for sign-off"
 	@echo "make clock-report  clock tree, gate enables, SLVT share and utilisation of the routed design, SS and FF"
 	@echo "make scan-shift  scan shift through every chain of the final netlist"
-	@echo "make signoff     release 2.0's layout and the release 2.1 ECO on it, each with the whole sign-off and every check of the project's own"
-	@echo "make eco         the layout, then the metal-only ECO of release 2.1 from the patches in eco/"
-	@echo "make record      sign-off figures of release 2.0 into runs/signoff.csv (make record-eco for the ECO's)"
+	@echo "make signoff     the layout with the whole sign-off and every check of the project's own"
+	@echo "make record      sign-off figures of the layout into runs/signoff.csv"
 	@echo "make four-state  four-state reset simulation of the RTL"
 	@echo "make four-state-netlist  the same on the routed netlist (XCHECK_NETLIST=FILE for another)"
 	@echo "make four-state-bad      the same on two RTL copies with a reset removed, which must fail"
@@ -63,17 +61,6 @@ doc-pictures: layout-picture $(BUILD)/routed.png
 	convert $(BUILD)/placed.png -resize 900x doc/placed.png
 	convert $(BUILD)/routed.png -resize 900x doc/layout.png
 
-# The ECO's change by the register port: its wires and spares over the
-# placed cells, from 0 to 24 um east and 18 to 48 um north of the origin
-.PHONY: eco-picture
-eco-picture:
-	mkdir -p build/eco/picture
-	PICTURE_LEFS='$(PICTURE_LEFS)' PICTURE_DEF=build/rxl_top_eco/final.def \
-	  PICTURE_NETS=$(ECO_RESULTS)/5_5_eco_nets.txt PICTURE_SPARES=build/rxl_top_eco/spares_used.txt \
-	  PICTURE_AREA='0 18 24 48' PICTURE_OUT=build/eco/picture/eco.png QT_QPA_PLATFORM=offscreen \
-	  openroad -gui -no_init -exit flow/eco_picture.tcl > build/eco/picture/picture.log 2>&1
-	convert build/eco/picture/eco.png -resize 600x -colors 64 doc/eco_change.png
-
 # ------------------------------------------------------------------------------
 # Checks held in CI
 # ------------------------------------------------------------------------------
@@ -102,14 +89,6 @@ ci:
 	$(MAKE) early
 	$(MAKE) four-state
 	$(MAKE) four-state-bad
-	$(MAKE) ci-eco
-
-# The ECO's patches must apply to a copy, and its testbench runs on the
-# patched RTL.
-.PHONY: ci-eco
-ci-eco:
-	$(MAKE) --no-print-directory eco-src
-	signoff run signoff/rxl_top_eco.toml --only lock,design,bench -j 8 --out build/signoff/ci_eco
 
 # ------------------------------------------------------------------------------
 # Sign-off
@@ -134,59 +113,13 @@ PROJECT_CHECKS  := check-floorplan clock-report clock-report-fault scan-shift sc
                    hold-buffers hold-buffer-bound-bad cell-report-bad cell-report-spares-bad views views-bad \
                    views-model-check-bad
 
-# The ECO keeps the base's floorplan and placement, which its frozen check
-# holds, so the floorplan check runs on the base alone. Every other check runs
-# on the ECO's database, its netlist, the patched RTL and the ECO's
-# constraints, in folders of their own, and the patch check runs again with
-# its bad input.
-ECO_PROJECT_CHECKS := $(filter-out check-floorplan,$(PROJECT_CHECKS)) eco-patch eco-patch-bad
-ECO_LEVEL := CONFIG=signoff/rxl_top_eco.toml FLOW_VARIANT=$(ECO_VARIANT) LEVEL_VIEWS=build/rxl_top_eco \
-             CELL_REPORT_ARGS='--config flow/config.mk --used-spares build/rxl_top_eco/spares_used.txt' \
-             SIGNOFF_OUT=build/signoff/eco SIGNOFF_REPORTS=build/reports/signoff_eco \
-             CHECK_REPORTS=build/reports/eco CHECK_WORK=build/eco/checks PROJECT_CHECKS='$(ECO_PROJECT_CHECKS)' \
-             CLOCK_REPORTS=$(ROOT)/build/reports/eco CLOCK_FAULT=$(ROOT)/build/eco/checks/clock_fault \
-             SCAN_NETLIST=$(ECO_RESULTS)/6_final.v SCAN_DIR=$(ROOT)/build/eco/checks/scan \
-             SCAN_REPORT=$(ROOT)/build/reports/eco/scan_shift.txt \
-             XCHECK_DESIGN=eco/design.json XCHECK_RESULTS=$(ECO_RESULTS) XCHECK_DIR=$(ROOT)/build/eco/checks/xcheck \
-             XCHECK_REPORTS=$(ROOT)/build/reports/eco \
-             EQUIV_DESIGN=eco/design.json EQUIV_RESULTS=$(ECO_RESULTS) EQUIV_SYNTH=$(ECO_NETLIST) \
-             EQUIV_SDC=$(ECO_SDC) EQUIV_FINAL_DIR=$(ROOT)/build/eco/checks/equiv_final \
-             FUNC_SDC=$(ECO_SDC) SHIFT_SDC=$(ROOT)/build/eco/src/constraints/rxl_top_shift.sdc \
-             HOLD_REPORT=$(ROOT)/build/reports/eco/hold_buffers.txt ECO_PATCH=$(ROOT)/build/eco/checks/patch.tcl \
-             VIEWS_DIR=$(ROOT)/build/eco/views VIEWS_SIGNOFF=$(ROOT)/build/signoff/eco
-
-# The base is signed off first, then the ECO on it. Each level's summary is
-# printed, and a FAIL in either fails the target.
-signoff: eco
+# The layout is signed off with its project checks, and a FAIL in the summary
+# fails the target.
+signoff: route
 	$(MAKE) --no-print-directory signoff-level
-	$(MAKE) --no-print-directory signoff-level $(ECO_LEVEL)
-	@echo "=== sign-off summary, release 2.0"
+	@echo "=== sign-off summary"
 	@cat $(SIGNOFF_REPORTS)/summary.txt
-	@echo "=== sign-off summary, release 2.1 ECO"
-	@cat build/reports/signoff_eco/summary.txt
-	@! grep -q '^FAIL' $(SIGNOFF_REPORTS)/summary.txt build/reports/signoff_eco/summary.txt
-
-# The ECO's level alone, sign-off command and project checks, while working
-.PHONY: signoff-eco
-signoff-eco:
-	$(MAKE) --no-print-directory signoff-level $(ECO_LEVEL)
-	@cat build/reports/signoff_eco/summary.txt
-	@! grep -q '^FAIL' build/reports/signoff_eco/summary.txt
-
-# Release 2.0's layout timed with the ECO's constraints, which time hresetn
-# with the register port's budgets: the slack that the ECO must mend
-.PHONY: eco-base-slack
-eco-base-slack:
-	signoff run signoff/rxl_top_eco.toml --only slack -D layout=build/rxl_top -j $(SIGNOFF_JOBS) \
-	  --out build/signoff/eco_base_slack
-
-# The project's checks of the ECO alone, while working
-.PHONY: eco-project-checks
-eco-project-checks:
-	rm -rf build/reports/signoff_eco
-	mkdir -p build/reports/signoff_eco
-	$(MAKE) --no-print-directory project-checks $(ECO_LEVEL)
-	cat build/reports/signoff_eco/summary.txt
+	@! grep -q '^FAIL' $(SIGNOFF_REPORTS)/summary.txt
 
 # One level: the sign-off command and the project's checks
 signoff-level:
@@ -199,7 +132,7 @@ signoff-level:
 	$(MAKE) --no-print-directory signoff-check CHECK=power-breakdown
 	$(MAKE) --no-print-directory signoff-check CHECK=power-breakdown-bad
 
-.PHONY: signoff-level signoff-command project-checks signoff-check worst-paths worst-paths-bad record record-eco
+.PHONY: signoff-level signoff-command project-checks signoff-check worst-paths worst-paths-bad record
 
 # The sign-off's figures of the routed layout written to runs/signoff.csv, after
 # a change meant to move them; the file is committed with a run record. The
@@ -211,12 +144,6 @@ RECORD_CHECKS ?= size,placement,routing,power,slack,constrained,exceptions
 
 record:
 	signoff run $(CONFIG) --only $(RECORD_CHECKS) -j $(SIGNOFF_JOBS) --record --out build/signoff/record
-
-# The ECO's figures, with its frozen check and the bench of the patched RTL,
-# whose tests differ from the base's
-record-eco:
-	signoff run signoff/rxl_top_eco.toml --only $(RECORD_CHECKS),frozen,bench -j $(SIGNOFF_JOBS) --record \
-	  --out build/signoff/record_eco
 
 signoff-command:
 	$(PYTHON) scripts/cell_report.py --def $(LEVEL_VIEWS)/final.def $(CELL_REPORT_ARGS) --max-slvt-pct 25 \
@@ -399,76 +326,3 @@ power-breakdown-bad:
 
 clean:
 	rm -rf build/*
-
-# ------------------------------------------------------------------------------
-# Functional ECO: sources
-# ------------------------------------------------------------------------------
-# A functional ECO on the frozen base keeps rtl/, tb/ and constraints/ as the
-# base built them. Its RTL, testbench and constraint changes are patches in
-# eco/, applied to a copy; a patch that does not apply whole stops the build.
-ECO_SRC     := build/eco/src
-ECO_PATCHES := $(wildcard eco/*.patch)
-
-.PHONY: eco-src
-
-eco-src:
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb constraints $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do \
-	  patch -p1 --batch --forward --no-backup-if-mismatch -r - -d $(ECO_SRC) < $$patch || \
-	    { echo "FAIL  $$patch does not apply"; exit 1; }; \
-	done
-
-# ------------------------------------------------------------------------------
-# Functional ECO: patch and layout
-# ------------------------------------------------------------------------------
-# The gates that the base's routed netlist lacks, found at the points of
-# eco/points.txt and checked by simulation against the resynthesised one.
-# The routed netlist is the base's in every variant, since the ECO's own
-# checks run this again.
-ECO_ROUTED_NETLIST := $(BASE_RESULTS)/6_final.v
-ECO_PATCH_ARGS     := --tie scan_en=0 test_mode=0 --spares spare_ --prefix eco21_
-ECO_LIB_DIR        := $(PLATFORM_DIR)/lib/NLDM
-ECO_LIBERTY        := $(foreach vt,LVT RVT SLVT,$(ECO_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
-                        $(ECO_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
-                        $(foreach group,SIMPLE AO OA,$(ECO_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_211120.lib.gz)) \
-                      $(wildcard $(ECO_LIB_DIR)/fakeram*.lib)
-
-.PHONY: eco-patch eco
-
-eco-patch:
-	mkdir -p build/eco $(CHECK_REPORTS)
-	$(PYTHON) scripts/eco_patch.py $(ECO_ROUTED_NETLIST) $(ECO_NETLIST) --points eco/points.txt \
-	  --liberty $(ECO_LIBERTY) $(ECO_PATCH_ARGS) --tcl $(ECO_PATCH) \
-	  | tee $(CHECK_REPORTS)/eco_patch.txt
-	tail -n 1 $(CHECK_REPORTS)/eco_patch.txt | grep -qx 'PATCH PASS'
-
-# The patch check must fail on a copy of the resynthesised netlist whose first
-# AND2 gate became an OR2, away from the point: registers then differ.
-ECO_PATCH_BAD := $(CHECK_WORK)/eco_patch_bad
-
-.PHONY: eco-patch-bad
-eco-patch-bad:
-	rm -rf $(ECO_PATCH_BAD)
-	mkdir -p $(ECO_PATCH_BAD)
-	first=$$(grep -n '^  AND2x2_ASAP7_75t_R ' $(ECO_NETLIST) | head -n 1 | cut -d: -f1); \
-	  test -n "$$first" && \
-	  awk -v line=$$first 'NR == line { sub(/AND2x2_ASAP7_75t_R/, "OR2x2_ASAP7_75t_R") } { print }' \
-	    $(ECO_NETLIST) > $(ECO_PATCH_BAD)/new.v
-	test "$$(diff $(ECO_NETLIST) $(ECO_PATCH_BAD)/new.v | grep -c '^>')" = 1
-	$(PYTHON) scripts/eco_patch.py $(ECO_ROUTED_NETLIST) $(ECO_PATCH_BAD)/new.v --points eco/points.txt \
-	  --liberty $(ECO_LIBERTY) $(ECO_PATCH_ARGS) --tcl $(ECO_PATCH_BAD)/patch.tcl \
-	  > $(ECO_PATCH_BAD)/run.log 2>&1; test $$? = 1
-	grep -m 3 'differs: register' $(ECO_PATCH_BAD)/run.log
-	tail -n 1 $(ECO_PATCH_BAD)/run.log | grep -qx 'PATCH FAIL'
-	test ! -e $(ECO_PATCH_BAD)/patch.tcl
-
-# The base's layout, then the ECO on it
-eco: route
-	test -n "$(ECO_PATCHES)" || { echo "FAIL  no ECO patches in eco/"; exit 1; }
-	$(MAKE) --no-print-directory eco-src
-	$(MAKE) --no-print-directory eco-synth
-	$(MAKE) --no-print-directory eco-patch
-	$(MAKE) --no-print-directory eco-layout
-	$(MAKE) --no-print-directory eco-final

@@ -67,8 +67,9 @@ set sclk_edge [at_mean_arrival sclk]
 # ------------------------------------------------------------------------------
 # sclk: every port
 # ------------------------------------------------------------------------------
+# hresetn keeps its budget, because it reaches the bus outputs through gates.
 set shift_in [get_ports * -filter "direction == input"]
-foreach name {lclk hclk sclk lrst_n hresetn} {
+foreach name {lclk hclk sclk lrst_n} {
   set shift_in [delete_from_list $shift_in [get_ports $name]]
 }
 set_input_delay  {*}$sclk_edge -max 2000 $shift_in
@@ -87,7 +88,25 @@ set_max_delay 10000 -ignore_clock_latency -from [get_ports lrst_n]
 # No hold check: the reset synchroniser absorbs any arrival of lrst_n.
 set_false_path -hold -from [get_ports lrst_n]
 
-# hresetn likewise reaches only its reset synchroniser, bounded at one sclk period.
-set_max_delay 10000 -ignore_clock_latency -from [get_ports hresetn]
-# No hold check: the reset synchroniser absorbs any arrival of hresetn.
-set_false_path -hold -from [get_ports hresetn]
+# Clear pins of the hclk reset synchroniser. The views' model check reads
+# this file against the block's timing model, which has no such pins and
+# sets block_model, so the exceptions are left out there.
+if {![info exists ::block_model]} {
+  set hresetn_clears {}
+  foreach pin [get_fanout -from [get_ports hresetn] -endpoints_only -flat] {
+    if {[string match u_hrst_sync.* [get_full_name $pin]]} {
+      lappend hresetn_clears $pin
+    }
+  }
+  if {![llength $hresetn_clears]} {
+    error "hresetn reaches no pin of u_hrst_sync, so its reset exceptions would match nothing"
+  }
+  puts "shift: hresetn reaches [llength $hresetn_clears] pins of u_hrst_sync"
+
+  # In shift, sclk clocks the reset synchroniser and hresetn is asynchronous to
+  # it, so the paths into its clear pins are bounded at one sclk period instead
+  # of timed. Its paths to the bus outputs are timed as shift inputs.
+  set_max_delay 10000 -ignore_clock_latency -from [get_ports hresetn] -to $hresetn_clears
+  # No hold check into the synchroniser: it absorbs any arrival of hresetn.
+  set_false_path -hold -from [get_ports hresetn] -to $hresetn_clears
+}

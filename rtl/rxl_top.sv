@@ -528,6 +528,7 @@ module rxl_top
   logic [31:0]          snap_data;
   logic                 lreset_status;
   logic [ERR_W-1:0]     err_status;
+  logic                 regs_hresp;
 
   rxl_regs #(
     .QUEUES (QUEUES)
@@ -543,7 +544,7 @@ module rxl_top
     .hwdata        (hwdata),
     .hready        (hready),
     .hreadyout     (hreadyout),
-    .hresp         (hresp),
+    .hresp         (regs_hresp),
     .hrdata        (hrdata),
     .reg_enable    (reg_enable),
     .reg_credits   (reg_credits),
@@ -564,6 +565,10 @@ module rxl_top
     .lreset_status (lreset_status),
     .err_status    (err_status)
   );
+
+  // OKAY while hresetn is low, when hreadyout is already high, so that an
+  // ERROR response cut by hresetn never ends after one cycle
+  assign hresp = hresetn && regs_hresp;
 
   rxl_cdc #(
     .QUEUES (QUEUES)
