@@ -408,9 +408,14 @@ For each pair p and queue q, rxl_order keeps an 11-bit issue count and an
 ``arrived`` flag, which is set by an arrival of the named class on q. A
 message arrives when its last slot passes I1, which for a line is chunk 3 of
 a correctly framed line. Within a flit half, slot 0 is applied before slot
-1. A waiter on q takes issue + 1, advances the count and asks for a mark
-when ``arrived`` is set, which clears the flag. Otherwise it takes the
-current issue value and asks for no mark.
+1. Each named class also reports, for each queue, whether it holds a
+message of that queue between I1 and its acceptance at egress. rxl_order
+registers this report together with its own arrivals of the cycle as
+``held``, which therefore covers every message of the queue from its
+arrival until its acceptance, a cycle late. A waiter on q takes issue + 1,
+advances the count and asks for a mark when ``arrived`` and ``held`` are
+both set, which clears the flag. Otherwise it takes the current issue value
+and asks for no mark, and the flag is also cleared while ``held`` is clear.
 
 At I3 the named class's buffer marks its newest entry of queue q, in slot
 order with its own enqueues of the same cycle. The done count of the pair
@@ -429,10 +434,19 @@ therefore moves one edge after the acceptance, which only delays a
 release.
 
 A mark that finds queue q empty, or its newest entry leaving at that edge,
-attaches to the class's messages already granted and not yet accepted. The
-done count then advances once every message of the class granted up to and
-including that edge has been accepted, and at once if none is in flight.
-This is conservative across queues and only delays a release.
+attaches to the youngest message of queue q that is granted and not yet
+accepted, the one granted at that edge included. A message of another queue
+never carries it. With no message of q in flight, the done count advances
+at once, and by two if an acceptance of q completes another mark at the
+same edge.
+
+A waiter with no named message of its queue left in the block asks for no
+mark, so its fence is already done when its head is weighed and it meets
+the header latency. A mark that completes at once is left only by a waiter
+whose last named message was accepted in the few cycles between the
+waiter's decode and I3. The done count then reaches the waiting class two
+edges after I3, and that waiter leaves two cycles later than an unmarked
+one.
 
 The done counts reach the waiting class through one register stage. A
 waiting head with fence f is eligible when (done - f) mod 2048 < 1024.
