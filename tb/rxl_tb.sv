@@ -2417,6 +2417,192 @@ module rxl_tb;
   endtask
 
   // ===========================================================================
+  // Fences on the waiter's own queue
+  // ===========================================================================
+  localparam int WAIT_PAIRS     = 5;
+  localparam int HEADER_EDGES   = 7;
+  localparam int OWN_QUEUE      = 1;
+  localparam int OTHER_QUEUE    = 2;
+  localparam int WAIT_PAIR_TABLE [WAIT_PAIRS][2] = '{
+    //  waiter  named
+    '{  REQ,    SNP  },
+    '{  REQ,    RSP  },
+    '{  REQ,    DAT  },
+    '{  SNP,    RSP  },
+    '{  SNP,    DAT  }
+  };
+
+  function automatic string pair_text(input int wc, input int nc);
+    return $sformatf("%s waiting on %s", class_name(wc), class_name(nc));
+  endfunction
+
+  function automatic int named_send(input int nc, input int q);
+    return send(nc, chan_of_queue(q, 0), 0, 0, 0, (nc == DAT) ? POS_FIRST : POS_ALONE);
+  endfunction
+
+  function automatic int waiter_send(input int wc, input int nc);
+    return send(wc, chan_of_queue(OWN_QUEUE, 0), release_opcode(wc), nc, 0, POS_ALONE);
+  endfunction
+
+  // named message of the waiter's queue, sent and transferred
+  task automatic named_passed(input int nc, input string what);
+    int id;
+    wait_quiet(1000, what);
+    fabric(16, 100);
+    idle(20);
+    id = named_send(nc, OWN_QUEUE);
+    wait_accepted(id, 200, what);
+    idle(20);
+  endtask
+
+  // Each waiter must be transferred HEADER_EDGES edges after its capture. A
+  // waiter that stays in the block is given up after the release bound.
+  task automatic waiters_on_time(input int ids [$], input string what);
+    int  bound;
+    bit  open;
+    bound = release_bound(m_cls[ids[0]]);
+    wait_sent(200, what);
+    do begin
+      @(posedge lclk);
+      open = 1'b0;
+      foreach (ids[k]) begin
+        if (m_state[ids[k]] == ST_ARRIVED && cyc - m_arrive[ids[k]] <= bound) begin
+          open = 1'b1;
+        end
+      end
+    end while (open);
+
+    foreach (ids[k]) begin
+      int id;
+      id = ids[k];
+      if (m_state[id] != ST_ACCEPTED) begin
+        fail($sformatf("%s: %s id %0d on queue %0d not transferred within %0d cycles of its capture",
+                       what, class_name(m_cls[id]), id, m_queue[id], bound));
+      end else begin
+        $display("tb: %s: %s id %0d transferred %0d edges after its capture", what, class_name(m_cls[id]),
+                 id, m_accept[id] - m_arrive[id]);
+        if (m_accept[id] - m_arrive[id] != HEADER_EDGES) begin
+          fail($sformatf("%s: %s id %0d on queue %0d transferred %0d edges after its capture, not %0d",
+                         what, class_name(m_cls[id]), id, m_queue[id], m_accept[id] - m_arrive[id],
+                         HEADER_EDGES));
+        end
+      end
+    end
+  endtask
+
+  // nothing of the waiter's queue left to wait for
+  task automatic own_queue_empty(input int wc, input int nc);
+    int    ids [$];
+    string what;
+    what = $sformatf("%s, %s of queue %0d transferred", pair_text(wc, nc), class_name(nc), OWN_QUEUE);
+    named_passed(nc, what);
+
+    ids.delete();
+    ids.push_back(waiter_send(wc, nc));
+    waiters_on_time(ids, {what, ", first waiter"});
+
+    idle(20);
+    ids.delete();
+    ids.push_back(waiter_send(wc, nc));
+    waiters_on_time(ids, {what, ", later waiter"});
+  endtask
+
+  // Another queue's named message is held at egress. With first set both
+  // waiters follow the named arrival, otherwise an earlier waiter took it.
+  task automatic other_queue_held(input int wc, input int nc, input int other, input bit first);
+    int    held_id;
+    int    ids [$];
+    string what;
+    what = $sformatf("%s, %s of queue %0d held at egress, %s", pair_text(wc, nc), class_name(nc), other,
+                     first ? "first and later waiter" : "later waiter");
+    named_passed(nc, what);
+    if (!first) begin
+      ids.push_back(waiter_send(wc, nc));
+      wait_sent(200, what);
+      idle(20);
+      wait_accepted(ids[0], 200, what);
+      ids.delete();
+    end
+
+    fab_ready[nc] = 0;
+    held_id = named_send(nc, other);
+    wait_shown(nc, held_id, 200, what);
+    idle(20);
+
+    ids.push_back(waiter_send(wc, nc));
+    if (first) begin
+      wait_sent(200, what);
+      idle(20);
+      ids.push_back(waiter_send(wc, nc));
+    end
+    waiters_on_time(ids, what);
+
+    fab_ready[nc] = 100;
+    wait_accepted(held_id, 200, what);
+  endtask
+
+  // The waiter's own named message is granted and held at egress, alone,
+  // behind another queue's (order 1) or ahead of one (order 2).
+  task automatic own_queue_held(input int wc, input int nc, input int order);
+    int    own_id;
+    int    other_id;
+    int    waiter;
+    string what;
+    what = $sformatf("%s, %s of queue %0d held at egress%s", pair_text(wc, nc), class_name(nc), OWN_QUEUE,
+                     (order == 1) ? $sformatf(" behind one of queue %0d", OTHER_QUEUE) :
+                     (order == 2) ? $sformatf(" ahead of one of queue %0d", OTHER_QUEUE) : "");
+    wait_quiet(1000, what);
+    fabric(16, 100);
+    idle(20);
+
+    fab_ready[nc] = 0;
+    other_id = -1;
+    if (order == 1) begin
+      other_id = named_send(nc, OTHER_QUEUE);
+      wait_shown(nc, other_id, 200, what);
+    end
+    own_id = named_send(nc, OWN_QUEUE);
+    if (order == 2) begin
+      wait_shown(nc, own_id, 200, what);
+      other_id = named_send(nc, OTHER_QUEUE);
+    end
+    wait_sent(200, what);
+    idle(20);
+
+    waiter = waiter_send(wc, nc);
+    wait_sent(200, what);
+    idle(60);
+    if (m_state[waiter] == ST_ACCEPTED || out_busy[wc] && out_id[wc] == waiter) begin
+      fail($sformatf("%s: %s id %0d reaches egress before %s id %0d is transferred", what, class_name(wc),
+                     waiter, class_name(nc), own_id));
+    end
+
+    fab_ready[nc] = 100;
+    wait_accepted(own_id, 200, what);
+    wait_accepted(waiter, 200, what);
+    if (other_id >= 0) begin
+      wait_accepted(other_id, 200, what);
+    end
+  endtask
+
+  task automatic own_queue_waits();
+    for (int p = 0; p < WAIT_PAIRS; p++) begin
+      int wc;
+      int nc;
+      wc = WAIT_PAIR_TABLE[p][0];
+      nc = WAIT_PAIR_TABLE[p][1];
+      own_queue_empty(wc, nc);
+      other_queue_held(wc, nc, OTHER_QUEUE, 1'b1);
+      other_queue_held(wc, nc, 0, 1'b1);
+      other_queue_held(wc, nc, OTHER_QUEUE, 1'b0);
+      for (int order = 0; order < 3; order++) begin
+        own_queue_held(wc, nc, order);
+      end
+    end
+    wait_quiet(1000, "own-queue waits");
+  endtask
+
+  // ===========================================================================
   // R3, R4, R5: fences over queues, mark against grant, link against departure
   // ===========================================================================
   // mode 0: ready high; mode 1: ready at random; mode 2 and up: the egress
@@ -2590,6 +2776,8 @@ module rxl_tb;
         end
       end
     end
+
+    own_queue_waits();
     fabric(16, 100);
   endtask
 
