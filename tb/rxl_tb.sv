@@ -1782,10 +1782,11 @@ module rxl_tb;
   // Probes of the configuration in force in lclk
   // ===========================================================================
   // A Req waiting on a Snp that is held at egress shows whether two channels
-  // share a queue and whether an opcode is enabled in ORDER_MASK_REQ.
-  // A Snp that arrived on a queue since its last Req waiter leaves a mark
-  // request behind, and the next waiter there may then wait on every Snp in
-  // flight. A waiter on the probe's own channel takes that request first.
+  // share a queue and whether an opcode is enabled in ORDER_MASK_REQ. A lone
+  // waiter on the Req's channel goes first and clears that queue's Snp
+  // arrival, so the probe's Req asks for a mark only when the held Snp is on
+  // its queue. The probe then tells the map and the mask apart from the mark
+  // rule, which the fence run checks.
   task automatic clear_mark_request(input int req_chan, input int opcode, input string what);
     int r;
     fab_ready[SNP] = 100;
