@@ -437,16 +437,20 @@ A mark that finds queue q empty, or its newest entry leaving at that edge,
 attaches to the youngest message of queue q that is granted and not yet
 accepted, the one granted at that edge included. A message of another queue
 never carries it. With no message of q in flight, the done count advances
-at once, and by two if an acceptance of q completes another mark at the
-same edge.
+at once. A mark whose queue holds no message of the class at I1, neither in
+the list, in flight, at I2 nor in an earlier slot of its own flit half,
+completes there instead, a cycle sooner, since I3 could only find the queue
+empty. An acceptance and two such marks can complete up to three marks of
+one pair and queue at one edge, and the count advances by that many.
 
-A waiter with no named message of its queue left in the block asks for no
-mark, so its fence is already done when its head is weighed and it meets
-the header latency. A mark that completes at once is left only by a waiter
-whose last named message was accepted in the few cycles between the
-waiter's decode and I3. The done count then reaches the waiting class two
-edges after I3, and that waiter leaves two cycles later than an unmarked
-one.
+A waiter whose named messages were all transferred before its capture edge
+asks for no mark, so its fence is already done when its head is weighed
+and it meets the header latency of 7 cycles. A waiter captured at or up to
+two edges before the transfer of the last named message of its queue asks
+for a mark that completes at I1 or I3, and is transferred 7 or 8 cycles
+after that message. Otherwise a marked waiter is transferred 7 cycles after
+the message that carries its mark, all with ready high and a credit
+waiting.
 
 The done counts reach the waiting class through one register stage. A
 waiting head with fence f is eligible when (done - f) mod 2048 < 1024.
