@@ -158,13 +158,18 @@ After an lclk reset, and once a configuration load has set CTRL.enable to
 1 in the lclk domain, each class advertises LINK_CREDITS[c] credits, one
 per cycle. It then returns one credit for each entry that it frees (a line
 is one entry). Credits are sent only while the loaded CTRL.enable is 1,
-and credits owed while it is 0 are sent after it returns to 1.
+and credits owed while it is 0 are sent after it returns to 1. The
+advertisement is added to the credits owed, so in a header class the bank
+rule below and the credit hold for a recorded header (section 8) pause it
+as they pause any return. The Dat class has neither rule, and only
+CTRL.enable pauses its advertisement.
 
-A header class holds back a credit while returning it would leave the
-partner with more than twice the free entries of the emptier of its two
-banks. Credits may therefore return more slowly than entries are freed, but
-the partner can spend all of its credits, in pairs or singles, without
-loss. It never holds more than LINK_CREDITS[c] credits of class c.
+Under the bank rule, a header class holds back a credit while returning it
+would leave the partner with more than twice the free entries of the
+emptier of its two banks. Credits may therefore return more slowly than
+entries are freed, but the partner can spend all of its credits, in pairs
+or singles, without loss. It never holds more than LINK_CREDITS[c] credits
+of class c.
 
 
 5 Egress and fabric credits
