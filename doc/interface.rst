@@ -288,7 +288,9 @@ Offset           Name            Access  Reset        Fields
                                          QUEUES
 ===============  ==============  ======  ===========  ==========================================================
 
-All other offsets are unmapped. The fields are defined further as follows:
+All other offsets are unmapped. Bits outside the fields read 0, and writes
+to them are ignored, except that a LINK_CREDITS write compares its whole
+word with the class capacity. The fields are defined further as follows:
 
 * CTRL, LINK_CREDITS, ORDER_MASK_REQ, ORDER_MASK_SNP and QMAP act in the
   lclk domain only after a LOAD.
@@ -297,8 +299,9 @@ All other offsets are unmapped. The fields are defined further as follows:
   0. A class whose LINK_CREDITS is 0 when its advertisement starts
   advertises no credit, and its partner then sends nothing of that class
   until LINK_CREDITS is written and an lclk reset follows.
-* A QMAP write of a value of ``QUEUES`` or more stores the value modulo
-  ``QUEUES``.
+* A QMAP write stores bits [QW-1:0] of the written word, modulo
+  ``QUEUES``. The higher bits are ignored (at ``QUEUES`` = 24 a write of 63
+  stores 7).
 * STATUS.lclk_reset is 1 while the lclk domain is in reset, seen a few hclk
   cycles late through a synchronizer. STATUS.load_busy is 1 from the data
   phase of a LOAD write with bit 0 set, and while an automatic load is
