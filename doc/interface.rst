@@ -302,13 +302,21 @@ word with the class capacity. The fields are defined further as follows:
 * A QMAP write stores bits [QW-1:0] of the written word, modulo
   ``QUEUES``. The higher bits are ignored (at ``QUEUES`` = 24 a write of 63
   stores 7).
-* STATUS.lclk_reset is 1 while the lclk domain is in reset, seen a few hclk
-  cycles late through a synchronizer. STATUS.load_busy is 1 from the data
-  phase of a LOAD write with bit 0 set, and while an automatic load is
-  pending or running, until the handshake has returned to idle.
-* ERROR bits are kept in the lclk domain and read through synchronizers, so
-  a read shows an event a few hclk cycles after it. Bits 4 to 6 are never
-  set, because header classes have no framing.
+* STATUS.lclk_reset is 1 while the lclk domain is in reset, as seen in hclk
+  through a synchronizer. STATUS.load_busy is 1 from the data phase of a
+  LOAD write with bit 0 set, and while an automatic load is pending or
+  running, until the handshake has returned to idle. The automatic load is
+  pending from the first lclk edge of an lclk reset on, so load_busy also
+  reads 1 while lclk_reset is 1. The two bits cross through separate
+  synchronizer flops, and at the start of the reset lclk_reset can read 1
+  for one hclk cycle before load_busy does.
+* ERROR bits are kept in the lclk domain and read through synchronizers.
+  Bits 4 to 6 are never set, because header classes have no framing.
+* A read shows an error event, and STATUS.lclk_reset a change of lrst_n,
+  once 4 lclk and 4 hclk cycles have passed since the event at the pins.
+  For a slot or a fabric credit the count starts at the lclk edge that
+  captures it. The count allows for a synchronizer stage that resolves late
+  in each domain.
 * IN counts messages stored, and OUT counts messages whose last beat has
   been transferred at egress. Both count modulo 2^32.
 
@@ -340,18 +348,30 @@ at the lclk edge that takes the snapshot, which lies between the start and
 the end of the access. The read ends with an ERROR response if
 STATUS.lclk_reset is 1 when it starts or becomes 1 while it waits.
 
+At the rated clocks a counter read that ends with OKAY has at most 8 wait
+states. It has the most when its address phase is taken at the edge that
+ends another counter read, whose handshake must first return to idle. A
+read held through the release of hresetn (section 7.2) can have up to 12,
+because it can also wait for the handshake of a read that hresetn cut.
+These counts allow for a late-resolving first stage in every synchronizer,
+and they hold while the hclk-to-lclk and the lclk-to-hclk crossing paths
+take less than 1 ns together.
+
 6.5 Error clear
 ---------------
 
 A write of ones to ERROR clears those bits by a command over the load
-handshake. The write holds hreadyout low until the cleared bits are seen in
-hclk. A write to ERROR ends with an ERROR response, and clears nothing,
-while a load is busy or the lclk domain is in reset. The slave decides this
-in the address phase, before the data are known, so a write of zeros is
-refused in the same way. A load is busy from the data phase of a LOAD write
-with bit 0 set, so an ERROR write whose address phase meets that data phase
-is refused. Otherwise a write of zeros ends with OKAY after one wait state
-and clears nothing.
+handshake. The write holds hreadyout low until the handshake has returned
+to idle, by which time the cleared bits are seen in hclk. At the rated
+clocks a clear that ends with OKAY has at most 10 wait states, or 13 when
+it is held through the release of hresetn (section 7.2), counted as in
+section 6.4. A write to ERROR ends with an ERROR response, and clears
+nothing, while a load is busy or the lclk domain is in reset. The slave
+decides this in the address phase, before the data are known, so a write of
+zeros is refused in the same way. A load is busy from the data phase of a
+LOAD write with bit 0 set, so an ERROR write whose address phase meets that
+data phase is refused. Otherwise a write of zeros ends with OKAY after one
+wait state and clears nothing.
 
 
 7 Resets and integration
