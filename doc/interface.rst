@@ -143,7 +143,9 @@ stored.
 
 A slot that finds its buffer full, which a partner that keeps to its
 credits never causes, is dropped uncounted and sets the overflow bit of its
-class in ERROR. A line is dropped whole, and no credit is returned for it.
+class in ERROR. A line whose chunk 0 finds the buffer full is dropped whole,
+with its chunks 1 to 3, and it sets no framing bit. No credit is returned
+for it.
 
 
 4 Link credit return
