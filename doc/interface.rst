@@ -524,10 +524,12 @@ the testbench must accept both.
        of the latest of its capture at the pins, the transfer of the message
        before it in its queue and the transfer of the last message that it
        waits on, while the class's ready is high and fabric credits are
-       available (Lumpsucker-RXL specification, section 2.5). While every
-       flit half carries a pair of the class, an older header whose wait has
-       ended is transferred within LINK_CREDITS[c]/2 + 2 x QUEUES + 24
-       cycles, counted the same way.
+       available (Lumpsucker-RXL specification, section 2.5). The same
+       bound, with LINK_CREDITS[3], holds for a line, counted from the
+       capture of its last chunk. While every flit half carries a pair of
+       the class, an older header whose wait has ended is transferred
+       within LINK_CREDITS[c]/2 + 2 x QUEUES + 24 cycles, counted the same
+       way.
    * - A recorded header kept waiting through 8 grants or arrivals of its class
      - The class stops returning link credits until that header has been
        granted, and then returns the credits it owes, one per cycle. Which
