@@ -276,11 +276,12 @@ SDC does not hold the top to this budget.
 Both resets assert asynchronously and are released through two-flop
 synchronizers in their own domains, so lclk and hclk must run while their
 resets are low for the synchronous resets behind them to take effect. The
-first lclk edge in reset opens the six regional gates and the next reaches
-the flops behind them. The block's four-state check held lrst_n low for 40
-lclk cycles and hresetn for 5 hclk cycles, and released both together at
-power-up. The interface specification (section 7) allows either release
-order. The testbench applies each reset alone in mid-traffic.
+first lclk edge in reset opens the six regional gates, and the flops behind
+a gate that was closed take the reset at the second edge. The block's
+four-state check held lrst_n low for 40 lclk cycles and hresetn for 5 hclk
+cycles, and released both together at power-up. The interface specification
+(section 7) allows either release order. The testbench applies each reset
+alone in mid-traffic.
 
 After both resets no link credits are advertised, because CTRL.enable is
 0. Software waits until STATUS reads 0, writes the configuration with
@@ -293,13 +294,14 @@ each class on lcr_valid (interface specification, section 7.3).
 lrst_n is the link's reset as well as the lclk domain's. The link partner's
 credit counters and the fabric port's credit and beat state must take the
 same reset at the same time. While the lclk domain is in reset, every
-buffer is emptied, slots are dropped uncounted, lcr_valid, fcr_ready and
-every eg_*_valid are low, and fcr_valid and eg_*_ready are ignored. The
-lclk domain leaves reset at the third lclk edge after lrst_n rises, or the
-fourth when the first synchronizer stage resolves late. fcr_ready then
-rises, and the fabric must hold fcr_valid low until it does. The hclk side
-sees STATUS.lclk_reset and loads the configuration in force again after
-the release.
+buffer is emptied and slots are dropped uncounted. From the first lclk edge
+in reset fcr_ready is low and fcr_valid and eg_*_ready are ignored, and
+from the second edge at the latest lcr_valid and every eg_*_valid are low
+(interface specification, section 7.1). The lclk domain leaves reset at the
+third lclk edge after lrst_n rises, or the fourth when the first
+synchronizer stage resolves late. fcr_ready then rises, and the fabric must
+hold fcr_valid low until it does. The hclk side sees STATUS.lclk_reset and
+loads the configuration in force again after the release.
 
 lrst_n must be held low for at least three hclk periods, 10.0 ns at the
 3.333 ns hclk period, plus the setup time of its synchronizer's first flop.

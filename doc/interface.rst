@@ -387,11 +387,15 @@ fabric port's credit and beat state must be reset by it at the same time.
 Otherwise credits are lost or doubled, because the block advertises its
 full credits again after the reset and drops its fabric credit counts.
 
-While the lclk domain is in reset, every buffer and queue is emptied and
-slots are dropped uncounted. lcr_valid, fcr_ready and every eg_*_valid
-are held low, fcr_valid and every eg_*_ready are ignored, and the IN and
-OUT counters and the ERROR bits are cleared. STATUS.lclk_reset reads 1, and accesses that
-need the lclk domain end with an ERROR response.
+lrst_n acts at the lclk edges that it reaches after it falls. fcr_valid
+and every eg_*_ready are ignored from the first such edge, and fcr_ready is
+low from that edge. lcr_valid and every eg_*_valid are low from the second
+edge at the latest, because the first edge opens the regional clock gates
+and the flops behind a gate that was closed take the reset at the next
+one. While the lclk domain is in reset, every buffer and queue is emptied,
+slots are dropped uncounted, and the IN and OUT counters and the ERROR bits
+are cleared. STATUS.lclk_reset reads 1, and accesses that need the lclk
+domain end with an ERROR response.
 
 The lclk domain leaves reset at the third lclk edge after lrst_n rises, or
 the fourth when the first synchronizer stage resolves late, and fcr_ready
@@ -402,7 +406,7 @@ carries CTRL.enable = 1.
 
 lrst_n must stay low for at least three hclk periods (10.0 ns at the
 3.333 ns hclk period) plus the setup time of the synchronizer's first
-flop. The lclk domain enters reset at once, but the hclk side sees lrst_n
+flop. The lclk side acts at its next edge, but the hclk side sees lrst_n
 only through its two-flop synchronizer. Up to one hclk period passes before
 an edge samples the low level, one more passes through the second stage,
 and one more before the load and snapshot requests are cleared. A shorter
