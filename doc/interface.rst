@@ -143,7 +143,9 @@ stored.
 
 A slot that finds its buffer full, which a partner that keeps to its
 credits never causes, is dropped uncounted and sets the overflow bit of its
-class in ERROR. A line is dropped whole, and no credit is returned for it.
+class in ERROR. A line whose chunk 0 finds the buffer full is dropped whole,
+with its chunks 1 to 3, and it sets no framing bit. No credit is returned
+for it.
 
 
 4 Link credit return
@@ -158,13 +160,18 @@ After an lclk reset, and once a configuration load has set CTRL.enable to
 1 in the lclk domain, each class advertises LINK_CREDITS[c] credits, one
 per cycle. It then returns one credit for each entry that it frees (a line
 is one entry). Credits are sent only while the loaded CTRL.enable is 1,
-and credits owed while it is 0 are sent after it returns to 1.
+and credits owed while it is 0 are sent after it returns to 1. The
+advertisement is added to the credits owed, so in a header class the bank
+rule below and the credit hold for a recorded header (section 8) pause it
+as they pause any return. The Dat class has neither rule, and only
+CTRL.enable pauses its advertisement.
 
-A header class holds back a credit while returning it would leave the
-partner with more than twice the free entries of the emptier of its two
-banks. Credits may therefore return more slowly than entries are freed, but
-the partner can spend all of its credits, in pairs or singles, without
-loss. It never holds more than LINK_CREDITS[c] credits of class c.
+Under the bank rule, a header class holds back a credit while returning it
+would leave the partner with more than twice the free entries of the
+emptier of its two banks. Credits may therefore return more slowly than
+entries are freed, but the partner can spend all of its credits, in pairs
+or singles, without loss. It never holds more than LINK_CREDITS[c] credits
+of class c.
 
 
 5 Egress and fabric credits
@@ -290,7 +297,9 @@ Offset           Name            Access  Reset        Fields
                                          QUEUES
 ===============  ==============  ======  ===========  ==========================================================
 
-All other offsets are unmapped. The fields are defined further as follows:
+All other offsets are unmapped. Bits outside the fields read 0, and writes
+to them are ignored, except that a LINK_CREDITS write compares its whole
+word with the class capacity. The fields are defined further as follows:
 
 * CTRL, LINK_CREDITS, ORDER_MASK_REQ, ORDER_MASK_SNP and QMAP act in the
   lclk domain only after a LOAD.
@@ -299,15 +308,24 @@ All other offsets are unmapped. The fields are defined further as follows:
   0. A class whose LINK_CREDITS is 0 when its advertisement starts
   advertises no credit, and its partner then sends nothing of that class
   until LINK_CREDITS is written and an lclk reset follows.
-* A QMAP write of a value of ``QUEUES`` or more stores the value modulo
-  ``QUEUES``.
-* STATUS.lclk_reset is 1 while the lclk domain is in reset, seen a few hclk
-  cycles late through a synchronizer. STATUS.load_busy is 1 from the data
-  phase of a LOAD write with bit 0 set, and while an automatic load is
-  pending or running, until the handshake has returned to idle.
-* ERROR bits are kept in the lclk domain and read through synchronizers, so
-  a read shows an event a few hclk cycles after it. Bits 4 to 6 are never
-  set, because header classes have no framing.
+* A QMAP write stores bits [QW-1:0] of the written word, modulo
+  ``QUEUES``. The higher bits are ignored (at ``QUEUES`` = 24 a write of 63
+  stores 7).
+* STATUS.lclk_reset is 1 while the lclk domain is in reset, as seen in hclk
+  through a synchronizer. STATUS.load_busy is 1 from the data phase of a
+  LOAD write with bit 0 set, and while an automatic load is pending or
+  running, until the handshake has returned to idle. The automatic load is
+  pending from the first lclk edge of an lclk reset on, so load_busy also
+  reads 1 while lclk_reset is 1. The two bits cross through separate
+  synchronizer flops, and at the start of the reset lclk_reset can read 1
+  for one hclk cycle before load_busy does.
+* ERROR bits are kept in the lclk domain and read through synchronizers.
+  Bits 4 to 6 are never set, because header classes have no framing.
+* A read shows an error event, and STATUS.lclk_reset a change of lrst_n,
+  once 4 lclk and 4 hclk cycles have passed since the event at the pins.
+  For a slot or a fabric credit the count starts at the lclk edge that
+  captures it. The count allows for a synchronizer stage that resolves late
+  in each domain.
 * IN counts messages stored, and OUT counts messages whose last beat has
   been transferred at egress. Both count modulo 2^32.
 
@@ -339,18 +357,30 @@ at the lclk edge that takes the snapshot, which lies between the start and
 the end of the access. The read ends with an ERROR response if
 STATUS.lclk_reset is 1 when it starts or becomes 1 while it waits.
 
+At the rated clocks a counter read that ends with OKAY has at most 8 wait
+states. It has the most when its address phase is taken at the edge that
+ends another counter read, whose handshake must first return to idle. A
+read held through the release of hresetn (section 7.2) can have up to 12,
+because it can also wait for the handshake of a read that hresetn cut.
+These counts allow for a late-resolving first stage in every synchronizer,
+and they hold while the hclk-to-lclk and the lclk-to-hclk crossing paths
+take less than 1 ns together.
+
 6.5 Error clear
 ---------------
 
 A write of ones to ERROR clears those bits by a command over the load
-handshake. The write holds hreadyout low until the cleared bits are seen in
-hclk. A write to ERROR ends with an ERROR response, and clears nothing,
-while a load is busy or the lclk domain is in reset. The slave decides this
-in the address phase, before the data are known, so a write of zeros is
-refused in the same way. A load is busy from the data phase of a LOAD write
-with bit 0 set, so an ERROR write whose address phase meets that data phase
-is refused. Otherwise a write of zeros ends with OKAY after one wait state
-and clears nothing.
+handshake. The write holds hreadyout low until the handshake has returned
+to idle, by which time the cleared bits are seen in hclk. At the rated
+clocks a clear that ends with OKAY has at most 10 wait states, or 13 when
+it is held through the release of hresetn (section 7.2), counted as in
+section 6.4. A write to ERROR ends with an ERROR response, and clears
+nothing, while a load is busy or the lclk domain is in reset. The slave
+decides this in the address phase, before the data are known, so a write of
+zeros is refused in the same way. A load is busy from the data phase of a
+LOAD write with bit 0 set, so an ERROR write whose address phase meets that
+data phase is refused. Otherwise a write of zeros ends with OKAY after one
+wait state and clears nothing.
 
 
 7 Resets and integration
@@ -364,11 +394,15 @@ fabric port's credit and beat state must be reset by it at the same time.
 Otherwise credits are lost or doubled, because the block advertises its
 full credits again after the reset and drops its fabric credit counts.
 
-While the lclk domain is in reset, every buffer and queue is emptied and
-slots are dropped uncounted. lcr_valid, fcr_ready and every eg_*_valid
-are held low, fcr_valid and every eg_*_ready are ignored, and the IN and
-OUT counters and the ERROR bits are cleared. STATUS.lclk_reset reads 1, and accesses that
-need the lclk domain end with an ERROR response.
+lrst_n acts at the lclk edges that it reaches after it falls. fcr_valid
+and every eg_*_ready are ignored from the first such edge, and fcr_ready is
+low from that edge. lcr_valid and every eg_*_valid are low from the second
+edge at the latest, because the first edge opens the regional clock gates
+and the flops behind a gate that was closed take the reset at the next
+one. While the lclk domain is in reset, every buffer and queue is emptied,
+slots are dropped uncounted, and the IN and OUT counters and the ERROR bits
+are cleared. STATUS.lclk_reset reads 1, and accesses that need the lclk
+domain end with an ERROR response.
 
 The lclk domain leaves reset at the third lclk edge after lrst_n rises, or
 the fourth when the first synchronizer stage resolves late, and fcr_ready
@@ -379,7 +413,7 @@ carries CTRL.enable = 1.
 
 lrst_n must stay low for at least three hclk periods (10.0 ns at the
 3.333 ns hclk period) plus the setup time of the synchronizer's first
-flop. The lclk domain enters reset at once, but the hclk side sees lrst_n
+flop. The lclk side acts at its next edge, but the hclk side sees lrst_n
 only through its two-flop synchronizer. Up to one hclk period passes before
 an edge samples the low level, one more passes through the second stage,
 and one more before the load and snapshot requests are cleared. A shorter
@@ -501,10 +535,12 @@ the testbench must accept both.
        of the latest of its capture at the pins, the transfer of the message
        before it in its queue and the transfer of the last message that it
        waits on, while the class's ready is high and fabric credits are
-       available (Lumpsucker-RXL specification, section 2.5). While every
-       flit half carries a pair of the class, an older header whose wait has
-       ended is transferred within LINK_CREDITS[c]/2 + 2 x QUEUES + 24
-       cycles, counted the same way.
+       available (Lumpsucker-RXL specification, section 2.5). The same
+       bound, with LINK_CREDITS[3], holds for a line, counted from the
+       capture of its last chunk. While every flit half carries a pair of
+       the class, an older header whose wait has ended is transferred
+       within LINK_CREDITS[c]/2 + 2 x QUEUES + 24 cycles, counted the same
+       way.
    * - A recorded header kept waiting through 8 grants or arrivals of its class
      - The class stops returning link credits until that header has been
        granted, and then returns the credits it owes, one per cycle. Which
