@@ -16,7 +16,9 @@ const
   FENCE_MOD     : 8;    -- fence counts are 3 bits here, 11 in the block
 
   -- 0 default, 1 one fence issue counter per pair, 2 mark on an empty queue
-  -- completes at once, 3 done advances at grant, 4 fence counts of 2 bits
+  -- completes at once, 3 done advances at grant, 4 fence counts of 2 bits,
+  -- 5 mark on an empty queue rides on the class's youngest granted message
+  -- of any queue
   VARIANT       : 0;
 
   -- Rsp is left out, because its rules are those of Dat with one beat
@@ -156,6 +158,21 @@ begin
     endif;
   endfor;
   return n;
+end;
+
+-- youngest granted message of queue q, EGRESS_DEPTH when there is none
+function youngest_granted(c : class_t; q : queue_t) : 0..EGRESS_DEPTH;
+var found : 0..EGRESS_DEPTH;
+begin
+  found := EGRESS_DEPTH;
+  for i := 0 to EGRESS_DEPTH-1 do
+    if i < egress[c].n then
+      if egress[c].m[i].q = q then
+        found := i;
+      endif;
+    endif;
+  endfor;
+  return found;
 end;
 
 function class_held(c : class_t) : 0..CREDITS+PIPE_DEPTH;
@@ -334,9 +351,13 @@ end;
 -- I1: decode, arrival flags and fence issue
 -- ----------------------------------------------------------------------------
 
-ruleset c : class_t; q : queue_t; w : wait_t do
+-- The held flag is registered, so it can still read 1 for a cycle after the
+-- last named message of the queue was accepted. It is therefore chosen freely
+-- whenever the block holds no named message of the queue.
+ruleset c : class_t; q : queue_t; w : wait_t; held : boolean do
   rule "arrive"
     may_wait(c, w) &
+    (held | (w != 0 & in_block(w, q) = 0)) &
     pipe.n < PIPE_DEPTH &
     class_held(c) < CREDITS &
     live() < LIVE_LIMIT
@@ -360,11 +381,12 @@ ruleset c : class_t; q : queue_t; w : wait_t do
 
     if w != 0 then
       alias p : pair_of(c, w) do
-        if arrived[p][q] then
+        cover "arrival flag set while the held flag is clear" arrived[p][q] & !held;
+        if arrived[p][q] & held then
           bump(issue, p, q, VARIANT = 1);
-          arrived[p][q] := false;
           m.mark := true;
         endif;
+        arrived[p][q] := false;
         m.fence := issue[p][q];
         m.ahead := in_block(w, q);
       endalias;
@@ -383,6 +405,7 @@ rule "link"
   pipe.n > 0
 ==>
 var m : message_t;
+    granted : 0..EGRESS_DEPTH;
 begin
   m := pipe.m[0];
   for i := 0 to PIPE_DEPTH-2 do
@@ -395,12 +418,17 @@ begin
 
   if m.mark then
     alias p : pair_of(m.cls, m.wait); w : m.wait; q : m.q do
+      granted := youngest_granted(w, q);
       if buffer[w][q].n > 0 then
         buffer[w][q].m[buffer[w][q].n - 1].marks[p][q] := true;
-      elsif egress[w].n > 0 & VARIANT != 2 then
-        cover "mark attached to a granted message not yet accepted" true;
+      elsif VARIANT = 5 & egress[w].n > 0 then
         egress[w].m[egress[w].n - 1].marks[p][q] := true;
+      elsif VARIANT != 2 & granted != EGRESS_DEPTH then
+        cover "mark attached to a granted message not yet accepted" true;
+        cover "mark passes a younger granted message of another queue" granted + 1 < egress[w].n;
+        egress[w].m[granted].marks[p][q] := true;
       else
+        cover "mark completes at once beside another queue's granted message" egress[w].n > 0;
         complete(p, q);
       endif;
     endalias;
@@ -511,6 +539,33 @@ endruleset;
 -- ----------------------------------------------------------------------------
 -- Properties
 -- ----------------------------------------------------------------------------
+
+-- A buffered waiter whose older named messages of its queue have all been
+-- accepted has its fence done, once the done register has caught up.
+function waits_on_other_queue() : boolean;
+begin
+  for c : class_t do
+    for q : queue_t do
+      for i := 0 to CREDITS-1 do
+        if i < buffer[c][q].n then
+          alias m : buffer[c][q].m[i] do
+            if m.wait != 0 then
+              alias p : pair_of(c, m.wait) do
+                if m.ahead = 0 & done_seen[p][q] = done[p][q] & !reached(done_seen[p][q], m.fence) then
+                  return true;
+                endif;
+              endalias;
+            endif;
+          endalias;
+        endif;
+      endfor;
+    endfor;
+  endfor;
+  return false;
+end;
+
+invariant "a waiter waits only for named messages of its own queue"
+  !waits_on_other_queue();
 
 invariant "fence counts within half the range"
   forall p : pair_t do forall q : queue_t do
