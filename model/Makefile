@@ -14,7 +14,7 @@ RUMUR    ?= rumur
 CC       ?= cc
 
 # failing variants, model:variant
-VARIANTS := order:1 order:2 order:3 order:4 order:5 pipeline:1 pipeline:2 pipeline:3 pipeline:4 pipeline:6 pipeline:8
+VARIANTS := order:1 order:2 order:3 order:4 order:5 pipeline:1 pipeline:2 pipeline:3 pipeline:4 pipeline:6 pipeline:8 pipeline:9
 
 .PHONY: model model-variants tool clean
 .SECONDARY:

@@ -12,9 +12,10 @@ const
   -- without it, 3 credit rule on the total of free entries, 4 reads take the
   -- bank port even when a write meets a full write buffer, 5 no late record,
   -- 6 wait bound one cycle short, 7 record handed to the lowest passed head,
-  -- 8 record age cleared only when a head takes the record. Variants 5 and 7
-  -- give no trace at the sizes run (README section 3.4) and are not listed
-  -- in the Makefile.
+  -- 8 record age cleared only when a head takes the record, 9 mark on an
+  -- empty queue rides on the newest message in flight of any queue. Variants
+  -- 5 and 7 give no trace at the sizes run (README section 3.4) and are not
+  -- listed in the Makefile.
   VARIANT       : 0;
 
   -- 1 counts the waits of eligible heads and leaves the marks out. A mark
@@ -506,6 +507,8 @@ var g : 0..QUEUES;
     r : queue_t;
     mark_meets_grant : boolean;
     mark_held : boolean;
+    mark_passes : boolean;
+    flight : 0..EGRESS_DEPTH;
     o : state_t;
     n : state_t;
     m : flight_t;
@@ -532,6 +535,7 @@ begin
   g := pick(credit);
   mark_meets_grant := false;
   mark_held := false;
+  mark_passes := false;
 
   -- wait counts of eligible heads while ready and a fabric credit last
   for r : queue_t do
@@ -735,27 +739,51 @@ begin
       if o.list[q].hv & g = q + 1 & !o.list[q].sv & !linked[q] then
         mark_meets_grant := true;
       endif;
+      -- youngest message of the queue at egress
+      flight := EGRESS_DEPTH;
+      for i := 0 to EGRESS_DEPTH-1 do
+        if i < n.egress_n then
+          if n.egress[i].q = q | VARIANT = 9 then
+            flight := i;
+          endif;
+        endif;
+      endfor;
+
+      if target = ENTRIES then
+        if (n.rd.v & n.rd.q != q) | (n.r1.v & n.r1.q != q) then
+          mark_passes := true;
+        endif;
+        for i := 0 to EGRESS_DEPTH-1 do
+          if i < n.egress_n then
+            if n.egress[i].q != q then
+              mark_passes := true;
+            endif;
+          endif;
+        endfor;
+      endif;
+
       if target != ENTRIES then
         assert !n.mark[target] "second mark on one entry";
         n.mark[target] := true;
-      elsif n.rd.v then
+      elsif n.rd.v & (n.rd.q = q | VARIANT = 9) then
         n.rd.marks[q] := true;
-      elsif n.r1.v then
+      elsif n.r1.v & (n.r1.q = q | VARIANT = 9) then
         n.r1.marks[q] := true;
-      elsif n.egress_n > 0 then
+      elsif flight != EGRESS_DEPTH then
         if !ready then
           mark_held := true;
         endif;
-        n.egress[n.egress_n - 1].marks[q] := true;
+        n.egress[flight].marks[q] := true;
       else
         complete(n, q);
       endif;
     endif;
   endfor;
 
-  -- Without marks the release run would miss these two.
+  -- Without marks the release run would miss these three.
   cover "mark meets the grant of its queue's lone entry" MARKS = 0 | mark_meets_grant;
   cover "mark attached to a message held at egress" MARKS = 0 | mark_held;
+  cover "mark passes a message of another queue in flight" MARKS = 0 | mark_passes;
 
   -- I2, entry choice against the read of the next cycle
   headers := slot_headers();
@@ -1034,6 +1062,14 @@ end;
 
 invariant "block counts the partner's credits exactly"
   st.view = st.held + (st.lcr ? 1 : 0) + slot_headers();
+
+-- A mark with no message of its queue left ahead would wait on another queue.
+invariant "every open mark waits on a message of its own queue"
+  forall q : queue_t do
+    forall i : 0..MARK_LIMIT-1 do
+      i >= st.pending[q].n | st.pending[q].ahead[i] > 0
+    endforall
+  endforall;
 
 invariant "late record on at most one head"
   forall q : queue_t do
