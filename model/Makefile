@@ -47,8 +47,8 @@ $(BUILD)/%.log: $(BUILD)/%
 	@grep -A2 "State Space Explored" $@ | tail -1
 	@tail -1 $@
 
-# Each variant restores a rule that the design review replaced, or shrinks a
-# count, and must fail with an error trace.
+# Each variant restores a replaced rule or shrinks a count, and must fail with
+# an error trace.
 model-variants: tool | $(BUILD)
 	@for item in $(VARIANTS); do \
 	  name=$${item%%:*}; number=$${item##*:}; \
