@@ -14,7 +14,7 @@ RUMUR    ?= rumur
 CC       ?= cc
 
 # failing variants, model:variant
-VARIANTS := order:1 order:2 order:3 order:4 pipeline:1 pipeline:2 pipeline:3 pipeline:4 pipeline:6 pipeline:8
+VARIANTS := order:1 order:2 order:3 order:4 order:5 pipeline:1 pipeline:2 pipeline:3 pipeline:4 pipeline:6 pipeline:8 pipeline:9
 
 .PHONY: model model-variants tool clean
 .SECONDARY:
@@ -47,8 +47,8 @@ $(BUILD)/%.log: $(BUILD)/%
 	@grep -A2 "State Space Explored" $@ | tail -1
 	@tail -1 $@
 
-# Each variant restores a rule that the design review replaced, or shrinks a
-# count, and must fail with an error trace.
+# Each variant restores a replaced rule or shrinks a count, and must fail with
+# an error trace.
 model-variants: tool | $(BUILD)
 	@for item in $(VARIANTS); do \
 	  name=$${item%%:*}; number=$${item##*:}; \
