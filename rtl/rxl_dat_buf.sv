@@ -38,6 +38,7 @@ module rxl_dat_buf
   // fences
   output logic [QUEUES-1:0][10:0]  done_req,
   output logic [QUEUES-1:0][10:0]  done_snp,
+  output logic [QUEUES-1:0]        queue_held,
 
   // egress
   output logic                     out_push,
@@ -198,11 +199,11 @@ module rxl_dat_buf
   // lines in flight to egress
   logic [LINES-1:0][1:0]             fl_marks;
   logic [LINES-1:0][QW-1:0]          fl_q;
-  logic [LINES-1:0][1:0][QUEUES-1:0] fl_extra;
   logic [FW-1:0]                     fl_wr;
   logic [FW-1:0]                     fl_rd;
   logic [FCW-1:0]                    fl_cnt;
   logic                              acc_q;
+  logic [QUEUES-1:0]                 fl_has;
 
   // fence counts
   logic [1:0][QUEUES-1:0][10:0]  done;
@@ -231,6 +232,31 @@ module rxl_dat_buf
   // ==========================================================================
   // I2 slot registers
   // ==========================================================================
+  logic [1:0][1:0] i1_mk;
+  logic [1:0]      i1_free;
+
+  // A mark whose queue holds no line before it in slot order, in the list or
+  // in flight is done at I1, where I3 would only find the queue still empty.
+  // That saves the waiter a cycle.
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      if (in_vld[s] && in_mark[s] && (in_wait[s] == WAIT_DAT)) begin
+        i1_mk[s] = (in_cls[s] == CLS_SNP) ? 2'b10 : 2'b01;
+      end else begin
+        i1_mk[s] = 2'b00;
+      end
+      i1_free[s] = ~q_hv[in_q[s]] & ~fl_has[in_q[s]];
+      for (int t = 0; t < 2; t++) begin
+        if (i2_last[t] && (i2_q[t] == in_q[s])) begin
+          i1_free[s] = 1'b0;
+        end
+      end
+    end
+    if (in_vld[0] && (in_cls[0] == CLS_DAT) && in_last[0] && (in_q[0] == in_q[1])) begin
+      i1_free[1] = 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int s = 0; s < 2; s++) begin
       i2_chunk[s] <= in_chunk[s];
@@ -250,11 +276,7 @@ module rxl_dat_buf
         i2_first[s] <= in_vld[s] & (in_cls[s] == CLS_DAT) & in_first[s];
         i2_last[s]  <= in_vld[s] & (in_cls[s] == CLS_DAT) & in_last[s];
         i2_abort[s] <= in_abort[s];
-        if (in_vld[s] && in_mark[s] && (in_wait[s] == WAIT_DAT)) begin
-          i2_mk[s] <= (in_cls[s] == CLS_SNP) ? 2'b10 : 2'b01;
-        end else begin
-          i2_mk[s] <= 2'b00;
-        end
+        i2_mk[s]    <= i1_free[s] ? 2'b00 : i1_mk[s];
       end
     end
   end
@@ -777,32 +799,82 @@ module rxl_dat_buf
   // ==========================================================================
   // Lines in flight and done counts
   // ==========================================================================
-  // A mark that finds its queue empty rides on the youngest line in flight.
-  // The list is popped one cycle after the last beat is accepted, which keeps
-  // the ready pin off the done counts.
-  logic                    fl_keep;
-  logic [FW-1:0]           fl_tail;
-  logic [1:0][QUEUES-1:0]  done_inc;
+  // A mark that finds its queue empty rides on the youngest line of that
+  // queue in flight, and is done at once when there is none. The list is
+  // popped one cycle after the last beat is accepted, which keeps the ready
+  // pin off the done counts.
+  logic [LINES-1:0][FW-1:0]    fl_age;
+  logic [LINES-1:0]            fl_live;
+  logic [LINES-1:0]            fl_youngest;
+  logic [LINES-1:0][1:0]       fl_join;
+  logic [1:0]                  gnt_join;
+  logic [1:0][QUEUES-1:0][2:0] done_inc;
 
   always_comb begin
-    fl_keep = (fl_cnt - FCW'(acc_q)) != '0;
-    fl_tail = (fl_wr == '0) ? FW'(LINES - 1) : fl_wr - 1'b1;
+    // Lines that stay in flight after this edge, oldest at age 0
+    for (int j = 0; j < LINES; j++) begin
+      if (FW'(j) >= fl_slot(fl_rd)) begin
+        fl_age[j] = FW'(j) - fl_slot(fl_rd);
+      end else begin
+        fl_age[j] = FW'(32'(LINES + j) - 32'(fl_slot(fl_rd)));
+      end
+      fl_live[j] = (FCW'(fl_age[j]) < fl_cnt) & ~(acc_q & (fl_age[j] == '0));
+    end
+
+    // Youngest live line of each queue
+    for (int j = 0; j < LINES; j++) begin
+      fl_youngest[j] = fl_live[j];
+      for (int k = 0; k < LINES; k++) begin
+        if (fl_live[k] && (fl_age[k] > fl_age[j]) && (fl_q[k] == fl_q[j])) begin
+          fl_youngest[j] = 1'b0;
+        end
+      end
+    end
+
+    fl_has = '0;
+    for (int j = 0; j < LINES; j++) begin
+      for (int q = 0; q < QUEUES; q++) begin
+        if (fl_live[j] && (fl_q[j] == QW'(q))) begin
+          fl_has[q] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    // Marks of queues emptied at this edge
+    for (int p = 0; p < 2; p++) begin
+      gnt_join[p] = gnt_any & extra[p][gnt_q];
+      for (int j = 0; j < LINES; j++) begin
+        fl_join[j][p] = fl_youngest[j] & extra[p][fl_q[j]] & ~(gnt_any & (gnt_q == fl_q[j]));
+      end
+    end
+
+    // An accepted line and marks that find nothing of their queue left at I1
+    // and at I3 can complete up to three marks of one pair and queue at the
+    // same edge.
     for (int p = 0; p < 2; p++) begin
       for (int q = 0; q < QUEUES; q++) begin
-        done_inc[p][q] = (extra[p][q] & ~gnt_any & ~fl_keep) |
-                         (acc_q & fl_extra[fl_slot(fl_rd)][p][q]) |
-                         (acc_q & fl_marks[fl_slot(fl_rd)][p] & (fl_q[fl_slot(fl_rd)] == QW'(q)));
+        done_inc[p][q][0] = extra[p][q] & ~fl_has[q] & ~(gnt_any & (gnt_q == QW'(q)));
+        done_inc[p][q][1] = acc_q & fl_marks[fl_slot(fl_rd)][p] & (fl_q[fl_slot(fl_rd)] == QW'(q));
+        done_inc[p][q][2] = 1'b0;
+        for (int s = 0; s < 2; s++) begin
+          if (i1_free[s] && i1_mk[s][p] && (in_q[s] == QW'(q))) begin
+            done_inc[p][q][2] = 1'b1;
+          end
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (gnt_any) begin
-      fl_marks[fl_slot(fl_wr)] <= gnt_marks;
-      fl_q[fl_slot(fl_wr)]     <= gnt_q;
-      fl_extra[fl_slot(fl_wr)] <= extra;
-    end else if (fl_keep) begin
-      fl_extra[fl_slot(fl_tail)] <= fl_extra[fl_slot(fl_tail)] | extra;
+    for (int j = 0; j < LINES; j++) begin
+      if (gnt_any && (fl_slot(fl_wr) == FW'(j))) begin
+        fl_marks[j] <= gnt_marks | gnt_join;
+        fl_q[j]     <= gnt_q;
+      end else begin
+        fl_marks[j] <= fl_marks[j] | fl_join[j];
+      end
     end
     if (!rst_n) begin
       fl_wr  <= '0;
@@ -821,7 +893,23 @@ module rxl_dat_buf
       acc_q  <= out_accept_last;
       for (int p = 0; p < 2; p++) begin
         for (int q = 0; q < QUEUES; q++) begin
-          done[p][q] <= done[p][q] + 11'(done_inc[p][q]);
+          done[p][q] <= done[p][q] + 11'(done_inc[p][q][0]) + 11'(done_inc[p][q][1]) + 11'(done_inc[p][q][2]);
+        end
+      end
+    end
+  end
+
+  // Lines of each queue from their last chunk at I1 until their acceptance,
+  // for the fence issue in the order unit
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      queue_held[q] = q_hv[q] | fl_has[q];
+      for (int s = 0; s < 2; s++) begin
+        if (in_vld[s] && (in_cls[s] == CLS_DAT) && in_last[s] && (in_q[s] == QW'(q))) begin
+          queue_held[q] = 1'b1;
+        end
+        if (i2_last[s] && (i2_q[s] == QW'(q))) begin
+          queue_held[q] = 1'b1;
         end
       end
     end

@@ -37,6 +37,7 @@ module rxl_hdr_buf
   // fences
   output logic [QUEUES-1:0][10:0]  done_req,
   output logic [QUEUES-1:0][10:0]  done_snp,
+  output logic [QUEUES-1:0]        queue_held,
   input  logic [QUEUES-1:0][10:0]  wait_done_snp,
   input  logic [QUEUES-1:0][10:0]  wait_done_rsp,
   input  logic [QUEUES-1:0][10:0]  wait_done_dat,
@@ -216,13 +217,13 @@ module rxl_hdr_buf
   logic                       room_ok;
 
   // messages in flight to egress
-  logic [EG_ROOM-1:0][1:0]             fl_marks;
-  logic [EG_ROOM-1:0][QW-1:0]          fl_q;
-  logic [EG_ROOM-1:0][1:0][QUEUES-1:0] fl_extra;
-  logic [FW-1:0]                       fl_wr;
-  logic [FW-1:0]                       fl_rd;
-  logic [RW-1:0]                       fl_cnt;
-  logic                                acc_q;
+  logic [EG_ROOM-1:0][1:0]    fl_marks;
+  logic [EG_ROOM-1:0][QW-1:0] fl_q;
+  logic [FW-1:0]              fl_wr;
+  logic [FW-1:0]              fl_rd;
+  logic [RW-1:0]              fl_cnt;
+  logic                       acc_q;
+  logic [QUEUES-1:0]          fl_has;
 
   // fence counts
   logic [1:0][QUEUES-1:0][10:0]  done;
@@ -260,9 +261,29 @@ module rxl_hdr_buf
   // ==========================================================================
   logic [1:0] i1_mine;
 
+  logic [1:0][1:0] i1_mk;
+  logic [1:0]      i1_free;
+
+  // A mark whose queue holds nothing of this class, before it in slot order,
+  // in the list or in flight is done at I1, where I3 would only find the
+  // queue still empty. That saves the waiter a cycle.
   always_comb begin
     for (int s = 0; s < 2; s++) begin
       i1_mine[s] = in_vld[s] & (in_cls[s] == CLASS);
+      if (in_vld[s] && in_mark[s] && (in_wait[s] == CLASS)) begin
+        i1_mk[s] = ((in_cls[s] == CLS_SNP) ? 2'b10 : 2'b01) & NAMED;
+      end else begin
+        i1_mk[s] = 2'b00;
+      end
+      i1_free[s] = ~q_hv[in_q[s]] & ~fl_has[in_q[s]];
+      for (int t = 0; t < 2; t++) begin
+        if (i2_vld[t] && (i2_q[t] == in_q[s])) begin
+          i1_free[s] = 1'b0;
+        end
+      end
+    end
+    if (i1_mine[0] && (in_q[0] == in_q[1])) begin
+      i1_free[1] = 1'b0;
     end
   end
 
@@ -283,11 +304,7 @@ module rxl_hdr_buf
     end else begin
       for (int s = 0; s < 2; s++) begin
         i2_vld[s] <= i1_mine[s];
-        if (in_vld[s] && in_mark[s] && (in_wait[s] == CLASS)) begin
-          i2_mk[s] <= ((in_cls[s] == CLS_SNP) ? 2'b10 : 2'b01) & NAMED;
-        end else begin
-          i2_mk[s] <= 2'b00;
-        end
+        i2_mk[s]  <= i1_free[s] ? 2'b00 : i1_mk[s];
       end
     end
   end
@@ -1163,36 +1180,86 @@ module rxl_hdr_buf
   // ==========================================================================
   // Messages in flight and done counts
   // ==========================================================================
-  // A mark that finds its queue empty rides on the youngest message in flight.
-  // The list is popped one cycle after the acceptance, which keeps the ready
-  // pins off the done counts; a done count then only moves a cycle later.
+  // A mark that finds its queue empty rides on the youngest message of that
+  // queue in flight, and is done at once when there is none. The list is
+  // popped one cycle after the acceptance, which keeps the ready pins off the
+  // done counts; a done count then only moves a cycle later.
   function automatic logic [FW-1:0] fl_step(input logic [FW-1:0] ptr);
     return (ptr == FW'(EG_ROOM - 1)) ? '0 : ptr + 1'b1;
   endfunction
 
-  logic                    fl_keep;
-  logic [FW-1:0]           fl_tail;
-  logic [1:0][QUEUES-1:0]  done_inc;
+  logic [EG_ROOM-1:0][FW-1:0]  fl_age;
+  logic [EG_ROOM-1:0]          fl_live;
+  logic [EG_ROOM-1:0]          fl_youngest;
+  logic [EG_ROOM-1:0][1:0]     fl_join;
+  logic [1:0]                  gnt_join;
+  logic [1:0][QUEUES-1:0][2:0] done_inc;
 
   always_comb begin
-    fl_keep = (fl_cnt - RW'(acc_q)) != '0;
-    fl_tail = (fl_wr == '0) ? FW'(EG_ROOM - 1) : fl_wr - 1'b1;
+    // Entries that stay in flight after this edge, oldest at age 0
+    for (int j = 0; j < EG_ROOM; j++) begin
+      if (FW'(j) >= fl_rd) begin
+        fl_age[j] = FW'(j) - fl_rd;
+      end else begin
+        fl_age[j] = FW'(32'(EG_ROOM + j) - 32'(fl_rd));
+      end
+      fl_live[j] = (RW'(fl_age[j]) < fl_cnt) & ~(acc_q & (fl_age[j] == '0));
+    end
+
+    // Youngest live entry of each queue
+    for (int j = 0; j < EG_ROOM; j++) begin
+      fl_youngest[j] = fl_live[j];
+      for (int k = 0; k < EG_ROOM; k++) begin
+        if (fl_live[k] && (fl_age[k] > fl_age[j]) && (fl_q[k] == fl_q[j])) begin
+          fl_youngest[j] = 1'b0;
+        end
+      end
+    end
+
+    fl_has = '0;
+    for (int j = 0; j < EG_ROOM; j++) begin
+      for (int q = 0; q < QUEUES; q++) begin
+        if (fl_live[j] && (fl_q[j] == QW'(q))) begin
+          fl_has[q] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    // Marks of queues emptied at this edge
+    for (int p = 0; p < 2; p++) begin
+      gnt_join[p] = gnt_any & extra[p][gnt_q];
+      for (int j = 0; j < EG_ROOM; j++) begin
+        fl_join[j][p] = fl_youngest[j] & extra[p][fl_q[j]] & ~(gnt_any & (gnt_q == fl_q[j]));
+      end
+    end
+
+    // An accepted message and marks that find nothing of their queue left at
+    // I1 and at I3 can complete up to three marks of one pair and queue at
+    // the same edge.
     for (int p = 0; p < 2; p++) begin
       for (int q = 0; q < QUEUES; q++) begin
-        done_inc[p][q] = NAMED[p] & ((extra[p][q] & ~gnt_any & ~fl_keep) |
-                                     (acc_q & fl_extra[fl_rd][p][q]) |
-                                     (acc_q & fl_marks[fl_rd][p] & (fl_q[fl_rd] == QW'(q))));
+        done_inc[p][q][0] = NAMED[p] & extra[p][q] & ~fl_has[q] & ~(gnt_any & (gnt_q == QW'(q)));
+        done_inc[p][q][1] = NAMED[p] & acc_q & fl_marks[fl_rd][p] & (fl_q[fl_rd] == QW'(q));
+        done_inc[p][q][2] = 1'b0;
+        for (int s = 0; s < 2; s++) begin
+          if (i1_free[s] && i1_mk[s][p] && (in_q[s] == QW'(q))) begin
+            done_inc[p][q][2] = 1'b1;
+          end
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (gnt_any) begin
-      fl_marks[fl_wr] <= gnt_marks;
-      fl_q[fl_wr]     <= gnt_q;
-      fl_extra[fl_wr] <= extra;
-    end else if (fl_keep) begin
-      fl_extra[fl_tail] <= fl_extra[fl_tail] | extra;
+    for (int j = 0; j < EG_ROOM; j++) begin
+      if (gnt_any && (fl_wr == FW'(j))) begin
+        fl_marks[j] <= gnt_marks | gnt_join;
+        fl_q[j]     <= gnt_q;
+      end else begin
+        fl_marks[j] <= fl_marks[j] | fl_join[j];
+      end
     end
     if (!rst_n) begin
       fl_wr  <= '0;
@@ -1211,7 +1278,20 @@ module rxl_hdr_buf
       acc_q  <= out_accept;
       for (int p = 0; p < 2; p++) begin
         for (int q = 0; q < QUEUES; q++) begin
-          done[p][q] <= done[p][q] + 11'(done_inc[p][q]);
+          done[p][q] <= done[p][q] + 11'(done_inc[p][q][0]) + 11'(done_inc[p][q][1]) + 11'(done_inc[p][q][2]);
+        end
+      end
+    end
+  end
+
+  // Messages of each queue from I1 until their acceptance, for the fence
+  // issue in the order unit
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      queue_held[q] = q_hv[q] | fl_has[q];
+      for (int s = 0; s < 2; s++) begin
+        if ((i1_mine[s] && (in_q[s] == QW'(q))) || (i2_vld[s] && (i2_q[s] == QW'(q)))) begin
+          queue_held[q] = 1'b1;
         end
       end
     end

@@ -272,9 +272,14 @@ module rxl_top
     .err_frame    (err_frame)
   );
 
+  logic [QUEUES-1:0] snp_held;
+  logic [QUEUES-1:0] rsp_held;
+  logic [QUEUES-1:0] dat_held;
+
   rxl_order #(
     .QUEUES (QUEUES)
   ) u_order (
+    .lclk       (lclk_root),
     .gclk       (gclk_ing),
     .rst_n      (lrst_sync_n),
     .dec_vld    (dec_vld),
@@ -282,6 +287,9 @@ module rxl_top
     .dec_q      (dec_q),
     .dec_wait   (dec_wait),
     .dec_arrive (dec_arrive),
+    .held_snp   (snp_held),
+    .held_rsp   (rsp_held),
+    .held_dat   (dat_held),
     .in_fence   (in_fence),
     .in_mark    (in_mark)
   );
@@ -340,6 +348,7 @@ module rxl_top
     .lcr_valid     (lcr_valid[CLS_REQ]),
     .done_req      (),
     .done_snp      (),
+    .queue_held    (),
     .wait_done_snp (snp_done_req),
     .wait_done_rsp (rsp_done_req),
     .wait_done_dat (dat_done_req),
@@ -377,6 +386,7 @@ module rxl_top
     .lcr_valid     (lcr_valid[CLS_SNP]),
     .done_req      (snp_done_req),
     .done_snp      (),
+    .queue_held    (snp_held),
     .wait_done_snp ('0),
     .wait_done_rsp (rsp_done_snp),
     .wait_done_dat (dat_done_snp),
@@ -414,6 +424,7 @@ module rxl_top
     .lcr_valid     (lcr_valid[CLS_RSP]),
     .done_req      (rsp_done_req),
     .done_snp      (rsp_done_snp),
+    .queue_held    (rsp_held),
     .wait_done_snp ('0),
     .wait_done_rsp ('0),
     .wait_done_dat ('0),
@@ -453,6 +464,7 @@ module rxl_top
     .lcr_valid       (lcr_valid[CLS_DAT]),
     .done_req        (dat_done_req),
     .done_snp        (dat_done_snp),
+    .queue_held      (dat_held),
     .out_push        (dat_push),
     .out_data        (dat_data),
     .out_last        (dat_last),
