@@ -150,3 +150,13 @@ fails = "bench"
 name  = "case8_first_access"
 patch = "tests/cases/fault_case8_first_access.patch"
 fails = "bench"
+
+[[fault]]
+name  = "case22_hresp_reset"
+patch = "tests/cases/fault_case22_hresp_reset.patch"
+fails = "bench"
+
+[[fault]]
+name  = "case23_mark_held"
+patch = "tests/cases/fault_case23_mark_held.patch"
+fails = "bench"
