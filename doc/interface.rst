@@ -245,10 +245,10 @@ and banks that the arrivals take.
 
 A Req or Snp with an effective wait on class w has the header latency when
 every class-w message of its queue that arrived before it was transferred
-before its capture edge. Otherwise it is transferred 7 or 8 cycles after
-the last of those messages, and 8 only when that transfer is at its own
-capture edge. Both figures hold with its queue empty, ready high and a
-fabric credit waiting.
+at or before its capture edge. Otherwise it is transferred 7 or 8 cycles
+after the last of those messages, and 8 only when that transfer is one
+edge after its capture. Both figures hold with its queue empty, ready high
+and a fabric credit waiting.
 
 
 6 Registers

@@ -407,15 +407,18 @@ Pair  Waiting  Named       Mark bit in entries of
 For each pair p and queue q, rxl_order keeps an 11-bit issue count and an
 ``arrived`` flag, which is set by an arrival of the named class on q. A
 message arrives when its last slot passes I1, which for a line is chunk 3 of
-a correctly framed line. Within a flit half, slot 0 is applied before slot
-1. Each named class also reports, for each queue, whether it holds a
-message of that queue between I1 and its acceptance at egress. rxl_order
-registers this report together with its own arrivals of the cycle as
-``held``, which therefore covers every message of the queue from its
-arrival until its acceptance, a cycle late. A waiter on q takes issue + 1,
-advances the count and asks for a mark when ``arrived`` and ``held`` are
-both set, which clears the flag. Otherwise it takes the current issue value
-and asks for no mark, and the flag is also cleared while ``held`` is clear.
+a correctly framed line. Within a flit half, slot 0 is applied before
+slot 1.
+
+Each named class also reports to rxl_order, for each queue and in the same
+cycle, whether it holds a message of that queue (``held``). A message is
+held from the cycle after its arrival until the edge at which it is
+accepted at the pins. A waiter on q takes issue + 1, advances the count and
+asks for a mark when ``arrived`` and ``held`` are both set, which clears
+the flag. Otherwise it takes the current issue value and asks for no mark,
+and the flag is also cleared while ``held`` is clear. A named message that
+arrives in the earlier slot of the waiter's own flit half is not yet held,
+and it sets ``arrived`` for the waiter through the slot order alone.
 
 At I3 the named class's buffer marks its newest entry of queue q, in slot
 order with its own enqueues of the same cycle. The done count of the pair
@@ -437,20 +440,18 @@ A mark that finds queue q empty, or its newest entry leaving at that edge,
 attaches to the youngest message of queue q that is granted and not yet
 accepted, the one granted at that edge included. A message of another queue
 never carries it. With no message of q in flight, the done count advances
-at once. A mark whose queue holds no message of the class at I1, neither in
-the list, in flight, at I2 nor in an earlier slot of its own flit half,
-completes there instead, a cycle sooner, since I3 could only find the queue
-empty. An acceptance and two such marks can complete up to three marks of
-one pair and queue at one edge, and the count advances by that many.
+at once, and by two if an acceptance of q completes another mark at the
+same edge.
 
-A waiter whose named messages were all transferred before its capture edge
-asks for no mark, so its fence is already done when its head is weighed
-and it meets the header latency of 7 cycles. A waiter captured at or up to
-two edges before the transfer of the last named message of its queue asks
-for a mark that completes at I1 or I3, and is transferred 7 or 8 cycles
-after that message. Otherwise a marked waiter is transferred 7 cycles after
-the message that carries its mark, all with ready high and a credit
-waiting.
+A waiter whose named messages were all transferred at or before its
+capture edge asks for no mark, so its fence is already done when its head
+is weighed and it meets the header latency of 7 cycles. A waiter captured
+one or two edges before the transfer of the last named message of its
+queue asks for a mark that finds that message gone at I3 and completes at
+once. It is transferred 8 cycles after that message when captured one edge
+before it, and 7 cycles after it when captured two edges before. Otherwise
+a marked waiter is transferred 7 cycles after the message that carries its
+mark, all with ready high and a credit waiting.
 
 The done counts reach the waiting class through one register stage. A
 waiting head with fence f is eligible when (done - f) mod 2048 < 1024.
