@@ -232,31 +232,6 @@ module rxl_dat_buf
   // ==========================================================================
   // I2 slot registers
   // ==========================================================================
-  logic [1:0][1:0] i1_mk;
-  logic [1:0]      i1_free;
-
-  // A mark whose queue holds no line before it in slot order, in the list or
-  // in flight is done at I1, where I3 would only find the queue still empty.
-  // That saves the waiter a cycle.
-  always_comb begin
-    for (int s = 0; s < 2; s++) begin
-      if (in_vld[s] && in_mark[s] && (in_wait[s] == WAIT_DAT)) begin
-        i1_mk[s] = (in_cls[s] == CLS_SNP) ? 2'b10 : 2'b01;
-      end else begin
-        i1_mk[s] = 2'b00;
-      end
-      i1_free[s] = ~q_hv[in_q[s]] & ~fl_has[in_q[s]];
-      for (int t = 0; t < 2; t++) begin
-        if (i2_last[t] && (i2_q[t] == in_q[s])) begin
-          i1_free[s] = 1'b0;
-        end
-      end
-    end
-    if (in_vld[0] && (in_cls[0] == CLS_DAT) && in_last[0] && (in_q[0] == in_q[1])) begin
-      i1_free[1] = 1'b0;
-    end
-  end
-
   always_ff @(posedge clk) begin
     for (int s = 0; s < 2; s++) begin
       i2_chunk[s] <= in_chunk[s];
@@ -276,7 +251,11 @@ module rxl_dat_buf
         i2_first[s] <= in_vld[s] & (in_cls[s] == CLS_DAT) & in_first[s];
         i2_last[s]  <= in_vld[s] & (in_cls[s] == CLS_DAT) & in_last[s];
         i2_abort[s] <= in_abort[s];
-        i2_mk[s]    <= i1_free[s] ? 2'b00 : i1_mk[s];
+        if (in_vld[s] && in_mark[s] && (in_wait[s] == WAIT_DAT)) begin
+          i2_mk[s] <= (in_cls[s] == CLS_SNP) ? 2'b10 : 2'b01;
+        end else begin
+          i2_mk[s] <= 2'b00;
+        end
       end
     end
   end
@@ -808,7 +787,7 @@ module rxl_dat_buf
   logic [LINES-1:0]            fl_youngest;
   logic [LINES-1:0][1:0]       fl_join;
   logic [1:0]                  gnt_join;
-  logic [1:0][QUEUES-1:0][2:0] done_inc;
+  logic [1:0][QUEUES-1:0][1:0] done_inc;
 
   always_comb begin
     // Lines that stay in flight after this edge, oldest at age 0
@@ -850,19 +829,12 @@ module rxl_dat_buf
       end
     end
 
-    // An accepted line and marks that find nothing of their queue left at I1
-    // and at I3 can complete up to three marks of one pair and queue at the
-    // same edge.
+    // An accepted line and a mark that finds nothing of its queue left can
+    // complete two marks of one pair and queue at the same edge.
     for (int p = 0; p < 2; p++) begin
       for (int q = 0; q < QUEUES; q++) begin
         done_inc[p][q][0] = extra[p][q] & ~fl_has[q] & ~(gnt_any & (gnt_q == QW'(q)));
         done_inc[p][q][1] = acc_q & fl_marks[fl_slot(fl_rd)][p] & (fl_q[fl_slot(fl_rd)] == QW'(q));
-        done_inc[p][q][2] = 1'b0;
-        for (int s = 0; s < 2; s++) begin
-          if (i1_free[s] && i1_mk[s][p] && (in_q[s] == QW'(q))) begin
-            done_inc[p][q][2] = 1'b1;
-          end
-        end
       end
     end
   end
@@ -893,7 +865,7 @@ module rxl_dat_buf
       acc_q  <= out_accept_last;
       for (int p = 0; p < 2; p++) begin
         for (int q = 0; q < QUEUES; q++) begin
-          done[p][q] <= done[p][q] + 11'(done_inc[p][q][0]) + 11'(done_inc[p][q][1]) + 11'(done_inc[p][q][2]);
+          done[p][q] <= done[p][q] + 11'(done_inc[p][q][0]) + 11'(done_inc[p][q][1]);
         end
       end
     end

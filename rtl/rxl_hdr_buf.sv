@@ -261,29 +261,9 @@ module rxl_hdr_buf
   // ==========================================================================
   logic [1:0] i1_mine;
 
-  logic [1:0][1:0] i1_mk;
-  logic [1:0]      i1_free;
-
-  // A mark whose queue holds nothing of this class, before it in slot order,
-  // in the list or in flight is done at I1, where I3 would only find the
-  // queue still empty. That saves the waiter a cycle.
   always_comb begin
     for (int s = 0; s < 2; s++) begin
       i1_mine[s] = in_vld[s] & (in_cls[s] == CLASS);
-      if (in_vld[s] && in_mark[s] && (in_wait[s] == CLASS)) begin
-        i1_mk[s] = ((in_cls[s] == CLS_SNP) ? 2'b10 : 2'b01) & NAMED;
-      end else begin
-        i1_mk[s] = 2'b00;
-      end
-      i1_free[s] = ~q_hv[in_q[s]] & ~fl_has[in_q[s]];
-      for (int t = 0; t < 2; t++) begin
-        if (i2_vld[t] && (i2_q[t] == in_q[s])) begin
-          i1_free[s] = 1'b0;
-        end
-      end
-    end
-    if (i1_mine[0] && (in_q[0] == in_q[1])) begin
-      i1_free[1] = 1'b0;
     end
   end
 
@@ -304,7 +284,11 @@ module rxl_hdr_buf
     end else begin
       for (int s = 0; s < 2; s++) begin
         i2_vld[s] <= i1_mine[s];
-        i2_mk[s]  <= i1_free[s] ? 2'b00 : i1_mk[s];
+        if (in_vld[s] && in_mark[s] && (in_wait[s] == CLASS)) begin
+          i2_mk[s] <= ((in_cls[s] == CLS_SNP) ? 2'b10 : 2'b01) & NAMED;
+        end else begin
+          i2_mk[s] <= 2'b00;
+        end
       end
     end
   end
@@ -1193,7 +1177,7 @@ module rxl_hdr_buf
   logic [EG_ROOM-1:0]          fl_youngest;
   logic [EG_ROOM-1:0][1:0]     fl_join;
   logic [1:0]                  gnt_join;
-  logic [1:0][QUEUES-1:0][2:0] done_inc;
+  logic [1:0][QUEUES-1:0][1:0] done_inc;
 
   always_comb begin
     // Entries that stay in flight after this edge, oldest at age 0
@@ -1235,19 +1219,12 @@ module rxl_hdr_buf
       end
     end
 
-    // An accepted message and marks that find nothing of their queue left at
-    // I1 and at I3 can complete up to three marks of one pair and queue at
-    // the same edge.
+    // An accepted message and a mark that finds nothing of its queue left can
+    // complete two marks of one pair and queue at the same edge.
     for (int p = 0; p < 2; p++) begin
       for (int q = 0; q < QUEUES; q++) begin
         done_inc[p][q][0] = NAMED[p] & extra[p][q] & ~fl_has[q] & ~(gnt_any & (gnt_q == QW'(q)));
         done_inc[p][q][1] = NAMED[p] & acc_q & fl_marks[fl_rd][p] & (fl_q[fl_rd] == QW'(q));
-        done_inc[p][q][2] = 1'b0;
-        for (int s = 0; s < 2; s++) begin
-          if (i1_free[s] && i1_mk[s][p] && (in_q[s] == QW'(q))) begin
-            done_inc[p][q][2] = 1'b1;
-          end
-        end
       end
     end
   end
@@ -1278,7 +1255,7 @@ module rxl_hdr_buf
       acc_q  <= out_accept;
       for (int p = 0; p < 2; p++) begin
         for (int q = 0; q < QUEUES; q++) begin
-          done[p][q] <= done[p][q] + 11'(done_inc[p][q][0]) + 11'(done_inc[p][q][1]) + 11'(done_inc[p][q][2]);
+          done[p][q] <= done[p][q] + 11'(done_inc[p][q][0]) + 11'(done_inc[p][q][1]);
         end
       end
     end

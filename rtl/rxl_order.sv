@@ -8,7 +8,6 @@ module rxl_order
   parameter int QUEUES = 16,
   parameter int QW     = $clog2(QUEUES)
 ) (
-  input  logic                        lclk,
   input  logic                        gclk,
   input  logic                        rst_n,
 
@@ -29,7 +28,7 @@ module rxl_order
 
   logic [PAIRS-1:0][QUEUES-1:0][FENCE_W-1:0] issue;
   logic [PAIRS-1:0][QUEUES-1:0]              arrived;
-  logic [3:1][QUEUES-1:0]                    still_held;
+  logic [3:1][QUEUES-1:0]                    held;
 
   // ==========================================================================
   // Slot matches per pair and queue
@@ -54,6 +53,13 @@ module rxl_order
   logic [PAIRS-1:0][QUEUES-1:0] arrived_mid;
   logic [PAIRS-1:0][QUEUES-1:0] arrived_next;
 
+  // Named classes' reports of this cycle, indexed by class
+  always_comb begin
+    held[CLS_SNP] = held_snp;
+    held[CLS_RSP] = held_rsp;
+    held[CLS_DAT] = held_dat;
+  end
+
   // Slot 0 is applied before slot 1. A slot never both waits and arrives for
   // one pair, so at most one of the two slots marks a given pair and queue,
   // and a marked count simply takes the fence number just issued. An arrival
@@ -67,7 +73,7 @@ module rxl_order
         wait1[p][q]        = waiter[1] && pair[1] == p[2:0] && dec_q[1] == q[QW-1:0];
         arrive0[p][q]      = dec_arrive[0] && dec_cls[0] == pair_named(p[2:0]) && dec_q[0] == q[QW-1:0];
         arrive1[p][q]      = dec_arrive[1] && dec_cls[1] == pair_named(p[2:0]) && dec_q[1] == q[QW-1:0];
-        pending[p][q]      = arrived[p][q] && still_held[pair_named(p[2:0])][q];
+        pending[p][q]      = arrived[p][q] && held[pair_named(p[2:0])][q];
         mark0[p][q]        = wait0[p][q] && pending[p][q];
         arrived_mid[p][q]  = (pending[p][q] && !wait0[p][q]) || arrive0[p][q];
         mark1[p][q]        = wait1[p][q] && arrived_mid[p][q];
@@ -121,35 +127,6 @@ module rxl_order
   // ==========================================================================
   // Counters
   // ==========================================================================
-  // Messages of the named classes still in the block, one cycle late, with
-  // this cycle's arrivals, which reach I1 only at the next edge. The report
-  // runs on the free lclk, because the ingress gate opens only an edge after
-  // a slot reaches the pins and the named messages leave while it is shut.
-  logic [3:1][QUEUES-1:0] held_next;
-
-  always_comb begin
-    held_next[CLS_SNP] = held_snp;
-    held_next[CLS_RSP] = held_rsp;
-    held_next[CLS_DAT] = held_dat;
-    for (int s = 0; s < 2; s++) begin
-      for (int c = 1; c < 4; c++) begin
-        for (int q = 0; q < QUEUES; q++) begin
-          if (dec_arrive[s] && dec_cls[s] == c[1:0] && dec_q[s] == q[QW-1:0]) begin
-            held_next[c][q] = 1'b1;
-          end
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge lclk) begin
-    if (!rst_n) begin
-      still_held <= '0;
-    end else begin
-      still_held <= held_next;
-    end
-  end
-
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
       issue   <= '0;

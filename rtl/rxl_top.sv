@@ -279,7 +279,6 @@ module rxl_top
   rxl_order #(
     .QUEUES (QUEUES)
   ) u_order (
-    .lclk       (lclk_root),
     .gclk       (gclk_ing),
     .rst_n      (lrst_sync_n),
     .dec_vld    (dec_vld),
