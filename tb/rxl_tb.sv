@@ -136,6 +136,7 @@ module rxl_tb;
   int          p_gap = 0;
   int          p_single_pct = 0;
   int          p_slot1_pct = 50;
+  int          p_start = 0;
   int          open_line = -1;
   bit          junk_in_reset = 1'b0;
   bit          lreset_req = 1'b0;
@@ -156,6 +157,8 @@ module rxl_tb;
   int          fab_given [4];
   int          fab_adjust [4];
   int          fab_accepted [4];
+  int          ready_first [4];
+  int          ready_last [4];
   int          fab_hold = 0;
   int          fab_wake = 0;
   int          fab_wake_after = 0;
@@ -467,6 +470,9 @@ module rxl_tb;
   // The fabric holds fcr_valid low after lrst_n rises until fcr_ready is high,
   // or without that port for the first four lclk edges, because the block may
   // still be in reset at the third. fab_wake_after delays the fabric's own start.
+  // The partner sends nothing before edge p_start, and a class's ready is high
+  // from edge ready_first to ready_last whatever fab_ready gives, so that a test
+  // can place a capture and a transfer at set edges.
   always @(negedge lclk) begin : drive_link
     slot_t        sl [2];
     logic [1:0]   v;
@@ -503,7 +509,7 @@ module rxl_tb;
       end
     end else if (p_gap > 0) begin
       p_gap--;
-    end else begin
+    end else if (cyc + 1 >= p_start) begin
       while (sq.size() < 2 && mq.size() != 0) begin
         msg_t  m;
         slot_t x;
@@ -625,6 +631,9 @@ module rxl_tb;
           end
         end
         rd[c] = (fab_ready[c] >= 100) ? 1'b1 : (fab_ready[c] <= 0) ? 1'b0 : chance(fab_ready[c]);
+        if (cyc + 1 >= ready_first[c] && cyc + 1 <= ready_last[c]) begin
+          rd[c] = 1'b1;
+        end
       end
     end
     if (lrst_n && fab_hold > 0) begin
@@ -2604,6 +2613,139 @@ module rxl_tb;
   endtask
 
   // ===========================================================================
+  // Waiters near the transfer of their named message
+  // ===========================================================================
+  localparam int WINDOW_FIRST = -5;
+  localparam int WINDOW_LAST  = 3;
+  localparam int WINDOW_HOLD  = 100;
+
+  // Edge at which a waiter captured offset edges after M's transfer must be
+  // transferred, counted from that transfer. A waiter captured after it asks
+  // for no mark. Otherwise the mark rides on M up to offset -3, completes at
+  // I3 at -2, and completes at I1 at -1 and 0, because M counts as held only
+  // up to its acceptance.
+  function automatic int window_edge(input int offset);
+    if (offset > 0) begin
+      return offset + HEADER_EDGES;
+    end
+    return (offset == 0) ? HEADER_EDGES + 1 : HEADER_EDGES;
+  endfunction
+
+  // Strings are chosen by if, because a choice between two literals pads the
+  // shorter one with spaces.
+  function automatic string window_text(input int offset);
+    string unit;
+    string side;
+    if (offset == 0) begin
+      return "at the edge of";
+    end
+    unit = "edges";
+    if (offset == 1 || offset == -1) begin
+      unit = "edge";
+    end
+    side = "after";
+    if (offset < 0) begin
+      side = "before";
+    end
+    return $sformatf("%0d %s %s", (offset < 0) ? -offset : offset, unit, side);
+  endfunction
+
+  // M of the waiter's queue and then N of another queue are granted and held
+  // at egress. Ready rises for M's beats alone, so M is transferred at edge at
+  // while N stays held, and the waiter is captured at at + offset.
+  task automatic transfer_window(input int wc, input int nc, input int offset, output int transfer);
+    int    own_id;
+    int    other_id;
+    int    waiter;
+    int    at;
+    string what;
+    wait_quiet(1000, pair_text(wc, nc));
+    fabric(16, 100);
+    idle(20);
+
+    fab_ready[nc] = 0;
+    own_id = named_send(nc, OWN_QUEUE);
+    wait_shown(nc, own_id, 200, pair_text(wc, nc));
+    other_id = named_send(nc, OTHER_QUEUE);
+    wait_sent(200, pair_text(wc, nc));
+    idle(20);
+    what = $sformatf("%s, capture %s the transfer of %s id %0d of queue %0d, %s id %0d of queue %0d held",
+                     pair_text(wc, nc), window_text(offset), class_name(nc), own_id, OWN_QUEUE,
+                     class_name(nc), other_id, OTHER_QUEUE);
+
+    // M alone through egress, the waiter at its set edge
+    at              = cyc + 20;
+    ready_first[nc] = (nc == DAT) ? at - 1 : at;
+    ready_last[nc]  = at;
+    p_start         = at + offset;
+    waiter          = waiter_send(wc, nc);
+    while (cyc < at + ((offset > 0) ? offset : 0) + WINDOW_HOLD) begin
+      @(posedge lclk);
+    end
+    p_start         = 0;
+    ready_first[nc] = 0;
+    ready_last[nc]  = 0;
+
+    if (m_state[own_id] != ST_ACCEPTED || m_accept[own_id] != at) begin
+      fail($sformatf("bench: %s: %s id %0d not transferred at the set edge %0d", what, class_name(nc), own_id,
+                     at));
+    end
+    if (m_state[other_id] == ST_ACCEPTED) begin
+      fail($sformatf("bench: %s: %s id %0d transferred at edge %0d, in the ready window of %s id %0d", what,
+                     class_name(nc), other_id, m_accept[other_id], class_name(nc), own_id));
+    end
+    if (m_arrive[waiter] != at + offset) begin
+      fail($sformatf("bench: %s: waiter captured at edge %0d, set for %0d", what, m_arrive[waiter], at + offset));
+    end
+
+    transfer = m_accept[waiter] - at;
+    if (m_state[waiter] != ST_ACCEPTED) begin
+      transfer = -1;
+      fail($sformatf("%s: %s id %0d on queue %0d not transferred within %0d cycles", what, class_name(wc),
+                     waiter, OWN_QUEUE, WINDOW_HOLD));
+    end else if (offset > 0 && transfer != window_edge(offset)) begin
+      fail($sformatf("%s: %s id %0d on queue %0d transferred %0d edges after its capture, not %0d", what,
+                     class_name(wc), waiter, OWN_QUEUE, transfer - offset, HEADER_EDGES));
+    end else if (offset <= 0 && offset >= -2 && (transfer < HEADER_EDGES || transfer > HEADER_EDGES + 1)) begin
+      fail($sformatf("%s: %s id %0d on queue %0d transferred %0d edges after %s id %0d, not %0d or %0d", what,
+                     class_name(wc), waiter, OWN_QUEUE, transfer, class_name(nc), own_id, HEADER_EDGES,
+                     HEADER_EDGES + 1));
+    end else if (offset < -2 && transfer != HEADER_EDGES) begin
+      fail($sformatf("%s: %s id %0d on queue %0d transferred %0d edges after %s id %0d, not %0d", what,
+                     class_name(wc), waiter, OWN_QUEUE, transfer, class_name(nc), own_id, HEADER_EDGES));
+    end else if (transfer != window_edge(offset)) begin
+      fail($sformatf("%s: %s id %0d on queue %0d transferred %0d edges after %s id %0d, not %0d with its mark done at I%0d",
+                     what, class_name(wc), waiter, OWN_QUEUE, transfer, class_name(nc), own_id,
+                     window_edge(offset), (offset == -2) ? 3 : 1));
+    end
+
+    fab_ready[nc] = 100;
+    wait_accepted(other_id, 200, what);
+  endtask
+
+  task automatic transfer_window_sweep();
+    for (int p = 0; p < WAIT_PAIRS; p++) begin
+      int    wc;
+      int    nc;
+      string row;
+      wc  = WAIT_PAIR_TABLE[p][0];
+      nc  = WAIT_PAIR_TABLE[p][1];
+      row = "";
+      for (int offset = WINDOW_FIRST; offset <= WINDOW_LAST; offset++) begin
+        int transfer;
+        transfer_window(wc, nc, offset, transfer);
+        if (transfer < 0) begin
+          row = {row, " -"};
+        end else begin
+          row = {row, $sformatf(" %0d", transfer)};
+        end
+      end
+      $display("tb: transfer window, %s: transfer - a for e - a = %0d to %0d:%s", pair_text(wc, nc),
+               WINDOW_FIRST, WINDOW_LAST, row);
+    end
+  endtask
+
+  // ===========================================================================
   // R3, R4, R5: fences over queues, mark against grant, link against departure
   // ===========================================================================
   // mode 0: ready high; mode 1: ready at random; mode 2 and up: the egress
@@ -2779,6 +2921,7 @@ module rxl_tb;
     end
 
     own_queue_waits();
+    transfer_window_sweep();
     fabric(16, 100);
   endtask
 
