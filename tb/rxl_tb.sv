@@ -115,6 +115,7 @@ module rxl_tb;
   int          m_arrive [MAX_ID];
   int          m_accept [MAX_ID];
   bit          m_probe  [MAX_ID];
+  byte         m_slot   [MAX_ID];
   bit          f_valid  [MAX_ID];
   logic [63:0] f_expect [MAX_ID];
   int          next_id = FILE_IDS;
@@ -596,6 +597,7 @@ module rxl_tb;
         end
         sl[target] = h;
         v[target]  = 1'b1;
+        m_slot[h.id] = byte'(target);
         note_sent(h, cyc + 1);
         if (alone || target == 1) begin
           break;
@@ -2745,6 +2747,107 @@ module rxl_tb;
     end
   endtask
 
+  // A waiter and a named message in one flit half. Kind 0 puts a named
+  // message of the waiter's queue in slot 0 and the waiter in slot 1, kind 1
+  // the same with the named message on another queue, and kind 2 the waiter
+  // in slot 0 and a named message of its queue in slot 1. With taken set a
+  // lone waiter first takes the arrival that the earlier named message left.
+  task automatic slot_order(input int wc, input int nc, input int kind, input bit taken);
+    int    named;
+    int    waiter;
+    int    queue;
+    string what;
+    queue = (kind == 1) ? OTHER_QUEUE : OWN_QUEUE;
+    if (kind == 2) begin
+      what = $sformatf("%s, waiter in slot 0 and %s of queue %0d in slot 1", pair_text(wc, nc), class_name(nc),
+                       queue);
+    end else begin
+      what = $sformatf("%s, %s of queue %0d in slot 0 and waiter of queue %0d in slot 1", pair_text(wc, nc),
+                       class_name(nc), queue, OWN_QUEUE);
+    end
+    if (taken) begin
+      what = {what, ", arrival taken by a waiter"};
+    end else begin
+      what = {what, ", arrival left by a transferred one"};
+    end
+    named_passed(nc, what);
+    if (taken) begin
+      waiter = waiter_send(wc, nc);
+      wait_accepted(waiter, 200, what);
+      idle(20);
+    end
+
+    // the pair of slots, named class held at egress
+    fab_ready[nc] = 0;
+    waiter = new_msg(wc, chan_of_queue(OWN_QUEUE, 0), release_opcode(wc), nc);
+    named  = new_msg(nc, chan_of_queue(queue, 0), 0, 0);
+    if (kind == 2 && nc == DAT) begin
+      push_msg(named, 0, POS_ALONE, 1'b0, POS_ANY, 0, waiter, 3);
+    end else if (kind == 2) begin
+      push_msg(waiter, 0, POS_FIRST);
+      push_msg(named);
+    end else begin
+      push_msg(named, 0, (nc == DAT) ? POS_ALONE : POS_FIRST, 1'b0, POS_FIRST);
+      push_msg(waiter);
+    end
+    wait_sent(200, what);
+    if (m_arrive[waiter] != m_arrive[named] || m_slot[waiter] != ((kind == 2) ? 0 : 1) ||
+        m_slot[named] != ((kind == 2) ? 1 : 0)) begin
+      fail($sformatf("bench: %s: waiter in slot %0d at edge %0d, %s in slot %0d at edge %0d", what,
+                     m_slot[waiter], m_arrive[waiter], class_name(nc), m_slot[named], m_arrive[named]));
+    end
+
+    if (kind == 0) begin
+      idle(60);
+      if (m_state[waiter] == ST_ACCEPTED || out_busy[wc] && out_id[wc] == waiter) begin
+        fail($sformatf("%s: %s id %0d reaches egress before %s id %0d is transferred", what, class_name(wc),
+                       waiter, class_name(nc), named));
+      end
+      fab_ready[nc] = 100;
+      wait_accepted(named, 200, what);
+      wait_accepted(waiter, 200, what);
+      $display("tb: %s: %s id %0d transferred %0d edges after %s id %0d", what, class_name(wc), waiter,
+               m_accept[waiter] - m_accept[named], class_name(nc), named);
+      if (m_accept[waiter] - m_accept[named] != HEADER_EDGES) begin
+        fail($sformatf("%s: %s id %0d transferred %0d edges after %s id %0d, not %0d", what, class_name(wc),
+                       waiter, m_accept[waiter] - m_accept[named], class_name(nc), named, HEADER_EDGES));
+      end
+      return;
+    end
+
+    while (cyc < m_arrive[waiter] + WINDOW_HOLD) begin
+      @(posedge lclk);
+    end
+    if (m_state[waiter] != ST_ACCEPTED) begin
+      fail($sformatf("%s: %s id %0d on queue %0d not transferred within %0d cycles while %s id %0d is held",
+                     what, class_name(wc), waiter, OWN_QUEUE, WINDOW_HOLD, class_name(nc), named));
+    end else begin
+      $display("tb: %s: %s id %0d transferred %0d edges after its capture", what, class_name(wc), waiter,
+               m_accept[waiter] - m_arrive[waiter]);
+      if (m_accept[waiter] - m_arrive[waiter] != HEADER_EDGES) begin
+        fail($sformatf("%s: %s id %0d on queue %0d transferred %0d edges after its capture, not %0d", what,
+                       class_name(wc), waiter, OWN_QUEUE, m_accept[waiter] - m_arrive[waiter], HEADER_EDGES));
+      end
+    end
+    fab_ready[nc] = 100;
+    wait_accepted(named, 200, what);
+  endtask
+
+  task automatic slot_order_waits();
+    for (int p = 0; p < WAIT_PAIRS; p++) begin
+      int wc;
+      int nc;
+      wc = WAIT_PAIR_TABLE[p][0];
+      nc = WAIT_PAIR_TABLE[p][1];
+      slot_order(wc, nc, 0, 1'b1);
+      for (int kind = 1; kind < 3; kind++) begin
+        slot_order(wc, nc, kind, 1'b0);
+        slot_order(wc, nc, kind, 1'b1);
+      end
+    end
+    wait_quiet(1000, "slot order");
+  endtask
+
   // ===========================================================================
   // R3, R4, R5: fences over queues, mark against grant, link against departure
   // ===========================================================================
@@ -2922,6 +3025,7 @@ module rxl_tb;
 
     own_queue_waits();
     transfer_window_sweep();
+    slot_order_waits();
     fabric(16, 100);
   endtask
 
