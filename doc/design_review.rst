@@ -47,7 +47,7 @@ Sections 2.1 and 2.2 analyse cases 2 and 3.
    :header: "No.", "Case", "Disposition", "Covered by", "Result"
    :widths: 4, 30, 38, 14, 14
 
-   "1","A waiting Req or Snp could be granted once the message it waits for was granted, and pass it while that message stands in its egress buffer with ready low.","Fixed by design. The done count advances on the acceptance at egress, and a mark on an empty queue rides on the messages in flight.","test=fence, with eg_snp_ready held low","Pass"
+   "1","A waiting Req or Snp could be granted once the message it waits for was granted, and pass it while that message stands in its egress buffer with ready low.","Fixed by design. The done count advances on the acceptance at egress, and a mark on an empty queue rides on its queue's messages in flight.","test=fence, with eg_snp_ready held low","Pass"
    "2","Same-class header pairs take both banks and hold back that class's release reads, which raises latency and cuts throughput.","Fixed by a write buffer of flops per header bank that serves reads of the entries it holds, and an arbiter that offers only heads whose read cannot wait. Section 2.1. Sign-off goals bench_pair_latency_cycles (at most 8) and bench_pair_link_halves_per_kcycle (at least 1000) hold the limits.","test=contention on commit acedd61","Pass. 7 cycles, 1000 flit halves per 1000 cycles (173 and 950 before)."
    "3","Fabric credits sent in the first cycles after lrst_n rises are lost.","Fixed by the fcr_ready port. Section 2.2.","test=idle_credit, with both release orders","Pass"
    "4","A LOAD in traffic could hang a Req queue, when a mask tested at the head finds a message stored without a fence, or reorder a channel, when QMAP moves it while older messages sit in its old queue.","Fixed by design. The mask is applied once at arrival and only the stored effective wait is tested. A changed QMAP is refused while any message or slot is held, and ERROR bit 12 is set.","test=traffic, test=random","Pass"
@@ -267,9 +267,9 @@ zero-delay simulation of its own, found the two cases below, which the
 testbench and the constraints missed. Release 2.0 is a frozen base with
 spare cells, so release 2.1 fixes them in the metal layers alone, as an ECO
 on release 2.0's routed database (``eco/README.rst``). The RTL change, the
-new tests and the corrected constraints are patches in ``eco/``, and the
-sign-off's fault check takes the RTL fix out of its patch and sees the
-bench fail.
+new tests and the corrected constraints were patches in ``eco/``. Release
+3.0 has them in ``rtl/``, ``tb/`` and ``constraints/``, and the sign-off's
+fault check takes the RTL fix out and sees the bench fail.
 
 .. csv-table::
    :header: "No.", "Case", "Severity", "Fix", "Covered by", "Result"
@@ -320,3 +320,21 @@ hresetn, hreadyout   FF      +98.7          +100.1         +160.1         +49.0
 hresetn, hresp       SS      no path        no path        +52.1          +144.4
 hresetn, hresp       FF      no path        no path        +144.6         +64.1
 ===================  ======  =============  =============  =============  =============
+
+
+6 Faults of release 2.1
+=======================
+
+The two cases below were found in release 2.1 by simulation of single
+waiters at QUEUES = 8 and 24. Both come from the fence mark that a waiting
+Req or Snp asks for when its named class holds nothing of its queue
+(specification, section 4.2), and both hold for every waiting pair. The
+rule was corrected in the specification and in the Murphi models first,
+and release 3.0 carries it in the RTL as a new layout.
+
+.. csv-table::
+   :header: "No.", "Case", "Severity", "Fix", "Covered by", "Result"
+   :widths: 4, 30, 10, 26, 14, 16
+
+   "23","A waiter with nothing left to wait for misses the header latency. A Rsp on queue 1 is sent and transferred, and the block is idle. A Req on queue 1 with an effective wait on Rsp is then captured. It finds the arrival flag set and asks for a mark, the Rsp buffer finds queue 1 empty and counts the mark done at once, and the done count reaches the Req buffer through two register stages. The Req is transferred 9 cycles after its capture, against 7.","Major","Each named class reports to the order unit, per queue and in the same cycle, whether it holds a message of that queue from the cycle after its arrival until its acceptance. A waiter asks for a mark only when the arrival flag and the report are both set. A waiter whose named messages were all transferred at or before its capture edge meets the header latency, and one captured one edge before that transfer leaves 8 cycles after it (specification 4.2, interface 5.4).","The fence run: first and later waiters after a transferred named message, in every pair, the transfer-window sweep and the slot-order cases (testbench README, section 7)","Fails on release 2.1's RTL (9 edges in every pair). Passes on release 3.0's. The sign-off's fault check takes the report out of the order unit and sees the fence run fail."
+   "24","A waiter is held by another queue's message at egress. A mark that found its queue empty rode on the youngest granted message of the named class, whatever its queue. With a Rsp of queue 2 presented and held with eg_rsp_ready low, a Req on queue 1 waiting on Rsp stayed in the block for as long as the fabric held that Rsp, without a bound. A fabric whose acceptance of that Rsp depends on queue 1's progress deadlocks.","Serious","A mark that finds its queue empty rides on the youngest message of its own queue that is granted and not yet accepted, and completes at once when there is none. The in-flight list of each class holds only the marks of its own messages. A mark still waits for its own queue's message that has left the list (case 1).","The fence run: waiters behind another queue's held message in every pair, the transfer-window sweep with another queue's message held at egress, and the waiters behind their own queue's held message","Fails on release 2.1's RTL (not transferred within the bound of 968 cycles in every pair, and held behind the other queue's message at every offset of the sweep). Passes on release 3.0's. The Murphi models' own-queue checks fail on the old rule (order variant 5, pipeline variant 9). The sign-off's fault check makes such a mark wait for every queue's traffic and sees the fence run fail."

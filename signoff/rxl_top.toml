@@ -160,3 +160,8 @@ fails = "bench"
 name  = "case23_mark_held"
 patch = "tests/cases/fault_case23_mark_held.patch"
 fails = "bench"
+
+[[fault]]
+name  = "case24_mark_queue"
+patch = "tests/cases/fault_case24_mark_queue.patch"
+fails = "bench"
