@@ -2,13 +2,18 @@
 Metal-only ECO
 ==========================
 
-Release 2.1 is a metal-only ECO of release 2.0's routed database. It fixes
+Release 2.1 is a metal-only ECO of release 2.0's routed database. It fixed
 the register port at hresetn (design review, section 5) on the spare cells
-that release 2.0 carries, and keeps every cell, fill included, in its place.
-``rtl/``, ``tb/`` and ``constraints/`` stay as release 2.0 built them, so
-that ``make route`` still rebuilds release 2.0, and the change is held in
-this folder as patches that ``make eco-src`` applies to a copy in
-``build/eco/src``. The next base takes the patches into those folders.
+that release 2.0 carries, and kept every cell, fill included, in its place.
+The change was held in this folder as patches that ``make eco-src`` applied
+to a copy in ``build/eco/src``. Release 3.0 has them in ``rtl/``, ``tb/``
+and ``constraints/`` and is a new layout, so the build and CI no longer run
+the ECO. Its patches, scripts (``scripts/eco_patch.py``,
+``scripts/def_splice.py``, ``flow/metal_eco*.tcl``, ``flow/eco_picture.tcl``,
+``tools/eco.mk`` and ``tools/eco_hooks.tcl``) and sign-off configuration
+(``signoff/rxl_top_eco.toml``) stay in the tree and run at commit
+``dd3c185``, where ``make eco`` and ``make signoff`` build and sign off
+release 2.1 (run r19).
 
 1 Files
 =======
@@ -36,7 +41,8 @@ File                   Content
 2 Steps
 =======
 
-``make eco`` builds release 2.0's layout and then runs the steps below.
+At commit ``dd3c185``, ``make eco`` builds release 2.0's layout and then
+runs the steps below.
 
 #. ``eco-src`` applies the patches to a copy, and fails if one does not
    apply.
@@ -68,9 +74,9 @@ File                   Content
    variant and copies the views and the list of used spares into
    ``build/rxl_top_eco``.
 
-``make signoff`` signs off release 2.0 and then the ECO, each with the
-sign-off command and the project's checks. The ECO's hand-off views come
-from its own database and constraints.
+There, ``make signoff`` signs off release 2.0 and then the ECO, each with
+the sign-off command and the project's checks. The ECO's hand-off views
+come from its own database and constraints.
 
 3 Release 2.1
 =============
@@ -114,7 +120,10 @@ Release  Commit    What ``make signoff`` builds there
                    that commit's ``eco/`` patches, and both sign-offs (run r14)
 2.0      bfb88f6   release 2.0's layout with spare cells and its sign-off
                    (run r18)
+2.1      dd3c185   release 2.0's layout, then the release 2.1 ECO on it from
+                   that commit's ``eco/`` patches, and both sign-offs (run r19)
 =======  ========  ===========================================================
 
 Release 1.2's ECO added gates and was recorded in ``runs/r14_eco.rst``. Its
-fix and tests went into ``rtl/`` and ``tb/`` with release 2.0.
+fix and tests went into ``rtl/`` and ``tb/`` with release 2.0. Release
+2.1's went into ``rtl/``, ``tb/`` and ``constraints/`` with release 3.0.
