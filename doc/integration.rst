@@ -13,18 +13,14 @@ rxl_top is the receive buffer and ordered-release block of one coherent
 accelerator link. The chip takes it four times, once per link, as a hard
 block with its own clock tree, power grid and scan chains. A copy can be
 placed as drawn or mirrored about the vertical axis, which reverses its
-south pin order (section 2.3). Release 2.0 is a new base on release 1.1's
-outline, pins, floorplan, power grid and clock structure, with the fixes of
-the design review in its RTL and 82 groups of spare cells for metal-only
-changes (section 2.4). Release 2.1 is a metal-only ECO of release 2.0 on
-three of those spares, which fixes the register port at hresetn and
-requires hresetn to be released synchronously to hclk (sections 3.3 and
-4.3). Its cells, pins, floorplan, grid and clock tree are release 2.0's, so
-the figures in these notes come from run r18 (``runs/r18_release.rst``),
-release 2.0, built from commit ``bfb88f6``, unless a figure names another
-run. Run r19 (``runs/r19_eco.rst``) gave the same power, clock and cell
-figures for release 2.1. The hand-off views of release 2.1 come from the
-ECO's database and its corrected constraints. The port and register behaviour is
+south pin order (section 2.3). Release 3.0 is a new layout on release
+1.1's outline, pins, floorplan, power grid and clock structure, with 82
+groups of spare cells for metal-only changes (section 2.4). It carries the
+register port fixes of release 2.1, which require hresetn to be released
+synchronously to hclk (sections 3.3 and 4.3), and the own-queue rule of the
+fence marks (design review, section 6) in its RTL. The figures in these
+notes come from run r20 (``runs/r20_release.rst``), release 3.0, unless a
+figure names another run. The port and register behaviour is
 specified in the interface specification (``doc/interface.rst``).
 
 2 Outline, pins and layers
@@ -142,23 +138,20 @@ against the release. Where it holds the netlist as well, the spares that
 the ECO rewires are listed under ``except`` by their prefix
 (``spare_*``).
 
-Release 2.1, the first metal-only ECO, used three spares, all in the band
-next to the register port: the AO32 and the NAND2 of group
-``spare_band_34`` by the hreadyout and hresp pins, and the AO32 of group
-``spare_band_23`` by the hreadyout logic (``runs/r19_eco.rst``). The spares
-left are counted by region in the following table, from the cell report of
-the ECO's layout.
+Release 3.0 is a new layout, and every spare is free. The spares are
+counted by region in the following table, from the cell report of its
+layout (run r20).
 
 ====================  ======  ======  ======  ======
 Spare                 Band    West    Pocket  All
 ====================  ======  ======  ======  ======
 INVx1                 207     30      9       246
-NAND2x1               68      10      3       81
+NAND2x1               69      10      3       82
 NOR2x1                138     20      6       164
 OR3x1                 69      10      3       82
 AOI21x1               69      10      3       82
 OAI21x1               69      10      3       82
-AO32x1                67      10      3       80
+AO32x1                69      10      3       82
 XOR2x1                69      10      3       82
 DFFHQNx1              69      10      3       82
 ====================  ======  ======  ======  ======

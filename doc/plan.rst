@@ -738,16 +738,12 @@ path from hresetn at one period, which let this path take about 1.8 ns
 inside the block against the 233 ps that the budgets leave (design review,
 case 21).
 
-In release 2.0 the path ran through the OAI gate of hreadyout, its output
-buffer and five hold buffers, about 290 ps at SS. The release 2.1 ECO takes
-hresetn in again by the port: the hold buffers now carry the registered
-part alone (slave_ready and not early_phase, as its complement, from a
-spare AO32), and a spare NAND2 joins it with hresetn ahead of the last
-buffer, which still drives the pin. hresp is gated by hresetn in the same
-way, through a spare AO32 used as an AND2 ahead of its last buffer, so that
+hresp is gated by hresetn in rxl_top in the same way as hreadyout, so that
 an ERROR response cut by hresetn ends OKAY and never after one cycle
-(design review, case 22). hresetn reaches both pins through its input
-buffer, one spare and the output buffer.
+(design review, case 22). Both paths from hresetn are timed with the
+register port's budgets. In release 3.0 they keep +33.5 ps (hreadyout) and
++36.1 ps (hresp) of setup slack at SS, the block's worst setup paths, and
++77.3 and +78.0 ps of hold slack at FF (run r20).
 
 The reset scheme of the sign-off's crossings check, which allows the raw
 reset into its synchronizer only, still holds, because these paths reach
@@ -1248,12 +1244,9 @@ spare flops are plain flops on no scan chain: ``flow/scan_swap.tcl`` runs
 before they exist and ``flow/scan_stitch.tcl`` stitches scan flops only.
 A register added by an ECO is therefore not scanned.
 
-Release 2.1, the first metal-only ECO, used three spares of the band: the
-AO32 and the NAND2 of group spare_band_34 by the register port's output
-buffers, and the AO32 of group spare_band_23 by the OAI gate of hreadyout
-(section 7). The 1,145 spares left are counted by type and region in the
-integration notes (section 2.4). Every region keeps its full set but the
-band, which has 67 of its 69 AO32 and 68 of its 69 NAND2 left.
+Release 3.0 is a new layout with all 1,148 spares free. Release 2.1's
+metal-only ECO used three of release 2.0's, in the band by the register
+port (``eco/README.rst``).
 
 
 13 Verification
