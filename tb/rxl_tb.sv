@@ -2622,15 +2622,15 @@ module rxl_tb;
   localparam int WINDOW_HOLD  = 100;
 
   // Edge at which a waiter captured offset edges after M's transfer must be
-  // transferred, counted from that transfer. A waiter captured after it asks
-  // for no mark. Otherwise the mark rides on M up to offset -3, completes at
-  // I3 at -2, and completes at I1 at -1 and 0, because M counts as held only
-  // up to its acceptance.
+  // transferred, counted from that transfer. M is held only up to its
+  // acceptance, so a waiter captured at or after it asks for no mark. An
+  // earlier waiter's mark rides on M up to offset -3 and finds M gone at I3
+  // at -2 and -1, where it completes at once.
   function automatic int window_edge(input int offset);
-    if (offset > 0) begin
+    if (offset >= 0) begin
       return offset + HEADER_EDGES;
     end
-    return (offset == 0) ? HEADER_EDGES + 1 : HEADER_EDGES;
+    return (offset == -1) ? HEADER_EDGES + 1 : HEADER_EDGES;
   endfunction
 
   // Strings are chosen by if, because a choice between two literals pads the
@@ -2705,10 +2705,10 @@ module rxl_tb;
       transfer = -1;
       fail($sformatf("%s: %s id %0d on queue %0d not transferred within %0d cycles", what, class_name(wc),
                      waiter, OWN_QUEUE, WINDOW_HOLD));
-    end else if (offset > 0 && transfer != window_edge(offset)) begin
+    end else if (offset >= 0 && transfer != window_edge(offset)) begin
       fail($sformatf("%s: %s id %0d on queue %0d transferred %0d edges after its capture, not %0d", what,
                      class_name(wc), waiter, OWN_QUEUE, transfer - offset, HEADER_EDGES));
-    end else if (offset <= 0 && offset >= -2 && (transfer < HEADER_EDGES || transfer > HEADER_EDGES + 1)) begin
+    end else if (offset < 0 && offset >= -2 && (transfer < HEADER_EDGES || transfer > HEADER_EDGES + 1)) begin
       fail($sformatf("%s: %s id %0d on queue %0d transferred %0d edges after %s id %0d, not %0d or %0d", what,
                      class_name(wc), waiter, OWN_QUEUE, transfer, class_name(nc), own_id, HEADER_EDGES,
                      HEADER_EDGES + 1));
@@ -2716,9 +2716,9 @@ module rxl_tb;
       fail($sformatf("%s: %s id %0d on queue %0d transferred %0d edges after %s id %0d, not %0d", what,
                      class_name(wc), waiter, OWN_QUEUE, transfer, class_name(nc), own_id, HEADER_EDGES));
     end else if (transfer != window_edge(offset)) begin
-      fail($sformatf("%s: %s id %0d on queue %0d transferred %0d edges after %s id %0d, not %0d with its mark done at I%0d",
+      fail($sformatf("%s: %s id %0d on queue %0d transferred %0d edges after %s id %0d, not %0d with its mark done at I3",
                      what, class_name(wc), waiter, OWN_QUEUE, transfer, class_name(nc), own_id,
-                     window_edge(offset), (offset == -2) ? 3 : 1));
+                     window_edge(offset)));
     end
 
     fab_ready[nc] = 100;
