@@ -116,6 +116,8 @@ module rxl_tb;
   int          m_accept [MAX_ID];
   bit          m_probe  [MAX_ID];
   byte         m_slot   [MAX_ID];
+  int          chunk_edge [MAX_ID][4];
+  byte         chunk_slot [MAX_ID][4];
   bit          f_valid  [MAX_ID];
   logic [63:0] f_expect [MAX_ID];
   int          next_id = FILE_IDS;
@@ -548,7 +550,7 @@ module rxl_tb;
             end
             x.chunk    = 2'(k);
             x.gap      = (k == 0) ? m.gap : 8'd0;
-            x.pos      = (k == 0) ? m.pos : (k == 3) ? m.last_pos : POS_ANY;
+            x.pos      = (k == 0) ? m.pos : (k == 3) ? m.last_pos : m.mid_pos;
             x.credit   = (k == 0);
             x.arrival  = (k == 3) && !m.drop;
             x.nocredit = m.drop;
@@ -598,6 +600,10 @@ module rxl_tb;
         sl[target] = h;
         v[target]  = 1'b1;
         m_slot[h.id] = byte'(target);
+        if (h.cls == DAT[1:0]) begin
+          chunk_edge[h.id][h.chunk] = cyc + 1;
+          chunk_slot[h.id][h.chunk] = byte'(target);
+        end
         note_sent(h, cyc + 1);
         if (alone || target == 1) begin
           break;
@@ -1294,12 +1300,14 @@ module rxl_tb;
 
   function automatic void push_msg(input int id, input int gap = 0, input logic [1:0] pos = POS_ANY,
                                    input bit drop = 1'b0, input logic [1:0] last_pos = POS_ANY,
-                                   input int header_chunk = 0, input int inner = 0, input int inner_at = 0);
+                                   input int header_chunk = 0, input int inner = 0, input int inner_at = 0,
+                                   input logic [1:0] mid_pos = POS_ANY);
     msg_t m;
     m          = '0;
     m.id       = 24'(id);
     m.gap      = 8'(gap);
     m.pos      = pos;
+    m.mid_pos  = mid_pos;
     m.last_pos = last_pos;
     m.drop     = drop;
     m.chunk    = 2'(header_chunk);
@@ -2849,6 +2857,103 @@ module rxl_tb;
   endtask
 
   // ===========================================================================
+  // Named line open across the waiter
+  // ===========================================================================
+  // Chunks 0 to 2 of a line of the waiter's queue go alone in the given slot
+  // of the three halves before the waiter, and chunk 3 alone in the half after
+  // it. The line arrives after the waiter, so the waiter must not wait for it.
+  // An earlier line M of the queue is transferred long before, or with lead
+  // 0 to 2 it is held at egress and transferred lead edges before the
+  // waiter's capture, so that the open line's chunks pass I1 and I2 while the
+  // arrival that M left is still recorded.
+  task automatic open_line_waiter(input int wc, input int slot, input int lead);
+    int         line;
+    int         waiter;
+    int         own_id;
+    int         at;
+    int         first;
+    logic [1:0] pos;
+    string      what;
+    what = $sformatf("%s, chunks 0 to 2 of a Dat line of queue %0d in slot %0d of the halves before the waiter",
+                     pair_text(wc, DAT), OWN_QUEUE, slot);
+    if (lead < 0) begin
+      what = {what, ", earlier line transferred long before"};
+      named_passed(DAT, what);
+      fab_ready[DAT] = 0;
+    end else begin
+      wait_quiet(1000, what);
+      fabric(16, 100);
+      idle(20);
+      fab_ready[DAT] = 0;
+      own_id = named_send(DAT, OWN_QUEUE);
+      wait_shown(DAT, own_id, 200, what);
+      idle(20);
+      what = $sformatf("%s, capture %s the transfer of Dat id %0d", what, window_text(lead), own_id);
+    end
+
+    // line around the waiter, M alone through egress
+    pos    = (slot == 0) ? POS_ALONE : POS_SLOT1;
+    waiter = new_msg(wc, chan_of_queue(OWN_QUEUE, 0), release_opcode(wc), DAT);
+    line   = new_msg(DAT, chan_of_queue(OWN_QUEUE, 0), 0, 0);
+    if (lead >= 0) begin
+      at               = cyc + 20;
+      ready_first[DAT] = at - lead - 1;
+      ready_last[DAT]  = at - lead;
+      p_start          = at - 3;
+    end
+    push_msg(line, 0, pos, 1'b0, POS_ALONE, 0, waiter, 3, pos);
+    wait_sent(200, what);
+
+    first = m_arrive[waiter] - 3;
+    for (int k = 0; k < 3; k++) begin
+      if (chunk_edge[line][k] != first + k || chunk_slot[line][k] != slot) begin
+        fail($sformatf("bench: %s: chunk %0d in slot %0d at edge %0d, waiter at edge %0d", what, k,
+                       chunk_slot[line][k], chunk_edge[line][k], m_arrive[waiter]));
+      end
+    end
+    if (m_slot[waiter] != 0 || m_arrive[line] != m_arrive[waiter] + 1 || chunk_slot[line][3] != 0) begin
+      fail($sformatf("bench: %s: waiter in slot %0d at edge %0d, chunk 3 in slot %0d at edge %0d", what,
+                     m_slot[waiter], m_arrive[waiter], chunk_slot[line][3], m_arrive[line]));
+    end
+
+    while (cyc < m_arrive[waiter] + WINDOW_HOLD) begin
+      @(posedge lclk);
+    end
+    if (lead >= 0) begin
+      p_start          = 0;
+      ready_first[DAT] = 0;
+      ready_last[DAT]  = 0;
+      if (m_arrive[waiter] != at || m_state[own_id] != ST_ACCEPTED || m_accept[own_id] != at - lead) begin
+        fail($sformatf("bench: %s: waiter captured at edge %0d, Dat id %0d transferred at edge %0d, set for %0d and %0d",
+                       what, m_arrive[waiter], own_id, m_accept[own_id], at, at - lead));
+      end
+    end
+    if (m_state[waiter] != ST_ACCEPTED) begin
+      fail($sformatf("%s: %s id %0d on queue %0d not transferred within %0d cycles while Dat id %0d is held",
+                     what, class_name(wc), waiter, OWN_QUEUE, WINDOW_HOLD, line));
+    end else begin
+      $display("tb: %s: %s id %0d transferred %0d edges after its capture", what, class_name(wc), waiter,
+               m_accept[waiter] - m_arrive[waiter]);
+      if (m_accept[waiter] - m_arrive[waiter] != HEADER_EDGES) begin
+        fail($sformatf("%s: %s id %0d on queue %0d transferred %0d edges after its capture, not %0d", what,
+                       class_name(wc), waiter, OWN_QUEUE, m_accept[waiter] - m_arrive[waiter], HEADER_EDGES));
+      end
+    end
+    fab_ready[DAT] = 100;
+    wait_accepted(line, 200, what);
+  endtask
+
+  task automatic open_line_waiters();
+    for (int slot = 0; slot < 2; slot++) begin
+      for (int lead = -1; lead <= 2; lead++) begin
+        open_line_waiter(REQ, slot, lead);
+        open_line_waiter(SNP, slot, lead);
+      end
+    end
+    wait_quiet(1000, "open line");
+  endtask
+
+  // ===========================================================================
   // R3, R4, R5: fences over queues, mark against grant, link against departure
   // ===========================================================================
   // mode 0: ready high; mode 1: ready at random; mode 2 and up: the egress
@@ -3026,6 +3131,7 @@ module rxl_tb;
     own_queue_waits();
     transfer_window_sweep();
     slot_order_waits();
+    open_line_waiters();
     fabric(16, 100);
   endtask
 

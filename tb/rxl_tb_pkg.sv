@@ -74,6 +74,7 @@ package rxl_tb_pkg;
     logic [1:0]   inner_at;
     logic [7:0]   gap;
     logic [1:0]   pos;
+    logic [1:0]   mid_pos;
     logic [1:0]   last_pos;
     logic         drop;
     logic         raw;
