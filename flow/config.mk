@@ -178,6 +178,10 @@ export SRAM_CLOCK_BUFFER   = BUFx16f_ASAP7_75t_SL
 # 5 ps ahead of the aim; an Rsp payload SRAM came 14.5 ps early at the tree
 # and 33 ps ahead of its region at sign-off, which broke the skew limit.
 export SRAM_CLOCK_SLOW_BUFFERS = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
+# On the routed database an SRAM clock pin may stand at most this many ps
+# ahead of the latest lclk pin, 10 ps inside the 80 ps skew limit; the Rsp
+# payload SRAM came out 82.8 ps ahead at SS in r20d.
+export SRAM_CLOCK_SKEW     = 70
 
 # Input capture registers hang on buffers of their own, this many ps ahead of
 # their clock's mean register arrival at SS. The sign-off allows port registers

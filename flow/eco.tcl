@@ -33,6 +33,56 @@ foreach inst [$block getInsts] {
   dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# An SRAM clock pin hung ahead of its region at the tree step can come out
+# further ahead on extracted wires, where it sets the lclk skew. A pin more
+# than SRAM_CLOCK_SKEW ps ahead of the latest lclk pin takes the strongest of
+# the weaker buffers that brings it within, or the weakest of them. The hold
+# repair below then sees the later edge at the SRAM inputs.
+set lclk_pins {}
+lassign [clock_tree_from [[$block findBTerm lclk] getNet]] nets sinks srams
+lappend lclk_pins {*}$srams
+foreach sink $sinks {
+  set inst_name [string range $sink 0 [expr {[string last / $sink] - 1}]]
+  if {[string match ICG* [[[$block findInst $inst_name] getMaster] getName]]} {
+    lassign [clock_tree_below $inst_name] nets below below_srams
+    lappend lclk_pins {*}$below {*}$below_srams
+  } else {
+    lappend lclk_pins $sink
+  }
+}
+lassign [arrival_range $lclk_pins] earliest latest
+set floor [expr {$latest - $::env(SRAM_CLOCK_SKEW)}]
+puts [format "ECO: lclk pins %.1f to %.1f ps, SRAM clock pins held from %.1f ps" $earliest $latest $floor]
+
+foreach inst [$block getInsts] {
+  if {![string match sram_clock* [$inst getName]]} continue
+  set sram_pin ""
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[string match fakeram* [[[$iterm getInst] getMaster] getName]]} {
+      set sram_pin "[[$iterm getInst] getName]/clk"
+    }
+  }
+  if {$sram_pin eq ""} {
+    error "[$inst getName] drives no SRAM clock pin"
+  }
+  set arrival [get_property [get_pins $sram_pin] arrival_max_rise]
+  if {$arrival >= $floor} continue
+
+  set master_name [[$inst getMaster] getName]
+  set chosen      $master_name
+  set chosen_at   $arrival
+  foreach slower $::env(SRAM_CLOCK_SLOW_BUFFERS) {
+    $inst swapMaster [[ord::get_db] findMaster $slower]
+    set slower_at [get_property [get_pins $sram_pin] arrival_max_rise]
+    if {$slower_at > $latest} break
+    set chosen    $slower
+    set chosen_at $slower_at
+    if {$slower_at >= $floor} break
+  }
+  $inst swapMaster [[ord::get_db] findMaster $chosen]
+  puts [format "ECO: %s at %.1f ps with %s, %.1f ps with %s" $sram_pin $arrival $master_name $chosen_at $chosen]
+}
+
 # Both modes hold scan_en constant, so no repair so far has seen the slew of
 # its buffer tree, which sign-off checks all the same. It is left free for the
 # design-rule repair on extracted wires.
