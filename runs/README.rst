@@ -61,6 +61,12 @@ r19c   ECO, sign-off stopped   74,571    -        -         -       0         - 
 r19d   ECO, sign-off slack     74,571    +39.5    0         +6.1    0         0     -         ``r19_eco.rst``
 r19e   ECO, whole sign-off     74,571    +39.5    0         +6.1    0         0     27,487    ``r19_eco.rst``
 r19    ECO, release sign-off   74,571    +39.5    0         +6.1    0         0     27,487    ``r19_eco.rst``
+r20a   GDS, sign-off slack     -         +24.6    0         +6.8    0         -     27,461    ``r20_release.rst``
+r20b   GDS, whole sign-off     -         +31.9    0         +7.0    0         0     27,550    ``r20_release.rst``
+r20c   GDS, sign-off record    74,569    +33.5    0         +3.5    0         0     27,399    ``r20_release.rst``
+r20d   GDS, whole sign-off     74,569    +33.5    0         +3.5    0         0     27,399    ``r20_release.rst``
+r20e   GDS, clock report       74,569    -        -         -       0         -     -         ``r20_release.rst``
+r20    GDS, release sign-off   74,569    +33.5    0         +3.2    0         0     27,399    ``r20_release.rst``
 =====  ======================  ========  =======  ========  ======  ========  ====  ========  ==========================
 
 Synthesis slack (r01, r02) is the synthesis tool's own estimate before any
@@ -121,6 +127,18 @@ working tree. r19 is the fresh-clone ``make signoff`` that rebuilt and
 signed off release 2.0 (with r18's figures) before the ECO, and is release
 2.1. ``signoff.csv`` holds the ECO's figures under rxl_top_eco, written by
 ``make record-eco`` on r19e's layout.
+The r20 runs lay out release 3.0's RTL, with the fence mark fix and
+release 2.1's register port fixes in the sources, from synthesis. r20a and
+r20b are earlier versions of the fix (``r20_release.rst``, section 5),
+whose synthesised cell counts were not kept; they hold 84,005 and 84,761
+placed instances, and their area adds the SRAMs' 15,098 um2 to the routed
+cell area with spares, as for r20c to r20. r20c and r20d ran in the working
+tree, ``make record`` and then the whole ``make signoff``, which failed the
+project's clock report on lclk skew. r20e added the SRAM clock step and ran
+only the clock report. r20 is the fresh-clone release run of commit
+``6a75b9d`` and is release 3.0, with 83,088 placed instances and 1,148
+spare cells, none used. ``signoff.csv`` holds r20c's figures, written by
+``make record``; the rxl_top_eco rows stay from r19e.
 
 2 RTL freeze
 ============
