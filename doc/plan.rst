@@ -579,51 +579,33 @@ section 12.4 gives the share.
 
 The trunk runs from the south-center lclk pin through the clock mux to the
 six gates, with the ungated registers on its own branches. Each SRAM clock
-pin hangs on its class gate's tree, not on a separate macro tree, and is
-clocked about 20 ps ahead of the region's first register to save hold
-buffers on the SRAM inputs. Insertion delay must stay at or below 350 ps and
-skew at or below 80 ps at every flop and SRAM clock pin. Section 12.5
-derives the budget.
+pin hangs on its class gate's tree, not on a separate macro tree. The tree
+step aims it 20 ps ahead of the region's first register to save hold
+buffers on the SRAM inputs. The timing ECO on the routed database then
+keeps every SRAM clock pin within the skew limit of the latest lclk pin
+(rxl_top clock tree report, section 1). Insertion delay must
+stay at or below 350 ps and skew at or below 80 ps at every flop and SRAM
+clock pin. Section 12.5 derives the budget.
 
 The tree builder balances the registers and SRAM pins themselves, not the
 gates. A region with a deep tree below its gate (Dat, egress) therefore
-gets its gate clock earlier than a region with a shallow one (ingress), and
-the gate clock pins spread over 44.9 ps in r13 at SS. The earlier plan asked
-for the gate outputs within 20 ps of each other. That target was dropped,
-because its only purpose is the enable timing, and every enable has 599.1 ps
-or more of setup slack at SS (the smallest at the egress gate). Balancing
-the gates instead would move the spread of the trees below them, up to
-46 ps, into the skew at the registers. The clock report gives the spread
-for information, with no bound, and it is no open item.
+gets its gate clock earlier than a region with a shallow one (ingress).
+The gate clock pins have no spread target. Such a target would serve only
+the enable timing, and every enable keeps several hundred ps of setup slack
+at both corners (rxl_top clock tree report, section 3.3).
+Balancing the gates instead would move the spread of the trees below them
+into the skew at the registers. The clock report gives the spread for
+information, with no bound.
 
-The tree of r13 (release 1.1), measured at SS on extracted parasitics
-after routing and the ECO by the project's clock report (``make clock-report``), gives the
-values in the following table. The minimum of the ungated region and of
-each region with SRAMs is an early input capture register (section 6.4) or
-an SRAM clock pin.
-
-=============  ======  =====  ================  =========  ============
-Region         Flops   SRAMs  Insertion (ps)    Skew (ps)  Gate (ps)
-=============  ======  =====  ================  =========  ============
-ungated        863     0      275.0 to 323.9    48.9       -
-ingress        799     0      300.9 to 314.0    13.1       181.7
-Req            3,014   4      272.8 to 326.3    53.5       156.2
-Snp            3,167   4      286.8 to 324.0    37.2       154.7
-Rsp            2,853   4      276.4 to 323.0    46.6       142.4
-Dat            1,769   5      273.1 to 331.5    58.4       136.8
-egress         2,624   0      294.6 to 312.7    18.1       142.1
-all lclk       15,089  17     272.8 to 331.5    58.8       -
-hclk           508     0      116.3 to 163.7    47.4       -
-=============  ======  =====  ================  =========  ============
-
-The early input capture registers widen the ungated and hclk spans, and
-the lclk skew is 5.8 ps above r11's 53.0 ps. 14,226 of the 15,089 lclk
-flops (94.3%) are behind the six gates. At FF the
-lclk insertion is lower and the skew smaller, and every limit is met there
-too. In shift both muxes pass sclk, whose arrivals span 360.6 to 480.3 ps
-because the hclk tree is delayed on purpose to balance hold between the
-domains (``flow/sclk_balance.tcl``). The limits above name lclk and are not
-applied to sclk.
+The project's clock report (``make clock-report``) measures the tree at SS
+and FF on extracted parasitics after routing and the timing ECO. The
+figures of the release run r20 (per region flops, SRAMs, insertion and
+skew, the SRAM clock pins, and each gate's clock arrival and enable slack)
+are given in the rxl_top clock tree report, section 3. In shift both muxes
+pass sclk, and the hclk tree is delayed on purpose to balance hold between
+the domains (``flow/sclk_balance.tcl``), so sclk insertion is larger than
+either functional clock's. The limits above name lclk and are not applied
+to sclk.
 
 
 6.4 Input capture registers
