@@ -15,8 +15,8 @@ ungated tree. In shift mode both clock muxes pass sclk and the regional gates
 are held open by scan_en.
 
 Every SRAM clock pin hangs on its class gate's tree through a buffer of its
-own. The tree step aims each pin 20 ps ahead of the earliest register of its
-region. On extracted wires a pin can come out further ahead, where it sets
+own. The tree step aims each pin ahead of the earliest register of its
+region (plan, section 6.3). On extracted wires a pin can come out further ahead, where it sets
 the lclk skew, so the timing ECO on the routed database takes the latest
 lclk flop or SRAM clock pin as its reference. An SRAM clock pin more than
 70 ps ahead of that pin, 10 ps inside the skew limit, takes the strongest of
