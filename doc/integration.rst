@@ -180,25 +180,27 @@ sclk   10.0 ns     west      both muxes    scan shift, through the lclk and hclk
 The top must plan its clock tree for the insertion delays below, from the
 block's clock pin to the registers and SRAM clock pins, read from the routed
 database with extracted parasitics (``rxl_top_insertion_SS.txt`` and
-``rxl_top_insertion_FF.txt`` of the views).
+``rxl_top_insertion_FF.txt`` of the views). The figures are those of release
+3.0's routed database, run r20.
 
-The table gives the late arrival at the clock pins of registers and SRAMs
-in ps, with the constraints' derates. The views hold the same figures for
-every region.
+The table gives the late rise arrival at the clock pins of registers and
+SRAMs in ps, with the constraints' derates and driving cells. The views also
+give them for each lclk region.
 
 =====  =====  ======================  ===========================  ===========================
 Mode   Clock  Pins                    SS min, max, mean, skew      FF min, max, mean, skew
 =====  =====  ======================  ===========================  ===========================
-func   lclk   15,089 flops, 17 SRAMs  272.8, 331.5, 314.8, 58.8    167.8, 211.0, 196.4, 43.1
-func   hclk   508 flops               116.3, 163.7, 159.3, 47.4    70.6, 102.1, 98.7, 31.5
-shift  sclk   15,597 flops, 17 SRAMs  360.6, 480.3, 404.9, 119.7   235.4, 278.6, 264.0, 43.1
+func   lclk   15,005 flops, 17 SRAMs  260.0, 327.7, 307.1, 67.7    164.1, 210.2, 190.9, 46.1
+func   hclk   510 flops               126.2, 177.3, 171.7, 51.1     75.3, 109.5, 105.1, 34.2
+shift  sclk   15,515 flops, 17 SRAMs  338.2, 463.7, 387.7, 125.5   223.5, 269.6, 250.4, 46.1
 =====  =====  ======================  ===========================  ===========================
 
-The earliest pins of a region are its SRAM clock pins, each clocked about
-20 ps ahead of its region's first register to save hold buffers on the
-SRAM inputs, or input capture registers clocked early (section 3.3). The
-early capture registers widen the spans of the regions that hold them,
-the hclk span among them.
+The tree step aims each SRAM clock pin ahead of its region's first register
+to save hold buffers on the SRAM inputs (plan, section 6.3). In r20 the
+earliest lclk pin at SS is an Rsp SRAM clock pin, and the lead or lag of every
+SRAM pin is given in the rxl_top clock tree report, section 3.2. Input
+capture registers are clocked early on purpose (section 3.3) and count in
+the spans above.
 
 The top should deliver lclk to the four copies within its own skew budget,
 because the port budgets below count from the mean arrival at each copy's
@@ -236,9 +238,11 @@ egress output comes from a register under its pin. Input capture registers
 whose hold at a minimum input delay of 0 would otherwise need delay cells,
 and whose setup keeps the early edge and 200 ps in hand, are clocked early
 by the tree, aimed at 35 ps ahead of the mean arrival at SS and kept inside
-the sign-off's window (plan, section 6.4). In r18 that took 256 registers
-in 40 groups, and the sign-off's clocks check, which holds port registers
-to the window, passed.
+the sign-off's window (plan, section 6.4). In r20 the tree step hung 297
+input registers on 30 capture buffers, 267 of them on lclk and 30 on hclk.
+The sign-off's clocks check of r20, which holds port registers to the
+window, passed at every corner, with the farthest lclk port register
+40.3 ps from the mean at SS.
 
 In shift, the sclk budget of 2000 ps applies to what shift uses. The scan
 inputs are timed into the scan input of the first flop of their chain, and
