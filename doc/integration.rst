@@ -361,17 +361,17 @@ and static IR drop are given in the following table.
 ==================================  ====================  ======================================
 Figure                              Value                 Basis
 ==================================  ====================  ======================================
-Power at the sustained workload     103.2 mW              TT, activity of the workload run,
+Power at the sustained workload     102.6 mW              TT, activity of the workload run,
                                                           SRAMs at the powers below
 Static IR drop, VDD                 0.87% of 0.7 V        supply fed at the bumps below
-Static IR drop, VSS                 1.55% of 0.7 V        supply fed at the bumps below
-Drop left to the rest of the chip   1.13% VDD, 0.45% VSS  the 2% per rail of the requirements
+Static IR drop, VSS                 1.54% of 0.7 V        supply fed at the bumps below
+Drop left to the rest of the chip   1.13% VDD, 0.46% VSS  the 2% per rail of the requirements
 ==================================  ====================  ======================================
 
-Of the 103.2 mW, the clock network takes 6.3 mW, the registers 12.7 mW,
-the other logic 4.7 mW and the SRAMs 79.5 mW, of which 47.5 mW are the
+Of the 102.6 mW, the clock network takes 6.1 mW, the registers 12.5 mW,
+the other logic 4.6 mW and the SRAMs 79.3 mW, of which 47.5 mW are the
 SRAM powers below, which the sign-off adds to each SRAM's Liberty power
-(``make power-breakdown``, ``runs/r18_release.rst``).
+(``make power-breakdown``, ``runs/r20_release.rst``).
 
 The requirements give 2% per rail, shared out between the levels of the
 chip because their drops add. The block's own grid takes the figures above
@@ -394,14 +394,14 @@ The block has 16 scan chains of mux-D scan flops that shift on sclk. Chains
 has only an inverted output, so a chain of an odd number of flops inverts
 the pattern shifted through it.
 
-The chains of run r18 are listed below, as the project's scan shift
+The chains of run r20 are listed below, as the project's scan shift
 simulation of the routed netlist traced them.
 
 =======  =====  ===============  ===========  =================================
 Chains   Clock  Flops per chain  Scan in      Scan out
 =======  =====  ===============  ===========  =================================
-0 to 14  lclk   1,009 or 1,010   scan_in[n]   scan_out[n], inverted on the
-                                              chains of 1,009 flops
+0 to 14  lclk   999 or 1,000     scan_in[n]   scan_out[n], inverted on the
+                                              chains of 999 flops
 15       hclk   474              scan_in[15]  scan_out[15], not inverted
 =======  =====  ===============  ===========  =================================
 
