@@ -336,5 +336,5 @@ and release 3.0 carries it in the RTL as a new layout.
    :header: "No.", "Case", "Severity", "Fix", "Covered by", "Result"
    :widths: 4, 30, 10, 26, 14, 16
 
-   "23","A waiter with nothing left to wait for misses the header latency. A Rsp on queue 1 is sent and transferred, and the block is idle. A Req on queue 1 with an effective wait on Rsp is then captured. It finds the arrival flag set and asks for a mark, the Rsp buffer finds queue 1 empty and counts the mark done at once, and the done count reaches the Req buffer through two register stages. The Req is transferred 9 cycles after its capture, against 7.","Major","Each named class reports to the order unit, per queue and in the same cycle, whether it holds a message of that queue from the cycle after its arrival until its acceptance. A waiter asks for a mark only when the arrival flag and the report are both set. A waiter whose named messages were all transferred at or before its capture edge meets the header latency, and one captured one edge before that transfer leaves 8 cycles after it (specification 4.2, interface 5.4).","The fence run: first and later waiters after a transferred named message, in every pair, the transfer-window sweep and the slot-order cases (testbench README, section 7)","Fails on release 2.1's RTL (9 edges in every pair). Passes on release 3.0's. The sign-off's fault check takes the report out of the order unit and sees the fence run fail."
+   "23","A waiter with nothing left to wait for misses the header latency. A Rsp on queue 1 is sent and transferred, and the block is idle. A Req on queue 1 with an effective wait on Rsp is then captured. It finds the arrival flag set and asks for a mark, the Rsp buffer finds queue 1 empty and counts the mark done at once, and the done count reaches the Req buffer through two register stages. The Req is transferred 9 cycles after its capture, against 7.","Major","Each named class reports to the order unit, per queue and in the same cycle, whether it holds a message of that queue from the cycle after its arrival until its acceptance. A waiter asks for a mark only when the arrival flag and the report are both set. A waiter whose named messages were all transferred at or before its capture edge asks for no mark and meets the header latency. The interface specification, section 5.4, gives the latency of the other waiters.","The fence run: first and later waiters after a transferred named message, in every pair, the transfer-window sweep and the slot-order cases (testbench README, section 7)","Fails on release 2.1's RTL (9 edges in every pair). Passes on release 3.0's. The sign-off's fault check takes the report out of the order unit and sees the fence run fail."
    "24","A waiter is held by another queue's message at egress. A mark that found its queue empty rode on the youngest granted message of the named class, whatever its queue. With a Rsp of queue 2 presented and held with eg_rsp_ready low, a Req on queue 1 waiting on Rsp stayed in the block for as long as the fabric held that Rsp, without a bound. A fabric whose acceptance of that Rsp depends on queue 1's progress deadlocks.","Serious","A mark that finds its queue empty rides on the youngest message of its own queue that is granted and not yet accepted, and completes at once when there is none. The in-flight list of each class holds only the marks of its own messages. A mark still waits for its own queue's message that has left the list (case 1).","The fence run: waiters behind another queue's held message in every pair, the transfer-window sweep with another queue's message held at egress, and the waiters behind their own queue's held message","Fails on release 2.1's RTL (not transferred within the bound of 968 cycles in every pair, and held behind the other queue's message at every offset of the sweep). Passes on release 3.0's. The Murphi models' own-queue checks fail on the old rule (order variant 5, pipeline variant 9). The sign-off's fault check makes such a mark wait for every queue's traffic and sees the fence run fail."

@@ -445,13 +445,11 @@ same edge.
 
 A waiter whose named messages were all transferred at or before its
 capture edge asks for no mark, so its fence is already done when its head
-is weighed and it meets the header latency of 7 cycles. A waiter captured
-one or two edges before the transfer of the last named message of its
-queue asks for a mark that finds that message gone at I3 and completes at
-once. It is transferred 8 cycles after that message when captured one edge
-before it, and 7 cycles after it when captured two edges before. Otherwise
-a marked waiter is transferred 7 cycles after the message that carries its
-mark, all with ready high and a credit waiting.
+is weighed. A waiter captured one or two edges before the transfer of the
+last named message of its queue asks for a mark that finds that message
+gone at I3 and completes at once. Any other marked waiter's mark is carried
+by that message. The interface specification, section 5.4, gives the
+latency of each case.
 
 The done counts reach the waiting class through one register stage. A
 waiting head with fence f is eligible when (done - f) mod 2048 < 1024.

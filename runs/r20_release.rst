@@ -113,8 +113,9 @@ r20b took the report from the free-running lclk and let a mark on an empty
 queue complete at I1. It met timing (+31.9 and +7.0 ps) but held 84,761
 placed instances and 12,451.7 um2, over the bars of 84,500 and 12,412.3,
 and its whole sign-off failed the goals. Completion at I1 was dropped. A
-waiter whose named messages are transferred one edge after its capture
-then takes 8 cycles, which interface section 5.4 states.
+waiter whose named message is transferred one edge after its capture then
+leaves 8 cycles after that transfer, which is 9 cycles after its capture,
+as interface section 5.4 states.
 
 r20c built the released RTL in the working tree and ran ``make record``:
 83,088 placed instances, 12,301.1 um2, +33.5 ps setup and +3.5 ps hold.
